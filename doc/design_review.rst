@@ -1,0 +1,64 @@
+PECTEN-GRC design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. The table keeps each finding with its failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A row whose cover has not run yet says so in the last column, and the miss stands in ``signoff/pending`` or ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - An 8-entry lane FIFO that starts at 4 samples loses 0 to 3 samples at every start, differently in each lane, because 6 to 9 samples arrive during the start path and the write side sees a stale read pointer. Slow drift then loses more.
+     - high
+     - 16 entries with 5-bit Gray pointers. The start level is derived from the synchronizer and start-path latencies (specification, Lane FIFO), and the oldest sample is discarded while waiting, so the first pop finds the fill in the middle of the safe range.
+     - Bench run ``test=drift``: four forwarded clocks at independent phases, both extremes, with slow drift. No sample lost or repeated, no slip flag.
+   * - DR2
+     - After a slip, or a lane enabled in mid-traffic, the lane runs at the bottom of its FIFO and only a core reset recovers it. With every lane disabled, ticks pop empty FIFOs.
+     - high
+     - Every lane is captured and popped while the core runs. A slipped lane re-centres alone with zero weight and frozen adaptation for one window. ``lane_enable`` affects only weight and adaptation.
+     - Bench run ``test=lane_stop``: lane 3's clock stopped for 1 us, a lane enabled in mid-traffic. The other lanes' output matches the model throughout.
+   * - DR3
+     - A core reset shorter than the ring answer window lets a write that was answered as not accepted be performed afterwards. A ring reset while the acknowledge is high makes the next access complete on a stale acknowledge.
+     - high
+     - Tagged request and acknowledge, an idle wait after each side's own reset, a request present at core reset release is discarded, and minimum reset lengths derived from the latencies (specification, Resets).
+     - Bench runs ``test=reset_core``, ``test=reset_ring`` and ``test=reset_both``: each reset alone at its minimum length in each cycle of a ring transfer, both together from a random state, and an access in the first cycle after each reset.
+   * - DR4
+     - The lookahead SRAMs are not initialized, so for the first 1,024 words the removed sample is unknown. The sliding clip count and power keep a permanent offset, and in four-state simulation X reaches the output.
+     - high
+     - A fill flag: the leaving sample counts as zero and unclipped, and ``look_valid``, ``err_valid`` and ``out_valid`` stay low until 2,048 samples have been written.
+     - Four-state Icarus run ``tests/four_state``: no control output unknown after reset. Every bench run compares estimates through the output after the first wrap, and gate-level runs start from random memory content.
+   * - DR5
+     - In ``test_mode`` the lane reset bypass is driven by the registered copy of ``core_rst_n``. That register is a scan flop, so every 0 shifted through it clears the ``adc_clk`` chain asynchronously.
+     - medium
+     - The flops that carry ``core_rst_n`` are kept out of the chains, and ``core_rst_n`` is held high through shift and across ``test_mode`` changes.
+     - Scan shift simulation through every chain, the ``adc_clk`` chains included, with random patterns. It needs the stitched chains of the first full layout pass and has not run yet.
+   * - DR6
+     - An isolated clipped sample that has left the lookahead window is still in the equalizer's taps, so 16 outputs contain it at full weight. A 100-sample burst shows at most 5% clip probability while it passes.
+     - high
+     - The clip flag travels through the taps, the window includes the taps, ``tap_clip`` forces the range's weight to zero, and all-zero weights fall back to ``fallback_range``.
+     - Bench run ``test=clip``: cases ``clip_isolated`` and ``clip_burst`` compared with the model, in which no output contains a clipped sample at nonzero weight.
+   * - DR7
+     - The LMS keeps updating on clipped samples, so a 100-sample burst on the reference range moves a coefficient as far as about 40,000 normal steps.
+     - medium
+     - No update while the reference sample or a sample in the range's taps is clipped.
+     - Bench run ``test=clip_ref``: a burst on the reference range, after which the other ranges' coefficients equal the model's, which leaves them unchanged across the burst.
+   * - DR8
+     - An average of 14 um2 a cell leaves 4.5 um2 for each non-flop cell once 2,500 scan flops of 69 um2 are counted, so the partition starts at 59%, not 53%, and a 140 um top strip at 51%.
+     - high
+     - Outlines reset from the first synthesis of each level (specification, Floorplan).
+     - First synthesis area of each level and the utilization script on the floorplan database (``runs/``).
+   * - DR9
+     - With 4.0 ns of insertion and the output delay counted from the clock pin, ``out_*`` misses by 0.5 ns and ``core_rst_n`` hold fails.
+     - medium
+     - The case does not apply as stated, because the port budgets count from the mean clock arrival at the port registers (the channelizer is balanced to the same root). The insertion split was still lowered to about 1.2 ns in the top and 2.2 ns in a partition to cut OCV on skew.
+     - Sign-off timing port items in mode ``func`` at both corners, flat timing across the hierarchy and the insertion and skew script. These need the routed levels and have not run yet.
+   * - DR10
+     - The SRAM read path has 0.8 ns left, not 1.3 ns, after 5% OCV, flop setup and uncertainty, and the 0.7 ns skew allowance could take all of it.
+     - medium
+     - Each macro's clock pin and its 32 capture flops hang on one leaf group (0.2 ns local skew at most). The read data is captured with no logic before the flops.
+     - Placed timing of the ``B_DOUT`` paths at the slow corner (``runs/``), then the routed report once the clock tree is built.
