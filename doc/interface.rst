@@ -51,7 +51,7 @@ Top ports
    * - ``ring_rst_n``
      - in
      - ``ring_clk``
-     - Ring reset, active low, synchronous to ``ring_clk``
+     - Ring reset, active low, synchronous to ``ring_clk``. It is registered at its pin, so the node enters and leaves reset one ``ring_clk`` cycle after the pin does. A byte that arrives in the first cycle after ``ring_rst_n`` rises is discarded, and a frame must start in the cycle after that or later.
    * - ``ring_in_data[7:0]``, ``ring_in_valid``
      - in
      - ``ring_clk``
@@ -294,8 +294,10 @@ Outcomes where requests meet
      - The frames in flight in the node are lost; ``ring_out_valid`` is low until new bytes have passed through. A request already handed to the core is completed there but not answered. Core registers keep their values.
    * - Reading ``RANGE_STATUS`` while the slip flag is being set
      - The read returns the value before or after the change; a slip in the same cycle as a write 1 to clear leaves the flag set.
-   * - ``ref_select`` or ``REF_DELAY`` changed while streaming
-     - Takes effect for the samples that enter the reference delay line after the write, so the error units see the new reference after the delay. The coefficients keep adapting; the change can cause a transient.
+   * - ``ref_select`` changed while streaming
+     - Takes effect for the words that enter the reference history after the write, so the error units see the new range once those words reach the read point. The coefficients keep adapting, and the change can cause a transient.
+   * - ``REF_DELAY`` changed while streaming
+     - The read point of the reference history moves at once, so the next error uses the word at the new delay. Words already in the history are reused or skipped.
    * - ``lane_enable`` changed while streaming
      - Takes effect at the next sample that reaches the weights. A disabled lane keeps streaming and re-centring; only its weight is zero and its coefficients are frozen.
    * - ``mu``, ``coarse_shift`` or ``freeze`` changed while streaming

@@ -3,7 +3,7 @@
 package grc_pkg;
 
   // equalizer size and adaptation delay in samples
-  localparam int EQ_TAPS = 16;
+  localparam int EQ_TAPS = 12;
   localparam int LMS_DELAY = 7;
 
   // lookahead depth in samples
