@@ -15,7 +15,7 @@ Notation
 
 - ``sat_n(a)`` limits ``a`` to the range of an n-bit two's complement number.
 - ``a >>> n`` is an arithmetic shift right (rounding towards minus infinity).
-- ``T`` is the number of equalizer taps, the parameter ``TAPS`` of ``grc_equalizer`` (16).
+- ``T`` is the number of equalizer taps, the parameter ``TAPS`` of ``grc_equalizer`` (12, set from the first synthesis, see Size).
 - ``D`` is the adaptation delay in samples, ``LMS_DELAY`` = 7.
 - A lane word has a clip flag ``clip(w)`` and a 15-bit value ``v(w)``. The zero word has both zero.
 
@@ -104,3 +104,291 @@ The combined sample is::
     out(t) = sat_24((w_0 y_0(t) + w_1 y_1(t) + w_2 y_2(t) + w_3 y_3(t)) >>> 11)
 
 ``out_valid`` is asserted once for each sample ``t >= 2048``. A range whose weight is zero contributes nothing, so a clipped sample in a range's taps never reaches the output at a nonzero weight.
+
+Lane FIFO
+---------
+
+Each lane is registered on ``adc_clk`` by its capture flops and written into a 16-entry FIFO, one sample per ``adc_clk`` cycle. The write and read pointers are 5-bit Gray counters, and each crosses to the other side through a two-stage synchronizer. The read side pops one entry on each sample tick, that is every second ``core_clk`` cycle, so in steady state the fill only moves by the phase between the two clocks.
+
+Fill as seen from each side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides see the other pointer late. You need these two lags to place the start level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - side
+     - lag of the other pointer
+     - effect on the fill it sees
+   * - read (``core_clk``)
+     - 1 to 2 cycles, 3 with a late-resolving first stage
+     - at most 1 sample too low (2 with a late-resolving first stage)
+   * - write (``adc_clk``)
+     - up to 3 ``adc_clk`` cycles
+     - at most 3 samples too high
+
+Let F be the true fill just before a pop. A pop and a write alternate, so the write side checks for a full FIFO at a true fill of F - 1.
+
+- The read side finds the FIFO empty only if F - 1 is 0 or less, so F must be at least 2.
+- The write side finds the FIFO full only if F - 1 + 3 reaches 16, so F must be at most 13.
+
+The safe range of F is therefore 2 to 13. With 8 entries it would be 2 to 5, which leaves no room for the spread of the start path and for phase drift. This is why the FIFO has 16 entries.
+
+Start
+~~~~~
+
+The lane is captured whenever the core is out of reset. While the registered ``stream_run`` is low, the read side discards the oldest entry in every cycle in which the visible fill exceeds the start level of 7. ``lane_ready`` is asserted while the visible fill is 7 or more.
+
+Discarding holds the visible fill at 7, or at 8 for the one cycle after a write becomes visible. With at most one sample in flight, the true fill is 7 to 9 when the registered ``stream_run`` rises. Discarding then stops. If the first ``stream_tick`` arrives at the partition pins in the same cycle as ``stream_run`` or in the next one, the first pop finds F = 7 to 10, which is the middle of the safe range. It leaves 5 samples of margin below and 3 above for phase drift. Each further two cycles between ``stream_run`` and the first tick add one sample, and a delay of up to 6 cycles still keeps F within the safe range.
+
+Slip and re-centring
+~~~~~~~~~~~~~~~~~~~~
+
+A slip is one of the following events:
+
+- a tick finds the FIFO empty (visible fill 0),
+- the write side finds the FIFO full and drops the sample. This event crosses to ``core_clk`` as a toggle through a synchronizer and is seen 2 to 3 cycles later.
+
+A slip sets the sticky slip flag (``RANGE_STATUS`` bit 0 and ``lane_slip``), and the lane starts to re-centre on its own. The other partitions are not affected. While the lane re-centres, each tick pops nothing and x(t) is the zero word. The read side discards one entry per cycle while the visible fill exceeds 7, so an overfull FIFO drains to the start level. An empty one refills from the converter. At the first tick that finds a visible fill of 7 or 8, the lane pops again. That tick is the resume tick, and F is then 7 to 9, as at the start.
+
+The lane is holding at the slip tick, at every tick while it re-centres, and at the 2,048 ticks that start with the resume tick. At a holding tick, ``look_valid`` of that sample is low and its update request is ignored. ``RANGE_STATUS`` bit 2 shows the holding state. A slip while the lane holds restarts the sequence.
+
+A full slip loses the dropped samples and the entries that are discarded. An empty slip loses no sample, but the lane falls behind the other lanes by the number of zero words.
+
+Lane reset
+~~~~~~~~~~
+
+The registered copy of ``core_rst_n`` resets the core side synchronously. It also drives the lane's reset synchronizer, which asserts the lane reset at once and releases it on the second ``adc_clk`` edge after the core reset ends. In ``test_mode`` the synchronizer is bypassed.
+
+``core_rst_n`` must be low for at least 4 ``core_clk`` cycles at the partition pin. The first cycle registers the reset, which clears the write pointer and the full toggle asynchronously. The synchronizers of the write pointer and of the full toggle have no reset, so they need two more cycles to show the cleared values, and the full-event detector needs one more. A shorter reset lets the core side leave reset with a stale fill, which can discard entries or raise ``lane_ready`` falsely. The write side needs no extra length. Its read-pointer synchronizer takes up the cleared read pointer in the same two ``adc_clk`` edges that release the lane reset, and nothing is written before the release. If ``adc_clk`` is stopped, the lane stays in reset until two edges arrive, and the core side meanwhile sees an empty FIFO.
+
+Partition pipeline
+------------------
+
+Every partition input on ``core_clk`` is registered at its pin. T0 is the cycle in which the registered ``stream_tick`` of sample t is high. Every unit counts its stages from T0 through its own shift register of the tick, so the outputs of sample t depend only on ticks up to t. Ticks come every second cycle, so a register that loads once per sample holds its value for two cycles. In the table, a result is listed in the first cycle in which a register holds it, and a memory request or update in the cycle in which it is presented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - step for sample t (``TAPS`` = 12)
+   * - T0
+     - Pop, discard or slip decided. ``CLIP_LEVEL`` is sampled.
+   * - T0 + 1
+     - Popped entry
+   * - T0 + 2
+     - Lane word x(t) with its clip flag. An even sample is kept as the low half of its memory word. An odd sample is written with its even partner.
+   * - T0 + 3
+     - Memory read request for an even sample
+   * - T0 + 4
+     - ``B_DOUT`` valid
+   * - T0 + 5
+     - ``B_DOUT`` captured
+   * - T0 + 6
+     - ``look_data`` and ``look_valid`` at the pins (``LOOK_LATENCY`` = 6)
+   * - T0 + 8
+     - Equalizer input
+   * - T0 + 10
+     - d(t) at tap 0. Tap 2m and its coefficient enter multiplier m.
+   * - T0 + 11
+     - Tap 2m + 1 and its coefficient enter multiplier m. The update of sample t - 6 is presented to the coefficients.
+   * - T0 + 12, T0 + 13
+     - Products of the two taps
+   * - T0 + 15, T0 + 16
+     - Adder tree sums of the two taps
+   * - T0 + 16
+     - Sliding sums C(t) and P(t)
+   * - T0 + 17
+     - Sum of the two taps
+   * - T0 + 18
+     - Coarse shift. L(P(t)).
+   * - T0 + 19
+     - Saturation
+   * - T0 + 20
+     - ``eq_data``, ``est_clip``, ``est_snr`` and ``tap_clip`` at the pins (``EQ_LATENCY`` = 20). ``est_snr`` uses ``NOISE_FLOOR`` of cycle T0 + 19.
+   * - T0 + 22
+     - ``err_sign`` and ``err_valid`` of sample t at the pins (``ERR_RETURN`` = 2)
+   * - T0 + 23
+     - Request registered and presented to the coefficients
+
+The adder tree adds one level per cycle and serves both taps of each multiplier. A tree of 3 levels (``TAPS`` 12 to 16) is followed by separate shift and saturation stages. A tree of 4 levels (``TAPS`` 18 and 20) ends one cycle later and does both in one stage, so ``EQ_LATENCY`` is the same for every accepted ``TAPS``.
+
+Adaptation delay
+~~~~~~~~~~~~~~~~
+
+The request of sample u is presented in cycle T0(u) + 23, which is the second tap cycle of sample u + 6, and the coefficients change at the end of that cycle. Sample u + 6 has already taken its second tap in that cycle, so it still uses the old values. Sample u + 7 reads its coefficients in T0(u) + 24 and T0(u) + 25 and is the first to use the step. This meets ``LMS_DELAY`` = 7 exactly. The step of tap j uses d(u - j), which sits at history position j + 6 at that time, so the history holds ``TAPS`` + 6 samples. The update also needs ``look_valid`` of sample u, which travels with the history. ``mu`` and ``freeze`` are taken in the update cycle, so one request never sees a mixed setting.
+
+The loop from the ``eq_data`` register (T0 + 20) to the updated coefficient register (T0 + 24) takes 4 ``core_clk`` cycles, of which the top takes 2. The limit is 8.
+
+Lookahead order
+~~~~~~~~~~~~~~~
+
+The buffer holds 1,024 words of two samples in two macros, and word address bit 9 selects the macro. Samples 2k and 2k + 1 share word k mod 1,024. The word is read in T0 + 3 of sample 2k, which returns d(2k) and d(2k + 1), and it is overwritten with x(2k) and x(2k + 1) in T0 + 2 of sample 2k + 1. That is one cycle after the read, because the macro does not resolve a read and a write of the same address. The next read, of the following word, happens in the same cycle as this write, at a different address. Until 2,048 samples have been popped, the buffer is not filled, and ``look_data`` is the zero word whatever the macro returns.
+
+Register ring and crossing
+--------------------------
+
+The ring node works on ``ring_clk`` and registers every ring pin, ``ring_rst_n`` included. Each byte and each idle cycle enters a line of 15 registers and leaves through the output register, so it appears on ``ring_out_*`` exactly ``RING_LATENCY`` = 16 cycles after it was on ``ring_in_*``. The node counts the valid bytes that follow an idle cycle. A frame is complete when the idle cycle arrives after exactly eight bytes. Only a complete frame whose byte 0 carries ``NODE_ADDRESS`` is performed, and only its bytes 3 to 7 are replaced on the way out. For a write, bytes 3 to 6 leave as they came, which is the data written.
+
+Counting ring cycles from the cycle ``a`` in which byte 0 is on ``ring_in_data``, an access runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - ring cycle
+     - event
+   * - a to a+7
+     - Bytes 0 to 7 arrive. The header and write data are captured.
+   * - a+8
+     - Idle cycle on the pins.
+   * - a+9
+     - The node sees the idle after eight bytes and hands the request to the crossing, which raises its request line at the end of the cycle.
+   * - a+10 to a+17
+     - The crossing waits for an acknowledge with the current tag. Cycle a+17 is the deadline: an answer taken in that cycle is still used.
+   * - a+17
+     - The node loads the answer, or status 8'h02 with read data 0 if there is none, and the crossing withdraws an unanswered request.
+   * - a+16 to a+23
+     - Bytes 0 to 7 leave, with bytes 3 to 6 (read data) and byte 7 (status) replaced from a+19.
+
+A frame that is not followed by an idle cycle, or that has fewer than eight bytes, passes unchanged and is not performed. After a ring reset the node takes a frame only after it has seen an idle cycle, so a frame cut by the reset is never performed.
+
+Handshake
+~~~~~~~~~
+
+The crossing (``grc_ring_cdc``) has two lines, each passed through a two-stage ``grc_sync`` with a one-bit tag beside it. The ring side drives ``request_line`` and ``request_tag`` and holds the request (write flag, target, index, write data) in registers that change only when a new request is raised. The core side drives ``core_idle`` and ``core_tag`` and holds the answer (status and read data) in the same way. Held data is never synchronized. It is read only after the line or tag that qualifies it has passed the synchronizer, which takes at least one full period of the reading clock.
+
+In normal operation an access runs as follows:
+
+#. The ring side inverts ``request_tag``, loads the held request and raises ``request_line``.
+#. The core side sees ``request_line`` high with a tag that differs from ``core_tag``. It captures the held request, lowers ``core_idle`` and passes the request to ``grc_regs``.
+#. When ``grc_regs`` answers, the core side loads the held answer and sets ``core_tag`` to the request tag. One cycle later it raises ``core_idle`` again. Because the tag always changes one core cycle before the idle line rises, the ring side never sees idle together with an old tag.
+#. The ring side takes the answer when it sees ``core_idle`` high and ``core_tag`` equal to ``request_tag``, and lowers ``request_line``.
+
+The core side detects a new request by its tag, not by an edge of ``request_line``, so the next frame can raise its request one ring cycle after the previous answer was taken. Frames to this node can therefore follow each other with a single idle cycle between them.
+
+Deadline
+~~~~~~~~
+
+You can count on an answer before the deadline whenever the core is out of reset for the whole access. Counted from the start of ring cycle a+10, in core cycles of 8.333 ns, the slowest access (a partition that never acknowledges) takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - core cycles
+     - ns
+   * - ``request_line`` through the synchronizer, one cycle lost to metastability
+     - 3
+     - 25.0
+   * - request captured and passed to ``grc_regs``
+     - 1
+     - 33.3
+   * - configuration request registered onto the bus
+     - 1
+     - 41.7
+   * - bus time-out, 10 cycles after the request cycle
+     - 11
+     - 133.3
+   * - answer loaded and ``core_tag`` changed
+     - 1
+     - 141.7
+
+For the answer to be taken by the deadline, the first synchronizer stage must capture the new tag at the end of ring cycle a+15, which is 300 ns after the start of a+10. Allowing one ring cycle for metastability, the tag must change by 250 ns, so the slowest access leaves 108 ns of margin. A partition that acknowledges within its 8 cycles changes the tag by 125 ns. The bus time-out of 10 cycles is therefore the largest that fits, and a partition that answers later is reported as not accepted (8'h02).
+
+A write that is answered 8'h02 is never performed later. The core side performs a request only from its idle state, and it leaves that state only for a request that it can answer before the deadline. A request that arrives while the core is in reset is discarded when the reset ends (see Resets).
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words, the weight and blend stages, the held data of the crossing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - reset
+     - minimum length
+     - derivation
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - The top needs one cycle at the pin, because every top register resets on the edge after the registered copy falls. The partition registers the copy once more. Its lane reset synchronizers assert at once and release after two ``adc_clk`` edges. The pointer synchronizers of the lane FIFO must hold reset values before either side leaves reset, which takes three ``adc_clk`` periods (two stages and one cycle for metastability), or 6 core cycles. With the pin register and the partition port register that gives 8 cycles.
+   * - ``ring_rst_n``
+     - 1 ``ring_clk`` cycle
+     - Every ring register resets on the edge after the registered copy falls. The crossing needs no longer reset, because it waits for the core side after the reset (below).
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset stops streaming: ``stream_run`` falls, every partition and lane is reset, ``out_valid`` is low and ``out_data`` returns to 0. The top registers return to their reset values, and ``OUT_COUNT`` and the 2,048-tick count restart. The ring keeps forwarding every byte. Accesses that reach the core while it is in reset are answered 8'h02.
+
+When the reset ends, the core side of the crossing waits 3 cycles (``SETTLE_CYCLES``) so that the synchronizer shows a request line raised before the end of the reset. It then waits until ``request_line`` reads low, which drops any request that was already waiting. Then it adopts the ring's tag as ``core_tag`` and raises ``core_idle``. An access whose request is raised within about three core cycles of the end of the reset can therefore be answered 8'h02, and it is then not performed. Every later access is served normally. An access whose first byte arrives in the first ring cycle after the reset is served, because its request is raised 9 ring cycles later.
+
+A core reset leaves the held answer of the crossing in place, so an answer that the ring side has already taken is still returned.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset empties the node. The frames in flight are lost, and ``ring_out_valid`` stays low until bytes that arrived after the reset have passed through, which takes 16 cycles. The ring side of the crossing lowers ``request_line``. It then waits 3 cycles and until ``core_idle`` reads high before it adopts ``core_tag`` as its own tag, so it can never take an answer that was meant for a request from before the reset. A request that the core had already captured is completed in the core but not answered. Core registers keep their values.
+
+Top pipeline
+------------
+
+All top timing follows the sample tick. The stream controller raises ``stream_run`` at the end of the first cycle in which every lane enabled in ``lane_enable`` shows ``lane_ready`` at the partition pins (at once if no lane is enabled). The first ``stream_tick`` follows one cycle later, and then one every second cycle until the next core reset. A shift register of the tick gives each stage its enable.
+
+The table counts ``core_clk`` cycles from cycle c, in which the top drives ``stream_tick`` for sample t. The partition registers the tick, so its T0 is c+1, and ``grc_pkg`` gives the partition latencies from T0. A stage listed at cycle n registers its result at the end of cycle n and holds it for two cycles. Where ranges 0 and 1 and ranges 2 and 3 share a multiplier, both cycles are given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - event
+   * - c
+     - ``stream_tick`` at the partition pins
+   * - c+7
+     - d(t) and ``look_valid`` on the pins (T0 + ``LOOK_LATENCY``) and captured for all four ranges
+   * - c+8
+     - The word of range ``ref_select`` enters the reference history.
+   * - c+20
+     - History entry ``REF_DELAY`` + 5 (the word of sample t - RD) is read into the reference register.
+   * - c+21
+     - y(t), C(t), Q(t) and ``tap_clip`` on the pins (T0 + ``EQ_LATENCY``). Each error unit captures them together with the broadcast reference r(t) and ``look_valid`` delayed by 7 samples.
+   * - c+22
+     - The error unit forms e(t) and registers the update request. The weights register the four ranges at the centre.
+   * - c+23
+     - ``err_sign`` and ``err_valid`` on the partition pins, ``ERR_RETURN`` = 2 cycles after y(t). Raw weights formed.
+   * - c+24
+     - Sum S
+   * - c+25
+     - Leading one p and the normalized sum Sn
+   * - c+26 to c+33
+     - Reciprocal floor(2^31 / Sn) by a restoring divider, three quotient bits in the first stage and two in each of the others
+   * - c+34, c+35
+     - raw_k times the reciprocal, in two partial products
+   * - c+35, c+36
+     - Partial products added
+   * - c+36, c+37
+     - w_k shifted by p + 1 and limited, or the fallback weight when S = 0
+   * - c+23 to c+35
+     - y(t) delayed by seven registers of two cycles each
+   * - c+37, c+38
+     - w_k times y_k(t), in two partial products
+   * - c+38, c+39
+     - Partial products added
+   * - c+39, c+40
+     - Sums of ranges 0 and 1 and of ranges 2 and 3
+   * - c+41
+     - Total, shift by 11, ``sat_24``, and ``out_data`` loaded
+   * - c+42
+     - ``out_data`` and ``out_valid`` for sample t
+
+``out_valid`` is asserted for one cycle for each sample t >= 2048. The blend counts its own output strobes and starts ``out_valid`` at the 2,049th. Between samples ``out_data`` holds its value.
+
+``lane_enable`` is read in cycle c+22 by the weights and the error units, and ``clip_shift`` in cycle c+23. ``fallback_range`` is read in c+36 for ranges 0 and 1 and in c+37 for ranges 2 and 3. A change of ``ref_select`` applies to the words that enter the history after the write. A change of ``REF_DELAY`` moves the read point at once, so the error units can see a reference sample twice, or miss one, for each sample of change.
+
+The history, the weight stages and the blend stages capture once per sample, on gated clocks. The history gate opens in cycle c+8, and the weights and blend use one gate for each cycle of the beat. ``scan_en`` opens every gate during shift.
