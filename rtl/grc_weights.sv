@@ -31,8 +31,10 @@ module grc_weights (
   logic [15:0]      divisor;
   logic [4:0]       lead_q;
   logic             sum_zero;
+  logic [1:0]       fallback_q;
+  logic [1:0]       fallback_final;
   logic [3:0][19:0] raw_carry [RAW_CARRIES];
-  logic [5:0]       lead_carry [LEAD_CARRIES];
+  logic [7:0]       lead_carry [LEAD_CARRIES];
   logic [15:0]      divisor_q;
   logic [16:0]      reciprocal;
   logic [1:0][19:0] raw_upper;
@@ -124,6 +126,7 @@ module grc_weights (
     divisor_q <= divisor;
     lead_q <= lead;
     sum_zero <= raw_sum == '0;
+    fallback_q <= fallback_range;
   end
 
   // divide 2^31 by the divisor, three bits in the first stage and two in
@@ -188,9 +191,11 @@ module grc_weights (
     end
   end
 
-  // carry the leading one position and the zero flag
+  // carry the leading one position, the zero flag and the fallback range
+  // Sample the fallback range once per sample, so that a register write
+  // between the two halves of the beat never selects two ranges.
   always_ff @(posedge second_clk) begin
-    lead_carry[0] <= {sum_zero, lead_q};
+    lead_carry[0] <= {fallback_q, sum_zero, lead_q};
     for (int carry = 1; carry < LEAD_CARRIES; carry++) begin
       lead_carry[carry] <= lead_carry[carry-1];
     end
@@ -198,6 +203,7 @@ module grc_weights (
 
   assign zero_final = lead_carry[LEAD_CARRIES-1][5];
   assign lead_final = lead_carry[LEAD_CARRIES-1][4:0];
+  assign fallback_final = lead_carry[LEAD_CARRIES-1][7:6];
 
   // hold ranges 2 and 3 one cycle longer for the shared multipliers
   always_ff @(posedge second_clk) begin
@@ -256,7 +262,7 @@ module grc_weights (
 
     always_ff @(posedge limit_clk) begin
       if (zero_final) begin
-        weight_q <= (fallback_range == 2'(k)) ? 16'h8000 : 16'h0000;
+        weight_q <= (fallback_final == 2'(k)) ? 16'h8000 : 16'h0000;
       end else if (scaled_weight > 37'h8000) begin
         weight_q <= 16'h8000;
       end else begin
