@@ -3,3 +3,80 @@ design = "designs/grc_range.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[files]
+synth = "build/grc_range/results/ihp-sg13g2/grc_range/base/1_2_yosys.v"
+odb = "build/grc_range/results/ihp-sg13g2/grc_range/base/6_final.odb"
+gds = "build/grc_range/results/ihp-sg13g2/grc_range/base/6_final.gds"
+
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "adc_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "adc_data*"
+modes = ["func"]
+input_ns = [1.5, 15.167]
+against = "pin"
+
+[[timing.port]]
+name = "adc_ovr"
+modes = ["func"]
+input_ns = [1.5, 15.167]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grc_range.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grc_range.shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "lane reset, asserted at once by grc_reset_sync and released on adc_clk"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n"]
+reason = "test_mode bypasses the lane reset synchronizer, and the tester holds core_rst_n high through shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_capture.write_gray", "u_lane_capture.full_toggle", "u_lane_fifo.read_gray"]
+reason = "Gray pointers of the lane FIFO and the full toggle, each into a two-stage grc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_capture.storage*"]
+reason = "lane FIFO words, read only from entries that the synchronized write pointer has passed"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after synthesis, and the chains are stitched after placement"

@@ -1,0 +1,105 @@
+# PECTEN-GRC build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD := $(CURDIR)/build
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+stages = $(BUILD)/$(1)/stages
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+.PHONY: all flow ci-flow early check-floorplan clean-flow FORCE
+all: flow
+flow: grc_range-report pecten_grc-report
+
+# Stage bookkeeping
+# A stage's hash file is rewritten only when the content of its inputs changes, and its done marker follows the hash.
+# The checkout is laid anew each session while build/ survives, so dates alone would rerun every stage.
+define hash_inputs
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# $(1) level, $(2) stage, $(3) previous stage, $(4) inputs, $(5) commands
+define stage
+$(call stages,$(1))/$(2).sha256: $(4) $(if $(3),$(call stages,$(1))/$(3).sha256) FORCE
+	$$(hash_inputs)
+
+$(call stages,$(1))/$(2).done: $(call stages,$(1))/$(2).sha256 $(if $(3),$(call stages,$(1))/$(3).done)
+	@echo "== $(1) $(2)"
+	$(5)
+	@touch $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(call stages,$(1))/$(2).done
+endef
+
+FLOW_COMMON := flow/common/orfs.mk flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/scan_replace.tcl
+
+# grc_range
+RANGE_SYNTH := $(call design_files,designs/grc_range.json) designs/grc_range.json \
+	constraints/grc_range.func.sdc flow/grc_range/config.mk $(FLOW_COMMON)
+RANGE_FLOORPLAN := flow/grc_range/pins.tcl flow/grc_range/macros.tcl flow/grc_range/pdn.tcl
+RANGE_REPORT := flow/common/report_placed.tcl constraints/grc_range.func.sdc
+RANGE_VIEWS := flow/common/write_views.tcl constraints/grc_range.func.sdc
+
+$(eval $(call stage,grc_range,synth,,$(RANGE_SYNTH),\
+	$(call orfs,grc_range) do-yosys-canonicalize do-yosys do-1_synth && \
+	$(PYTHON) scripts/synth_cells.py $(call reports,grc_range)/synth_stat.txt))
+$(eval $(call stage,grc_range,floorplan,synth,$(RANGE_FLOORPLAN),\
+	$(call orfs,grc_range) do-floorplan))
+$(eval $(call stage,grc_range,place,floorplan,,\
+	$(call orfs,grc_range) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	do-3_place do-3_place.sdc do-3_6_place_repair_timing))
+$(eval $(call stage,grc_range,report,place,$(RANGE_REPORT),\
+	LEVEL=grc_range ODB=$(call results,grc_range)/3_6_place_repair_timing.odb SDC=constraints/grc_range.func.sdc \
+	OUT=$(BUILD)/grc_range/placed $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_placed.tcl))
+$(eval $(call stage,grc_range,views,place,$(RANGE_VIEWS),\
+	for corner in slow typ fast; do \
+	  CORNER=$$$$corner ODB=$(call results,grc_range)/3_6_place_repair_timing.odb SDC=constraints/grc_range.func.sdc \
+	  OUT=$(BUILD)/grc_range/views $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
+	done))
+
+# pecten_grc
+TOP_SYNTH := $(call design_files,design.json) design.json \
+	constraints/pecten_grc.func.sdc flow/pecten_grc/config.mk $(FLOW_COMMON)
+TOP_FLOORPLAN := flow/pecten_grc/pins.tcl flow/pecten_grc/macros.tcl flow/pecten_grc/pdn.tcl flow/pecten_grc/pdn_bridge.tcl
+TOP_REPORT := flow/common/report_placed.tcl constraints/pecten_grc.func.sdc
+
+$(eval $(call stage,pecten_grc,synth,,$(TOP_SYNTH) $(call stages,grc_range)/views.sha256,\
+	$(call orfs,pecten_grc) do-yosys-canonicalize do-yosys do-1_synth && \
+	$(PYTHON) scripts/synth_cells.py $(call reports,pecten_grc)/synth_stat.txt))
+$(call stages,pecten_grc)/synth.done: $(call stages,grc_range)/views.done
+$(eval $(call stage,pecten_grc,floorplan,synth,$(TOP_FLOORPLAN),\
+	$(call orfs,pecten_grc) do-floorplan))
+$(eval $(call stage,pecten_grc,place,floorplan,,\
+	$(call orfs,pecten_grc) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	do-3_place do-3_place.sdc do-3_6_place_repair_timing))
+$(eval $(call stage,pecten_grc,report,place,$(TOP_REPORT),\
+	LEVEL=pecten_grc ODB=$(call results,pecten_grc)/3_6_place_repair_timing.odb SDC=constraints/pecten_grc.func.sdc \
+	OUT=$(BUILD)/pecten_grc/placed VIEWS=$(BUILD)/grc_range/views \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_placed.tcl))
+
+# Checks
+# Run the partition through placement, then hold it to its constraints and floorplan targets.
+ci-flow: grc_range-report check-floorplan
+	signoff run signoff/grc_range.toml -j $(NUM_CORES) --early $(call results,grc_range)/3_6_place_repair_timing.odb --out $(BUILD)/signoff_early/grc_range
+
+check-floorplan: grc_range-place
+	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py \
+		--floorplan $(call results,grc_range)/2_floorplan.odb --placed $(call results,grc_range)/3_6_place_repair_timing.odb \
+		--config flow/grc_range/config.mk flow/common/orfs.mk
+
+early: ci-flow pecten_grc-synth
+	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) --early $(call results,pecten_grc)/1_2_yosys.v --out $(BUILD)/signoff_early/pecten_grc
+
+clean-flow:
+	rm -rf $(BUILD)/grc_range $(BUILD)/pecten_grc
+
+FORCE:

@@ -1,0 +1,76 @@
+{
+  "top": "grc_range",
+  "files": [
+    "rtl/grc_pkg.sv",
+    "rtl/grc_sync.sv",
+    "rtl/grc_reset_sync.sv",
+    "rtl/grc_clock_gate.sv",
+    "rtl/grc_sram_2p.sv",
+    "rtl/grc_lane_capture.sv",
+    "rtl/grc_lane_fifo.sv",
+    "rtl/grc_lookahead.sv",
+    "rtl/grc_estimator.sv",
+    "rtl/grc_equalizer.sv",
+    "rtl/grc_range_regs.sv",
+    "rtl/grc_range.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pecten_grc_tb",
+    "files": [
+      "rtl/grc_ring_node.sv",
+      "rtl/grc_ring_cdc.sv",
+      "rtl/grc_regs.sv",
+      "rtl/grc_stream_ctrl.sv",
+      "rtl/grc_reference.sv",
+      "rtl/grc_error_unit.sv",
+      "rtl/grc_weights.sv",
+      "rtl/grc_blend.sv",
+      "rtl/pecten_grc.sv",
+      "tb/pecten_grc_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_range0",
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/grc_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/grc_range/config.mk",
+    "sdc": [
+      "constraints/grc_range.func.sdc"
+    ]
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,47 @@
+# pecten_grc flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/orfs.mk
+
+export DESIGN_NAME = pecten_grc
+export DESIGN_NICKNAME = pecten_grc
+
+# Leave the partition's own source out, so that synthesis takes grc_range from its Liberty view.
+# The parameter TAPS on the source would not match the view's cell.
+export VERILOG_FILES := $(filter-out %/grc_range.sv,$(addprefix $(PROJECT_DIR)/,$(shell $(DESIGN_FILES) $(PROJECT_DIR)/design.json)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/pecten_grc.func.sdc
+
+# Partition views
+# The partition is read as a macro from the views of its placed database, one Liberty file a corner.
+VIEWS := $(PROJECT_DIR)/build/grc_range/views
+export ADDITIONAL_LEFS += $(VIEWS)/grc_range.lef
+export ADDITIONAL_LIBS += $(VIEWS)/grc_range_typ.lib
+export ADDITIONAL_TYP_LIBS += $(VIEWS)/grc_range_typ.lib
+export ADDITIONAL_SLOW_LIBS += $(VIEWS)/grc_range_slow.lib
+export ADDITIONAL_FAST_LIBS += $(VIEWS)/grc_range_fast.lib
+
+# Outline
+# Four partitions on a 982.8 um pitch (13 TopMetal1 strap pitches) leave 40.08 um channels.
+# A south band of 18.9 um holds the lane port buffers and a top strip of 200.34 um the shared logic.
+export PARTITION_WIDTH = 942.72
+export PARTITION_HEIGHT = 1375.92
+export PARTITION_PITCH = 982.80
+export SOUTH_BAND = 18.90
+export DIE_AREA = 0 0 3931.68 1610.28
+export CORE_AREA = 20.16 7.56 3911.52 1602.72
+
+# Floorplan
+export MAX_ROUTING_LAYER = TopMetal1
+export IO_CONSTRAINTS = $(FLOW_DIR)/pecten_grc/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/pecten_grc/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/pecten_grc/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pecten_grc/pdn_bridge.tcl
+# The macro placer still runs with every partition fixed and checks that the free cells fit.
+# Give it the partitions' keep-out of 4 um in place of its stock halo of 40 um.
+export RTLMP_ARGS = -halo_width 4 -halo_height 4 -target_util 0.9
+
+# Placement
+export PLACE_DENSITY = 0.50
+
+# Clock tree
+export POST_CTS_TCL = $(FLOW_DIR)/pecten_grc/cts.tcl
+export GRC_SDC = $(SDC_FILE)
