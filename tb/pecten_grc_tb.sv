@@ -1,0 +1,1278 @@
+// PECTEN-GRC top-level testbench
+
+module pecten_grc_tb;
+
+  import grc_pkg::*;
+
+  localparam int TAPS = EQ_TAPS;
+  localparam int MAX_SAMPLES = 65536;
+  localparam int MAX_OUTPUTS = 65536;
+  localparam int MAX_CONFIG = 256;
+  localparam int HISTORY = 64;
+  localparam int ERROR_LIMIT = 5;
+  localparam int FILL_TICKS = LOOK_DEPTH;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 1;
+  localparam int SWEEP_OFFSETS = 8 + RING_LATENCY;
+  localparam int OUTPUT_GAP_LIMIT = 2 * FILL_TICKS + 2000;
+  localparam real RING_PERIOD = 50.0;
+  localparam real RING_PHASE = 7.3;
+  localparam real RING_DRIVE_DELAY = 10.0;
+  localparam real LANE_DATA_DELAY = 8.0;
+  localparam real DRIFT_PPM = 100.0;
+
+  localparam int LANES_ZERO = 0;
+  localparam int LANES_CASE = 1;
+  localparam int LANES_RAMP = 2;
+
+  // pins
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic adc_clk [4];
+  logic [14:0] lane_word [4];
+  logic [7:0] ring_in_data = 8'h00;
+  logic ring_in_valid = 1'b0;
+  wire [23:0] out_data;
+  wire out_valid;
+  wire [7:0] ring_out_data;
+  wire ring_out_valid;
+  wire [23:0] scan_out;
+
+  pecten_grc dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .adc_clk0       (adc_clk[0]),
+    .adc_data0      (lane_word[0][13:0]),
+    .adc_ovr0       (lane_word[0][14]),
+    .adc_clk1       (adc_clk[1]),
+    .adc_data1      (lane_word[1][13:0]),
+    .adc_ovr1       (lane_word[1][14]),
+    .adc_clk2       (adc_clk[2]),
+    .adc_data2      (lane_word[2][13:0]),
+    .adc_ovr2       (lane_word[2][14]),
+    .adc_clk3       (adc_clk[3]),
+    .adc_data3      (lane_word[3][13:0]),
+    .adc_ovr3       (lane_word[3][14]),
+    .out_data       (out_data),
+    .out_valid      (out_valid),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (24'd0),
+    .scan_out       (scan_out)
+  );
+
+  // run state
+  string test_name = "workload";
+  int errors = 0;
+  real core_period = 8.333;
+  real lane_period [4];
+  real lane_phase [4];
+  bit lane_stopped [4];
+  bit clocks_ready = 1'b0;
+
+  // case data
+  string case_name = "";
+  logic [63:0] case_lanes [MAX_SAMPLES];
+  logic [47:0] case_config [MAX_CONFIG];
+  logic [31:0] case_out [MAX_OUTPUTS];
+  logic [19:0] case_coef [4 * TAPS];
+  logic [31:0] case_meta [8];
+  int sample_count = 0;
+  int expected_count = 0;
+  int expected_first = 0;
+  int preamble = 0;
+
+  // lane sources
+  int lane_source = LANES_ZERO;
+  int lane_edges [4];
+  int lane_base [4];
+
+  // core side monitor
+  int core_cycle = 0;
+  int out_count = 0;
+  logic [23:0] out_history [MAX_OUTPUTS];
+  int out_cycle [MAX_OUTPUTS];
+  bit core_armed = 1'b0;
+  bit cadence_armed = 1'b1;
+  int reset_low = 0;
+  int release_cycle = 0;
+  int last_valid_cycle = -1;
+  logic [23:0] held_data = 24'd0;
+
+  // ring monitor and master
+  int ring_cycle = 0;
+  bit ring_armed = 1'b0;
+  bit ring_kill_next = 1'b0;
+  logic [7:0] history_data [HISTORY];
+  bit history_valid [HISTORY];
+  bit history_alive [HISTORY];
+  bit history_checked [HISTORY];
+  int history_frame [HISTORY];
+  int history_position [HISTORY];
+  int next_frame = 0;
+  int tx_frame = -1;
+  int tx_position = 0;
+  bit frame_replaced [16];
+  logic [7:0] answer [16][5];
+  int answer_count [16];
+  bit ring_cut = 1'b0;
+  bit ring_busy = 1'b0;
+  int frames_sent = 0;
+
+  // register shadow, target by index
+  logic [31:0] shadow [5][64];
+
+  // report errors
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR at %0.3f us: %s", $realtime / 1000.0, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("%s: stopped after %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+      $error("pecten_grc_tb: %s failed", test_name);
+      $finish;
+    end
+  endfunction
+
+  task automatic delay_until(input real target);
+    if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
+  // core clock
+  initial begin : core_clock_source
+    real edge_time;
+    wait (clocks_ready);
+    edge_time = $realtime;
+    forever begin
+      delay_until(edge_time);
+      core_clk = 1'b1;
+      delay_until(edge_time + core_period / 2.0);
+      core_clk = 1'b0;
+      edge_time += core_period;
+    end
+  end
+
+  // ring clock
+  initial begin : ring_clock_source
+    real edge_time;
+    wait (clocks_ready);
+    edge_time = $realtime + RING_PHASE;
+    forever begin
+      delay_until(edge_time);
+      ring_clk = 1'b1;
+      delay_until(edge_time + RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      edge_time += RING_PERIOD;
+    end
+  end
+
+  // sample n of a lane
+  function automatic logic [14:0] lane_sample(input int lane, input int n);
+    if (lane_source == LANES_CASE) begin
+      if (n >= 0 && n < sample_count)
+        return case_lanes[n][16 * lane +: 15];
+      return 15'd0;
+    end
+    if (lane_source == LANES_RAMP)
+      return {1'b0, 14'(n + 4096 * lane)};
+    return 15'd0;
+  endfunction
+
+  // forwarded clocks and lane data
+  for (genvar k = 0; k < 4; k++) begin : lane
+    initial begin : clock_source
+      real edge_time;
+      adc_clk[k] = 1'b0;
+      wait (clocks_ready);
+      edge_time = $realtime + lane_phase[k];
+      forever begin
+        delay_until(edge_time);
+        if (!lane_stopped[k])
+          adc_clk[k] = 1'b1;
+        delay_until(edge_time + lane_period[k] / 2.0);
+        adc_clk[k] = 1'b0;
+        edge_time += lane_period[k];
+      end
+    end
+
+    // Change the data 8 ns after the edge, well outside the 1.6 ns pin window.
+    initial begin : data_source
+      lane_word[k] = 15'd0;
+      forever begin
+        @(posedge adc_clk[k]);
+        lane_edges[k] = lane_edges[k] + 1;
+        #(LANE_DATA_DELAY);
+        lane_word[k] = lane_sample(k, lane_edges[k] - lane_base[k]);
+      end
+    end
+  end
+
+  // output monitor
+  always @(negedge core_clk) begin
+    core_cycle = core_cycle + 1;
+    if (!core_rst_n) begin
+      reset_low = reset_low + 1;
+      release_cycle = core_cycle;
+      out_count = 0;
+      last_valid_cycle = -1;
+      held_data = 24'd0;
+
+      // The reset is registered at the pin, so allow two cycles before the outputs clear.
+      if (reset_low > 3) begin
+        core_armed = 1'b1;
+        if (out_valid !== 1'b0)
+          fail("out_valid asserted during core reset");
+        if (out_data !== 24'd0)
+          fail($sformatf("out_data %06h during core reset, reset value is 0", out_data));
+      end
+    end else begin
+      reset_low = 0;
+      if (core_armed) begin
+        if (out_valid === 1'b1) begin
+          if (last_valid_cycle == core_cycle - 1)
+            fail("out_valid asserted on two consecutive cycles");
+          if (cadence_armed && last_valid_cycle >= 0 && core_cycle - last_valid_cycle != 2)
+            fail($sformatf("output %0d came %0d cycles after the previous one", out_count, core_cycle - last_valid_cycle));
+          if (out_count == 0 && core_cycle - release_cycle < 2 * FILL_TICKS)
+            fail($sformatf("out_valid %0d cycles after core reset, before the lookahead can fill", core_cycle - release_cycle));
+          if (out_count < MAX_OUTPUTS) begin
+            out_history[out_count] = out_data;
+            out_cycle[out_count] = core_cycle;
+          end
+          out_count = out_count + 1;
+          last_valid_cycle = core_cycle;
+          held_data = out_data;
+          if (out_count % 2000 == 0)
+            $display("  %0d outputs at %0.1f us", out_count, $realtime / 1000.0);
+        end else if (out_valid !== 1'b0) begin
+          fail("out_valid unknown");
+        end else if (out_data !== held_data) begin
+          fail($sformatf("out_data changed from %06h to %06h without out_valid", held_data, out_data));
+          held_data = out_data;
+        end
+      end
+    end
+  end
+
+  // ring monitor
+  always @(negedge ring_clk) begin
+    int slot;
+    int old;
+    int frame;
+    slot = ring_cycle % HISTORY;
+    history_data[slot] = ring_in_data;
+    history_valid[slot] = ring_in_valid;
+    history_alive[slot] = ring_rst_n && !ring_kill_next;
+    history_checked[slot] = ring_armed;
+    history_frame[slot] = tx_frame;
+    history_position[slot] = tx_position;
+    ring_kill_next = 1'b0;
+
+    // The node registers ring_rst_n at its pin, so a reset acts one edge late and also discards the first byte after it.
+    if (!ring_rst_n) begin
+      for (int back = 0; back < RING_LATENCY - 1 && back <= ring_cycle; back++)
+        history_alive[(ring_cycle - back) % HISTORY] = 1'b0;
+      ring_kill_next = 1'b1;
+    end
+
+    if (ring_cycle >= RING_LATENCY) begin
+      old = (ring_cycle - RING_LATENCY) % HISTORY;
+      frame = history_frame[old];
+      if (history_checked[old]) begin
+        if (!history_alive[old] || !history_valid[old]) begin
+          if (ring_out_valid !== 1'b0)
+            fail($sformatf("ring_out_valid high at ring cycle %0d, expected an idle or cleared byte", ring_cycle));
+          else if (history_alive[old] && ring_out_data !== history_data[old])
+            fail($sformatf("idle ring byte changed to %02h", ring_out_data));
+        end else if (ring_out_valid !== 1'b1) begin
+          fail($sformatf("ring byte %0d of frame %0d missing after %0d ring cycles", history_position[old], frame, RING_LATENCY));
+        end else if (frame >= 0 && frame_replaced[frame % 16] && history_position[old] >= 3) begin
+          answer[frame % 16][history_position[old] - 3] = ring_out_data;
+          answer_count[frame % 16] = answer_count[frame % 16] + 1;
+        end else if (ring_out_data !== history_data[old]) begin
+          fail($sformatf("ring byte %0d of frame %0d changed from %02h to %02h", history_position[old], frame, history_data[old], ring_out_data));
+        end
+      end
+    end
+    ring_cycle = ring_cycle + 1;
+  end
+
+  // ring master
+  task automatic ring_idle();
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    tx_frame = -1;
+    tx_position = 0;
+  endtask
+
+  // Call with aligned set only at 10 ns after a ring edge, to drive the first byte at once.
+  task automatic ring_send(input logic [127:0] bytes, input int length, input bit replaced, input bit aligned, output int frame);
+    frame = next_frame;
+    next_frame++;
+    frames_sent++;
+    frame_replaced[frame % 16] = replaced;
+    answer_count[frame % 16] = 0;
+    ring_busy = 1'b1;
+    for (int i = 0; i < length; i++) begin
+      if (i > 0 || !aligned) begin
+        @(posedge ring_clk);
+        #(RING_DRIVE_DELAY);
+      end
+      if (ring_cut)
+        break;
+      tx_frame = frame;
+      tx_position = i;
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[127 - 8 * i -: 8];
+    end
+    if (!ring_cut) begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_DELAY);
+    end
+    ring_idle();
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY / 2.0);
+    ring_busy = 1'b0;
+  endtask
+
+  // wait for a free ring input, ending 10 ns after a ring edge
+  task automatic ring_wait_free();
+    do begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_DELAY);
+    end while (ring_busy);
+  endtask
+
+  task automatic ring_access(input bit write, input int target, input int index, input logic [31:0] data, input bit aligned,
+                             output bit returned, output logic [7:0] status, output logic [31:0] read_data);
+    logic [127:0] bytes;
+    int frame;
+    int deadline;
+    bytes = '0;
+    bytes[127 -: 64] = {write, NODE_ADDRESS, 8'(target), 8'(index), data, 8'h00};
+    ring_send(bytes, 8, 1'b1, aligned, frame);
+    deadline = ring_cycle + RING_LATENCY + 4;
+    while (answer_count[frame % 16] < 5 && ring_cycle < deadline)
+      @(negedge ring_clk);
+    returned = answer_count[frame % 16] == 5;
+    status = answer[frame % 16][4];
+    read_data = {answer[frame % 16][0], answer[frame % 16][1], answer[frame % 16][2], answer[frame % 16][3]};
+    if (returned && write && read_data !== data)
+      fail($sformatf("write of %08h to %0d.%0d returned %08h", data, target, index, read_data));
+    if (returned && !write && status != 8'h01 && read_data !== 32'd0)
+      fail($sformatf("read of %0d.%0d with status %02h returned %08h", target, index, status, read_data));
+  endtask
+
+  task automatic write_register(input int target, input int index, input logic [31:0] value, input logic [7:0] expected = 8'h01);
+    bit returned;
+    logic [7:0] status;
+    logic [31:0] echo;
+    ring_access(1'b1, target, index, value, 1'b0, returned, status, echo);
+    if (!returned)
+      fail($sformatf("write to %0d.%0d lost on the ring", target, index));
+    else if (status !== expected)
+      fail($sformatf("write to %0d.%0d answered %02h, expected %02h", target, index, status, expected));
+  endtask
+
+  task automatic read_register(input int target, input int index, output logic [31:0] value, input logic [7:0] expected = 8'h01);
+    bit returned;
+    logic [7:0] status;
+    ring_access(1'b0, target, index, 32'd0, 1'b0, returned, status, value);
+    if (!returned)
+      fail($sformatf("read of %0d.%0d lost on the ring", target, index));
+    else if (status !== expected)
+      fail($sformatf("read of %0d.%0d answered %02h, expected %02h", target, index, status, expected));
+  endtask
+
+  task automatic check_register(input int target, input int index, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    read_register(target, index, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %0d.%0d reads %08h, expected %08h under mask %08h", target, index, value, expected, mask));
+  endtask
+
+  // register map
+  function automatic bit register_exists(input int target, input int index);
+    if (target == 0)
+      return index <= 4;
+    if (target >= 1 && target <= 4)
+      return index <= 4 || (index >= 16 && index < 16 + TAPS);
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] writable_mask(input int target, input int index);
+    if (target == 0) begin
+      case (index)
+        1: return 32'h0000_733F;
+        2: return 32'h0000_001F;
+        default: return 32'd0;
+      endcase
+    end
+    case (index)
+      0: return 32'h0001_0F0F;
+      1: return 32'h0000_3FFF;
+      2: return 32'h0000_03FF;
+      default: return (index >= 16 && index < 16 + TAPS) ? 32'h0003_FFFF : 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(input int target, input int index);
+    if (target == 0) begin
+      case (index)
+        0: return BLOCK_ID;
+        1: return 32'h0000_000F;
+        2: return TAPS / 2;
+        default: return 32'd0;
+      endcase
+    end
+    case (index)
+      0: return 32'h0000_0A04;
+      1: return 32'd8064;
+      default: return (index == 16 + TAPS / 2) ? 32'h0000_8000 : 32'd0;
+    endcase
+  endfunction
+
+  // value read back after a write
+  function automatic logic [31:0] read_image(input int target, input int index, input logic [31:0] written);
+    if (target >= 1 && index >= 16)
+      return {{14{written[17]}}, written[17:0]};
+    return written & writable_mask(target, index);
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int target = 0; target < 5; target++)
+      for (int index = 0; index < 64; index++)
+        shadow[target][index] = read_image(target, index, reset_value(target, index));
+    shadow[0][0] = BLOCK_ID;
+  endfunction
+
+  // resets
+  task automatic core_reset(input int cycles);
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+  endtask
+
+  // Assert the ring reset 1 ns ahead of the master's drive point, so a frame in progress is cut cleanly.
+  task automatic ring_reset(input int cycles);
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY - 1.0);
+    ring_rst_n = 1'b0;
+    ring_cut = 1'b1;
+    repeat (cycles) @(posedge ring_clk);
+    #(RING_DRIVE_DELAY - 1.0);
+    ring_rst_n = 1'b1;
+    ring_cut = 1'b0;
+  endtask
+
+  task automatic reset_all();
+    fork
+      core_reset(CORE_RESET_CYCLES + 4);
+      ring_reset(RING_RESET_CYCLES + 2);
+    join
+    shadow_reset();
+    ring_armed = 1'b1;
+  endtask
+
+  // outputs
+  task automatic wait_outputs(input int count);
+    int seen;
+    int quiet;
+    seen = out_count;
+    quiet = 0;
+    while (out_count < count) begin
+      @(negedge core_clk);
+      if (out_count != seen) begin
+        seen = out_count;
+        quiet = 0;
+      end else begin
+        quiet++;
+        if (quiet > OUTPUT_GAP_LIMIT) begin
+          fail($sformatf("no output for %0d cycles, %0d of %0d seen", quiet, out_count, count));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // cases
+  function automatic bit file_present(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string stem;
+    stem = {"tests/cases/", name};
+    case_name = name;
+    foreach (case_meta[i])
+      case_meta[i] = 32'd0;
+    if (!file_present({stem, ".meta.hex"}) || !file_present({stem, ".lanes.hex"}) || !file_present({stem, ".cfg.hex"})
+        || !file_present({stem, ".out.hex"}) || !file_present({stem, ".coef.hex"})) begin
+      fail($sformatf("case %s is missing files under tests/cases", name));
+      return;
+    end
+    $readmemh({stem, ".meta.hex"}, case_meta);
+    $readmemh({stem, ".lanes.hex"}, case_lanes);
+    $readmemh({stem, ".cfg.hex"}, case_config);
+    $readmemh({stem, ".out.hex"}, case_out);
+    $readmemh({stem, ".coef.hex"}, case_coef);
+    sample_count = case_meta[0];
+    expected_count = case_meta[1];
+    expected_first = case_meta[2];
+    preamble = case_meta[4];
+    $display("case %s: %0d samples, %0d expected outputs, first nonzero %0d, preamble %0d", name, sample_count, expected_count, expected_first, preamble);
+    if (sample_count > MAX_SAMPLES || expected_count >= MAX_OUTPUTS || expected_first >= expected_count)
+      fail($sformatf("case %s does not fit the bench", name));
+    else if (case_out[expected_count] !== 32'hFFFF_FFFF)
+      fail($sformatf("case %s: out.hex does not end after %0d outputs", name, expected_count));
+    if (case_meta[3] != TAPS)
+      fail($sformatf("case %s is for %0d taps, the design has %0d", name, case_meta[3], TAPS));
+  endtask
+
+  // Restart the core on the case's sample 0. The preamble covers the samples lost in the reset.
+  task automatic start_case(input string name);
+    load_case(name);
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    lane_source = LANES_CASE;
+    for (int k = 0; k < 4; k++)
+      lane_base[k] = lane_edges[k] + 1;
+    repeat (CORE_RESET_CYCLES + 4) @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    shadow_reset();
+  endtask
+
+  task automatic apply_config();
+    int line;
+    logic [47:0] entry;
+    line = 0;
+    entry = case_config[0];
+    while (entry !== 48'hFFFF_FFFF_FFFF && line < MAX_CONFIG) begin
+      write_register(entry[47:40], entry[39:32], entry[31:0]);
+      shadow[entry[47:40] % 5][entry[39:32] % 64] = read_image(entry[47:40], entry[39:32], entry[31:0]);
+      line++;
+      entry = case_config[line];
+    end
+    $display("case %s: %0d configuration writes done at lane sample %0d", case_name, line, lane_edges[0] - lane_base[0]);
+    if (lane_edges[0] - lane_base[0] >= preamble)
+      fail($sformatf("configuration of %s ran past the preamble", case_name));
+  endtask
+
+  // Align at the first nonzero output and compare one-to-one up to a DUT output index.
+  task automatic compare_outputs(input int limit, output int compared);
+    int first;
+    int shift;
+    int mismatches;
+    compared = 0;
+    first = -1;
+    for (int i = 0; i < out_count && i < MAX_OUTPUTS; i++)
+      if (out_history[i] != 24'd0) begin
+        first = i;
+        break;
+      end
+    if (first < 0) begin
+      fail($sformatf("case %s: no nonzero output", case_name));
+      return;
+    end
+    shift = expected_first - first;
+    $display("case %s: first nonzero output %0d, model %0d, %0d samples dropped at the start", case_name, first, expected_first, shift);
+    if (shift < 0 || shift > 64) begin
+      fail($sformatf("case %s: outputs cannot be aligned with the model (shift %0d)", case_name, shift));
+      return;
+    end
+    mismatches = 0;
+    for (int i = first; i < limit && i < out_count && i + shift < expected_count; i++) begin
+      if (out_history[i] !== case_out[i + shift][23:0]) begin
+        mismatches++;
+        if (mismatches <= 3)
+          $display("  output %0d (model %0d, cycle %0d): %06h, expected %06h", i, i + shift, out_cycle[i], out_history[i], case_out[i + shift][23:0]);
+      end
+      compared++;
+    end
+    $display("case %s: %0d outputs compared, %0d mismatches", case_name, compared, mismatches);
+    if (mismatches > 0)
+      fail($sformatf("case %s: %0d of %0d outputs differ from the model", case_name, mismatches, compared));
+  endtask
+
+  task automatic compare_coefficients();
+    logic [31:0] value;
+    logic [31:0] expected;
+    int mismatches;
+    mismatches = 0;
+    for (int range = 0; range < 4; range++)
+      for (int j = 0; j < TAPS; j++) begin
+        read_register(range + 1, 16 + j, value);
+        expected = {{14{case_coef[range * TAPS + j][17]}}, case_coef[range * TAPS + j][17:0]};
+        if (value !== expected) begin
+          mismatches++;
+          if (mismatches <= 3)
+            $display("  range %0d COEF%0d: %08h, expected %08h", range, j, value, expected);
+        end
+      end
+    $display("case %s: %0d coefficients compared, %0d mismatches", case_name, 4 * TAPS, mismatches);
+    if (mismatches > 0)
+      fail($sformatf("case %s: %0d final coefficients differ from the model", case_name, mismatches));
+  endtask
+
+  task automatic run_case(input string name);
+    int compared;
+    lane_source = LANES_ZERO;
+    start_case(name);
+    apply_config();
+    wait_outputs(expected_count + 8);
+    compare_outputs(MAX_OUTPUTS, compared);
+    compare_coefficients();
+  endtask
+
+  // check OUT_COUNT against the outputs seen while the read was in flight
+  task automatic check_out_count();
+    int previous;
+    logic [31:0] value;
+    previous = out_count;
+    read_register(0, 4, value);
+    if (value < previous || value > out_count)
+      fail($sformatf("OUT_COUNT reads %0d, the bench saw %0d to %0d", value, previous, out_count));
+  endtask
+
+  // test workload
+  task automatic test_workload();
+    int compared;
+    int sustained;
+    real figure;
+    logic [31:0] status;
+    start_case("workload");
+    apply_config();
+    wait_outputs(expected_count + 8);
+    compare_outputs(MAX_OUTPUTS, compared);
+    if (compared < 4000)
+      fail($sformatf("only %0d outputs compared, 4000 needed", compared));
+
+    // measure the output rate
+    sustained = out_count < MAX_OUTPUTS ? out_count : MAX_OUTPUTS;
+    figure = real'(out_cycle[sustained - 1] - out_cycle[0]) / real'(sustained - 1);
+    $display("FIGURE core_cycles_per_output %0.4f", figure);
+
+    check_out_count();
+    read_register(0, 3, status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b1 || status[11:8] !== 4'd0)
+      fail($sformatf("STATUS %08h after the workload, expected running, filled and no slip", status));
+    compare_coefficients();
+  endtask
+
+  // test drift
+  function automatic int ramp_phase(input int index);
+    logic [23:0] value;
+    value = out_history[index];
+    return (int'(value[21:8]) - index) & 16383;
+  endfunction
+
+  task automatic test_drift();
+    int visit_lane [8];
+    int visit_start [8];
+    int visit_end [8];
+    int phase_of_lane [4];
+    bit phase_known [4];
+    int visit;
+    int lane;
+    int phase;
+    int distance;
+    logic [31:0] value;
+
+    lane_source = LANES_RAMP;
+    for (int v = 0; v < 8; v++)
+      visit_lane[v] = v % 4;
+
+    // disable every lane, so the output is the fallback range at unit weight
+    visit_start[0] = 0;
+    write_register(0, 1, 32'h0000_0000);
+    visit_end[0] = out_count;
+
+    // walk the fallback range
+    for (int v = 1; v < 8; v++) begin
+      wait_outputs(TAPS + 500 * v);
+      $display("fallback_range %0d at output %0d", visit_lane[v], out_count);
+      visit_start[v] = out_count;
+      write_register(0, 1, visit_lane[v] << 8);
+      visit_end[v] = out_count;
+    end
+    wait_outputs(TAPS + 4000);
+
+    // check every visible sequence
+    foreach (phase_known[k])
+      phase_known[k] = 1'b0;
+    visit = 0;
+    for (int i = TAPS; i < out_count && i < MAX_OUTPUTS; i++) begin
+      if (out_history[i][7:0] != 8'd0 || out_history[i][23:22] == 2'b01 || out_history[i][23:22] == 2'b10) begin
+        fail($sformatf("output %0d is %06h, not a lane sample at unit weight", i, out_history[i]));
+        break;
+      end
+      phase = ramp_phase(i);
+      lane = visit_lane[visit];
+      if (!phase_known[lane]) begin
+        phase_known[lane] = 1'b1;
+        phase_of_lane[lane] = phase;
+      end else if (phase != phase_of_lane[lane]) begin
+        if (visit < 7 && i >= visit_start[visit + 1]) begin
+          visit++;
+          lane = visit_lane[visit];
+          if (!phase_known[lane]) begin
+            phase_known[lane] = 1'b1;
+            phase_of_lane[lane] = phase;
+            distance = (phase - phase_of_lane[0] - 4096 * lane) & 16383;
+            if (distance > 64 && distance < 16384 - 64)
+              fail($sformatf("output %0d (%06h) after fallback_range %0d is not a sample of lane %0d", i, out_history[i], lane, lane));
+          end else if (phase != phase_of_lane[lane]) begin
+            fail($sformatf("lane %0d lost or repeated %0d samples between visits (output %0d)", lane, ((phase - phase_of_lane[lane] + 8192) & 16383) - 8192, i));
+          end
+          if (i > visit_end[visit] + 64)
+            fail($sformatf("fallback_range %0d took effect at output %0d, written by %0d", lane, i, visit_end[visit]));
+        end else begin
+          fail($sformatf("lane %0d lost or repeated %0d samples at output %0d", lane, ((phase - phase_of_lane[lane] + 8192) & 16383) - 8192, i));
+          break;
+        end
+      end
+    end
+    if (visit != 7)
+      fail($sformatf("only %0d of 8 fallback visits seen", visit + 1));
+    for (int k = 1; k < 4; k++)
+      if (phase_known[k])
+        $display("lane %0d offset from lane 0: %0d samples", k, ((phase_of_lane[k] - phase_of_lane[0] - 4096 * k + 8192) & 16383) - 8192);
+
+    // no slip anywhere
+    for (int target = 1; target <= 4; target++)
+      check_register(target, 3, 32'h0000_0000, 32'h0000_0005);
+    read_register(0, 3, value);
+    if (value[11:8] !== 4'd0)
+      fail($sformatf("STATUS %08h shows a slip", value));
+  endtask
+
+  // test lane_stop
+  task automatic stop_lane(input int lane);
+    $display("stopping adc_clk%0d for 1 us at output %0d", lane, out_count);
+    lane_stopped[lane] = 1'b1;
+    #1000;
+    lane_stopped[lane] = 1'b0;
+  endtask
+
+  task automatic test_lane_stop();
+    int compared;
+    int stop_at;
+    int limit;
+    logic [31:0] value;
+    start_case("lane_off");
+    apply_config();
+
+    // stop lane 3 in mid-traffic
+    stop_at = expected_first + (expected_count - expected_first) / 4;
+    wait_outputs(stop_at);
+    stop_lane(3);
+    #1000;
+    read_register(4, 3, value);
+    if (value[0] !== 1'b1 || value[2] !== 1'b1)
+      fail($sformatf("RANGE_STATUS of lane 3 reads %08h after its clock stopped, expected slip and holding", value));
+    read_register(0, 3, value);
+    if (value[11:8] !== 4'b1000)
+      fail($sformatf("STATUS %08h, expected the slip of lane 3 alone", value));
+
+    // clear the slip flag
+    write_register(4, 3, 32'h0000_0000);
+    check_register(4, 3, 32'h0000_0001, 32'h0000_0001);
+    write_register(4, 3, 32'h0000_0001);
+    check_register(4, 3, 32'h0000_0000, 32'h0000_0001);
+    for (int target = 1; target <= 3; target++)
+      check_register(target, 3, 32'h0000_0000, 32'h0000_0005);
+
+    // compare the whole case
+    wait_outputs(expected_count + 8);
+    limit = out_count;
+    compare_outputs(limit, compared);
+    compare_coefficients();
+
+    // enable lane 3 in mid-traffic
+    read_register(0, 1, value);
+    $display("enabling lane 3 at output %0d", out_count);
+    write_register(0, 1, value | 32'h0000_0008);
+    wait_outputs(out_count + 600);
+    check_register(4, 3, 32'h0000_0000, 32'h0000_0001);
+  endtask
+
+  // register lists for the reset tests
+  function automatic int plain_target(input int pick);
+    return pick < 2 ? 0 : 1 + (pick - 2) / 3;
+  endfunction
+
+  function automatic int plain_index(input int pick);
+    return pick < 2 ? 1 + pick : (pick - 2) % 3;
+  endfunction
+
+  function automatic logic [31:0] fresh_value(input int target, input int index, input logic [31:0] avoid);
+    logic [31:0] mask;
+    logic [31:0] value;
+    mask = writable_mask(target, index);
+    value = $urandom() & mask;
+    for (int attempt = 0; attempt < 8 && (value == avoid || value == read_image(target, index, reset_value(target, index))); attempt++)
+      value = $urandom() & mask;
+    if (value == avoid || value == read_image(target, index, reset_value(target, index)))
+      value = (avoid ^ 32'h1) & mask;
+    return value;
+  endfunction
+
+  task automatic randomize_registers();
+    logic [31:0] value;
+    for (int pick = 0; pick < 14; pick++) begin
+      value = fresh_value(plain_target(pick), plain_index(pick), shadow[plain_target(pick)][plain_index(pick)]);
+      write_register(plain_target(pick), plain_index(pick), value);
+      shadow[plain_target(pick)][plain_index(pick)] = value;
+    end
+    for (int target = 1; target <= 4; target++)
+      write_register(target, 16 + $urandom_range(TAPS - 1), $urandom());
+  endtask
+
+  task automatic check_plain_registers(input string when);
+    for (int pick = 0; pick < 14; pick++)
+      check_register(plain_target(pick), plain_index(pick), shadow[plain_target(pick)][plain_index(pick)]);
+    $display("registers hold their expected values %s", when);
+  endtask
+
+  task automatic check_reset_values();
+    check_plain_registers("after core reset");
+    check_register(0, 0, BLOCK_ID);
+    check_register(0, 4, 32'd0);
+    for (int target = 1; target <= 4; target++) begin
+      check_register(target, 16 + TAPS / 2, 32'h0000_8000);
+      check_register(target, 16, 32'd0);
+    end
+  endtask
+
+  // judge a write after a reset: performed, not performed, or either
+  task automatic judge_write(input string name, input int target, input int index, input logic [31:0] written,
+                             input logic [31:0] previous, input bit returned, input logic [7:0] status,
+                             input bit reset_after, input bit lost_allowed);
+    logic [31:0] value;
+    read_register(target, index, value);
+    if (!returned) begin
+      if (!lost_allowed)
+        fail($sformatf("%s to %0d.%0d lost on the ring", name, target, index));
+      else if (value !== written && value !== previous)
+        fail($sformatf("%s lost, register %0d.%0d reads %08h, neither %08h nor %08h", name, target, index, value, written, previous));
+    end else if (status == 8'h01) begin
+      if (value !== written && !(reset_after && value === previous))
+        fail($sformatf("%s answered 01, register %0d.%0d reads %08h, expected %08h", name, target, index, value, written));
+    end else if (status == 8'h02) begin
+      if (value !== previous)
+        fail($sformatf("%s answered 02 was performed, register %0d.%0d reads %08h, expected %08h", name, target, index, value, previous));
+    end else
+      fail($sformatf("%s answered %02h", name, status));
+    shadow[target][index] = value;
+  endtask
+
+  // tests reset_core, reset_ring, reset_both
+  task automatic test_reset(input bit core, input bit ring);
+    int pick_a;
+    int pick_b;
+    int target_a, index_a, target_b, index_b;
+    logic [31:0] value_a, value_b, before_a, before_b;
+    bit returned_a, returned_b;
+    logic [7:0] status_a, status_b;
+    logic [31:0] echo;
+    int outcome [3];
+    int outputs_before;
+
+    lane_source = LANES_RAMP;
+    randomize_registers();
+    wait_outputs(64);
+    outputs_before = out_count;
+    foreach (outcome[i])
+      outcome[i] = 0;
+
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      pick_a = offset % 14;
+      pick_b = (offset + 5) % 14;
+      target_a = plain_target(pick_a);
+      index_a = plain_index(pick_a);
+      target_b = plain_target(pick_b);
+      index_b = plain_index(pick_b);
+      value_a = fresh_value(target_a, index_a, shadow[target_a][index_a]);
+      value_b = fresh_value(target_b, index_b, shadow[target_b][index_b]);
+      before_a = shadow[target_a][index_a];
+      before_b = shadow[target_b][index_b];
+      returned_b = 1'b0;
+      status_b = 8'h00;
+
+      fork
+        ring_access(1'b1, target_a, index_a, value_a, 1'b0, returned_a, status_a, echo);
+        begin
+          // reach byte (offset) of the frame, then a core phase that moves with the offset
+          repeat (offset + 1) @(posedge ring_clk);
+          if (core) begin
+            if (core && !ring)
+              repeat (offset % 6) @(posedge core_clk);
+            fork
+              core_reset(CORE_RESET_CYCLES);
+              if (ring)
+                ring_reset(RING_RESET_CYCLES);
+            join
+          end else
+            ring_reset(RING_RESET_CYCLES);
+
+          // access in the first ring cycle in which the node is out of reset
+          if (core) begin
+            shadow_reset();
+            before_b = shadow[target_b][index_b];
+          end
+          #1;
+          ring_wait_free();
+          ring_access(1'b1, target_b, index_b, value_b, 1'b1, returned_b, status_b, echo);
+        end
+      join
+
+      if (core)
+        before_a = read_image(target_a, index_a, reset_value(target_a, index_a));
+      judge_write("swept write", target_a, index_a, value_a, before_a, returned_a, status_a, core, ring);
+      judge_write("write after reset", target_b, index_b, value_b, before_b, returned_b, status_b, 1'b0, 1'b0);
+      outcome[!returned_a ? 2 : (status_a == 8'h01 ? 0 : 1)]++;
+      if (core && offset == 0)
+        check_reset_values();
+    end
+    $display("swept write outcomes: %0d performed, %0d not accepted, %0d lost", outcome[0], outcome[1], outcome[2]);
+
+    if (core) begin
+      check_reset_values();
+      $display("waiting for streaming to restart");
+      wait_outputs(200);
+    end else begin
+      check_plain_registers("after ring resets");
+      if (out_count < outputs_before + SWEEP_OFFSETS * 100)
+        fail($sformatf("streaming slowed during ring resets: %0d outputs", out_count - outputs_before));
+    end
+    check_out_count();
+  endtask
+
+  // test clip, clip_ref, lms
+  task automatic test_cases(input string names [4], input int count);
+    for (int i = 0; i < count; i++)
+      run_case(names[i]);
+  endtask
+
+  // test registers
+  task automatic check_all_reset_values();
+    logic [31:0] value;
+    check_register(0, 0, BLOCK_ID);
+    check_register(0, 1, 32'h0000_000F);
+    check_register(0, 2, TAPS / 2);
+    check_register(0, 4, 32'd0);
+    for (int target = 1; target <= 4; target++) begin
+      check_register(target, 0, 32'h0000_0A04);
+      check_register(target, 1, 32'd8064);
+      check_register(target, 2, 32'd0);
+      check_register(target, 4, 32'd0);
+      for (int j = 0; j < TAPS; j++)
+        check_register(target, 16 + j, j == TAPS / 2 ? 32'h0000_8000 : 32'd0);
+    end
+    $display("reset values checked");
+  endtask
+
+  task automatic check_rw(input int target, input int index);
+    logic [31:0] random_value;
+    random_value = $urandom();
+    write_register(target, index, 32'hFFFF_FFFF);
+    check_register(target, index, read_image(target, index, 32'hFFFF_FFFF));
+    write_register(target, index, 32'd0);
+    check_register(target, index, 32'd0);
+    write_register(target, index, random_value);
+    check_register(target, index, read_image(target, index, random_value));
+  endtask
+
+  task automatic send_foreign(input logic [7:0] head, input int target, input int index, input logic [31:0] data, input int length);
+    logic [127:0] bytes;
+    int frame;
+    bytes = '0;
+    bytes[127 -: 64] = {head, 8'(target), 8'(index), data, 8'h00};
+    ring_send(bytes, length, 1'b0, 1'b0, frame);
+    repeat (RING_LATENCY + 2) @(negedge ring_clk);
+  endtask
+
+  task automatic check_fallback(input int lane, output int phase);
+    int first;
+    write_register(0, 1, lane << 8);
+    wait_outputs(out_count + 80);
+    first = out_count - 40;
+    phase = ramp_phase(first);
+    for (int i = first; i < out_count; i++)
+      if (out_history[i][7:0] != 8'd0 || ramp_phase(i) != phase) begin
+        fail($sformatf("fallback_range %0d: output %0d is %06h, not a consecutive lane sample", lane, i, out_history[i]));
+        break;
+      end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] coefficient;
+    logic [31:0] frozen;
+    int phase [4];
+    int distance;
+    int low;
+
+    // status right after reset
+    read_register(0, 3, value);
+    if (value[31:16] !== 16'd0 || value[15:12] !== 4'd0 || value[11:8] !== 4'd0 || value[3:1] !== 3'd0)
+      fail($sformatf("STATUS %08h right after reset", value));
+    for (int target = 1; target <= 4; target++)
+      check_register(target, 3, 32'd0, 32'hFFFF_FFFD);
+
+    check_all_reset_values();
+
+    // read and write every RW field
+    check_rw(0, 1);
+    check_rw(0, 2);
+    for (int target = 1; target <= 4; target++)
+      for (int index = 0; index < 3; index++)
+        check_rw(target, index);
+    for (int target = 1; target <= 4; target++)
+      for (int j = 0; j < TAPS; j++)
+        write_register(target, 16 + j, {target[3:0], j[5:0], 8'h5A, target[1:0], j[3:0]} ^ 32'h0002_AAAA);
+    for (int target = 1; target <= 4; target++)
+      for (int j = 0; j < TAPS; j++)
+        check_register(target, 16 + j, read_image(target, 16 + j, {target[3:0], j[5:0], 8'h5A, target[1:0], j[3:0]} ^ 32'h0002_AAAA));
+    for (int target = 1; target <= 4; target++) begin
+      check_rw(target, 16);
+      check_rw(target, 16 + TAPS - 1);
+    end
+    $display("RW fields checked");
+
+    // read-only fields ignore writes
+    write_register(0, 0, 32'hFFFF_FFFF);
+    check_register(0, 0, BLOCK_ID);
+    read_register(0, 3, previous);
+    write_register(0, 3, ~previous);
+    check_register(0, 3, previous, 32'h0000_0FF3);
+    write_register(0, 4, 32'hFFFF_FFFF);
+    check_out_count();
+    for (int target = 1; target <= 4; target++) begin
+      write_register(target, 4, 32'hFFFF_FFFF);
+      check_register(target, 4, 32'd0);
+      write_register(target, 3, 32'hFFFF_FFFE);
+      check_register(target, 3, 32'd0, 32'hFFFF_FFF5);
+    end
+    $display("read-only fields checked");
+
+    // nonexistent targets and registers
+    write_register(0, 1, 32'h0000_0005);
+    write_register(0, 2, 32'h0000_0003);
+    write_register(1, 16, 32'h0000_1234);
+    for (int target = 1; target <= 4; target++)
+      write_register(target, 1, 100 * target);
+    begin
+      int top_index [4] = '{5, 8'h21, 8'h81, 8'hFF};
+      int range_index [5] = '{5, 15, 16 + TAPS, 8'h90, 8'hFF};
+      int bad_target [3] = '{5, 8'h81, 8'hFF};
+      foreach (top_index[i]) begin
+        read_register(0, top_index[i], value, 8'h03);
+        write_register(0, top_index[i], 32'hFFFF_FFFF, 8'h03);
+      end
+      for (int target = 1; target <= 4; target++)
+        foreach (range_index[i]) begin
+          read_register(target, range_index[i], value, 8'h03);
+          write_register(target, range_index[i], 32'hFFFF_FFFF, 8'h03);
+        end
+      foreach (bad_target[i]) begin
+        read_register(bad_target[i], 0, value, 8'h03);
+        write_register(bad_target[i], 1, 32'hFFFF_FFFF, 8'h03);
+        write_register(bad_target[i], 16, 32'hFFFF_FFFF, 8'h03);
+      end
+    end
+    check_register(0, 1, 32'h0000_0005);
+    check_register(0, 2, 32'h0000_0003);
+    check_register(1, 16, 32'h0000_1234);
+    for (int target = 1; target <= 4; target++)
+      check_register(target, 1, 100 * target);
+    $display("nonexistent targets and registers checked");
+
+    // frames for other nodes, and malformed frames
+    send_foreign({1'b1, 7'h2B}, 0, 1, 32'h0000_0003, 8);
+    send_foreign({1'b1, 7'h00}, 0, 1, 32'h0000_0003, 8);
+    send_foreign({1'b1, 7'h7F}, 0, 1, 32'h0000_0003, 8);
+    send_foreign({1'b0, 7'h2B}, 0, 0, 32'h0000_0000, 8);
+    send_foreign({1'b1, NODE_ADDRESS}, 0, 1, 32'h0000_0003, 5);
+    send_foreign({1'b1, NODE_ADDRESS}, 0, 1, 32'h0000_0003, 7);
+    send_foreign({1'b1, NODE_ADDRESS}, 0, 1, 32'h0000_0003, 9);
+    check_register(0, 1, 32'h0000_0005);
+    $display("foreign and malformed frames checked");
+
+    // slip flags and write 1 to clear
+    lane_source = LANES_RAMP;
+    for (int lane = 0; lane < 4; lane++) begin
+      stop_lane(lane);
+      #1000;
+      read_register(0, 3, value);
+      if (value[11:8] !== 4'(1 << lane))
+        fail($sformatf("STATUS %08h after stopping lane %0d", value, lane));
+      check_register(lane + 1, 3, 32'h0000_0001, 32'h0000_0001);
+      write_register(lane + 1, 3, 32'h0000_0000);
+      check_register(lane + 1, 3, 32'h0000_0001, 32'h0000_0001);
+      write_register(lane + 1, 3, 32'h0000_0001);
+      check_register(lane + 1, 3, 32'h0000_0000, 32'h0000_0001);
+    end
+    $display("slip flags checked");
+
+    // ring access during core reset
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    #1000;
+    read_register(0, 0, value, 8'h02);
+    write_register(0, 1, 32'h0000_0003, 8'h02);
+    write_register(2, 16, 32'h0000_0777, 8'h02);
+    #1000;
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    shadow_reset();
+    #1000;
+    check_register(0, 1, 32'h0000_000F);
+
+    // disable the lanes before the lookahead fills, so the coefficients stay at reset
+    write_register(0, 1, 32'h0000_0000);
+    check_register(2, 16, 32'd0);
+    check_register(1, 16, 32'd0);
+    check_register(1, 16 + TAPS / 2, 32'h0000_8000);
+    $display("access during core reset checked");
+
+    // every weight zero gives the fallback range
+    wait_outputs(16);
+    for (int lane = 0; lane < 4; lane++)
+      check_fallback(lane, phase[lane]);
+    for (int lane = 1; lane < 4; lane++) begin
+      distance = (phase[lane] - phase[0] - 4096 * lane) & 16383;
+      if (distance > 64 && distance < 16384 - 64)
+        fail($sformatf("fallback_range %0d shows no sample of lane %0d", lane, lane));
+    end
+    $display("fallback checked");
+
+    // ring write to a coefficient while adapting
+    write_register(0, 1, 32'h0000_000F);
+    wait_outputs(out_count + 400);
+    read_register(2, 16 + TAPS / 2, coefficient);
+    written = coefficient ^ 32'h0002_0000;
+    written = read_image(2, 16, written);
+    write_register(2, 16 + TAPS / 2, written);
+    write_register(2, 0, 32'h0001_0A04);
+    read_register(2, 16 + TAPS / 2, frozen);
+    distance = int'(frozen) - int'(written);
+    if (distance > 2048 || distance < -2048)
+      fail($sformatf("COEF%0d written %08h while adapting reads %08h after freeze", TAPS / 2, written, frozen));
+    wait_outputs(out_count + 200);
+    check_register(2, 16 + TAPS / 2, frozen);
+    read_register(3, 16 + TAPS / 2, value);
+    if (value === 32'h0000_8000)
+      fail("no adaptation seen in range 2, so the coefficient write was not tested against an update");
+    $display("coefficient write while adapting checked");
+    check_out_count();
+  endtask
+
+  // watchdog
+  initial begin : watchdog
+    real limit_us;
+    limit_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog expired after %0.0f us", limit_us));
+    $display("BENCH FAIL");
+    $error("pecten_grc_tb: watchdog");
+    $finish;
+  end
+
+  // main sequence
+  initial begin : main
+    int seed;
+    string names [4];
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int k = 0; k < 4; k++) begin
+      lane_period[k] = 2.0 * core_period;
+      lane_phase[k] = 3.0;
+      lane_stopped[k] = 1'b0;
+      lane_edges[k] = 0;
+      lane_base[k] = 0;
+    end
+    for (int slot = 0; slot < HISTORY; slot++)
+      history_checked[slot] = 1'b0;
+    for (int frame = 0; frame < 16; frame++) begin
+      answer_count[frame] = 0;
+      frame_replaced[frame] = 1'b0;
+    end
+
+    // Give each lane its own phase, two of them 0.1 ns either side of a core edge, and let them drift apart.
+    if (test_name == "drift") begin
+      lane_phase[0] = 2.0 * core_period - 0.1;
+      lane_phase[1] = 0.1;
+      lane_phase[2] = 0.5 * core_period;
+      lane_phase[3] = 1.37 * core_period;
+      for (int k = 0; k < 4; k++)
+        lane_period[k] = 2.0 * core_period * (1.0 + (k % 2 == 0 ? DRIFT_PPM : -DRIFT_PPM) * 1.0e-6);
+    end
+    $display("test %s: core period %0.3f ns, lane periods %0.6f %0.6f %0.6f %0.6f ns", test_name, core_period,
+             lane_period[0], lane_period[1], lane_period[2], lane_period[3]);
+    clocks_ready = 1'b1;
+    reset_all();
+
+    case (test_name)
+      "workload": test_workload();
+      "drift": test_drift();
+      "lane_stop": test_lane_stop();
+      "reset_core": test_reset(1'b1, 1'b0);
+      "reset_ring": test_reset(1'b0, 1'b1);
+      "reset_both": test_reset(1'b1, 1'b1);
+      "clip": begin
+        names = '{"clip_isolated", "clip_burst", "", ""};
+        test_cases(names, 2);
+      end
+      "clip_ref": begin
+        names = '{"clip_burst_ref", "", "", ""};
+        test_cases(names, 1);
+      end
+      "lms": begin
+        names = '{"lms_ref0", "lms_ref1", "lms_ref2", "lms_ref3"};
+        test_cases(names, 4);
+      end
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("test %s: %0d errors, %0.1f us simulated, %0d core cycles, %0d ring frames", test_name, errors,
+             $realtime / 1000.0, core_cycle, frames_sent);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("pecten_grc_tb: %s failed", test_name);
+    end
+    $finish;
+  end
+
+endmodule
