@@ -392,3 +392,257 @@ The table counts ``core_clk`` cycles from cycle c, in which the top drives ``str
 ``lane_enable`` is read in cycle c+22 by the weights and the error units, and ``clip_shift`` in cycle c+23. ``fallback_range`` is read in c+36 for ranges 0 and 1 and in c+37 for ranges 2 and 3. A change of ``ref_select`` applies to the words that enter the history after the write. A change of ``REF_DELAY`` moves the read point at once, so the error units can see a reference sample twice, or miss one, for each sample of change.
 
 The history, the weight stages and the blend stages capture once per sample, on gated clocks. The history gate opens in cycle c+8, and the weights and blend use one gate for each cycle of the beat. ``scan_en`` opens every gate during shift.
+
+Size
+----
+
+The equalizer's ``TAPS`` sets the partition's size. The first synthesis of each level (flat Yosys with read_slang and ``ABC_AREA`` = 1, cells counted without ABC buffers) gave the following counts. The equalizer's eight multipliers are most of the partition, so ``TAPS`` was set to 12, the accepted value nearest 17,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``TAPS``
+     - cells
+     - flops
+     - plan
+   * - ``grc_range``
+     - 16
+     - 30,886
+     - 2,575
+     - 17,000
+   * - ``grc_range``
+     - 12
+     - 25,050
+     - 2,254
+     - 17,000
+   * - ``pecten_grc`` (own logic)
+     - 12
+     - 23,479
+     - 4,076
+     - 14,000
+
+Both levels stay larger than the plan. The size limits of the specification (34,000 cells for the partition and 28,000 for the top, 1.5 times allowed) are met. The block holds about 124,000 placed cells, of which about 48,500 are unique.
+
+Floorplan
+---------
+
+The four partitions stand in a row along the south edge in lane order, each with its lane pins right above the lane's top pins, and the top's own logic lies in a strip along the north edge. The outlines below are derived from the synthesized area at the 53% start utilization, which is the area of the standard cells (scan flops and tie cells included, before repair and clock tree) and of the macros over the core area, measured on the floorplan database by ``scripts/check_floorplan.py``.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The start utilization is the area of the standard cells (scan flops and ties included, before repair and clock tree) and of the two SRAMs over the core area, measured on the floorplan database by ``scripts/check_floorplan.py``. At 53% the floorplan's 370,564 um2 of cells and 301,300 um2 of SRAM ask for a core of 1,268,000 um2.
+
+The width is set by the top, whose TopMetal1 straps (pitch 75.6 um) must continue the partitions' straps. A partition pitch of 13 strap pitches (982.8 um) with a channel of 40.08 um gives a width of 942.72 um, and the height follows from the core area. A pitch of 14 strap pitches would give a die of 2.8:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 942.72 x 1,375.92 um
+   * - core
+     - 4.80 to 937.92 um by 7.56 to 1,368.36 um
+   * - start utilization
+     - 52.9%
+   * - utilization after placement and repair
+     - 54.2%
+   * - SRAM strip
+     - both macros flush with the west core edge (x = 4.88 um, on the track grid); lower macro MX at y = 68.04 um, upper macro R0 at y = 389.34 um
+   * - lane band
+     - 60.5 um below the strip
+   * - pin channel between the macros
+     - 101.5 um
+   * - side channel east of the strip
+     - 247.5 um
+   * - macro keep-out
+     - 10 um placement blockage on every side but the west edge
+
+Pins are placed on Metal4. The 16 lane pins sit on the south edge at a pitch of 2.4 um, centred on the side channel (``adc_clk`` at x = 816.5 um, with 8 of its 15 bits to the west). The other 154 pins sit on the north edge at a pitch of 4.8 um, from west to east: configuration bus, scan pins, ``core_rst_n``, ``core_clk``, ``stream_run`` and ``stream_tick``, ``eq_data`` with ``err_sign`` and ``err_valid``, the estimates, and the lookahead with ``lane_ready`` and ``lane_slip``.
+
+Partition power grid
+~~~~~~~~~~~~~~~~~~~~
+
+Metal1 rails join TopMetal1 straps (2.2 um wide, pitch 75.6 um, offset 13.6 um from the core edge, north-south) by via stacks. The TopMetal1 straps are the partition's supply pins. Metal5 straps (2.2 um, pitch 37.8 um, east-west) run over each SRAM, land on its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and join the TopMetal1 straps. ``VDDARRAY!`` joins ``VDD``.
+
+Note that Metal5 straps across the whole core, as the plan has them, left the rails east of the SRAM strip unconnected (PDN-0179), so Metal5 is used over the macros only. The static drop of this grid has not been analysed yet.
+
+Die outline
+~~~~~~~~~~~
+
+The four partitions stand in lane order on a pitch of 982.8 um along the south edge, above a band of 18.9 um (five rows) for the lane port buffers. The top strip above them is 200.34 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3,931.68 x 1,610.28 um (2.44:1)
+   * - core
+     - 20.16 to 3,911.52 um by 7.56 to 1,602.72 um
+   * - partition k origin
+     - (20.16 + 982.8 k, 26.46) um
+   * - channels between partitions
+     - 40.08 um
+   * - area left to the top's cells
+     - 1,019,000 um2, 46% used at the floorplan (468,964 um2 with ties)
+   * - TopMetal1 straps
+     - pitch 75.6 um, offset 18.4 um from the core edge, so they lie on every partition's straps
+   * - signal routing
+     - Metal2 to TopMetal1 (TopMetal2 is the chip's)
+
+The partitions are placed at their exact origins. Their pitch is not a whole number of sites, so the Metal4 pins of partitions 1 and 3 lie half a track (0.24 um) off the top's Metal4 tracks.
+
+The top's TopMetal1 straps run over the partitions on their supply pins. The partition's abstract is written without its TopMetal1 obstruction, since its only TopMetal1 shapes are those pins. pdngen still stops the top's straps 3.15 um short of each partition, so a hook after the grid extends them to the partition edges (200 joints), and both supplies then pass ``check_power_grid``.
+
+Lane k's pins are on the south edge right below the partition's own lane pins. Each partition's scan pins are on the north edge above its west end. The ring pins and the top's scan chains are in the north-west, and ``core_clk``, ``core_rst_n`` and ``out_*`` are at the centre between partitions 1 and 2.
+
+Budgets
+-------
+
+The static IR-drop limit of 3% per rail is shared out as 1.5% in each level, because the drops of the two levels add. The top is analysed with feed points where the chip's TopMetal2 straps land on its TopMetal1 straps.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion limit of 4.6 ns from the ``core_clk`` pin to every flop and SRAM is split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+   * - top pin to each partition's ``core_clk`` pin
+     - 1.2 ns
+   * - partition pin to its flops and SRAMs
+     - 2.2 ns
+   * - top flops
+     - balanced to the same 3.4 ns
+   * - reserve
+     - 1.2 ns
+
+The skew limit of 0.7 ns across both levels is split as 0.25 ns inside a partition (of which each SRAM and its capture flops get 0.2 ns on one leaf group), 0.15 ns for the top's balance of its own flops against the partitions' mean insertion read from their views, and 0.3 ns for 5% OCV on the unshared part of the tree. The OCV share is the reason for keeping the insertion low: at 3.4 ns, early and late derates of 5% on an unshared 3 ns give 0.3 ns.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+The read data is captured by flops at the macro pins with no logic before them. On the placed partition at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 8.333
+   * - ``B_CLK`` to ``B_DOUT`` with the 5% late derate
+     - 6.929
+   * - scan flop setup
+     - 0.355
+   * - setup uncertainty
+     - 0.250
+   * - slack at ideal clocks
+     - 0.571
+
+The plan expected 0.8 ns with plain flops. With 0.2 ns of local skew between a macro's clock pin and its capture flops, 0.37 ns is left. The clock tree script does not yet put each macro and its capture flops on one leaf group.
+
+Lane window
+~~~~~~~~~~~
+
+At the top pins the data is valid from 1.6 ns before to 1.6 ns after the rising edge of ``adc_clk<k>``, which gives an input delay of 15.067 ns (max) and 1.6 ns (min) against the pin. The top's port buffers on the clock and on the data may differ by 0.1 ns, so the partition is held to 15.167 ns and 1.5 ns at its own pins.
+
+On the placed partition with an ideal ``adc_clk`` the capture has 0.451 ns of setup slack and 1.786 ns of hold slack. The forwarded clock's insertion (1.0 ns at most) adds to the setup slack and takes from the hold slack, which leaves at least 0.786 ns of hold.
+
+Port drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - driver
+     - load
+   * - clocks, both levels
+     - ``sg13g2_buf_8``
+     -
+   * - other inputs, both levels
+     - ``sg13g2_buf_4``
+     -
+   * - top outputs (``out_*``, ``ring_out_*``, ``scan_out``)
+     -
+     - 20 fF
+   * - partition outputs
+     -
+     - 10 fF
+
+The timing views of the partition are written without the clock drivers, because ``write_timing_model`` would count them into every arc.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port on ``core_clk`` is registered next to its pin. Of the 8.083 ns left after the setup uncertainty, the top gets 5.4 ns and the partition 2.68 ns, counted from the mean clock arrival at the partition's registers. The top's share covers its own clock-to-output, the route along the strip and down to the pin, or the route from the pin to its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay, ns
+     - output delay, ns
+     - placed slack, ns
+   * - ``core_clk`` inputs and outputs, scan chains 0 to 3
+     - func
+     - 0.0 to 5.4
+     - 0.0 to 5.4
+     - 1.78 in, 0.63 out
+   * - ``adc_data``, ``adc_ovr`` (against the pin)
+     - func
+     - 1.5 to 15.167
+     -
+     - 0.451 setup, 1.786 hold
+   * - scan chain 4 (``adc_clk``)
+     - func
+     - 0.0 to 5.4
+     - 0.0 to 5.4
+     -
+   * - every port
+     - shift
+     - 0.0 to 16.0
+     - 0.0 to 16.0
+     -
+
+The minimum of 0 means that the top must hold its data at a partition pin until the partition's mean clock arrival. That hold is repaired at the top against the partition's views.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (8.333 ns) with a hold false path, from clock to clock, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - crossing
+     - scheme
+   * - ``grc_range``
+     - write and read Gray pointers, full toggle
+     - synchroniser
+   * - ``grc_range``
+     - lane FIFO words
+     - qualified
+   * - ``grc_range``
+     - ``core_rst_n`` into the lane reset synchronizer
+     - reset (functional mode), other (shift mode, where ``test_mode`` bypasses it)
+   * - ``pecten_grc``
+     - ring request and acknowledge lines with their tags
+     - synchroniser
+   * - ``pecten_grc``
+     - held request frame and answer
+     - qualified
+
+In the flow SDC, ``test_mode`` is free, so the reset bypass makes ``core_rst_n`` a timed path into the lane FIFO words. It is bounded by the same crossing exception and vanishes in sign-off, where ``test_mode`` is held.
+
+At the top, ``scan_en`` and ``test_mode`` reach the partitions' ``adc_clk`` checks through their views. The flow SDC bounds them to one lane period with a hold false path. Sign-off holds both by case analysis, where that exception is not read.
