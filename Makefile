@@ -103,3 +103,21 @@ clean-flow:
 	rm -rf $(BUILD)/grc_range $(BUILD)/pecten_grc
 
 FORCE:
+
+# Tests
+# Judge the bench, its mutants and the lock at both levels, each run in a folder of its own.
+.PHONY: ci model check-model four-state bench-signoff
+ci: check-model four-state bench-signoff early
+
+model:
+	$(PYTHON) model/gen_cases.py
+
+check-model:
+	$(PYTHON) model/check_model.py
+
+four-state:
+	bash tests/four_state/run.sh
+
+bench-signoff:
+	signoff run signoff/grc_range.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/grc_range
+	signoff run signoff/pecten_grc.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/pecten_grc

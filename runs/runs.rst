@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and the setup uncertainty. Placed runs have ideal clocks. A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS, ns
+     - TNS, ns
+     - hold, ns
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R1
+     - 9bb5bb6 with ``TAPS`` = 16
+     - ``grc_range``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 30,886 cells, 424,950 um2 with scan flops
+     - ``r01_first_synthesis.rst``
+   * - R2
+     - 9bb5bb6
+     - ``grc_range``
+     - placement and repair
+     - -0.072
+     - -0.464
+     - 0.024
+     - -
+     - -
+     - die 942.72 x 1,375.92 um, 387,155 um2 of cells, 54.2%
+     - ``r02_first_placement.rst``
+   * - R3
+     - 9bb5bb6
+     - ``pecten_grc``
+     - placement and repair
+     - -8.821
+     - -1,905
+     - 0.284
+     - -
+     - -
+     - die 3,931.68 x 1,610.28 um, 493,600 um2 of own cells
+     - ``r02_first_placement.rst``
