@@ -298,14 +298,16 @@ You can count on an answer before the deadline whenever the core is out of reset
      - 1
      - 141.7
 
-For the answer to be taken by the deadline, the first synchronizer stage must capture the new tag at the end of ring cycle a+15, which is 300 ns after the start of a+10. Allowing one ring cycle for metastability, the tag must change by 250 ns, so the slowest access leaves 108 ns of margin. A partition that acknowledges within its 8 cycles changes the tag by 125 ns. The bus time-out of 10 cycles is therefore the largest that fits, and a partition that answers later is reported as not accepted (8'h02).
+For the answer to be taken by the deadline, the first synchronizer stage must capture the new tag at the end of ring cycle a+15, which is 300 ns after the start of a+10. Allowing one ring cycle for metastability, the tag must change by 250 ns, so the slowest access leaves 108 ns of margin.
+
+The request is registered once more in the top strip above the addressed partition, and the answer is registered there again on its way back, because a wire across the strip takes most of a cycle at the slow corner. A partition that acknowledges 8 cycles after the request reaches its pins is therefore seen by ``grc_regs`` 10 cycles after the request cycle, in the same cycle as the time-out, and the acknowledge wins. The bus time-out of 10 cycles is the shortest that accepts every answer in time, and a partition that answers later is reported as not accepted (8'h02).
 
 A write that is answered 8'h02 is never performed later. The core side performs a request only from its idle state, and it leaves that state only for a request that it can answer before the deadline. A request that arrives while the core is in reset is discarded when the reset ends (see Resets).
 
 Resets
 ------
 
-Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words, the weight and blend stages, the held data of the crossing).
+Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the weight and blend stages, the held data of the crossing).
 
 .. list-table::
    :header-rows: 1
@@ -351,47 +353,85 @@ The table counts ``core_clk`` cycles from cycle c, in which the top drives ``str
    * - c
      - ``stream_tick`` at the partition pins
    * - c+7
-     - d(t) and ``look_valid`` on the pins (T0 + ``LOOK_LATENCY``) and captured for all four ranges
+     - d(t) and ``look_valid`` on the pins (T0 + ``LOOK_LATENCY``) and captured for all four ranges. ``ref_select`` is sampled.
    * - c+8
      - The word of range ``ref_select`` enters the reference history.
+   * - c+18
+     - The read point, history entry ``REF_DELAY`` + 5, is sampled.
+   * - c+19
+     - In each group of eight history entries, the entry at the read point is selected.
    * - c+20
-     - History entry ``REF_DELAY`` + 5 (the word of sample t - RD) is read into the reference register.
+     - The group at the read point is selected, and the word of sample t - RD is in the reference register at the centre.
    * - c+21
      - y(t), C(t), Q(t) and ``tap_clip`` on the pins (T0 + ``EQ_LATENCY``). Each error unit captures them together with the broadcast reference r(t) and ``look_valid`` delayed by 7 samples.
    * - c+22
      - The error unit forms e(t) and registers the update request. The weights register the four ranges at the centre.
    * - c+23
-     - ``err_sign`` and ``err_valid`` on the partition pins, ``ERR_RETURN`` = 2 cycles after y(t). Raw weights formed.
+     - ``err_sign`` and ``err_valid`` on the partition pins, ``ERR_RETURN`` = 2 cycles after y(t). Clip factor cf_k.
    * - c+24
-     - Sum S
+     - cf_k times the mantissa of Q_k
    * - c+25
-     - Leading one p and the normalized sum Sn
-   * - c+26 to c+33
-     - Reciprocal floor(2^31 / Sn) by a restoring divider, three quotient bits in the first stage and two in each of the others
-   * - c+34, c+35
+     - Raw weights, shifted by the exponent of Q_k
+   * - c+26
+     - Sum S
+   * - c+27
+     - Leading one p
+   * - c+28
+     - Normalized sum Sn. ``fallback_range`` is sampled.
+   * - c+29 to c+45
+     - Reciprocal floor(2^31 / Sn) by a restoring divider, one quotient bit in each cycle
+   * - c+45, c+46
+     - raw_k loaded into the multiplier operand registers
+   * - c+46, c+47
      - raw_k times the reciprocal, in two partial products
-   * - c+35, c+36
+   * - c+47, c+48
      - Partial products added
-   * - c+36, c+37
-     - w_k shifted by p + 1 and limited, or the fallback weight when S = 0
-   * - c+23 to c+35
-     - y(t) delayed by seven registers of two cycles each
-   * - c+37, c+38
+   * - c+48, c+49
+     - Shift by p + 1
+   * - c+49, c+50
+     - w_k limited to 2^15, or the fallback weight when S = 0
+   * - c+23 to c+49
+     - y(t) delayed by fourteen registers of two cycles each
+   * - c+50, c+51
+     - w_k and y_k(t) loaded into the multiplier operand registers
+   * - c+51, c+52
      - w_k times y_k(t), in two partial products
-   * - c+38, c+39
+   * - c+52, c+53
      - Partial products added
-   * - c+39, c+40
+   * - c+53, c+54
      - Sums of ranges 0 and 1 and of ranges 2 and 3
-   * - c+41
+   * - c+55
      - Total, shift by 11, ``sat_24``, and ``out_data`` loaded
-   * - c+42
+   * - c+56
      - ``out_data`` and ``out_valid`` for sample t
 
 ``out_valid`` is asserted for one cycle for each sample t >= 2048. The blend counts its own output strobes and starts ``out_valid`` at the 2,049th. Between samples ``out_data`` holds its value.
 
-``lane_enable`` is read in cycle c+22 by the weights and the error units, and ``clip_shift`` in cycle c+23. ``fallback_range`` is read in c+36 for ranges 0 and 1 and in c+37 for ranges 2 and 3. A change of ``ref_select`` applies to the words that enter the history after the write. A change of ``REF_DELAY`` moves the read point at once, so the error units can see a reference sample twice, or miss one, for each sample of change.
+``lane_enable`` is read in cycle c+22 by the weights and the error units, ``clip_shift`` in cycle c+23 and ``fallback_range`` once in cycle c+28. A change of ``ref_select`` applies to the words whose select is sampled after the write. A change of ``REF_DELAY`` applies from the next read point sampled after the write, so the error units can see a reference sample twice, or miss one, for each sample of change. Because the read point is sampled once, a write never mixes the group of one delay with the entry of another.
 
-The history, the weight stages and the blend stages capture once per sample, on gated clocks. The history gate opens in cycle c+8, and the weights and blend use one gate for each cycle of the beat. ``scan_en`` opens every gate during shift.
+The history, the weight stages and the blend stages capture once per sample, on gated clocks. The history gate opens in cycle c+8, and the weights and blend use one gate for each cycle of the beat. Each error unit has its own capture gate, open in cycle c+21 and while ``core_rst_n`` is low. Separate gates also keep synthesis from merging the four copies of the reference register into one, which would place three of them far from their partitions. The operand registers of the shared multipliers load in every cycle, so the select between the two range pairs never lies on a multiplier path. ``scan_en`` opens every gate during shift.
+
+Placement
+~~~~~~~~~
+
+The top strip is 3.9 mm long, and a wire across it costs several nanoseconds at the slow corner. Every signal that crosses the strip therefore leaves a register and arrives at one with no logic in between, except where the table below gives the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - path
+     - registers
+   * - Reference select
+     - From ``grc_regs`` to a copy of ``ref_select`` in ``grc_reference``, sampled in cycle c+7
+   * - Reference broadcast
+     - From the reference register at the centre to the reference register of each error unit, placed above its partition
+   * - Configuration request
+     - From ``grc_regs`` at the west end to a request register above each partition, loaded only when that partition is addressed
+   * - Configuration answer
+     - From an answer register above each partition to ``grc_regs``, through a one-hot AND-OR with the addressed partition
+   * - Range estimates and y(t)
+     - From the error unit registers to the weight and blend registers at the centre
 
 Size
 ----

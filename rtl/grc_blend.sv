@@ -12,14 +12,15 @@ module grc_blend (
   output logic            out_valid
 );
 
-  localparam int DATA_DELAY = 7;
+  localparam int DATA_DELAY = 14;
 
   logic first_clk;
   logic second_clk;
 
   logic [3:0][19:0] data_line [DATA_DELAY];
-  logic [1:0][19:0] data_upper;
   logic             upper_turn;
+  logic signed [19:0] sample [2];
+  logic [15:0]        sample_weight [2];
   logic signed [28:0] lower_low [2];
   logic signed [28:0] lower_high [2];
   logic signed [28:0] upper_low [2];
@@ -57,28 +58,30 @@ module grc_blend (
     end
   end
 
-  // hold ranges 2 and 3 one cycle longer for the shared multipliers
-  always_ff @(posedge first_clk) begin
-    data_upper <= data_line[DATA_DELAY-1][3:2];
+  // register the multiplier operands
+  // Ranges 0 and 1 are loaded in the second cycle of the beat and ranges 2
+  // and 3 in the first, following the weights, so the beat select never
+  // reaches the multipliers.
+  assign upper_turn = phase_enable[1];
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      sample[pair] <= upper_turn ? data_line[DATA_DELAY-1][pair+2] : data_line[DATA_DELAY-1][pair];
+      sample_weight[pair] <= upper_turn ? weight[pair+2] : weight[pair];
+    end
   end
 
   // multiply in two halves of the weight
-  // Each multiplier serves ranges 0 and 1 in the first cycle of the beat and
-  // ranges 2 and 3 in the second, following the weights.
-  assign upper_turn = phase_enable[0];
-
   for (genvar pair = 0; pair < 2; pair++) begin : g_multiply
-    logic signed [19:0] sample;
     logic signed [8:0]  weight_low;
     logic signed [8:0]  weight_high;
     logic signed [28:0] low;
     logic signed [28:0] high;
 
-    assign sample = upper_turn ? data_upper[pair] : data_line[DATA_DELAY-1][pair];
-    assign weight_low = {1'b0, upper_turn ? weight[pair+2][7:0] : weight[pair][7:0]};
-    assign weight_high = {1'b0, upper_turn ? weight[pair+2][15:8] : weight[pair][15:8]};
-    assign low = sample * weight_low;
-    assign high = sample * weight_high;
+    assign weight_low = {1'b0, sample_weight[pair][7:0]};
+    assign weight_high = {1'b0, sample_weight[pair][15:8]};
+    assign low = sample[pair] * weight_low;
+    assign high = sample[pair] * weight_high;
 
     always_ff @(posedge second_clk) begin
       lower_low[pair] <= low;

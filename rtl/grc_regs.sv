@@ -49,8 +49,10 @@ module grc_regs
   localparam logic [31:0] CONTROL_RESET = 32'h0000_000F;
   localparam logic [4:0] REF_DELAY_RESET = 5'(EQ_TAPS / 2);
 
-  // A partition answers within 8 cycles of its request. The bus gives up
-  // after 10 so that the answer still meets the ring deadline.
+  // A partition answers within 8 cycles of its request, and the hops above
+  // each partition add one cycle each way, so its answer is seen at most 10
+  // cycles after the request. The bus gives up after 10, which still meets
+  // the ring deadline.
   localparam int BUS_TIMEOUT = 10;
 
   logic [31:0] control;
@@ -62,8 +64,10 @@ module grc_regs
   logic        range_target;
   logic [1:0]  range_number;
   logic        bus_busy;
-  logic [1:0]  bus_range;
+  logic [3:0]  bus_target;
   logic [3:0]  bus_timer;
+  logic        bus_answered;
+  logic [31:0] bus_rdata;
 
   assign lane_enable = control[3:0];
   assign ref_select = control[5:4];
@@ -91,6 +95,18 @@ module grc_regs
     endcase
   end
 
+  // take the answer of the addressed partition
+  // The answers arrive registered from the hop above each partition, so the
+  // selection is a one-hot AND-OR with no decoder on the long wires.
+  assign bus_answered = |(cfg_ack & bus_target);
+
+  always_comb begin
+    bus_rdata = '0;
+    for (int k = 0; k < 4; k++) begin
+      bus_rdata |= cfg_rdata[k] & {32{bus_target[k]}};
+    end
+  end
+
   // count output samples
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,7 +130,7 @@ module grc_regs
       cfg_addr <= '0;
       cfg_wdata <= '0;
       bus_busy <= 1'b0;
-      bus_range <= '0;
+      bus_target <= '0;
       bus_timer <= '0;
     end else begin
       answer_valid <= 1'b0;
@@ -140,7 +156,7 @@ module grc_regs
           cfg_addr <= request_index;
           cfg_wdata <= request_wdata;
           bus_busy <= 1'b1;
-          bus_range <= range_number;
+          bus_target <= 4'b0001 << range_number;
           bus_timer <= '0;
         end else begin
           answer_valid <= 1'b1;
@@ -151,10 +167,10 @@ module grc_regs
 
       if (bus_busy) begin
         bus_timer <= bus_timer + 4'd1;
-        if (cfg_ack[bus_range]) begin
+        if (bus_answered) begin
           answer_valid <= 1'b1;
           answer_status <= STATUS_DONE;
-          answer_rdata <= cfg_rdata[bus_range];
+          answer_rdata <= bus_rdata;
           bus_busy <= 1'b0;
         end else if (bus_timer == 4'(BUS_TIMEOUT)) begin
           answer_valid <= 1'b1;

@@ -42,7 +42,7 @@ module pecten_grc
   // the top drives its stream_tick.
   localparam int LOOK_STAGE = LOOK_LATENCY + 1;
   localparam int EQ_STAGE = EQ_LATENCY + 1;
-  localparam int OUTPUT_STAGE = EQ_STAGE + 20;
+  localparam int OUTPUT_STAGE = EQ_STAGE + 34;
   localparam int TICK_STAGES = OUTPUT_STAGE + 1;
 
   logic                   core_reset_n;
@@ -68,11 +68,19 @@ module pecten_grc
   logic [3:0]             err_sign;
   logic [3:0]             err_valid;
 
+  logic [3:0]             bus_sel;
+  logic                   bus_write;
+  logic                   bus_read;
+  logic [7:0]             bus_addr;
+  logic [31:0]            bus_wdata;
+  logic [3:0][31:0]       bus_rdata;
+  logic [3:0]             bus_ack;
+
   logic [3:0]             cfg_sel;
-  logic                   cfg_write;
-  logic                   cfg_read;
-  logic [7:0]             cfg_addr;
-  logic [31:0]            cfg_wdata;
+  logic [3:0]             cfg_write;
+  logic [3:0]             cfg_read;
+  logic [3:0][7:0]        cfg_addr;
+  logic [3:0][31:0]       cfg_wdata;
   logic [3:0][31:0]       cfg_rdata;
   logic [3:0]             cfg_ack;
 
@@ -145,10 +153,10 @@ module pecten_grc
     .err_sign(err_sign[0]),
     .err_valid(err_valid[0]),
     .cfg_sel(cfg_sel[0]),
-    .cfg_write(cfg_write),
-    .cfg_read(cfg_read),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[0]),
+    .cfg_read(cfg_read[0]),
+    .cfg_addr(cfg_addr[0]),
+    .cfg_wdata(cfg_wdata[0]),
     .cfg_rdata(cfg_rdata[0]),
     .cfg_ack(cfg_ack[0]),
     .scan_en(scan_en),
@@ -176,10 +184,10 @@ module pecten_grc
     .err_sign(err_sign[1]),
     .err_valid(err_valid[1]),
     .cfg_sel(cfg_sel[1]),
-    .cfg_write(cfg_write),
-    .cfg_read(cfg_read),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[1]),
+    .cfg_read(cfg_read[1]),
+    .cfg_addr(cfg_addr[1]),
+    .cfg_wdata(cfg_wdata[1]),
     .cfg_rdata(cfg_rdata[1]),
     .cfg_ack(cfg_ack[1]),
     .scan_en(scan_en),
@@ -207,10 +215,10 @@ module pecten_grc
     .err_sign(err_sign[2]),
     .err_valid(err_valid[2]),
     .cfg_sel(cfg_sel[2]),
-    .cfg_write(cfg_write),
-    .cfg_read(cfg_read),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[2]),
+    .cfg_read(cfg_read[2]),
+    .cfg_addr(cfg_addr[2]),
+    .cfg_wdata(cfg_wdata[2]),
     .cfg_rdata(cfg_rdata[2]),
     .cfg_ack(cfg_ack[2]),
     .scan_en(scan_en),
@@ -238,10 +246,10 @@ module pecten_grc
     .err_sign(err_sign[3]),
     .err_valid(err_valid[3]),
     .cfg_sel(cfg_sel[3]),
-    .cfg_write(cfg_write),
-    .cfg_read(cfg_read),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[3]),
+    .cfg_read(cfg_read[3]),
+    .cfg_addr(cfg_addr[3]),
+    .cfg_wdata(cfg_wdata[3]),
     .cfg_rdata(cfg_rdata[3]),
     .cfg_ack(cfg_ack[3]),
     .scan_en(scan_en),
@@ -277,6 +285,8 @@ module pecten_grc
     .scan_en(scan_en),
     .look_enable(tick_stage[LOOK_STAGE]),
     .shift_enable(tick_stage[LOOK_STAGE+1]),
+    .select_enable(tick_stage[EQ_STAGE-3]),
+    .group_enable(tick_stage[EQ_STAGE-2]),
     .tap_enable(tick_stage[EQ_STAGE-1]),
     .ref_select(ref_select),
     .ref_delay(ref_delay),
@@ -287,11 +297,12 @@ module pecten_grc
     .reference_valid(reference_valid)
   );
 
-  // error units, one above each partition
+  // error units and bus hops, one above each partition
   for (genvar k = 0; k < 4; k++) begin : g_error
     grc_error_unit u_error_unit (
       .clk(core_clk),
       .rst_n(core_reset_n),
+      .scan_en(scan_en),
       .look_enable(tick_stage[LOOK_STAGE]),
       .capture_enable(tick_stage[EQ_STAGE]),
       .return_enable(tick_stage[EQ_STAGE+ERR_RETURN-1]),
@@ -309,7 +320,21 @@ module pecten_grc
       .range_clip(range_clip[k]),
       .range_snr(range_snr[k]),
       .range_tap_clip(range_tap_clip[k]),
-      .range_valid(range_valid[k])
+      .range_valid(range_valid[k]),
+      .bus_sel(bus_sel[k]),
+      .bus_write(bus_write),
+      .bus_read(bus_read),
+      .bus_addr(bus_addr),
+      .bus_wdata(bus_wdata),
+      .bus_ack(bus_ack[k]),
+      .bus_rdata(bus_rdata[k]),
+      .cfg_sel(cfg_sel[k]),
+      .cfg_write(cfg_write[k]),
+      .cfg_read(cfg_read[k]),
+      .cfg_addr(cfg_addr[k]),
+      .cfg_wdata(cfg_wdata[k]),
+      .cfg_rdata(cfg_rdata[k]),
+      .cfg_ack(cfg_ack[k])
     );
   end
 
@@ -395,13 +420,13 @@ module pecten_grc
     .answer_valid(core_answer),
     .answer_status(core_answer_status),
     .answer_rdata(core_answer_rdata),
-    .cfg_sel(cfg_sel),
-    .cfg_write(cfg_write),
-    .cfg_read(cfg_read),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_rdata(cfg_rdata),
-    .cfg_ack(cfg_ack),
+    .cfg_sel(bus_sel),
+    .cfg_write(bus_write),
+    .cfg_read(bus_read),
+    .cfg_addr(bus_addr),
+    .cfg_wdata(bus_wdata),
+    .cfg_rdata(bus_rdata),
+    .cfg_ack(bus_ack),
     .stream_run(stream_run),
     .output_filled(output_filled),
     .lane_ready(lane_ready),
