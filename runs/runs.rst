@@ -50,3 +50,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - -
      - die 3,931.68 x 1,610.28 um, 493,600 um2 of own cells
      - ``r02_first_placement.rst``
+   * - R4
+     - c1a7b73 and the strip change
+     - ``pecten_grc``
+     - placement and repair
+     - -0.02 (-2.06 on ``scan_en``, flow only)
+     - -0.04 (-5.98 with ``scan_en``)
+     - 0.284
+     - -
+     - -
+     - die 3,931.68 x 1,689.66 um, 644,660 um2 of own cells
+     - ``r04_top_pipelining.rst``

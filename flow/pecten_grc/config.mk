@@ -21,13 +21,14 @@ export ADDITIONAL_FAST_LIBS += $(VIEWS)/grc_range_fast.lib
 
 # Outline
 # Four partitions on a 982.8 um pitch (13 TopMetal1 strap pitches) leave 40.08 um channels.
-# A south band of 18.9 um holds the lane port buffers and a top strip of 200.34 um the shared logic.
+# A south band of 18.9 um holds the lane port buffers and a top strip of 279.72 um (74 rows) the shared logic,
+# sized for the top's placed cell area of about 0.64 mm2 at 60% of the strip.
 export PARTITION_WIDTH = 942.72
 export PARTITION_HEIGHT = 1375.92
 export PARTITION_PITCH = 982.80
 export SOUTH_BAND = 18.90
-export DIE_AREA = 0 0 3931.68 1610.28
-export CORE_AREA = 20.16 7.56 3911.52 1602.72
+export DIE_AREA = 0 0 3931.68 1689.66
+export CORE_AREA = 20.16 7.56 3911.52 1682.10
 
 # Floorplan
 export MAX_ROUTING_LAYER = TopMetal1
@@ -40,7 +41,13 @@ export POST_PDN_TCL = $(FLOW_DIR)/pecten_grc/pdn_bridge.tcl
 export RTLMP_ARGS = -halo_width 4 -halo_height 4 -target_util 0.9
 
 # Placement
-export PLACE_DENSITY = 0.50
+# The target density follows the strip's own utilization. A lower one spreads the shared logic over the
+# channels and the south band, which put one divider stage's cells 2 mm apart in the first placement.
+# Hard blockages in the channels did not help: global placement still left cells there, and the legalizer
+# could not move them out.
+export PLACE_DENSITY = 0.62
+# Repair buffers that land over a partition must reach the strip, which is further than the legalizer's default reach.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # Clock tree
 export POST_CTS_TCL = $(FLOW_DIR)/pecten_grc/cts.tcl

@@ -42,3 +42,4 @@ foreach name $partition_names {
     create_blockage -region [list [expr {$x_min - $halo}] $y_min $x_min $y_max]
     create_blockage -region [list $x_max $y_min [expr {$x_max + $halo}] $y_max]
 }
+
