@@ -512,7 +512,7 @@ Note that Metal5 straps across the whole core, as the plan has them, left the ra
 Die outline
 ~~~~~~~~~~~
 
-The four partitions stand in lane order on a pitch of 982.8 um along the south edge, above a band of 18.9 um (five rows) for the lane port buffers. The top strip above them is 200.34 um tall.
+The four partitions stand in lane order on a pitch of 982.8 um along the south edge, above a band of 18.9 um (five rows) for the lane port buffers. The top strip above them is 279.72 um tall (74 rows). It holds the shared logic, about 0.64 mm2 of placed cells after repair, at the placement density of 0.62, and it is taller than the plan's 200 um because the top's own logic came out 1.7 times its estimate.
 
 .. list-table::
    :header-rows: 1
@@ -520,15 +520,15 @@ The four partitions stand in lane order on a pitch of 982.8 um along the south e
    * - item
      - value
    * - die
-     - 3,931.68 x 1,610.28 um (2.44:1)
+     - 3,931.68 x 1,689.66 um (2.33:1)
    * - core
-     - 20.16 to 3,911.52 um by 7.56 to 1,602.72 um
+     - 20.16 to 3,911.52 um by 7.56 to 1,682.10 um
    * - partition k origin
      - (20.16 + 982.8 k, 26.46) um
    * - channels between partitions
      - 40.08 um
    * - area left to the top's cells
-     - 1,019,000 um2, 46% used at the floorplan (468,964 um2 with ties)
+     - 1,330,000 um2 in the strip, the band and the channels, 48% used at placement
    * - TopMetal1 straps
      - pitch 75.6 um, offset 18.4 um from the core edge, so they lie on every partition's straps
    * - signal routing
