@@ -60,11 +60,57 @@ $(eval $(call stage,grc_range,place,floorplan,,\
 $(eval $(call stage,grc_range,report,place,$(RANGE_REPORT),\
 	LEVEL=grc_range ODB=$(call results,grc_range)/3_6_place_repair_timing.odb SDC=constraints/grc_range.func.sdc \
 	OUT=$(BUILD)/grc_range/placed $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_placed.tcl))
-$(eval $(call stage,grc_range,views,place,$(RANGE_VIEWS),\
+
+# grc_range back end
+# Stages from scan on read the back-end settings, which add to the placement's.
+backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/grc_range/backend.mk WORK_HOME=$(BUILD)/grc_range NUM_CORES=$(NUM_CORES)
+RANGE_RESULTS := $(call results,grc_range)
+RANGE_SCAN := flow/common/scan_stitch.tcl flow/grc_range/backend.mk constraints/grc_range.func.sdc
+RANGE_CTS := flow/grc_range/cts_groups.tcl flow/grc_range/cts.tcl
+RANGE_REPORT_ROUTED := flow/common/report_routed.tcl
+RANGE_CLOCKS := scripts/clock_figures.tcl
+
+# The clock tree step reads 3_place.odb, so the stitched database takes its place.
+$(eval $(call stage,grc_range,scan,place,$(RANGE_SCAN),\
+	SCAN_CHAINS="$$$$($(backend) print-SCAN_CHAINS | sed -n 's/^SCAN_CHAINS: //p')" \
+	DONT_USE_CELLS="$$$$($(backend) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
+	ODB=$(RANGE_RESULTS)/3_6_place_repair_timing.odb SDC=constraints/grc_range.func.sdc \
+	OUT=$(BUILD)/grc_range/scan OUT_ODB=$(RANGE_RESULTS)/3_7_scan.odb \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/scan_stitch.tcl && \
+	cp $(RANGE_RESULTS)/3_7_scan.odb $(RANGE_RESULTS)/3_place.odb))
+$(eval $(call stage,grc_range,cts,scan,$(RANGE_CTS),\
+	$(backend) do-4_1_cts do-4_cts))
+$(eval $(call stage,grc_range,grt,cts,,\
+	$(backend) do-5_1_grt))
+$(eval $(call stage,grc_range,grt_timing,grt,$(RANGE_REPORT_ROUTED),\
+	STAGE=grt ODB=$(RANGE_RESULTS)/5_1_grt.odb SDC=$(RANGE_RESULTS)/5_1_grt.sdc \
+	LOG=$(BUILD)/grc_range/logs/ihp-sg13g2/grc_range/base/5_1_grt.log \
+	FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	OUT=$(BUILD)/grc_range/grt \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
+$(eval $(call stage,grc_range,route,grt,,\
+	$(backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,grc_range,finish,route,,\
+	$(backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+# Time the routed partition in functional mode, with the test controls held low as in sign-off
+$(eval $(call stage,grc_range,timing,finish,$(RANGE_REPORT_ROUTED) constraints/grc_range.func.sdc,\
+	SIGNOFF_MODE=func STAGE=finish ODB=$(RANGE_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_RESULTS)/6_final.spef \
+	OUT=$(BUILD)/grc_range/routed $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
+
+# Views for the top, one corner a session, from the routed database
+$(eval $(call stage,grc_range,views,finish,$(RANGE_VIEWS),\
 	for corner in slow typ fast; do \
-	  CORNER=$$$$corner ODB=$(call results,grc_range)/3_6_place_repair_timing.odb SDC=constraints/grc_range.func.sdc \
+	  CORNER=$$$$corner ODB=$(RANGE_RESULTS)/6_final.odb SPEF=$(RANGE_RESULTS)/6_final.spef SDC=constraints/grc_range.func.sdc \
 	  OUT=$(BUILD)/grc_range/views $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
 	done))
+$(eval $(call stage,grc_range,clocks,finish,$(RANGE_CLOCKS),\
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$$$corner ODB=$(RANGE_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_RESULTS)/6_final.spef \
+	  $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) scripts/clock_figures.tcl || status=1; \
+	done; \
+	exit $$$$status))
 
 # pecten_grc
 TOP_SYNTH := $(call design_files,design.json) design.json \
@@ -107,7 +153,7 @@ FORCE:
 # Tests
 # Judge the bench, its mutants and the lock at both levels, each run in a folder of its own.
 .PHONY: ci model check-model four-state bench-signoff
-ci: check-model four-state bench-signoff early
+ci: check-model four-state bench-signoff ci-flow early-top
 
 model:
 	$(PYTHON) model/gen_cases.py
@@ -121,3 +167,19 @@ four-state:
 bench-signoff:
 	signoff run signoff/grc_range.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/grc_range
 	signoff run signoff/pecten_grc.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/pecten_grc
+
+# Hand-off
+# Write the pin order of each level from its placed database.
+.PHONY: pin-order
+pin-order: grc_range-place pecten_grc-place
+	ODB=$(call results,grc_range)/3_6_place_repair_timing.odb OUT=doc/pin_order_grc_range.rst \
+		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
+	ODB=$(call results,pecten_grc)/3_6_place_repair_timing.odb OUT=doc/pin_order_pecten_grc.rst \
+		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
+
+# Check the top's constraints on a netlist with the partitions as black boxes, which needs no partition views
+.PHONY: early-top
+early-top:
+	mkdir -p $(BUILD)/early_top
+	TOP=pecten_grc BLACKBOX=grc_range OUT=$(BUILD)/early_top/pecten_grc.v yosys -q -c flow/common/synth_early.tcl
+	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) --early $(BUILD)/early_top/pecten_grc.v --out $(BUILD)/signoff_early/pecten_grc

@@ -79,4 +79,4 @@ reason = "lane FIFO words, read only from entries that the synchronized write po
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after synthesis, and the chains are stitched after placement"
+reason = "scan flops replace the flops before the power grid, and after placement five chains are stitched by location: four of 494 flops on core_clk and one of 275 on adc_clk, with the core reset register and the lane reset synchronizer left out"

@@ -16,10 +16,17 @@ foreach library [dict get $libraries $corner] {
     read_liberty $library
 }
 read_db $::env(ODB)
+source $platform/setRC.tcl
+
+# Take the extracted parasitics of a routed database, and the propagated clocks with them
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+} else {
+    estimate_parasitics -placement
+}
 set ::env(GRC_VIEWS) 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 # Write the Liberty view
 set_clock_latency -source 0 [all_clocks]

@@ -4,6 +4,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(GRC_SDC)
 
+# Time the test controls at the shift period
+# scan_en and test_mode are static in functional operation and change only in shift, at 40 ns.
+# Their fanout trees from the north pins take about 6 ns, which the functional period would count as a miss. Hold keeps its check.
+set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+
 # Repair timing against the propagated clocks
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,178 @@
+# Partition clock figures
+
+set corner $::env(CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set libraries [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram_lib}_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_lib}_fast_1p32V_m55C.lib]]
+if {![dict exists $libraries $corner]} {
+    puts "Unknown corner $corner"
+    exit 2
+}
+
+set failures 0
+
+# Limits in ns
+set limits {
+    core_insertion 2.2
+    core_skew 0.25
+    sram_skew 0.2
+    lane_insertion 1.0
+    lane_spread 0.4
+}
+
+# Load one corner
+puts "Clock figures of $::env(ODB) at the $corner corner"
+foreach library [dict get $libraries $corner] {
+    read_liberty $library
+}
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)]} {
+    puts "Reading $::env(SPEF)"
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+proc judge {label value limit} {
+    if {$value eq ""} {
+        puts [format "%-48s missing          limit %.3f ns  FAIL" $label $limit]
+        incr ::failures
+        return
+    }
+    set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr ::failures
+    }
+    puts [format "%-48s %8.3f ns  limit %.3f ns  %s" $label $value $limit $verdict]
+}
+
+proc arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || abs($value) > 1e20} {
+        return ""
+    }
+    return $value
+}
+
+proc pin_of {cell name} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $name} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Check that the clock trees are built
+# A port that still drives its registers directly gives ideal figures that would pass.
+foreach port {core_clk adc_clk} {
+    set loads [llength [get_pins -quiet -of_objects [get_nets $port] -filter "direction==input"]]
+    if {$loads > 8} {
+        puts "$port drives $loads pins directly: no clock tree in this database"
+        incr failures
+    }
+}
+
+# Collect the core_clk sinks: every register and SRAM clock pin
+set sinks {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend sinks $pin
+}
+set srams [get_cells -hierarchical -filter "ref_name==RM_IHPSG13_2P_512x32_c2_bm_bist"]
+foreach sram $srams {
+    lappend sinks [pin_of $sram A_CLK] [pin_of $sram B_CLK]
+}
+puts "core_clk sinks: [llength $sinks]"
+
+# Judge core_clk insertion and skew
+set arrivals {}
+foreach pin $sinks {
+    set value [arrival $pin]
+    if {$value eq ""} {
+        puts "No clock arrival at [get_full_name $pin]"
+        incr failures
+        continue
+    }
+    lappend arrivals $value
+}
+set arrivals [lsort -real $arrivals]
+judge "core_clk insertion, latest sink" [lindex $arrivals end] [dict get $limits core_insertion]
+puts [format "%-48s %8.3f ns" "core_clk insertion, earliest sink" [lindex $arrivals 0]]
+judge "core_clk skew across the partition" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] [dict get $limits core_skew]
+
+# Return the flop data pins that a net drives, directly or through buffers
+proc flop_data_loads {net} {
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_property $cell ref_name]
+        if {[string match sg13g2_sdf* $name] && [get_property $load lib_pin_name] eq "D"} {
+            lappend loads $load
+        } elseif {[string match sg13g2_buf* $name]} {
+            lappend loads {*}[flop_data_loads [get_nets -of_objects [pin_of $cell X]]]
+        }
+    }
+    return $loads
+}
+
+# Judge each SRAM against its read-capture flops
+foreach sram $srams {
+    set name [get_full_name $sram]
+    set clock_arrival [arrival [pin_of $sram B_CLK]]
+    set worst ""
+    set count 0
+    foreach dout [get_pins -of_objects $sram -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $dout]
+        if {![string match B_DOUT* [get_property $dout lib_pin_name]] || $net eq ""} continue
+        foreach load [flop_data_loads $net] {
+            set flop_arrival [arrival [pin_of [get_cells -of_objects $load] CLK]]
+            if {$flop_arrival eq "" || $clock_arrival eq ""} continue
+            incr count
+            set offset [expr {abs($flop_arrival - $clock_arrival)}]
+            if {$worst eq "" || $offset > $worst} {
+                set worst $offset
+            }
+        }
+    }
+    if {$count != 32} {
+        puts "$name: found $count read-capture flops, expected 32"
+        incr failures
+    }
+    judge "$name local skew to $count capture flops" $worst [dict get $limits sram_skew]
+}
+
+# Judge the lane clock and data at the capture flops
+set lane_ports [get_ports {adc_data[*] adc_ovr}]
+set clock_arrivals {}
+set data_arrivals {}
+foreach port $lane_ports {
+    set loads [flop_data_loads [get_nets [get_full_name $port]]]
+    if {[llength $loads] != 1} {
+        puts "[get_full_name $port]: [llength $loads] capture flops, expected one"
+        incr failures
+        continue
+    }
+    lappend clock_arrivals [arrival [pin_of [get_cells -of_objects $loads] CLK]]
+    lappend data_arrivals [arrival $loads]
+}
+if {[llength $clock_arrivals] == 15 && [lsearch $clock_arrivals {}] < 0} {
+    set clock_arrivals [lsort -real $clock_arrivals]
+    set data_arrivals [lsort -real $data_arrivals]
+    judge "adc_clk insertion to the 15 capture flops" [lindex $clock_arrivals end] [dict get $limits lane_insertion]
+    judge "lane data arrival spread across 15 bits" [expr {[lindex $data_arrivals end] - [lindex $data_arrivals 0]}] [dict get $limits lane_spread]
+} else {
+    judge "adc_clk insertion to the 15 capture flops" "" [dict get $limits lane_insertion]
+    judge "lane data arrival spread across 15 bits" "" [dict get $limits lane_spread]
+}
+
+if {$failures} {
+    puts "Clock figures at $corner: $failures failed"
+    exit 1
+}
+puts "Clock figures at $corner: all within their limits"
