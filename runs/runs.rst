@@ -61,3 +61,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - -
      - die 3,931.68 x 1,689.66 um, 644,660 um2 of own cells
      - ``r04_top_pipelining.rst``
+   * - R5
+     - 7a97117
+     - ``grc_range``
+     - GDS, full sign-off (FAIL)
+     - +0.144
+     - 0
+     - -0.044
+     - 0
+     - 0 router, 0 KLayout markers
+     - 31,556 cells, 430,940 um2, 57.7%
+     - ``r05_partition_signoff.rst``
