@@ -41,7 +41,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=drift", "+test=lane_stop", "+test=reset_core", "+test=reset_ring", "+test=reset_both", "+test=clip", "+test=clip_ref", "+test=registers", "+test=lms"]
+    "plusargs": ["+test=workload", "+test=drift", "+test=lane_stop", "+test=reset_core", "+test=reset_ring", "+test=reset_both", "+test=clip", "+test=clip_ref", "+test=registers", "+test=lms", "+test=slip", "+test=adapt"]
   },
   "spec": "doc/specification.rst",
   "model": "model/grc_model.py",

@@ -54,7 +54,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drift",
+      "+test=lane_stop",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=clip",
+      "+test=clip_ref",
+      "+test=registers",
+      "+test=lms",
+      "+test=slip",
+      "+test=adapt"
     ]
   },
   "spec": "doc/specification.rst",
@@ -68,6 +79,10 @@
     "sdc": [
       "constraints/grc_range.func.sdc"
     ]
+  },
+  "goal": {
+    "figure": "bench_core_cycles_per_output",
+    "claimed": null
   },
   "lineage": {
     "kind": "own",

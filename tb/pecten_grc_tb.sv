@@ -24,12 +24,15 @@ module pecten_grc_tb;
   localparam int LANES_ZERO = 0;
   localparam int LANES_CASE = 1;
   localparam int LANES_RAMP = 2;
+  localparam int LANES_CONSTANT = 3;
+  localparam int RAMP_LENGTH = 16384;
 
   // pins
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_clk = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic adc_clk [4];
   logic [14:0] lane_word [4];
   logic [7:0] ring_in_data = 8'h00;
@@ -64,7 +67,7 @@ module pecten_grc_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (24'd0),
     .scan_out       (scan_out)
   );
@@ -76,6 +79,9 @@ module pecten_grc_tb;
   real lane_period [4];
   real lane_phase [4];
   bit lane_stopped [4];
+  int lane_fast_edges [4];
+  real lane_fast_period [4];
+  real lane_edge_period [4];
   bit clocks_ready = 1'b0;
 
   // case data
@@ -94,12 +100,15 @@ module pecten_grc_tb;
   int lane_source = LANES_ZERO;
   int lane_edges [4];
   int lane_base [4];
+  logic [14:0] lane_constant [4];
+  real edge_log [4][RAMP_LENGTH];
 
   // core side monitor
   int core_cycle = 0;
   int out_count = 0;
   logic [23:0] out_history [MAX_OUTPUTS];
   int out_cycle [MAX_OUTPUTS];
+  real out_time [MAX_OUTPUTS];
   bit core_armed = 1'b0;
   bit cadence_armed = 1'b1;
   int reset_low = 0;
@@ -184,6 +193,8 @@ module pecten_grc_tb;
     end
     if (lane_source == LANES_RAMP)
       return {1'b0, 14'(n + 4096 * lane)};
+    if (lane_source == LANES_CONSTANT)
+      return lane_constant[lane];
     return 15'd0;
   endfunction
 
@@ -191,26 +202,34 @@ module pecten_grc_tb;
   for (genvar k = 0; k < 4; k++) begin : lane
     initial begin : clock_source
       real edge_time;
+      real period;
       adc_clk[k] = 1'b0;
       wait (clocks_ready);
       edge_time = $realtime + lane_phase[k];
       forever begin
         delay_until(edge_time);
+        period = lane_period[k];
+        if (lane_fast_edges[k] > 0) begin
+          period = lane_fast_period[k];
+          lane_fast_edges[k] = lane_fast_edges[k] - 1;
+        end
+        lane_edge_period[k] = period;
         if (!lane_stopped[k])
           adc_clk[k] = 1'b1;
-        delay_until(edge_time + lane_period[k] / 2.0);
+        delay_until(edge_time + period / 2.0);
         adc_clk[k] = 1'b0;
-        edge_time += lane_period[k];
+        edge_time += period;
       end
     end
 
-    // Change the data 8 ns after the edge, well outside the 1.6 ns pin window.
+    // Change the data 8 ns after the edge, well outside the 1.6 ns pin window, or half way on a fast edge.
     initial begin : data_source
       lane_word[k] = 15'd0;
       forever begin
         @(posedge adc_clk[k]);
         lane_edges[k] = lane_edges[k] + 1;
-        #(LANE_DATA_DELAY);
+        edge_log[k][(lane_edges[k] - lane_base[k]) & (RAMP_LENGTH - 1)] = $realtime;
+        #(lane_edge_period[k] / 2.0 < LANE_DATA_DELAY ? lane_edge_period[k] / 2.0 : LANE_DATA_DELAY);
         lane_word[k] = lane_sample(k, lane_edges[k] - lane_base[k]);
       end
     end
@@ -247,6 +266,7 @@ module pecten_grc_tb;
           if (out_count < MAX_OUTPUTS) begin
             out_history[out_count] = out_data;
             out_cycle[out_count] = core_cycle;
+            out_time[out_count] = $realtime;
           end
           out_count = out_count + 1;
           last_valid_cycle = core_cycle;
@@ -477,11 +497,15 @@ module pecten_grc_tb;
     ring_cut = 1'b0;
   endtask
 
+  // Hold the core in reset across the ring reset, which lasts 3 ring cycles.
   task automatic reset_all();
-    fork
-      core_reset(CORE_RESET_CYCLES + 4);
-      ring_reset(RING_RESET_CYCLES + 2);
-    join
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    ring_reset(RING_RESET_CYCLES + 2);
+    repeat (CORE_RESET_CYCLES + 4) @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
     shadow_reset();
     ring_armed = 1'b1;
   endtask
@@ -633,11 +657,13 @@ module pecten_grc_tb;
       fail($sformatf("case %s: %0d final coefficients differ from the model", case_name, mismatches));
   endtask
 
-  task automatic run_case(input string name);
+  task automatic run_case(input string name, input bit read_while_adapting = 1'b0);
     int compared;
     lane_source = LANES_ZERO;
     start_case(name);
     apply_config();
+    if (read_while_adapting)
+      read_coefficients_while_adapting();
     wait_outputs(expected_count + 8);
     compare_outputs(MAX_OUTPUTS, compared);
     compare_coefficients();
@@ -959,6 +985,9 @@ module pecten_grc_tb;
       check_reset_values();
       $display("waiting for streaming to restart");
       wait_outputs(200);
+
+      // stream a case after the resets
+      run_case("clip_isolated");
     end else begin
       check_plain_registers("after ring resets");
       if (out_count < outputs_before + SWEEP_OFFSETS * 100)
@@ -968,9 +997,9 @@ module pecten_grc_tb;
   endtask
 
   // test clip, clip_ref, lms
-  task automatic test_cases(input string names [4], input int count);
+  task automatic test_cases(input string names [4], input int count, input bit read_while_adapting = 1'b0);
     for (int i = 0; i < count; i++)
-      run_case(names[i]);
+      run_case(names[i], read_while_adapting);
   endtask
 
   // test registers
@@ -1086,7 +1115,7 @@ module pecten_grc_tb;
     begin
       int top_index [4] = '{5, 8'h21, 8'h81, 8'hFF};
       int range_index [5] = '{5, 15, 16 + TAPS, 8'h90, 8'hFF};
-      int bad_target [3] = '{5, 8'h81, 8'hFF};
+      int bad_target [5] = '{5, 8'h21, 8'h41, 8'h81, 8'hFF};
       foreach (top_index[i]) begin
         read_register(0, top_index[i], value, 8'h03);
         write_register(0, top_index[i], 32'hFFFF_FFFF, 8'h03);
@@ -1191,6 +1220,441 @@ module pecten_grc_tb;
     check_out_count();
   endtask
 
+  // test slip
+  function automatic int ramp_sample(input int lane, input int index);
+    return (int'(out_history[index][21:8]) - 4096 * lane) & (RAMP_LENGTH - 1);
+  endfunction
+
+  // follow the ramp of the fallback lane
+  // A drop while the lane re-centres leaves a gap among the at most 9 entries that the resume tick finds, so forward steps
+  // are allowed there. A repeated or older sample is an error everywhere.
+  task automatic check_ramp(input int lane, input int from, input int to, input string name,
+                            output int zeros, output int stretches, output int skipped);
+    int previous;
+    int sample;
+    int step;
+    int resumed;
+    bit in_stretch;
+    zeros = 0;
+    resumed = 9;
+    stretches = 0;
+    skipped = 0;
+    previous = -1;
+    in_stretch = 1'b0;
+    for (int i = from; i < to && i < out_count; i++) begin
+      if (out_history[i][7:0] != 8'd0 || out_history[i][23:22] == 2'b01 || out_history[i][23:22] == 2'b10) begin
+        fail($sformatf("%s: output %0d is %06h, not a lane sample at unit weight", name, i, out_history[i]));
+        return;
+      end
+      sample = ramp_sample(lane, i);
+
+      // A zero output is a zero word unless the ramp itself passes through 0 there.
+      if (out_history[i] == 24'd0 && !(previous >= 0 && !in_stretch && ((previous + 1) & (RAMP_LENGTH - 1)) == sample)) begin
+        if (previous >= 0 && !in_stretch)
+          stretches++;
+        in_stretch = previous >= 0;
+        zeros++;
+        continue;
+      end
+      if (previous >= 0) begin
+        step = (sample - previous) & (RAMP_LENGTH - 1);
+        if (step == 0 || step > RAMP_LENGTH / 2) begin
+          fail($sformatf("%s: lane %0d sample %0d at output %0d follows %0d, repeated or out of order", name, lane, sample, i, previous));
+          return;
+        end
+        if (!in_stretch && step != 1 && resumed >= 9) begin
+          for (int back = i - 12; back <= i + 2 && back < out_count; back++)
+            $display("  output %0d: %06h, lane %0d sample %0d", back, out_history[back], lane, ramp_sample(lane, back));
+          fail($sformatf("%s: lane %0d jumps from sample %0d to %0d at output %0d without zero words", name, lane, previous, sample, i));
+          return;
+        end
+        if (in_stretch)
+          resumed = 0;
+        skipped += step - 1;
+      end
+      previous = sample;
+      in_stretch = 1'b0;
+      resumed++;
+    end
+    $display("%s: outputs %0d to %0d of lane %0d hold %0d zero words in %0d stretches, %0d samples skipped", name, from, to - 1, lane,
+             zeros, stretches, skipped);
+  endtask
+
+  // latency from the driving edge to the output
+  task automatic measure_latency(input int lane, input int from, input int to, input string name, output real latency);
+    real value;
+    latency = -1.0;
+    if (to - from < 16) begin
+      fail($sformatf("%s: only %0d outputs to measure the latency of lane %0d", name, to - from, lane));
+      return;
+    end
+    for (int i = from; i < to; i++) begin
+      value = out_time[i] - edge_log[lane][ramp_sample(lane, i)];
+      if (out_history[i] == 24'd0 || (i > from && (value - latency > 0.5 || latency - value > 0.5))) begin
+        fail($sformatf("%s: latency of lane %0d is not steady at output %0d (%06h, %0.3f ns)", name, lane, i, out_history[i], value));
+        return;
+      end
+      latency = value;
+    end
+    $display("%s: lane %0d latency from pin to output %0.3f ns over outputs %0d to %0d", name, lane, latency, from, to - 1);
+  endtask
+
+  task automatic compare_latency(input int lane, input real start, input real now, input string name);
+    real difference;
+    difference = now - start;
+    $display("%s: lane %0d latency %0.3f ns against %0.3f ns after the start, %0.2f samples apart", name, lane, now, start,
+             difference / lane_period[lane]);
+    if (difference > lane_period[lane] + 0.5 || difference < -lane_period[lane] - 0.5)
+      fail($sformatf("%s: lane %0d did not return to its start latency (%0.3f ns, was %0.3f ns)", name, lane, now, start));
+  endtask
+
+  task automatic run_lane_fast(input int lane, input int edges, input real period);
+    $display("running adc_clk%0d at %0.3f ns for %0d edges at output %0d", lane, period, edges, out_count);
+    lane_fast_period[lane] = period;
+    lane_fast_edges[lane] = edges;
+    wait (lane_fast_edges[lane] == 0);
+    #(period);
+  endtask
+
+  // check a slipped lane
+  task automatic check_slipped(input int lane, input string name);
+    logic [31:0] value;
+    read_register(lane + 1, 3, value);
+    if (value[0] !== 1'b1 || value[2] !== 1'b1 || value[3] !== 1'b1)
+      fail($sformatf("%s: RANGE_STATUS of lane %0d reads %08h, expected slip, holding and filled", name, lane, value));
+    read_register(0, 3, value);
+    if (value[11:8] !== 4'(1 << lane) || value[12 + lane] !== 1'b0)
+      fail($sformatf("%s: STATUS %08h, expected the slip of lane %0d alone and its look_valid low", name, value, lane));
+    for (int other = 0; other < 4; other++)
+      if (other != lane)
+        check_register(other + 1, 3, 32'h0000_0008, 32'h0000_0009);
+
+    // clear while holding
+    write_register(lane + 1, 3, 32'h0000_0001);
+    check_register(lane + 1, 3, 32'h0000_000C, 32'h0000_000D);
+  endtask
+
+  // poll the holding bit back to back
+  task automatic wait_holding_end(input int lane, input real reference, input int earliest, input int latest, input string name);
+    localparam real SAMPLE_DELAY = 11.5 * RING_PERIOD;
+    localparam real SAMPLE_SPREAD = 2.0 * RING_PERIOD;
+    logic [127:0] bytes;
+    int frames [$];
+    real sample_times [$];
+    bit done;
+    real tick;
+    real last_holding;
+    real first_clear;
+    tick = lane_period[lane];
+    bytes = '0;
+    bytes[127 -: 64] = {1'b0, NODE_ADDRESS, 8'(lane + 1), 8'd3, 32'd0, 8'h00};
+    delay_until(reference + (earliest - 80) * tick - SAMPLE_DELAY);
+    done = 1'b0;
+    last_holding = -1.0;
+    first_clear = -1.0;
+    fork
+      begin : sender
+        int frame;
+        real sent;
+        while (!done) begin
+          sent = $realtime;
+          ring_send(bytes, 8, 1'b1, 1'b0, frame);
+          sample_times.push_back(sent + SAMPLE_DELAY);
+          frames.push_back(frame);
+        end
+      end
+      begin : receiver
+        int frame;
+        real sampled;
+        int deadline;
+        while (!done) begin
+          wait (frames.size() > 0);
+          frame = frames.pop_front();
+          sampled = sample_times.pop_front();
+          deadline = ring_cycle + 2 * RING_LATENCY + 12;
+          while (answer_count[frame % 16] < 5 && ring_cycle < deadline)
+            @(negedge ring_clk);
+          if (answer_count[frame % 16] < 5 || answer[frame % 16][4] !== 8'h01) begin
+            fail($sformatf("%s: RANGE_STATUS poll of lane %0d not answered", name, lane));
+            done = 1'b1;
+          end else if (answer[frame % 16][3][2] === 1'b1) begin
+            if (first_clear >= 0.0)
+              fail($sformatf("%s: lane %0d holds again after it stopped holding", name, lane));
+            last_holding = sampled;
+            if (sampled > reference + (latest + 200) * tick) begin
+              fail($sformatf("%s: lane %0d still holds %0.0f ticks after the reference", name, lane, (sampled - reference) / tick));
+              done = 1'b1;
+            end
+          end else if (first_clear < 0.0) begin
+            first_clear = sampled;
+            done = 1'b1;
+          end
+        end
+      end
+    join
+    wait (!ring_busy);
+    $display("%s: lane %0d held until %0.1f to %0.1f ticks after the reference (expected %0d to %0d)", name, lane,
+             (last_holding - reference) / tick, (first_clear - reference) / tick, earliest, latest);
+    if (last_holding < 0.0)
+      fail($sformatf("%s: lane %0d was not seen holding", name, lane));
+    else if (first_clear >= 0.0 && (first_clear + SAMPLE_SPREAD < reference + earliest * tick || last_holding - SAMPLE_SPREAD > reference + latest * tick))
+      fail($sformatf("%s: lane %0d stopped holding outside ticks %0d to %0d after the reference", name, lane, earliest, latest));
+  endtask
+
+  // slip a lane and follow it back
+  // An empty slip is repeated at four positions of the write pointer, 61 edges apart.
+  task automatic slip_and_recover(input int lane, input bit full, input real latency_start, input string name);
+    int zeros, stretches, skipped;
+    int mark;
+    int restart;
+    real reference;
+    real latency;
+    mark = out_count;
+    if (full)
+      run_lane_fast(lane, 24, core_period);
+    else
+      for (int stop = 0; stop < 4; stop++) begin
+        if (stop > 0) begin
+          restart = lane_edges[lane];
+          wait (lane_edges[lane] >= restart + 61);
+        end
+        stop_lane(lane);
+      end
+    reference = $realtime;
+    check_slipped(lane, name);
+    wait_holding_end(lane, reference, full ? LOOK_DEPTH - 12 : LOOK_DEPTH + 6, LOOK_DEPTH + 14, name);
+    check_register(0, 3, 32'h0000_F000, 32'h0000_FF00);
+    wait_outputs(out_count + 100);
+    check_ramp(lane, mark, out_count, name, zeros, stretches, skipped);
+    if (stretches != (full ? 1 : 4) || (full ? skipped == 0 : skipped != 0))
+      fail($sformatf("%s: %0d stretches of zero words and %0d samples lost", name, stretches, skipped));
+    measure_latency(lane, out_count - 64, out_count, name, latency);
+    compare_latency(lane, latency_start, latency, name);
+  endtask
+
+  task automatic test_slip();
+    int zeros, stretches, skipped;
+    int start_index;
+    int first_index;
+    int mark;
+    real latency_start;
+    real reference;
+    logic [31:0] value;
+
+    // restart on the ramp with every lane disabled
+    lane_source = LANES_RAMP;
+    core_reset(CORE_RESET_CYCLES);
+    shadow_reset();
+    start_index = out_count;
+    write_register(0, 1, 32'h0000_0000);
+    wait_outputs(start_index + 200);
+
+    // With reset coefficients y(t) is 16 v(d(t - TAPS/2)), so x(0) reaches output TAPS/2 after six zero words.
+    first_index = start_index;
+    while (first_index < out_count && out_history[first_index] == 24'd0)
+      first_index++;
+    $display("first lane sample at output %0d after the start", first_index - start_index);
+    if (first_index - start_index != TAPS / 2)
+      fail($sformatf("x(0) of lane 0 reached output %0d after the start, expected %0d", first_index - start_index, TAPS / 2));
+    check_ramp(0, start_index + TAPS / 2, out_count, "start", zeros, stretches, skipped);
+
+    // slip every lane both ways
+    for (int lane = 0; lane < 4; lane++) begin
+      write_register(0, 1, lane << 8);
+      mark = out_count + 8;
+      wait_outputs(mark + 64);
+      measure_latency(lane, mark, out_count, $sformatf("lane %0d start", lane), latency_start);
+      slip_and_recover(lane, 1'b0, latency_start, $sformatf("empty slip of lane %0d", lane));
+      slip_and_recover(lane, 1'b1, latency_start, $sformatf("full slip of lane %0d", lane));
+    end
+
+    // A lane that runs fast for 6 us keeps slipping, so a clear in that time does not hold.
+    for (int lane = 0; lane < 4; lane++) begin
+      write_register(0, 1, lane << 8);
+      mark = out_count + 8;
+      fork
+        run_lane_fast(lane, 480, 0.75 * lane_period[lane]);
+        begin
+          #1500;
+          write_register(lane + 1, 3, 32'h0000_0001);
+          check_register(lane + 1, 3, 32'h0000_0005, 32'h0000_0005);
+        end
+      join
+      reference = $realtime;
+      #500;
+      write_register(lane + 1, 3, 32'h0000_0001);
+      check_register(lane + 1, 3, 32'h0000_0004, 32'h0000_0005);
+      delay_until(reference + (LOOK_DEPTH + 30) * lane_period[lane]);
+      wait_outputs(out_count + 1);
+      check_ramp(lane, mark, out_count, $sformatf("overrun of lane %0d", lane), zeros, stretches, skipped);
+      if (stretches < 2 || skipped == 0)
+        fail($sformatf("overrun of lane %0d: %0d stretches of zero words and %0d samples lost", lane, stretches, skipped));
+      check_register(lane + 1, 3, 32'h0000_0008, 32'h0000_000D);
+    end
+    read_register(0, 3, value);
+    if (value[15:12] !== 4'hF || value[11:8] !== 4'd0)
+      fail($sformatf("STATUS %08h after the slips, expected every look_valid and no slip flag", value));
+    $display("slip flags kept through an overrun and cleared after it");
+
+    // core resets with stopped lane clocks
+    for (int offset = 0; offset < 24; offset++) begin
+      int target_edge;
+      core_reset(CORE_RESET_CYCLES);
+      target_edge = lane_edges[0] + 8 + offset;
+      wait (lane_edges[0] >= target_edge);
+      lane_stopped[0] = 1'b1;
+      lane_stopped[3] = 1'b1;
+      #300;
+      core_reset(CORE_RESET_CYCLES);
+      #200;
+      lane_stopped[0] = 1'b0;
+      lane_stopped[3] = 1'b0;
+      #300;
+      read_register(0, 3, value);
+      if (value[0] !== 1'b1 || value[11:8] !== 4'd0)
+        fail($sformatf("STATUS %08h after a core reset with stopped lanes (%0d edges), expected running without a slip", value, 8 + offset));
+    end
+    shadow_reset();
+    $display("core resets with stopped lane clocks checked");
+    check_out_count();
+  endtask
+
+  // test adapt
+  function automatic int power_level(input longint power);
+    int lead;
+    int fraction;
+    if (power <= 0)
+      return 0;
+    lead = 63;
+    while (((power >> lead) & 1) == 0)
+      lead--;
+    fraction = lead >= 4 ? int'((power >> (lead - 4)) & 15) : int'((power << (4 - lead)) & 15);
+    return 16 * lead + fraction;
+  endfunction
+
+  task automatic check_estimate(input int lane, input int count, input int snr);
+    check_register(lane + 1, 4, {8'd0, 8'(snr), 4'd0, 12'(count)});
+  endtask
+
+  task automatic read_coefficients(input int target, output logic [31:0] values [TAPS]);
+    for (int j = 0; j < TAPS; j++)
+      read_register(target, 16 + j, values[j]);
+  endtask
+
+  task automatic test_adapt();
+    localparam int WINDOW = LOOK_DEPTH + TAPS;
+    logic [31:0] start_value [3][2];
+    logic [31:0] final_value [TAPS];
+    logic [31:0] frozen;
+    logic [31:0] expected;
+    int value [4];
+    int level [4];
+    int floor [4];
+
+    // Hold every lane constant, with lane 3 as a reference that the other ranges can never reach.
+    value = '{100, -100, 100, 8000};
+    for (int k = 0; k < 4; k++) begin
+      lane_constant[k] = 15'(value[k]) & 15'h3FFF;
+      level[k] = power_level(longint'(WINDOW) * value[k] * value[k]);
+      floor[k] = level[k] - 40 - 10 * k;
+    end
+    lane_source = LANES_CONSTANT;
+    core_reset(CORE_RESET_CYCLES);
+    shadow_reset();
+    write_register(0, 1, 32'h0000_003F);
+    for (int target = 1; target <= 4; target++) begin
+      if (target < 4)
+        write_register(target, 0, 32'h0000_0004);
+      write_register(target, 2, floor[target - 1]);
+    end
+    wait_outputs(60);
+
+    // freeze ranges 0 and 2
+    write_register(1, 0, 32'h0001_0004);
+    write_register(3, 0, 32'h0001_0004);
+    for (int target = 1; target <= 3; target++) begin
+      read_register(target, 16, start_value[target - 1][0]);
+      read_register(target, 16 + TAPS / 2, start_value[target - 1][1]);
+    end
+    wait_outputs(out_count + 100);
+    for (int target = 1; target <= 3; target++)
+      for (int pick = 0; pick < 2; pick++) begin
+        read_register(target, pick == 0 ? 16 : 16 + TAPS / 2, frozen);
+        if (target != 2 && frozen !== start_value[target - 1][pick])
+          fail($sformatf("frozen range %0d coefficient moved from %08h to %08h", target - 1, start_value[target - 1][pick], frozen));
+        if (target == 2 && frozen === start_value[target - 1][pick])
+          fail($sformatf("range 1 coefficient stayed at %08h while ranges 0 and 2 were frozen", frozen));
+      end
+    for (int target = 1; target <= 3; target++)
+      if (start_value[target - 1][0] === 32'd0 || start_value[target - 1][0] === 32'h0001_FFFF || start_value[target - 1][0] === 32'hFFFE_0000)
+        fail($sformatf("range %0d COEF0 is %08h at the freeze, expected a value on its way to the limit", target - 1, start_value[target - 1][0]));
+    $display("freeze checked with COEF0 of ranges 0 to 2 at %08h %08h %08h", start_value[0][0], start_value[1][0], start_value[2][0]);
+
+    // release and run into the limits
+    write_register(1, 0, 32'h0000_0004);
+    write_register(3, 0, 32'h0000_0004);
+    wait_outputs(out_count + 1600);
+    for (int target = 1; target <= 4; target++) begin
+      read_coefficients(target, final_value);
+      for (int j = 0; j < TAPS; j++) begin
+        expected = target == 2 ? 32'hFFFE_0000 : 32'h0001_FFFF;
+        if (target == 4)
+          expected = j == TAPS / 2 ? 32'h0000_8000 : 32'd0;
+        if (final_value[j] !== expected)
+          fail($sformatf("range %0d COEF%0d reads %08h, expected %08h", target - 1, j, final_value[j], expected));
+      end
+    end
+    $display("coefficients held at the 18-bit limits");
+
+    // Stop the reference lane and move the coefficients off their limits. No update may use its words while it holds.
+    write_register(0, 2, 32'd0);
+    lane_stopped[3] = 1'b1;
+    #500;
+    for (int target = 1; target <= 3; target++)
+      write_register(target, 16, 32'h0000_1000 * target);
+    #10000;
+    for (int target = 1; target <= 3; target++)
+      check_register(target, 16, 32'h0000_1000 * target);
+    lane_stopped[3] = 1'b0;
+    write_register(4, 3, 32'h0000_0001);
+    $display("no update while the reference lane holds");
+
+    // clip at the level
+    write_register(1, 1, 100);
+    write_register(2, 1, 100);
+    write_register(3, 1, 101);
+    check_register(1, 1, 100);
+    check_register(3, 1, 101);
+    wait_outputs(out_count + WINDOW + 64);
+    for (int k = 0; k < 4; k++)
+      check_estimate(k, k < 2 ? WINDOW : 0, level[k] - floor[k]);
+    $display("clip counts and SNR estimates checked at CLIP_LEVEL 100 and 101");
+    write_register(1, 1, 101);
+    write_register(3, 1, 100);
+    wait_outputs(out_count + WINDOW + 64);
+    for (int k = 0; k < 4; k++)
+      check_estimate(k, k == 1 || k == 2 ? WINDOW : 0, level[k] - floor[k]);
+    $display("clip counts follow a change of CLIP_LEVEL");
+    check_out_count();
+  endtask
+
+  // read coefficients while adapting
+  task automatic read_coefficients_while_adapting();
+    logic [31:0] values [TAPS];
+    wait_outputs(preamble + 256);
+    for (int target = 1; target <= 4; target++)
+      read_coefficients(target, values);
+    $display("case %s: every coefficient read while adapting, up to output %0d", case_name, out_count);
+  endtask
+
+  task automatic set_test_mode(input logic level);
+    @(negedge core_clk);
+    if (core_rst_n !== 1'b1)
+      fail("test_mode changed while core_rst_n is low");
+    test_mode = level;
+    $display("test_mode %0b at output %0d", level, out_count);
+  endtask
+
   // watchdog
   initial begin : watchdog
     real limit_us;
@@ -1217,6 +1681,10 @@ module pecten_grc_tb;
       lane_period[k] = 2.0 * core_period;
       lane_phase[k] = 3.0;
       lane_stopped[k] = 1'b0;
+      lane_fast_edges[k] = 0;
+      lane_fast_period[k] = lane_period[k];
+      lane_edge_period[k] = lane_period[k];
+      lane_constant[k] = 15'd0;
       lane_edges[k] = 0;
       lane_base[k] = 0;
     end
@@ -1249,8 +1717,13 @@ module pecten_grc_tb;
       "reset_ring": test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
       "clip": begin
-        names = '{"clip_isolated", "clip_burst", "", ""};
-        test_cases(names, 2);
+        set_test_mode(1'b1);
+        run_case("clip_isolated");
+        set_test_mode(1'b0);
+        wait_outputs(out_count + 400);
+        check_register(0, 3, 32'h0000_0003, 32'h0000_0F03);
+        check_out_count();
+        run_case("clip_burst");
       end
       "clip_ref": begin
         names = '{"clip_burst_ref", "", "", ""};
@@ -1258,9 +1731,11 @@ module pecten_grc_tb;
       end
       "lms": begin
         names = '{"lms_ref0", "lms_ref1", "lms_ref2", "lms_ref3"};
-        test_cases(names, 4);
+        test_cases(names, 4, 1'b1);
       end
       "registers": test_registers();
+      "slip": test_slip();
+      "adapt": test_adapt();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
