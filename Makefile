@@ -5,6 +5,7 @@ NUM_CORES ?= 8
 BUILD := $(CURDIR)/build
 PYTHON ?= python3
 OPENROAD ?= openroad
+STA ?= sta
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
@@ -93,35 +94,65 @@ $(eval $(call stage,grc_range,route,grt,,\
 	$(backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,grc_range,finish,route,,\
 	$(backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+# Routed ECO
+# The ECO writes 6_1_fill of the eco variant, and the flow's own steps then report, extract and stream it.
+RANGE_ECO_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/eco
+RANGE_ECO := flow/grc_range/eco.tcl flow/common/fastroute.tcl constraints/grc_range.func.sdc
+$(eval $(call stage,grc_range,eco,finish,$(RANGE_ECO),\
+	mkdir -p $(RANGE_ECO_RESULTS) && \
+	FILL_CELLS="$$$$($(backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	ODB=$(RANGE_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_RESULTS)/6_final.spef \
+	FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	REPORT_DIR=$(BUILD)/grc_range/eco OUT_ODB=$(RANGE_ECO_RESULTS)/6_1_fill.odb \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/grc_range/eco.tcl && \
+	cp $(RANGE_RESULTS)/6_final.sdc $(RANGE_ECO_RESULTS)/6_1_fill.sdc && \
+	cp $(RANGE_RESULTS)/6_final.sdc $(RANGE_ECO_RESULTS)/6_final.sdc && \
+	$(backend) FLOW_VARIANT=eco do-6_report do-gds))
+
 # Time the routed partition in functional mode, with the test controls held low as in sign-off
-$(eval $(call stage,grc_range,timing,finish,$(RANGE_REPORT_ROUTED) constraints/grc_range.func.sdc,\
-	SIGNOFF_MODE=func STAGE=finish ODB=$(RANGE_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_RESULTS)/6_final.spef \
+$(eval $(call stage,grc_range,timing,eco,$(RANGE_REPORT_ROUTED) constraints/grc_range.func.sdc,\
+	SIGNOFF_MODE=func STAGE=finish ODB=$(RANGE_ECO_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_ECO_RESULTS)/6_final.spef \
 	OUT=$(BUILD)/grc_range/routed $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 
-# Views for the top, one corner a session, from the routed database
-$(eval $(call stage,grc_range,views,finish,$(RANGE_VIEWS),\
+# Views for the top, one corner a session, from the ECO database
+$(eval $(call stage,grc_range,views,eco,$(RANGE_VIEWS),\
 	for corner in slow typ fast; do \
-	  CORNER=$$$$corner ODB=$(RANGE_RESULTS)/6_final.odb SPEF=$(RANGE_RESULTS)/6_final.spef SDC=constraints/grc_range.func.sdc \
+	  CORNER=$$$$corner ODB=$(RANGE_ECO_RESULTS)/6_final.odb SPEF=$(RANGE_ECO_RESULTS)/6_final.spef SDC=constraints/grc_range.func.sdc \
 	  OUT=$(BUILD)/grc_range/views $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
 	done))
-$(eval $(call stage,grc_range,clocks,finish,$(RANGE_CLOCKS),\
+$(eval $(call stage,grc_range,clocks,eco,$(RANGE_CLOCKS),\
 	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$$$corner ODB=$(RANGE_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_RESULTS)/6_final.spef \
+	  CORNER=$$$$corner ODB=$(RANGE_ECO_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_ECO_RESULTS)/6_final.spef \
 	  $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) scripts/clock_figures.tcl || status=1; \
 	done; \
 	exit $$$$status))
 
 # pecten_grc
+# Synthesis and floorplan see the partition through its interface only: the abstract without its obstructions.
+# Timing stages hash the whole views, so a partition ECO that keeps its pins reruns the top's timing and not its layout.
+RANGE_VIEWS_DIR := $(BUILD)/grc_range/views
+TOP_INTERFACE := $(call stages,pecten_grc)/partition_interface.sha256
+TOP_VIEWS := $(call stages,pecten_grc)/partition_views.sha256
+
+$(TOP_INTERFACE): FORCE | $(if $(wildcard $(RANGE_VIEWS_DIR)/grc_range.lef),,$(call stages,grc_range)/views.done)
+	@mkdir -p $(@D)
+	@awk '/^ *OBS *$$/ {skip = 1} !skip; skip && /^ *END *$$/ {skip = 0}' $(RANGE_VIEWS_DIR)/grc_range.lef | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): partition interface changed"; fi
+
+$(TOP_VIEWS): FORCE | $(TOP_INTERFACE)
+	@sha256sum $(RANGE_VIEWS_DIR)/grc_range.lef $(RANGE_VIEWS_DIR)/grc_range_*.lib \
+		$(call results,grc_range)/6_final.gds | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): partition views changed"; fi
+
 TOP_SYNTH := $(call design_files,design.json) design.json \
 	constraints/pecten_grc.func.sdc flow/pecten_grc/config.mk $(FLOW_COMMON)
 TOP_FLOORPLAN := flow/pecten_grc/pins.tcl flow/pecten_grc/macros.tcl flow/pecten_grc/pdn.tcl flow/pecten_grc/pdn_bridge.tcl
 TOP_REPORT := flow/common/report_placed.tcl constraints/pecten_grc.func.sdc
 
-$(eval $(call stage,pecten_grc,synth,,$(TOP_SYNTH) $(call stages,grc_range)/views.sha256,\
+$(eval $(call stage,pecten_grc,synth,,$(TOP_SYNTH) $(TOP_INTERFACE),\
 	$(call orfs,pecten_grc) do-yosys-canonicalize do-yosys do-1_synth && \
 	$(PYTHON) scripts/synth_cells.py $(call reports,pecten_grc)/synth_stat.txt))
-$(call stages,pecten_grc)/synth.done: $(call stages,grc_range)/views.done
 $(eval $(call stage,pecten_grc,floorplan,synth,$(TOP_FLOORPLAN),\
 	$(call orfs,pecten_grc) do-floorplan))
 $(eval $(call stage,pecten_grc,place,floorplan,,\
@@ -129,8 +160,57 @@ $(eval $(call stage,pecten_grc,place,floorplan,,\
 	do-3_place do-3_place.sdc do-3_6_place_repair_timing))
 $(eval $(call stage,pecten_grc,report,place,$(TOP_REPORT),\
 	LEVEL=pecten_grc ODB=$(call results,pecten_grc)/3_6_place_repair_timing.odb SDC=constraints/pecten_grc.func.sdc \
-	OUT=$(BUILD)/pecten_grc/placed VIEWS=$(BUILD)/grc_range/views \
+	OUT=$(BUILD)/pecten_grc/placed VIEWS=$(RANGE_VIEWS_DIR) \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_placed.tcl))
+
+# pecten_grc back end
+top_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/pecten_grc/backend.mk WORK_HOME=$(BUILD)/pecten_grc NUM_CORES=$(NUM_CORES)
+TOP_RESULTS := $(call results,pecten_grc)
+TOP_SCAN := flow/common/scan_stitch.tcl flow/pecten_grc/backend.mk constraints/pecten_grc.func.sdc
+TOP_CTS := flow/pecten_grc/cts.tcl
+TOP_GRT := flow/pecten_grc/partition_antennas.tcl flow/pecten_grc/fastroute.tcl
+TOP_ROUTED := flow/common/report_routed.tcl constraints/pecten_grc.func.sdc
+TOP_CLOCKS := scripts/clock_figures_top.tcl
+
+# The clock tree step reads 3_place.odb, so the stitched database takes its place.
+$(eval $(call stage,pecten_grc,scan,place,$(TOP_SCAN),\
+	SCAN_CHAINS="$$$$($(top_backend) print-SCAN_CHAINS | sed -n 's/^SCAN_CHAINS: //p')" \
+	SCAN_RESET_PINS="$$$$($(top_backend) print-SCAN_RESET_PINS | sed -n 's/^SCAN_RESET_PINS: //p')" \
+	DONT_USE_CELLS="$$$$($(top_backend) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
+	ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb SDC=constraints/pecten_grc.func.sdc \
+	OUT=$(BUILD)/pecten_grc/scan OUT_ODB=$(TOP_RESULTS)/3_7_scan.odb \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/scan_stitch.tcl && \
+	cp $(TOP_RESULTS)/3_7_scan.odb $(TOP_RESULTS)/3_place.odb))
+$(eval $(call stage,pecten_grc,cts,scan,$(TOP_CTS),\
+	$(top_backend) do-4_1_cts do-4_cts))
+$(eval $(call stage,pecten_grc,grt,cts,$(TOP_GRT),\
+	$(top_backend) do-5_1_grt))
+$(eval $(call stage,pecten_grc,grt_timing,grt,$(TOP_ROUTED),\
+	STAGE=grt ODB=$(TOP_RESULTS)/5_1_grt.odb SDC=$(TOP_RESULTS)/5_1_grt.sdc \
+	LOG=$(BUILD)/pecten_grc/logs/ihp-sg13g2/pecten_grc/base/5_1_grt.log \
+	FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/grt \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
+$(eval $(call stage,pecten_grc,route,grt,,\
+	$(top_backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,pecten_grc,finish,route,,\
+	$(top_backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+
+# Time the routed top on the latest partition views, in functional mode as in sign-off
+$(eval $(call stage,pecten_grc,timing,finish,$(TOP_ROUTED) $(TOP_VIEWS),\
+	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
+	SPEF=$(TOP_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
+# Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
+$(eval $(call stage,pecten_grc,clocks,finish,$(TOP_CLOCKS) $(TOP_VIEWS),\
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$$$corner TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  PARTITION_NETLIST=$(RANGE_RESULTS)/6_final.v PARTITION_SPEF=$(RANGE_RESULTS)/6_final.spef \
+	  $(STA) -no_splash -exit scripts/clock_figures_top.tcl || status=1; \
+	done; \
+	exit $$$$status))
 
 # Checks
 # Run the partition through placement, then hold it to its constraints and floorplan targets.
@@ -165,8 +245,8 @@ four-state:
 	bash tests/four_state/run.sh
 
 bench-signoff:
-	signoff run signoff/grc_range.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/grc_range
-	signoff run signoff/pecten_grc.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/pecten_grc
+	signoff run signoff/grc_range.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/grc_range
+	signoff run signoff/pecten_grc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/pecten_grc
 
 # Hand-off
 # Write the pin order of each level from its placed database.
@@ -183,3 +263,32 @@ early-top:
 	mkdir -p $(BUILD)/early_top
 	TOP=pecten_grc BLACKBOX=grc_range OUT=$(BUILD)/early_top/pecten_grc.v yosys -q -c flow/common/synth_early.tcl
 	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) --early $(BUILD)/early_top/pecten_grc.v --out $(BUILD)/signoff_early/pecten_grc
+
+# Sign-off
+# Build every level to GDS, time it, measure the clock figures, and run the sign-off command and the own checks.
+# Every step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff handoff
+signoff:
+	status=0; \
+	$(MAKE) -k grc_range-views grc_range-timing grc_range-clocks pecten_grc-timing pecten_grc-clocks || status=1; \
+	signoff run signoff/grc_range.toml -j $(NUM_CORES) --out $(BUILD)/signoff/grc_range || status=1; \
+	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) --out $(BUILD)/signoff/pecten_grc || status=1; \
+	$(PYTHON) model/check_model.py || status=1; \
+	bash tests/four_state/run.sh || status=1; \
+	exit $$status
+
+# Collect the hand-off views of both levels; a missing view fails the target
+handoff:
+	mkdir -p $(BUILD)/handoff
+	cp $(RANGE_ECO_RESULTS)/6_final.gds $(BUILD)/handoff/grc_range.gds
+	cp $(RANGE_ECO_RESULTS)/6_final.v $(BUILD)/handoff/grc_range.v
+	cp $(BUILD)/grc_range/views/grc_range.lef $(BUILD)/grc_range/views/grc_range_*.lib $(BUILD)/handoff/
+	cp $(TOP_RESULTS)/6_final.gds $(BUILD)/handoff/pecten_grc.gds
+	cp $(TOP_RESULTS)/6_final.v $(BUILD)/handoff/pecten_grc.v
+	for level in grc_range pecten_grc; do \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(BUILD)/handoff/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	done
+	cp constraints/*.sdc $(BUILD)/handoff/
+	test -f $(BUILD)/handoff/pecten_grc.lef || { echo "handoff: the top's LEF and Liberty views are not built yet"; exit 1; }

@@ -30,6 +30,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # Bound the free test controls into the lane clocks to one lane period and drop hold. They are static in use, and the partitions' views time them against adc_clk.
     set_max_delay -ignore_clock_latency 16.667 -from [get_ports {scan_en test_mode}] -to [get_clocks {adc_clk0 adc_clk1 adc_clk2 adc_clk3}]
     set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks {adc_clk0 adc_clk1 adc_clk2 adc_clk3}]
+    # Time them into core_clk and ring_clk at the shift period, and keep their hold checks.
+    # Their fanout trees across the strip take several ns, and the partitions' views give scan_en about 4 ns of setup, which the functional period would count as a miss.
+    set_max_delay 40.0 -from [get_ports {scan_en test_mode}] -to [get_clocks {core_clk ring_clk}]
 }
 
 # Drivers and loads

@@ -686,3 +686,8 @@ Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``co
 In the flow SDC, ``test_mode`` is free, so the reset bypass makes ``core_rst_n`` a timed path into the lane FIFO words. It is bounded by the same crossing exception and vanishes in sign-off, where ``test_mode`` is held.
 
 At the top, ``scan_en`` and ``test_mode`` reach the partitions' ``adc_clk`` checks through their views. The flow SDC bounds them to one lane period with a hold false path. Sign-off holds both by case analysis, where that exception is not read.
+
+RTL freeze
+----------
+
+The RTL is frozen. The first full layout pass of both levels called for the last changes (the top's pipelining for the 3.9 mm strip, and the fallback range sampled once per sample), and the testbench reaches 98.8% of the lines and 98.5% of the branches of the whole design. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit gives that reason. A change asked for as an ECO leaves the frozen RTL and scripts as they are and comes as a script on the routed database, with any RTL or test change as a patch in ``eco/``.

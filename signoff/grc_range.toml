@@ -1,13 +1,22 @@
 include = "signoff/grc_range.limits.toml"
 design = "designs/grc_range.json"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition registers are at most 18 bits wide and take only cfg_wdata[17:0], while the ring bus carries 32"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [files]
 synth = "build/grc_range/results/ihp-sg13g2/grc_range/base/1_2_yosys.v"
-odb = "build/grc_range/results/ihp-sg13g2/grc_range/base/6_final.odb"
-gds = "build/grc_range/results/ihp-sg13g2/grc_range/base/6_final.gds"
+odb = "build/grc_range/results/ihp-sg13g2/grc_range/eco/6_final.odb"
+gds = "build/grc_range/results/ihp-sg13g2/grc_range/eco/6_final.gds"
+
+[frozen]
+start = "build/grc_range/results/ihp-sg13g2/grc_range/base/6_final.odb"
+keep = ["logic", "ports", "pins", "outline"]
 
 [[timing.port]]
 name = "core_clk"
@@ -56,19 +65,19 @@ sdc = ["constraints/grc_range.shift.sdc"]
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n"]
-reason = "lane reset, asserted at once by grc_reset_sync and released on adc_clk"
+from = ["rst_n"]
+reason = "registered core reset into the lane reset synchronizer, asserted at once and released on adc_clk"
 
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["core_rst_n"]
+from = ["rst_n"]
 reason = "test_mode bypasses the lane reset synchronizer, and the tester holds core_rst_n high through shift"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_capture.write_gray", "u_lane_capture.full_toggle", "u_lane_fifo.read_gray"]
-reason = "Gray pointers of the lane FIFO and the full toggle, each into a two-stage grc_sync"
+from = ["u_lane_capture.write_gray", "u_lane_capture.full_toggle", "u_lane_fifo.read_gray", "u_lane_capture.write_bin[4]", "u_lane_fifo.read_bin[4]"]
+reason = "Gray pointers of the lane FIFO and the full toggle, each into a two-stage grc_sync. The top bit of a Gray count equals that of its binary count, so synthesis keeps one register for both (write_bin[4], read_bin[4])."
 
 [[crossing]]
 scheme = "qualified"

@@ -13,6 +13,12 @@ read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow ${sram_lib}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast ${sram_lib}_fast_1p32V_m55C.lib
+
+# Read the partitions' views at a top
+if {[info exists ::env(VIEWS)]} {
+    read_liberty -corner slow $::env(VIEWS)/grc_range_slow.lib
+    read_liberty -corner fast $::env(VIEWS)/grc_range_fast.lib
+}
 read_db $::env(ODB)
 source $platform/setRC.tcl
 

@@ -123,6 +123,19 @@ foreach inst $flops {
         lappend pending {*}[sequential_fanin $reset]
     }
 }
+
+# Add the flops that drive a hardened block's reset pins, named in SCAN_RESET_PINS
+if {[info exists ::env(SCAN_RESET_PINS)]} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin $::env(SCAN_RESET_PINS) {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && $iterm ne ""} {
+                lappend pending {*}[sequential_fanin $iterm 1]
+            }
+        }
+    }
+}
 while {[llength $pending]} {
     set inst [lindex $pending 0]
     set pending [lrange $pending 1 end]

@@ -43,3 +43,18 @@ foreach name $partition_names {
     create_blockage -region [list $x_max $y_min [expr {$x_max + $halo}] $y_max]
 }
 
+
+# Keep the shared logic out of the channels
+# Soft blockages leave the channels to repair and clock buffers. Without them global placement put about 2,300 cells
+# and 150 clock buffers there, and global routing overflowed at the channel mouths.
+set partition_boxes {}
+foreach name $partition_names {
+    lappend partition_boxes [[$block findInst $name] getBBox]
+}
+for {set k 0} {$k < [llength $partition_boxes] - 1} {incr k} {
+    set west [lindex $partition_boxes $k]
+    set east [lindex $partition_boxes [expr {$k + 1}]]
+    set x_min [expr {[ord::dbu_to_microns [$west xMax]] + $halo}]
+    set x_max [expr {[ord::dbu_to_microns [$east xMin]] - $halo}]
+    create_blockage -region [list $x_min [ord::dbu_to_microns [$west yMin]] $x_max [ord::dbu_to_microns [$west yMax]]] -soft
+}

@@ -1,0 +1,202 @@
+# grc_range routed ECO
+
+set start [clock seconds]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# Load the routed partition at the slow corner
+puts "ECO on $::env(ODB)"
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty ${sram_lib}_slow_1p08V_125C.lib
+read_db $::env(ODB)
+source $platform/setRC.tcl
+
+# Time with the extracted parasitics
+# The test controls stay free, as in the flow, so that shift paths are repaired with the functional ones.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+puts "Reading $::env(SPEF)"
+read_spef $::env(SPEF)
+
+# Report the starting figures
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+report_check_types -max_slew -violators -digits 3
+report_checks -path_delay min -group_path_count 4 -format end -digits 3 > $report_dir/hold_before.rpt
+
+set block [ord::get_db_block]
+set original_cells {}
+foreach inst [$block getInsts] {
+    dict set original_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Delay short hold paths
+set hold_margin 0.02
+set hold_ends [sta::find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1]
+set hold_nets {}
+foreach path $hold_ends {
+    set pin [$path pin]
+    dict lappend hold_nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    puts "Hold [get_full_name $pin] [sta::format_time [$path slack] 3] ns"
+}
+set count 0
+dict for {net loads} $hold_nets {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $loads \
+        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    incr count
+}
+puts "Inserted $count delay cells"
+
+# Move flops off the clock trunk
+# A flop left on a trunk net sees the slew of the whole span. One whose clock slew passes 0.17 ns at this corner (about 140 ps at typical) joins the nearest leaf buffer on that net that has room under the fanout limit of 8.
+set clock_slew_limit 0.17
+set touched {}
+set moved 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match clknet_* $name] || [string match clknet_leaf_* $name]} {
+        continue
+    }
+    set leaves {}
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves $inst
+        } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]] && [get_property $pin slew_max] > $clock_slew_limit} {
+            lappend sinks $iterm
+        }
+    }
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found sink_x sink_y
+        set best {}
+        foreach leaf $leaves {
+            set leaf_net [[$leaf findITerm X] getNet]
+            if {[llength [$leaf_net getITerms]] > 8} {
+                continue
+            }
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $sink_x) + abs($leaf_y - $sink_y)}]
+            if {$best eq {} || $distance < $best_distance} {
+                set best $leaf_net
+                set best_distance $distance
+            }
+        }
+        set sink_name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+        if {$best eq {}} {
+            puts "No leaf buffer has room for $sink_name"
+            continue
+        }
+        $sink disconnect
+        $sink connect $best
+        lappend touched $net $best
+        puts "Moved $sink_name from $name to [$best getName]"
+        incr moved
+    }
+}
+
+# Buffer long weak nets
+# Nets whose driver slew passes 70% of the Liberty limit get a buffer beside the driver. The margin covers the sign-off extraction, which reads these slews up to 12% higher.
+set slew_limit [expr {0.7 * 2.5074}]
+set count 0
+foreach driver [get_pins -hierarchical -filter "direction == output" *] {
+    if {[get_property $driver slew_max] < $slew_limit} {
+        continue
+    }
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]]
+    puts "Buffering [get_full_name $net] ([get_full_name $driver] at [get_property $driver slew_max] ns)"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+        -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+    incr count
+}
+puts "Inserted $count drive buffers"
+
+# Legalize only the new cells
+# Every cell of the routed layout is locked first, so that detailed placement moves only the ECO buffers.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $original_cells [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend new_cells $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Clear the wires of every touched net
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched $net
+        }
+    }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Cleared the wires of [llength $touched] nets"
+
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Route
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+
+# Repair antennas
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $report_dir/eco_antennas.log
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report the edits
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} {
+        continue
+    }
+    if {![dict exists $original_cells $name]} {
+        incr added
+    } elseif {[dict get $original_cells $name] ne $master} {
+        incr resized
+    }
+}
+puts "Cells added $added, resized $resized, flops moved $moved"
+
+write_db $::env(OUT_ODB)
+puts "Wrote $::env(OUT_ODB) in [expr {([clock seconds] - $start) / 60.0}] min"

@@ -1,0 +1,29 @@
+# pecten_grc settings from scan to GDS
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Scan
+# Three chains on core_clk and one on ring_clk. Chains 0 to 19 run through the partitions and need no stitching here.
+export SCAN_CHAINS = core_clk:20,21,22 ring_clk:23
+# The registered core reset drives the partitions' lane reset bypass in test mode, so it stays out of the chains.
+export SCAN_RESET_PINS = core_rst_n
+
+# Clock tree
+# Buffer the long trunks every 400 um. At the default of 100 um the gated trees across the 3.9 mm strip were 16 to 19 levels deep,
+# with 5.3 ns of insertion at the slow corner and the partition pins clocked 1.5 ns late to match.
+export CTS_BUF_DISTANCE = 400
+
+# Global route
+# Reserve less of Metal2 and Metal3 than in the partition, because the strip's routing crowds at the partitions' north pins.
+export FASTROUTE_TCL = $(FLOW_DIR)/pecten_grc/fastroute.tcl
+# The partition abstract carries no antenna values, so its pins get diodes before routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pecten_grc/partition_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route and fill
+# Fill with plain cells only, because the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# GDS
+export ADDITIONAL_GDS += $(PROJECT_DIR)/build/grc_range/results/ihp-sg13g2/grc_range/base/6_final.gds

@@ -1,0 +1,187 @@
+# Top clock figures, flat
+
+set corner $::env(CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set libraries [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram_lib}_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_lib}_fast_1p32V_m55C.lib]]
+if {![dict exists $libraries $corner]} {
+    puts "Unknown corner $corner"
+    exit 2
+}
+
+set failures 0
+
+# Limits in ns
+set limits {
+    core_insertion 4.6
+    core_skew 0.7
+    lane_insertion 1.0
+    lane_spread 0.4
+}
+
+# Load one corner and both netlists
+puts "Flat clock figures of $::env(TOP_NETLIST) with $::env(PARTITION_NETLIST) at the $corner corner"
+foreach library [dict get $libraries $corner] {
+    read_liberty $library
+}
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design pecten_grc
+
+# Annotate the top and each partition copy
+puts "Reading $::env(TOP_SPEF)"
+read_spef $::env(TOP_SPEF)
+set partitions {}
+foreach cell [get_cells -filter "ref_name==grc_range"] {
+    lappend partitions [get_full_name $cell]
+}
+set partitions [lsort $partitions]
+foreach partition $partitions {
+    puts "Reading $::env(PARTITION_SPEF) into $partition"
+    read_spef -path $partition $::env(PARTITION_SPEF)
+}
+if {[llength $partitions] != 4} {
+    puts "Expected four grc_range instances, found [llength $partitions]"
+    incr failures
+}
+
+# Define the clocks at their pins
+create_clock -name core_clk -period 8.333 [get_ports core_clk]
+foreach lane {0 1 2 3} {
+    create_clock -name adc_clk$lane -period 16.667 [get_ports adc_clk$lane]
+    set_input_delay -clock adc_clk$lane 0 [get_ports "adc_data${lane}* adc_ovr$lane"]
+}
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk adc_clk*}]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+
+proc judge {label value limit} {
+    if {$value eq ""} {
+        puts [format "%-56s missing          limit %.3f ns  FAIL" $label $limit]
+        incr ::failures
+        return
+    }
+    set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr ::failures
+    }
+    puts [format "%-56s %8.3f ns  limit %.3f ns  %s" $label $value $limit $verdict]
+}
+
+proc arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || abs($value) > 1e20} {
+        return ""
+    }
+    return $value
+}
+
+proc pin_of {cell name} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $name} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Collect the core_clk sinks at both levels
+set sinks {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend sinks $pin
+}
+set srams [get_cells -hierarchical -filter "ref_name==RM_IHPSG13_2P_512x32_c2_bm_bist"]
+foreach sram $srams {
+    lappend sinks [pin_of $sram A_CLK] [pin_of $sram B_CLK]
+}
+puts "core_clk sinks: [llength $sinks], of them [expr {2 * [llength $srams]}] SRAM clock pins"
+
+# Judge core_clk insertion and skew across both levels
+set arrivals {}
+set top_arrivals {}
+set missing 0
+foreach pin $sinks {
+    set value [arrival $pin]
+    if {$value eq ""} {
+        incr missing
+        continue
+    }
+    lappend arrivals $value
+    if {[string first / [get_full_name $pin]] == [string last / [get_full_name $pin]]} {
+        lappend top_arrivals $value
+    }
+}
+if {$missing} {
+    puts "$missing core_clk sinks have no clock arrival"
+    incr failures
+}
+set arrivals [lsort -real $arrivals]
+set top_arrivals [lsort -real $top_arrivals]
+judge "core_clk insertion, latest sink" [lindex $arrivals end] [dict get $limits core_insertion]
+puts [format "%-56s %8.3f ns" "core_clk insertion, earliest sink" [lindex $arrivals 0]]
+puts [format "%-56s %8.3f to %.3f ns" "core_clk insertion, top registers" [lindex $top_arrivals 0] [lindex $top_arrivals end]]
+judge "core_clk skew across both levels" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] [dict get $limits core_skew]
+foreach partition $partitions {
+    set value [arrival [get_pins $partition/core_clk]]
+    if {$value ne ""} {
+        puts [format "%-56s %8.3f ns" "core_clk at the $partition pin" $value]
+    }
+}
+
+# Return the flop data pins that a net drives, directly or through buffers
+proc flop_data_loads {net} {
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_property $cell ref_name]
+        if {[string match sg13g2_sdf* $name] && [get_property $load lib_pin_name] eq "D"} {
+            lappend loads $load
+        } elseif {[string match sg13g2_buf* $name]} {
+            lappend loads {*}[flop_data_loads [get_nets -of_objects [pin_of $cell X]]]
+        }
+    }
+    return $loads
+}
+
+# Judge each lane at its capture flops
+# Follow the lane nets from inside the partition pins, since the top may buffer them on the way.
+foreach lane {0 1 2 3} {
+    set partition [lindex $partitions $lane]
+    set clock_arrivals {}
+    set data_arrivals {}
+    set lane_nets {}
+    for {set bit 0} {$bit < 14} {incr bit} {
+        lappend lane_nets "$partition/adc_data\[$bit\]"
+    }
+    lappend lane_nets $partition/adc_ovr
+    foreach name $lane_nets {
+        set loads [flop_data_loads [get_nets $name]]
+        if {[llength $loads] != 1} {
+            puts "$name: [llength $loads] capture flops, expected one"
+            incr failures
+            continue
+        }
+        lappend clock_arrivals [arrival [pin_of [get_cells -of_objects $loads] CLK]]
+        lappend data_arrivals [arrival $loads]
+    }
+    set label "lane $lane ($partition)"
+    if {[llength $clock_arrivals] == 15 && [lsearch $clock_arrivals {}] < 0 && [lsearch $data_arrivals {}] < 0} {
+        set clock_arrivals [lsort -real $clock_arrivals]
+        set data_arrivals [lsort -real $data_arrivals]
+        judge "$label adc_clk$lane insertion to 15 capture flops" [lindex $clock_arrivals end] [dict get $limits lane_insertion]
+        judge "$label data arrival spread across 15 bits" [expr {[lindex $data_arrivals end] - [lindex $data_arrivals 0]}] [dict get $limits lane_spread]
+    } else {
+        judge "$label adc_clk$lane insertion to 15 capture flops" "" [dict get $limits lane_insertion]
+        judge "$label data arrival spread across 15 bits" "" [dict get $limits lane_spread]
+    }
+}
+
+if {$failures} {
+    puts "Clock figures at $corner: $failures failed"
+    exit 1
+}
+puts "Clock figures at $corner: all within their limits"
