@@ -72,3 +72,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - 0 router, 0 KLayout markers
      - 31,556 cells, 430,940 um2, 57.7%
      - ``r05_partition_signoff.rst``
+   * - R6
+     - 62f960a
+     - ``grc_range``
+     - ECO on the routed database, full sign-off (PASS)
+     - +0.211
+     - 0
+     - +0.018
+     - 0
+     - 0 router, 0 KLayout markers
+     - 31,564 cells, 431,038 um2, 57.7%
+     - ``r06_partition_eco.rst``
