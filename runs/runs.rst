@@ -83,3 +83,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - 0 router, 0 KLayout markers
      - 31,564 cells, 431,038 um2, 57.7%
      - ``r06_partition_eco.rst``
+   * - R7
+     - 0ea50c1 and the top's sign-off configuration
+     - ``pecten_grc``
+     - GDS, sign-off of timing, layout and levels only (FAIL)
+     - -1.489
+     - 170 endpoints fail
+     - -0.869
+     - 0
+     - 0 router; KLayout not run
+     - 41,503 cells, 778,964 um2
+     - ``r07_top_first_pass.rst``
