@@ -251,10 +251,10 @@ bench-signoff:
 # Hand-off
 # Write the pin order of each level from its placed database.
 .PHONY: pin-order
-pin-order: grc_range-place pecten_grc-place
-	ODB=$(call results,grc_range)/3_6_place_repair_timing.odb OUT=doc/pin_order_grc_range.rst \
+pin-order:
+	ODB=$(RANGE_ECO_RESULTS)/6_final.odb OUT=doc/pin_order_grc_range.rst \
 		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
-	ODB=$(call results,pecten_grc)/3_6_place_repair_timing.odb OUT=doc/pin_order_pecten_grc.rst \
+	ODB=$(TOP_RESULTS)/6_final.odb OUT=doc/pin_order_pecten_grc.rst \
 		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
 
 # Check the top's constraints on a netlist with the partitions as black boxes, which needs no partition views
