@@ -1,7 +1,7 @@
 PECTEN-GRC design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. The table keeps each finding with its failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A row whose cover has not run yet says so in the last column, and the miss stands in ``signoff/pending`` or ``tb/pending``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. The table keeps each finding with its failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A row whose cover has not run yet says so in the last column, and the miss stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
