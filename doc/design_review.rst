@@ -56,9 +56,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With 4.0 ns of insertion and the output delay counted from the clock pin, ``out_*`` misses by 0.5 ns and ``core_rst_n`` hold fails.
      - medium
      - The case does not apply as stated, because the port budgets count from the mean clock arrival at the port registers (the channelizer is balanced to the same root). The insertion split was still lowered to about 1.2 ns in the top and 2.2 ns in a partition to cut OCV on skew.
-     - Sign-off timing port items in mode ``func`` at both corners, flat timing across the hierarchy and the insertion and skew script. These need the routed levels and have not run yet.
+     - Sign-off timing port items in mode ``func`` at both corners and the flat insertion and skew script on the routed top (run R7). The port-register skew of 1.017 ns and the skew of 1.759 ns across both levels miss there, and stand in ``signoff/pending``.
    * - DR10
      - The SRAM read path has 0.8 ns left, not 1.3 ns, after 5% OCV, flop setup and uncertainty, and the 0.7 ns skew allowance could take all of it.
      - medium
      - Each macro's clock pin and its 32 capture flops hang on one leaf group (0.2 ns local skew at most). The read data is captured with no logic before the flops.
-     - Placed timing of the ``B_DOUT`` paths at the slow corner (``runs/``), then the routed report once the clock tree is built.
+     - The partition's routed sign-off (run R6): setup met at every corner, and each SRAM and its capture flops within 0.059 ns at the slow corner.
