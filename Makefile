@@ -70,7 +70,7 @@ RANGE_RESULTS := $(call results,grc_range)
 RANGE_SCAN := flow/common/scan_stitch.tcl flow/grc_range/backend.mk constraints/grc_range.func.sdc
 RANGE_CTS := flow/grc_range/cts_groups.tcl flow/grc_range/cts.tcl
 RANGE_REPORT_ROUTED := flow/common/report_routed.tcl
-RANGE_CLOCKS := scripts/clock_figures.tcl
+RANGE_CLOCKS := scripts/clock_figures.tcl scripts/clock_common.tcl
 
 # The clock tree step reads 3_place.odb, so the stitched database takes its place.
 $(eval $(call stage,grc_range,scan,place,$(RANGE_SCAN),\
@@ -171,7 +171,7 @@ TOP_SCAN := flow/common/scan_stitch.tcl flow/pecten_grc/backend.mk constraints/p
 TOP_CTS := flow/pecten_grc/cts.tcl
 TOP_GRT := flow/pecten_grc/partition_antennas.tcl flow/pecten_grc/fastroute.tcl
 TOP_ROUTED := flow/common/report_routed.tcl constraints/pecten_grc.func.sdc
-TOP_CLOCKS := scripts/clock_figures_top.tcl
+TOP_CLOCKS := scripts/clock_figures_top.tcl scripts/clock_common.tcl
 
 # The clock tree step reads 3_place.odb, so the stitched database takes its place.
 $(eval $(call stage,pecten_grc,scan,place,$(TOP_SCAN),\

@@ -1,17 +1,7 @@
 # Top clock figures, flat
 
-set corner $::env(CORNER)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
-set libraries [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram_lib}_slow_1p08V_125C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_lib}_fast_1p32V_m55C.lib]]
-if {![dict exists $libraries $corner]} {
-    puts "Unknown corner $corner"
-    exit 2
-}
-
-set failures 0
+set label_width 56
+source [file join [file dirname [file normalize [info script]]] clock_common.tcl]
 
 # Limits in ns
 set limits {
@@ -23,9 +13,7 @@ set limits {
 
 # Load one corner and both netlists
 puts "Flat clock figures of $::env(TOP_NETLIST) with $::env(PARTITION_NETLIST) at the $corner corner"
-foreach library [dict get $libraries $corner] {
-    read_liberty $library
-}
+read_corner_libraries
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design pecten_grc
@@ -58,46 +46,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
-proc judge {label value limit} {
-    if {$value eq ""} {
-        puts [format "%-56s missing          limit %.3f ns  FAIL" $label $limit]
-        incr ::failures
-        return
-    }
-    set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-        incr ::failures
-    }
-    puts [format "%-56s %8.3f ns  limit %.3f ns  %s" $label $value $limit $verdict]
-}
 
-proc arrival {pin} {
-    set value [get_property $pin arrival_max_rise]
-    if {$value eq "" || abs($value) > 1e20} {
-        return ""
-    }
-    return $value
-}
 
-proc pin_of {cell name} {
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq $name} {
-            return $pin
-        }
-    }
-    return ""
-}
 
 # Collect the core_clk sinks at both levels
-set sinks {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    lappend sinks $pin
-}
 set srams [get_cells -hierarchical -filter "ref_name==RM_IHPSG13_2P_512x32_c2_bm_bist"]
-foreach sram $srams {
-    lappend sinks [pin_of $sram A_CLK] [pin_of $sram B_CLK]
-}
+set sinks [core_clk_sinks $srams]
 puts "core_clk sinks: [llength $sinks], of them [expr {2 * [llength $srams]}] SRAM clock pins"
 
 # Judge core_clk insertion and skew across both levels
@@ -132,20 +86,6 @@ foreach partition $partitions {
     }
 }
 
-# Return the flop data pins that a net drives, directly or through buffers
-proc flop_data_loads {net} {
-    set loads {}
-    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-        set cell [get_cells -of_objects $load]
-        set name [get_property $cell ref_name]
-        if {[string match sg13g2_sdf* $name] && [get_property $load lib_pin_name] eq "D"} {
-            lappend loads $load
-        } elseif {[string match sg13g2_buf* $name]} {
-            lappend loads {*}[flop_data_loads [get_nets -of_objects [pin_of $cell X]]]
-        }
-    }
-    return $loads
-}
 
 # Judge each lane at its capture flops
 # Follow the lane nets from inside the partition pins, since the top may buffer them on the way.
