@@ -62,3 +62,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Each macro's clock pin and its 32 capture flops hang on one leaf group (0.2 ns local skew at most). The read data is captured with no logic before the flops.
      - The partition's routed sign-off (run R6): setup met at every corner, and each SRAM and its capture flops within 0.059 ns at the slow corner.
+   * - DR11
+     - With the reference lane's converter clock stopped, its zero words would drive the other ranges' coefficients to zero, since their errors are non-zero and unclipped.
+     - high
+     - Already handled. A stopped clock keeps the lane re-centring and holding, so its words are never valid and no range adapts (specification, Reference and error).
+     - Bench run ``test=adapt``: the reference clock stopped for 240 us (about 14,500 ticks). Every coefficient keeps its value, and every output equals the blend of the other three ranges.
+   * - DR12
+     - A lane that slips because its FIFO is full never stops re-centring, because nothing removes samples while streaming.
+     - high
+     - Already handled. While a lane re-centres, its read side discards one entry a cycle above the start level, so an overfull FIFO drains to the start level (specification, Slip and re-centring).
+     - Bench run ``test=slip``: each lane overflowed by 1,200 writes at 5 ns. It resumes with one stretch of zero words, holding ends, and its latency returns to the start value.
+   * - DR13
+     - A range returns to the blend after a slip, or joins it when enabled, with coefficients that fit an old delay or were never adapted.
+     - medium
+     - Fixed. Adaptation is released first, and the weight stays zero until the range has run ``BLEND_HOLD`` samples (a new top register, reset 8,192) with adaptation released (specification, Weights and blend).
+     - Bench runs ``test=lane_stop`` and ``test=registers``: the join after a reset, after a slip and after an enable, at ``BLEND_HOLD`` 0, 300, 500 and 8,192, and the register's reset and width. The model computes the rule bit-exactly.
+   * - DR14
+     - The holding window of 2,048 ticks ends while the zero words of a re-centring are still in the equalizer's taps, so corrupt samples reach the blend and the adaptation.
+     - high
+     - Fixed. The lane holds for 2,048 + TAPS - 1 ticks after the resume tick, until the last zero word has left the taps (specification, Slip and re-centring).
+     - Bench runs ``test=lane_stop`` and ``test=slip``: the slipped range joins exactly 2,059 ticks after its resume tick, and the holding bits are polled over the ring around the end.

@@ -229,6 +229,11 @@ Target 0. Unused bits read 0 and ignore writes.
      - RO
      - 0
      - Number of ``out_valid`` cycles since reset, unsigned, wrapping at 2^32
+   * - 5
+     - ``BLEND_HOLD``
+     - RW
+     - 8192
+     - bits 15:0 samples that a range runs, enabled and with ``look_valid``, before its weight can be nonzero (see the specification, section Weights and blend)
 
 Partition registers
 -------------------
@@ -299,7 +304,9 @@ Outcomes where requests meet
    * - ``REF_DELAY`` changed while streaming
      - The read point of the reference history moves at once, so the next error uses the word at the new delay. Words already in the history are reused or skipped.
    * - ``lane_enable`` changed while streaming
-     - Takes effect at the next sample that reaches the weights. A disabled lane keeps streaming and re-centring; only its weight is zero and its coefficients are frozen.
+     - Takes effect at the next sample that reaches the weights. A disabled lane keeps streaming and re-centring; only its weight is zero and its coefficients are frozen. An enabled lane adapts at once and joins the blend after ``BLEND_HOLD`` samples.
+   * - ``BLEND_HOLD`` changed while streaming
+     - Takes effect at the next sample that reaches the weights. Each range counts its running samples whatever the setting, so a range that has already run for the new number of samples keeps its weight.
    * - ``mu``, ``coarse_shift`` or ``freeze`` changed while streaming
      - Takes effect from the next sample; the partition applies no update with a mixed setting.
    * - Every weight zero

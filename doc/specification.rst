@@ -82,16 +82,21 @@ The top takes the lookahead word of the range named by ``ref_select`` and delays
 - the reference word is valid and its clip flag is clear,
 - ``tap_clip_k(t)`` is false and ``look_valid_k(t)`` is true.
 
+The reference lane's zero words are never valid. A stopped converter clock keeps its lane re-centring, and so holding, until the clock returns. While the reference lane holds, no range adapts and every coefficient keeps its value, and the other ranges stay in the blend.
+
 Weights and blend
 ~~~~~~~~~~~~~~~~~
 
-For each range k and sample t, with ``CS`` the top's ``clip_shift``::
+For each range k and sample t, with ``CS`` the top's ``clip_shift`` and ``BH`` its ``BLEND_HOLD``::
 
-    active_k = lane_enable[k] and look_valid_k(t) and not tap_clip_k(t)
+    run_k(u) = lane_enable[k] and look_valid_k(u)
+    active_k = run_k(u) for every u from t - BH to t, and not tap_clip_k(t)
     cf_k     = 255 - min(255, C_k(t) << CS)
     sf_k     = (16 + Q_k(t)[3:0]) << Q_k(t)[7:4]
     raw_k    = active_k ? (cf_k * sf_k) >> 8 : 0
     S        = raw_0 + raw_1 + raw_2 + raw_3
+
+``lane_enable[k]`` is the value that the weights see with sample u, and ``run_k(u)`` is false for ``u < 0``. A range therefore joins the blend only after it has run for ``BH`` samples with adaptation released. This holds after a reset, after a slip and after its lane is enabled, because the coefficients then still fit the old delay of the lane, or have never adapted. A coefficient moves by at most ``|v| >> mu`` a sample, so a range needs about ``2^(15 + mu) / |v|`` samples to move a unit coefficient by one tap. The reset value of 8,192 covers that for ``mu = 10`` and a mean sample magnitude of 2^12. Set ``BLEND_HOLD`` from the ``mu`` that you program and the expected signal level, or to 0 when the coefficients are loaded over the ring.
 
 When ``S = 0``, ``w`` is 2^15 for the range named by ``fallback_range`` and 0 for the others. Otherwise the weights are normalized through a reciprocal of ``S``, with ``p`` the position of the leading one of ``S``::
 
@@ -153,7 +158,7 @@ A slip is one of the following events:
 
 A slip sets the sticky slip flag (``RANGE_STATUS`` bit 0 and ``lane_slip``), and the lane starts to re-centre on its own. The other partitions are not affected. While the lane re-centres, each tick pops nothing and x(t) is the zero word. The read side discards one entry per cycle while the visible fill exceeds 7, so an overfull FIFO drains to the start level. An empty one refills from the converter. At the first tick that finds a visible fill of 7 or 8, the lane pops again. That tick is the resume tick, and F is then 7 to 9, as at the start.
 
-The lane is holding at the slip tick, at every tick while it re-centres, and at the 2,048 ticks that start with the resume tick. At a holding tick, ``look_valid`` of that sample is low and its update request is ignored. ``RANGE_STATUS`` bit 2 shows the holding state. A slip while the lane holds restarts the sequence.
+The lane is holding at the slip tick, at every tick while it re-centres, and at the 2,048 + T - 1 ticks that start with the resume tick. The zero words of the re-centring leave the lookahead by the last tick of the 2,048 and the equalizer's taps T - 1 ticks later, so neither the error nor the blend ever sees one in the taps. At a holding tick, ``look_valid`` of that sample is low and its update request is ignored. ``RANGE_STATUS`` bit 2 shows the holding state. A slip while the lane holds restarts the sequence.
 
 A full slip loses the dropped samples and the entries that are discarded. An empty slip loses no sample, but the lane falls behind the other lanes by the number of zero words.
 
@@ -307,7 +312,7 @@ A write that is answered 8'h02 is never performed later. The core side performs 
 Resets
 ------
 
-Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the weight and blend stages, the held data of the crossing).
+Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the weight and blend stages, the held data of the crossing). The weights' run counters of ``BLEND_HOLD`` are not reset either, because ``look_valid`` is low for the first 2,048 samples after a core reset, which clears them before any weight is formed.
 
 .. list-table::
    :header-rows: 1
@@ -566,6 +571,15 @@ The insertion limit of 4.6 ns from the ``core_clk`` pin to every flop and SRAM i
 
 The skew limit of 0.7 ns across both levels is split as 0.25 ns inside a partition (of which each SRAM and its capture flops get 0.2 ns on one leaf group), 0.15 ns for the top's balance of its own flops against the partitions' mean insertion read from their views, and 0.3 ns for 5% OCV on the unshared part of the tree. The OCV share is the reason for keeping the insertion low: at 3.4 ns, early and late derates of 5% on an unshared 3 ns give 0.3 ns.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's tree is built by the flow's tree builder, which reads each partition's insertion from the ``max_clock_tree_path`` arcs of its Liberty view and clocks the partition pins earlier by that amount. Three steps prepare and finish it.
+
+- After global placement, the cells of the shared logic that the placer left in the channels or in the south band are lifted into the strip. Otherwise a clock gate lands between two partitions, and its gated tree spreads its flops over 1.9 ns. A placement region for the whole logic keeps them out too, but it spreads the strip evenly and costs 1.5 ns of setup.
+- Before the tree, the 25 output registers and the reset register hang on one leaf buffer, so the output and reset budgets count from one arrival.
+- After the tree, each partition's clock pin gets a buffer beside it. The tree builder hangs two partition pins about 1 mm apart on one leaf net, which leaves 0.3 to 0.4 ns of slew at them at the slow corner.
+
 SRAM read margin
 ~~~~~~~~~~~~~~~~
 
@@ -587,7 +601,7 @@ The read data is captured by flops at the macro pins with no logic before them. 
    * - slack at ideal clocks
      - 0.571
 
-The plan expected 0.8 ns with plain flops. With 0.2 ns of local skew between a macro's clock pin and its capture flops, 0.37 ns is left. The clock tree script does not yet put each macro and its capture flops on one leaf group.
+The plan expected 0.8 ns with plain flops. With 0.2 ns of local skew between a macro's clock pin and its capture flops, 0.37 ns is left. The partition's clock tree script therefore hangs each macro's clock pins and its 32 capture flops on one leaf group.
 
 Lane window
 ~~~~~~~~~~~

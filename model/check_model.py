@@ -65,6 +65,40 @@ check("blend saturates at 24 bits",
       and model.blend([1 << 15] * 4, [-(1 << 19)] * 4) == -(1 << 23))
 check("blend shifts towards minus infinity", model.blend([1, 0, 0, 0], [-1, 0, 0, 0]) == -1)
 
+# Blend hold by hand
+hold = model.BlendHold()
+check("blend hold 0 follows the running sample",
+      [hold.step(r, 0) for r in (0, 1, 1, 0, 1)] == [False, True, True, False, True])
+hold = model.BlendHold()
+check("blend hold 3 needs four running samples in a row",
+      [hold.step(r, 3) for r in (1, 1, 1, 1, 0, 1, 1, 1, 1, 1)]
+      == [False, False, False, True, False, False, False, False, True, True])
+hold = model.BlendHold()
+joined = [hold.step(1, 20) for _ in range(10)] + [hold.step(1, 5), hold.step(1, 20)]
+check("lowered blend hold counts the samples already run", joined == [False] * 10 + [True, False])
+
+
+# Compare the blend hold with its definition over random runs, with the
+# setting held or changed at every sample
+def held_by_definition(running, settings, t):
+    return all(u >= 0 and running[u] for u in range(t - settings[t], t + 1))
+
+
+rng = np.random.default_rng(7)
+agree = True
+for trial in range(400):
+    length = 80
+    running = [bool(r) for r in rng.random(length) < rng.choice((0.5, 0.9, 0.97, 1.0))]
+    if trial % 2:
+        settings = [int(v) for v in rng.choice((0, 1, 2, 5, 20, 65535), length)]
+    else:
+        settings = [int(rng.integers(0, 12))] * length
+    hold = model.BlendHold()
+    for t in range(length):
+        if hold.step(running[t], settings[t]) != held_by_definition(running, settings, t):
+            agree = False
+check("blend hold agrees with its definition", agree)
+
 # Equalizer gain, shift and saturation
 equalizer = model.Equalizer()
 outputs = [equalizer.step((0, value)) for value in range(1, 30)]
@@ -112,11 +146,14 @@ regs.write(1, 0, 0x1_0A03)
 regs.write(2, 16, 0x3FFFF)
 regs.write(0, 1, 0x3326)
 regs.write(0, 0, 0)
+regs.write(0, 5, 0x1_2345)
 check("register fields", (regs.ranges[0].coarse_shift, regs.ranges[0].mu, regs.ranges[0].freeze)
       == (3, 10, True) and regs.ranges[1].coefficients[0] == -1
-      and (regs.lane_enable, regs.ref_select, regs.fallback_range, regs.clip_shift) == (6, 2, 3, 3))
+      and (regs.lane_enable, regs.ref_select, regs.fallback_range, regs.clip_shift) == (6, 2, 3, 3)
+      and regs.blend_hold == 0x2345)
 check("reset values", model.Registers().ref_delay == TAPS // 2
-      and model.Registers().ranges[3].clip_level == 8064)
+      and model.Registers().ranges[3].clip_level == 8064
+      and model.Registers().blend_hold == 8192)
 
 # One lane at unit gain through the fallback
 length = LOOK_DEPTH + 600
@@ -130,7 +167,7 @@ check("fallback lane gives 256 times the sample",
 check("out before 2048 is not produced", len(trace.outputs()) == length - LOOK_DEPTH)
 
 # One enabled lane
-regs = model.Registers().apply([(0, 1, 0x1)])
+regs = model.Registers().apply([(0, 1, 0x1), (0, 5, 0)])
 trace = model.run(random_lane(length, 0, 100, 500), regs)
 weights = set(int(w) for w in trace.weight[LOOK_DEPTH:, 0])
 expected = (trace.weight[:, 0] * trace.y[:, 0]) >> 11
@@ -138,10 +175,31 @@ check("single lane weight is 32767 or 32768", weights <= {32767, 32768})
 check("single lane output", np.array_equal(trace.out, expected))
 check("reference lane makes no request", trace.err_valid.sum() == 0)
 
+
+# Range 0 joins the blend after the hold, and range 1, which is zero, is
+# the fallback until then
+def join_run(writes, length):
+    regs = model.Registers().apply([(0, 1, 0x0101)] + writes)
+    trace = model.run(random_lane(length, 0, 100, length - 100, seed=3), regs)
+    joined = np.nonzero(trace.active[:, 0])[0]
+    first = int(joined[0]) if len(joined) else -1
+    unbroken = len(joined) == length - first
+    before = not trace.raw[:first].any() and not trace.out[:first].any()
+    after = np.array_equal(trace.out[first:], (trace.weight[first:, 0] * trace.y[first:, 0]) >> 11)
+    return first, unbroken and before and after and trace.out[first:].any()
+
+
+for setting in (0, 200):
+    first, clean = join_run([(0, 5, setting)], LOOK_DEPTH + 600)
+    check(f"blend hold {setting} joins at sample {LOOK_DEPTH + setting}",
+          first == LOOK_DEPTH + setting and clean)
+first, clean = join_run([], LOOK_DEPTH + 8192 + 300)
+check(f"reset blend hold joins at sample {LOOK_DEPTH + 8192}", first == LOOK_DEPTH + 8192 and clean)
+
 # Clip window, tap clip and weight
 length = LOOK_DEPTH + 400
 lanes = lanes_with(length, {(50, 2): (100, 1)})
-trace = model.run(lanes, model.Registers())
+trace = model.run(lanes, model.Registers().apply([(0, 5, 0)]))
 count = trace.count[:, 2]
 held = np.nonzero(trace.tap_clip[:, 2])[0]
 check("clip counted for 2048 + TAPS samples",
@@ -149,7 +207,8 @@ check("clip counted for 2048 + TAPS samples",
       and count[50 + LOOK_DEPTH + TAPS] == 0)
 check("tap clip while the sample is in the taps",
       list(held) == list(range(50 + LOOK_DEPTH, 50 + LOOK_DEPTH + TAPS)))
-check("weight zero under tap clip", not trace.weight[held, 2].any())
+check("weight zero under tap clip", not trace.weight[held, 2].any()
+      and trace.active[held[0] - 1, 2] and trace.active[held[-1] + 1, 2])
 check("power window", trace.q[50, 2] == model.log2_q4(100 * 100)
       and trace.q[50 + LOOK_DEPTH + TAPS, 2] == 0)
 

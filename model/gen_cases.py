@@ -30,6 +30,7 @@ ANTENNA_NOISE = 10.0
 
 PREAMBLE = 2304
 POSTAMBLE = 2048 + 128
+START_DROP = 64
 LOG2_GAIN = tuple(int(np.log2(g)) for g in GAINS)
 
 
@@ -105,8 +106,8 @@ def noise_floor(k):
 # cannot go below 0, so what is left of the gain ratio is put into the
 # centre coefficient when preload is set. The step size grows with the
 # range's gain so that every range adapts at about the same relative rate.
-def user_writes(ref_select=0, lane_enable=0xF, clip_shift=3, preload=True):
-    writes = [(0, 1, control(lane_enable, ref_select, 0, clip_shift))]
+def user_writes(ref_select=0, lane_enable=0xF, clip_shift=3, preload=True, blend_hold=0):
+    writes = [(0, 1, control(lane_enable, ref_select, 0, clip_shift)), (0, 5, blend_hold)]
     for k in range(RANGES):
         shift = 4 + LOG2_GAIN[ref_select] - LOG2_GAIN[k]
         writes.append((k + 1, 0, range_control(max(0, shift), LOG2_GAIN[k])))
@@ -140,6 +141,27 @@ def last_coefficient_change(trace):
     moves = np.any(trace.coefficients[1:] != trace.coefficients[:-1], axis=(1, 2))
     changed = np.nonzero(moves)[0]
     return int(changed[-1]) + 1 if len(changed) else 0
+
+
+# The testbench loses up to START_DROP samples at the start and aligns on the
+# first nonzero output. Each range must therefore join the blend before any
+# equalizer output is nonzero, or the join would move against the signal.
+def check_joins(name, trace, regs):
+    joins = []
+    for k in range(RANGES):
+        if (regs.lane_enable >> k) & 1:
+            active = np.nonzero(trace.active[:, k])[0]
+            joins.append(int(active[0]) if len(active) else None)
+    expected = LOOK_DEPTH + regs.blend_hold
+    if any(join != expected for join in joins):
+        raise RuntimeError(f"{name}: ranges join at samples {joins}, expected {expected}")
+    first_moving = int(np.nonzero(np.any(trace.y != 0, axis=1))[0][0])
+    margin = first_moving - START_DROP - expected
+    print(f"  blend hold {regs.blend_hold}: {len(joins)} ranges join at sample {expected}, "
+          f"{margin} samples before the first nonzero equalizer output at the largest start loss",
+          flush=True)
+    if margin <= 0:
+        raise RuntimeError(f"{name}: the ranges join after the equalizer outputs start")
 
 
 # Case files
@@ -196,6 +218,7 @@ def save_case(name, lanes, writes):
           f"first nonzero {nonzero[0]:5d}  error power {tail:9.3g} ({relative:5.1f} dB), "
           f"first window {head:.3g}",
           flush=True)
+    check_joins(name, trace, regs)
     return trace, regs
 
 
@@ -205,7 +228,7 @@ def workload():
     rng = np.random.default_rng(101)
     bursts = ((900, 40, 180), (2500, 150, 400), (4100, 12, 250), (5600, 300, 140), (7000, 60, 900))
     lanes = lanes_for(rng, 8192, bursts)
-    save_case("workload", lanes, user_writes())
+    save_case("workload", lanes, user_writes(blend_hold=200))
 
 
 def clip_isolated():

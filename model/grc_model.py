@@ -138,6 +138,17 @@ def error_request(reference, reference_valid, y, lane_enabled, tap_clip, look_va
 
 # Weights and blend
 
+# A range takes part when it has run at every sample from t - BH to t, which
+# is BH + 1 samples in a row. Samples before 0 never ran.
+class BlendHold:
+    def __init__(self):
+        self.length = 0
+
+    def step(self, running, blend_hold):
+        self.length = self.length + 1 if running else 0
+        return self.length > blend_hold
+
+
 def clip_factor(count, clip_shift):
     return 255 - min(255, count << clip_shift)
 
@@ -193,6 +204,7 @@ class Registers:
         self.fallback_range = 0
         self.clip_shift = 0
         self.ref_delay = taps // 2
+        self.blend_hold = 8192
         self.ranges = [RangeRegisters(taps) for _ in range(RANGES)]
 
     # Apply one ring write. Read-only and missing registers change nothing,
@@ -207,6 +219,8 @@ class Registers:
                 self.clip_shift = (data >> 12) & 0x7
             elif index == 2:
                 self.ref_delay = data & 0x1F
+            elif index == 5:
+                self.blend_hold = data & 0xFFFF
         elif 1 <= target <= RANGES:
             regs = self.ranges[target - 1]
             if index == 0:
@@ -258,7 +272,7 @@ class Range:
 # Block
 
 TRACE_FIELDS = ("x_clip", "x_value", "d_clip", "d_value", "count", "q", "tap_clip",
-                "y", "error", "err_valid", "err_sign", "raw", "weight")
+                "y", "error", "err_valid", "err_sign", "active", "raw", "weight")
 
 
 class Trace:
@@ -285,6 +299,7 @@ def run(lanes, regs=None, taps=TAPS):
     data, ovr = split_lanes(lanes)
     samples = data.shape[0]
     ranges = [Range(regs.ranges[k], taps) for k in range(RANGES)]
+    holds = [BlendHold() for _ in range(RANGES)]
     reference_line = deque([(ZERO_WORD, False)] * (regs.ref_delay + 1), maxlen=regs.ref_delay + 1)
     trace = Trace(samples, taps)
 
@@ -323,7 +338,9 @@ def run(lanes, regs=None, taps=TAPS):
         # weights and blend
         raws = []
         for k, (x, d, count, q, tap_clip, y) in enumerate(popped):
-            active = bool((regs.lane_enable >> k) & 1) and look_valid and not tap_clip
+            running = bool((regs.lane_enable >> k) & 1) and look_valid
+            active = holds[k].step(running, regs.blend_hold) and not tap_clip
+            trace.active[t, k] = active
             raws.append(raw_weight(active, count, q, regs.clip_shift))
         weights = normalize(raws, regs.fallback_range)
         trace.raw[t] = raws

@@ -19,7 +19,8 @@ module grc_lane_fifo (
 );
 
   localparam logic [4:0] START_LEVEL = 5'd7;
-  localparam logic [10:0] HOLD_LAST = 11'd2047;
+  // Hold until the last zero word of a re-centring has left the equalizer's taps
+  localparam logic [11:0] HOLD_LAST = 12'(grc_pkg::LOOK_DEPTH + grc_pkg::EQ_TAPS - 2);
 
   logic [4:0]  write_gray_sync;
   logic        full_toggle_sync;
@@ -33,7 +34,7 @@ module grc_lane_fifo (
   logic        at_level;
   logic        above_level;
   logic        recentre;
-  logic [10:0] hold_count;
+  logic [11:0] hold_count;
   logic        resume;
   logic        pop;
   logic        discard;
@@ -106,13 +107,13 @@ module grc_lane_fifo (
       end
       if (resume) begin
         hold_count <= HOLD_LAST;
-      end else if (tick && hold_count != 11'd0) begin
-        hold_count <= hold_count - 11'd1;
+      end else if (tick && hold_count != 12'd0) begin
+        hold_count <= hold_count - 12'd1;
       end
     end
   end
 
-  assign holding = recentre | (hold_count != 11'd0);
+  assign holding = recentre | (hold_count != 12'd0);
 
   // Sticky slip flag, where a new slip wins over a clear
   always_ff @(posedge clk) begin

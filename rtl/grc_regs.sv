@@ -38,7 +38,8 @@ module grc_regs
   output logic [1:0]       ref_select,
   output logic [1:0]       fallback_range,
   output logic [2:0]       clip_shift,
-  output logic [4:0]       ref_delay
+  output logic [4:0]       ref_delay,
+  output logic [15:0]      blend_hold
 );
 
   localparam logic [1:0] STATUS_DONE = 2'd1;
@@ -48,6 +49,7 @@ module grc_regs
   localparam logic [31:0] CONTROL_MASK = 32'h0000_733F;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_000F;
   localparam logic [4:0] REF_DELAY_RESET = 5'(EQ_TAPS / 2);
+  localparam logic [15:0] BLEND_HOLD_RESET = 16'd8192;
 
   // A partition answers within 8 cycles of its request, and the hops above
   // each partition add one cycle each way, so its answer is seen at most 10
@@ -77,7 +79,7 @@ module grc_regs
   // decode the target
   assign range_target = (request_target >= 8'd1) && (request_target <= 8'd4);
   assign range_number = 2'(request_target - 8'd1);
-  assign top_index_exists = request_index <= 8'd4;
+  assign top_index_exists = request_index <= 8'd5;
   assign range_index_exists = (request_index <= 8'd4)
                            || ((request_index >= 8'd16) && (request_index < 8'(16 + EQ_TAPS)));
 
@@ -91,6 +93,7 @@ module grc_regs
       8'd2: top_rdata = {27'd0, ref_delay};
       8'd3: top_rdata = status_word;
       8'd4: top_rdata = out_count;
+      8'd5: top_rdata = {16'd0, blend_hold};
       default: top_rdata = '0;
     endcase
   end
@@ -121,6 +124,7 @@ module grc_regs
     if (!rst_n) begin
       control <= CONTROL_RESET;
       ref_delay <= REF_DELAY_RESET;
+      blend_hold <= BLEND_HOLD_RESET;
       answer_valid <= 1'b0;
       answer_status <= STATUS_DONE;
       answer_rdata <= '0;
@@ -148,6 +152,9 @@ module grc_regs
           end
           if (request_write && request_index == 8'd2) begin
             ref_delay <= request_wdata[4:0];
+          end
+          if (request_write && request_index == 8'd5) begin
+            blend_hold <= request_wdata[15:0];
           end
         end else if (range_target && range_index_exists) begin
           cfg_sel[range_number] <= 1'b1;

@@ -7,6 +7,7 @@ module grc_weights (
   input  logic [3:0]      lane_enable,
   input  logic [2:0]      clip_shift,
   input  logic [1:0]      fallback_range,
+  input  logic [15:0]     blend_hold,
   input  logic [3:0][11:0] range_clip,
   input  logic [3:0][7:0] range_snr,
   input  logic [3:0]      range_tap_clip,
@@ -23,6 +24,8 @@ module grc_weights (
 
   logic [3:0][11:0] sample_clip;
   logic [3:0][7:0]  sample_snr;
+  logic [3:0]       running;
+  logic [3:0][15:0] run_count;
   logic [3:0]       sample_active;
   logic [3:0][7:0]  clip_factor;
   logic [3:0][7:0]  factor_snr;
@@ -86,11 +89,26 @@ module grc_weights (
   );
 
   // register the range estimates at the centre
+  assign running = lane_enable & range_valid;
+
   always_ff @(posedge first_clk) begin
     for (int k = 0; k < 4; k++) begin
       sample_clip[k] <= range_clip[k];
       sample_snr[k] <= range_snr[k];
-      sample_active[k] <= lane_enable[k] && range_valid[k] && !range_tap_clip[k];
+      sample_active[k] <= running[k] && run_count[k] >= blend_hold && !range_tap_clip[k];
+    end
+  end
+
+  // count the samples that each range has run in a row
+  // The counts have no reset, because look_valid is low for the first 2,048
+  // samples after a core reset and clears them.
+  always_ff @(posedge first_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!running[k]) begin
+        run_count[k] <= '0;
+      end else if (run_count[k] != 16'hFFFF) begin
+        run_count[k] <= run_count[k] + 16'd1;
+      end
     end
   end
 

@@ -89,6 +89,7 @@ module pecten_grc
   logic [1:0]             fallback_range;
   logic [2:0]             clip_shift;
   logic [4:0]             ref_delay;
+  logic [15:0]            blend_hold;
 
   logic [3:0]             lane_look_valid;
   logic [15:0]            reference_word;
@@ -346,6 +347,7 @@ module pecten_grc
     .lane_enable(lane_enable),
     .clip_shift(clip_shift),
     .fallback_range(fallback_range),
+    .blend_hold(blend_hold),
     .range_clip(range_clip),
     .range_snr(range_snr),
     .range_tap_clip(range_tap_clip),
@@ -437,7 +439,8 @@ module pecten_grc
     .ref_select(ref_select),
     .fallback_range(fallback_range),
     .clip_shift(clip_shift),
-    .ref_delay(ref_delay)
+    .ref_delay(ref_delay),
+    .blend_hold(blend_hold)
   );
 
 endmodule

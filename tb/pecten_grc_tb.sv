@@ -11,6 +11,10 @@ module pecten_grc_tb;
   localparam int HISTORY = 64;
   localparam int ERROR_LIMIT = 5;
   localparam int FILL_TICKS = LOOK_DEPTH;
+  localparam int WINDOW = LOOK_DEPTH + TAPS;
+  localparam int HOLD_TICKS = LOOK_DEPTH + TAPS - 1;
+  localparam int BLEND_HOLD_RESET = 8192;
+  localparam int PLAIN_REGISTERS = 15;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 1;
   localparam int SWEEP_OFFSETS = 8 + RING_LATENCY;
@@ -26,6 +30,26 @@ module pecten_grc_tb;
   localparam int LANES_RAMP = 2;
   localparam int LANES_CONSTANT = 3;
   localparam int RAMP_LENGTH = 16384;
+
+  // top pipeline, in core cycles from the cycle that drives stream_tick
+  localparam int OUT_LATENCY = 56;
+  localparam int ENABLE_READ = 22;
+
+  // A top register write lands 2 to 8 core cycles after the ring request line rises at the end of ring cycle a+9.
+  localparam int WRITE_FIRST = 2;
+  localparam int WRITE_LAST = 8;
+
+  // A poll reads STATUS 2 to 7 core cycles after the request line rises. A partition read adds the bus, the strip
+  // register, the port register and up to 8 cycles for the answer.
+  localparam int STATUS_READ_FIRST = 2;
+  localparam int STATUS_READ_LAST = 7;
+  localparam int RANGE_READ_FIRST = 4;
+  localparam int RANGE_READ_LAST = 20;
+
+  // slip kinds
+  localparam int SLIP_EMPTY = 0;
+  localparam int SLIP_FULL = 1;
+  localparam int SLIP_OVERFLOW = 2;
 
   // pins
   logic core_clk = 1'b0;
@@ -135,6 +159,13 @@ module pecten_grc_tb;
   bit ring_cut = 1'b0;
   bit ring_busy = 1'b0;
   int frames_sent = 0;
+  real frame_edge [16];
+  real last_frame_edge = 0.0;
+
+  // holding polls
+  real poll_edge [$];
+  bit poll_top [$];
+  bit poll_held [$];
 
   // register shadow, target by index
   logic [31:0] shadow [5][64];
@@ -349,6 +380,10 @@ module pecten_grc_tb;
       end
       if (ring_cut)
         break;
+      if (i == 0) begin
+        frame_edge[frame % 16] = $realtime - RING_DRIVE_DELAY;
+        last_frame_edge = frame_edge[frame % 16];
+      end
       tx_frame = frame;
       tx_position = i;
       ring_in_valid = 1'b1;
@@ -423,7 +458,7 @@ module pecten_grc_tb;
   // register map
   function automatic bit register_exists(input int target, input int index);
     if (target == 0)
-      return index <= 4;
+      return index <= 5;
     if (target >= 1 && target <= 4)
       return index <= 4 || (index >= 16 && index < 16 + TAPS);
     return 1'b0;
@@ -434,6 +469,7 @@ module pecten_grc_tb;
       case (index)
         1: return 32'h0000_733F;
         2: return 32'h0000_001F;
+        5: return 32'h0000_FFFF;
         default: return 32'd0;
       endcase
     end
@@ -451,6 +487,7 @@ module pecten_grc_tb;
         0: return BLOCK_ID;
         1: return 32'h0000_000F;
         2: return TAPS / 2;
+        5: return BLEND_HOLD_RESET;
         default: return 32'd0;
       endcase
     end
@@ -679,6 +716,276 @@ module pecten_grc_tb;
       fail($sformatf("OUT_COUNT reads %0d, the bench saw %0d to %0d", value, previous, out_count));
   endtask
 
+  // weights and blend
+  function automatic int power_level(input longint power);
+    int lead;
+    int fraction;
+    if (power <= 0)
+      return 0;
+    lead = 63;
+    while (((power >> lead) & 1) == 0)
+      lead--;
+    fraction = lead >= 4 ? int'((power >> (lead - 4)) & 15) : int'((power << (4 - lead)) & 15);
+    return 16 * lead + fraction;
+  endfunction
+
+  function automatic int snr_estimate(input longint power, input int noise_floor);
+    int level;
+    level = power_level(power) - noise_floor;
+    if (level < 0)
+      return 0;
+    return level > 255 ? 255 : level;
+  endfunction
+
+  function automatic int raw_weight(input int clip_count, input int snr, input int clip_shift);
+    longint scaled;
+    int factor;
+    scaled = longint'(clip_count) << clip_shift;
+    factor = scaled > 255 ? 0 : 255 - int'(scaled);
+    return (factor * ((16 + (snr & 15)) << (snr >> 4))) >> 8;
+  endfunction
+
+  function automatic logic [23:0] blend_output(input int raw [4], input int y [4], input int fallback);
+    longint sum;
+    longint normal;
+    longint reciprocal;
+    longint weight;
+    longint total;
+    int lead;
+    sum = 0;
+    total = 0;
+    foreach (raw[k])
+      sum += raw[k];
+    if (sum == 0) begin
+      total = 64'sd32768 * y[fallback];
+    end else begin
+      lead = 0;
+      for (int position = 0; position < 40; position++)
+        if (((sum >> position) & 1) == 1)
+          lead = position;
+      normal = lead >= 15 ? sum >> (lead - 15) : sum << (15 - lead);
+      reciprocal = (64'sd1 << 31) / normal;
+      foreach (raw[k]) begin
+        weight = (raw[k] * reciprocal) >> (lead + 1);
+        if (weight > 32768)
+          weight = 32768;
+        total += weight * y[k];
+      end
+    end
+    total = total >>> 11;
+    if (total > 64'sd8388607)
+      total = 64'sd8388607;
+    if (total < -64'sd8388608)
+      total = -64'sd8388608;
+    return 24'(total);
+  endfunction
+
+  function automatic int equalized(input logic [31:0] coefficient [TAPS], input int sample, input int coarse_shift);
+    longint sum;
+    sum = 0;
+    for (int j = 0; j < TAPS; j++)
+      sum += longint'(signed'(coefficient[j])) * sample;
+    sum = sum >>> (15 - coarse_shift);
+    if (sum > 64'sd524287)
+      sum = 64'sd524287;
+    if (sum < -64'sd524288)
+      sum = -64'sd524288;
+    return int'(sum);
+  endfunction
+
+  // constant lanes, reset coefficients and no slip since the core reset
+  int blend_value [4];
+  int blend_floor [4];
+
+  function automatic logic [23:0] constant_output(input int t, input logic [3:0] active, input int fallback);
+    int raw [4];
+    int y [4];
+    longint samples;
+    samples = t + 1 < WINDOW ? t + 1 : WINDOW;
+    for (int k = 0; k < 4; k++) begin
+      y[k] = t >= LOOK_DEPTH + TAPS / 2 ? 16 * blend_value[k] : 0;
+      raw[k] = active[k] ? raw_weight(0, snr_estimate(samples * blend_value[k] * blend_value[k], blend_floor[k]), 0) : 0;
+    end
+    return blend_output(raw, y, fallback);
+  endfunction
+
+  // first output whose sample reads lane_enable at or after a moment
+  function automatic int first_reading(input real moment);
+    for (int i = 0; i < out_count && i < MAX_OUTPUTS; i++)
+      if (out_time[i] - (OUT_LATENCY - ENABLE_READ + 0.5) * core_period >= moment - 0.01)
+        return i;
+    return -1;
+  endfunction
+
+  // Compare outputs with the ranges in joining added at some output from earliest to latest, and report where they joined.
+  task automatic check_join(input string name, input logic [3:0] joining, input logic [3:0] others, input int fallback,
+                            input int from, input int to, input int earliest, input int latest);
+    int seen;
+    int found;
+    int mismatches;
+    int first_mismatch;
+    bit visible;
+    logic [23:0] expected;
+    seen = -1;
+    for (int i = from; i < to && seen < 0; i++)
+      if (out_history[i] !== constant_output(i + LOOK_DEPTH, others, fallback))
+        seen = i;
+    visible = 1'b0;
+    for (int i = earliest; i <= latest + 16; i++)
+      if (constant_output(i + LOOK_DEPTH, others | joining, fallback) !== constant_output(i + LOOK_DEPTH, others, fallback))
+        visible = 1'b1;
+    if (!visible) begin
+      fail($sformatf("%s: the output cannot show ranges %04b joining", name, joining));
+      return;
+    end
+    found = -1;
+    first_mismatch = -1;
+    for (int join_at = earliest; join_at <= latest && found < 0; join_at++) begin
+      mismatches = 0;
+      for (int i = from; i < to; i++) begin
+        expected = constant_output(i + LOOK_DEPTH, i >= join_at ? others | joining : others, fallback);
+        if (out_history[i] !== expected) begin
+          if (mismatches == 0 && join_at == earliest)
+            first_mismatch = i;
+          mismatches++;
+        end
+      end
+      if (mismatches == 0)
+        found = join_at;
+    end
+    if (found >= 0)
+      $display("%s: ranges %04b joined at output %0d, first seen at %0d, expected %0d to %0d", name, joining, found, seen, earliest, latest);
+    else begin
+      if (first_mismatch >= 0)
+        $display("  output %0d: %06h, expected %06h", first_mismatch, out_history[first_mismatch],
+                 constant_output(first_mismatch + LOOK_DEPTH, first_mismatch >= earliest ? others | joining : others, fallback));
+      fail($sformatf("%s: ranges %04b first seen at output %0d, expected to join at %0d to %0d", name, joining, seen, earliest, latest));
+    end
+  endtask
+
+  // check_join for a slip of a lane that is alone and the fallback range
+  task automatic check_slip_join(input string name, input int lane, input int from, input int hold);
+    int zero_start;
+    int resume;
+    int left;
+    logic [3:0] alone;
+    alone = 4'(1 << lane);
+    zero_start = -1;
+    resume = -1;
+    for (int i = from; i < out_count && resume < 0; i++) begin
+      if (zero_start < 0 && out_history[i] == 24'd0)
+        zero_start = i;
+      else if (zero_start >= 0 && out_history[i] != 24'd0)
+        resume = i;
+    end
+    if (resume < 0) begin
+      fail($sformatf("%s: no zero words of lane %0d in outputs %0d to %0d", name, lane, from, out_count - 1));
+      return;
+    end
+
+    // The slip tick drops the weight and starts the zero words, which reach the output through the lookahead and tap TAPS/2.
+    left = -1;
+    for (int i = from; i < zero_start && left < 0; i++)
+      if (out_history[i] !== constant_output(i + LOOK_DEPTH, alone, lane))
+        left = i;
+    $display("%s: lane %0d left the blend at output %0d, zero words at outputs %0d to %0d", name, lane, left, zero_start, resume - 1);
+    if (left != zero_start - LOOK_DEPTH - TAPS / 2)
+      fail($sformatf("%s: lane %0d left the blend at output %0d, expected the slip tick at %0d", name, lane, left,
+                     zero_start - LOOK_DEPTH - TAPS / 2));
+    for (int i = left; i < zero_start && left >= 0; i++)
+      if (out_history[i] !== constant_output(i + LOOK_DEPTH, 4'd0, lane)) begin
+        fail($sformatf("%s: output %0d is %06h while lane %0d holds, expected %06h", name, i, out_history[i], lane,
+                       constant_output(i + LOOK_DEPTH, 4'd0, lane)));
+        break;
+      end
+
+    // The first word after the zero words is x(R) of the resume tick R, at output R + TAPS/2.
+    check_join(name, alone, 4'd0, lane, resume, out_count, resume - TAPS / 2 + HOLD_TICKS - LOOK_DEPTH + hold,
+               resume - TAPS / 2 + HOLD_TICKS - LOOK_DEPTH + hold);
+  endtask
+
+  task automatic configure_constant_ranges();
+    for (int target = 1; target <= 4; target++) begin
+      write_register(target, 0, 32'h0001_0A04);
+      write_register(target, 2, blend_floor[target - 1]);
+    end
+  endtask
+
+  // blend hold, in the lane_stop run
+  task automatic test_blend_hold();
+    localparam int HELD_LANE = 2;
+    localparam int KEPT_LANE = 0;
+    int quality [4];
+    int hold [2];
+    int mark;
+    int earliest;
+    int latest;
+    real edge_time;
+
+    // Hold every lane constant and freeze every range, so the output shows which ranges carry weight.
+    blend_value = '{1500, -700, 2600, 900};
+    quality = '{72, 88, 101, 117};
+    for (int k = 0; k < 4; k++) begin
+      lane_constant[k] = 15'(blend_value[k]) & 15'h3FFF;
+      blend_floor[k] = power_level(longint'(WINDOW) * blend_value[k] * blend_value[k]) - quality[k];
+    end
+    lane_source = LANES_CONSTANT;
+
+    // reset value
+    core_reset(CORE_RESET_CYCLES);
+    shadow_reset();
+    configure_constant_ranges();
+    check_register(0, 5, BLEND_HOLD_RESET);
+    $display("blend hold: waiting for %0d outputs with BLEND_HOLD at its reset value", BLEND_HOLD_RESET);
+    wait_outputs(BLEND_HOLD_RESET + 200);
+    check_join("BLEND_HOLD reset value", 4'hF, 4'h0, 0, 0, out_count, BLEND_HOLD_RESET, BLEND_HOLD_RESET);
+
+    // zero after a reset
+    core_reset(CORE_RESET_CYCLES);
+    shadow_reset();
+    write_register(0, 5, 32'd0);
+    configure_constant_ranges();
+    wait_outputs(400);
+    check_join("BLEND_HOLD 0 after reset", 4'hF, 4'h0, 0, 0, out_count, 0, 0);
+
+    // Slip a lane that is alone and the fallback range, so its zero words and its join show at the output.
+    hold = '{0, 300};
+    write_register(0, 1, (HELD_LANE << 8) | (1 << HELD_LANE));
+    foreach (hold[n]) begin
+      write_register(0, 5, hold[n]);
+      wait_outputs(out_count + 100);
+      mark = out_count;
+      stop_lane(HELD_LANE);
+      write_register(HELD_LANE + 1, 3, 32'h0000_0001);
+      wait_outputs(mark + LOOK_DEPTH + 400 + hold[n]);
+      check_slip_join($sformatf("slip with BLEND_HOLD %0d", hold[n]), HELD_LANE, mark, hold[n]);
+    end
+
+    // Enable a lane beside another one. The count starts with the first sample that reads the new lane_enable.
+    hold = '{0, 500};
+    write_register(0, 1, (KEPT_LANE << 8) | (1 << KEPT_LANE));
+    foreach (hold[n]) begin
+      write_register(0, 5, hold[n]);
+      wait_outputs(out_count + 100);
+      mark = out_count;
+      write_register(0, 1, (KEPT_LANE << 8) | (1 << KEPT_LANE) | (1 << HELD_LANE));
+      edge_time = last_frame_edge + 10 * RING_PERIOD;
+      wait_outputs(out_count + hold[n] + 200);
+      earliest = first_reading(edge_time + WRITE_FIRST * core_period);
+      latest = first_reading(edge_time + WRITE_LAST * core_period);
+      if (earliest < 0 || latest < 0) begin
+        fail($sformatf("lane %0d enabled with BLEND_HOLD %0d: no output reads the write", HELD_LANE, hold[n]));
+        continue;
+      end
+      earliest += hold[n];
+      latest += hold[n];
+      check_join($sformatf("lane %0d enabled with BLEND_HOLD %0d", HELD_LANE, hold[n]), 4'(1 << HELD_LANE), 4'(1 << KEPT_LANE),
+                 KEPT_LANE, mark, out_count, earliest, latest);
+      write_register(0, 1, (KEPT_LANE << 8) | (1 << KEPT_LANE));
+    end
+    check_out_count();
+  endtask
+
   // test workload
   task automatic test_workload();
     int compared;
@@ -839,15 +1146,18 @@ module pecten_grc_tb;
     write_register(0, 1, value | 32'h0000_0008);
     wait_outputs(out_count + 600);
     check_register(4, 3, 32'h0000_0000, 32'h0000_0001);
+    test_blend_hold();
   endtask
 
   // register lists for the reset tests
   function automatic int plain_target(input int pick);
-    return pick < 2 ? 0 : 1 + (pick - 2) / 3;
+    return pick < 3 ? 0 : 1 + (pick - 3) / 3;
   endfunction
 
   function automatic int plain_index(input int pick);
-    return pick < 2 ? 1 + pick : (pick - 2) % 3;
+    if (pick < 3)
+      return pick == 2 ? 5 : 1 + pick;
+    return (pick - 3) % 3;
   endfunction
 
   function automatic logic [31:0] fresh_value(input int target, input int index, input logic [31:0] avoid);
@@ -864,7 +1174,7 @@ module pecten_grc_tb;
 
   task automatic randomize_registers();
     logic [31:0] value;
-    for (int pick = 0; pick < 14; pick++) begin
+    for (int pick = 0; pick < PLAIN_REGISTERS; pick++) begin
       value = fresh_value(plain_target(pick), plain_index(pick), shadow[plain_target(pick)][plain_index(pick)]);
       write_register(plain_target(pick), plain_index(pick), value);
       shadow[plain_target(pick)][plain_index(pick)] = value;
@@ -874,19 +1184,20 @@ module pecten_grc_tb;
   endtask
 
   task automatic check_plain_registers(input string when);
-    for (int pick = 0; pick < 14; pick++)
+    for (int pick = 0; pick < PLAIN_REGISTERS; pick++)
       check_register(plain_target(pick), plain_index(pick), shadow[plain_target(pick)][plain_index(pick)]);
     $display("registers hold their expected values %s", when);
   endtask
 
+  // Read the coefficients and OUT_COUNT first, before the lookahead fills and the ranges start to adapt.
   task automatic check_reset_values();
-    check_plain_registers("after core reset");
-    check_register(0, 0, BLOCK_ID);
-    check_register(0, 4, 32'd0);
     for (int target = 1; target <= 4; target++) begin
       check_register(target, 16 + TAPS / 2, 32'h0000_8000);
       check_register(target, 16, 32'd0);
     end
+    check_register(0, 4, 32'd0);
+    check_register(0, 0, BLOCK_ID);
+    check_plain_registers("after core reset");
   endtask
 
   // judge a write after a reset: performed, not performed, or either
@@ -931,8 +1242,8 @@ module pecten_grc_tb;
       outcome[i] = 0;
 
     for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
-      pick_a = offset % 14;
-      pick_b = (offset + 5) % 14;
+      pick_a = offset % PLAIN_REGISTERS;
+      pick_b = (offset + 5) % PLAIN_REGISTERS;
       target_a = plain_target(pick_a);
       index_a = plain_index(pick_a);
       target_b = plain_target(pick_b);
@@ -1009,6 +1320,7 @@ module pecten_grc_tb;
     check_register(0, 1, 32'h0000_000F);
     check_register(0, 2, TAPS / 2);
     check_register(0, 4, 32'd0);
+    check_register(0, 5, BLEND_HOLD_RESET);
     for (int target = 1; target <= 4; target++) begin
       check_register(target, 0, 32'h0000_0A04);
       check_register(target, 1, 32'd8064);
@@ -1075,6 +1387,7 @@ module pecten_grc_tb;
     // read and write every RW field
     check_rw(0, 1);
     check_rw(0, 2);
+    check_rw(0, 5);
     for (int target = 1; target <= 4; target++)
       for (int index = 0; index < 3; index++)
         check_rw(target, index);
@@ -1113,7 +1426,7 @@ module pecten_grc_tb;
     for (int target = 1; target <= 4; target++)
       write_register(target, 1, 100 * target);
     begin
-      int top_index [4] = '{5, 8'h21, 8'h81, 8'hFF};
+      int top_index [4] = '{6, 8'h21, 8'h81, 8'hFF};
       int range_index [5] = '{5, 15, 16 + TAPS, 8'h90, 8'hFF};
       int bad_target [5] = '{5, 8'h21, 8'h41, 8'h81, 8'hFF};
       foreach (top_index[i]) begin
@@ -1180,6 +1493,7 @@ module pecten_grc_tb;
     shadow_reset();
     #1000;
     check_register(0, 1, 32'h0000_000F);
+    check_register(0, 5, BLEND_HOLD_RESET);
 
     // disable the lanes before the lookahead fills, so the coefficients stay at reset
     write_register(0, 1, 32'h0000_0000);
@@ -1229,7 +1543,7 @@ module pecten_grc_tb;
   // A drop while the lane re-centres leaves a gap among the at most 9 entries that the resume tick finds, so forward steps
   // are allowed there. A repeated or older sample is an error everywhere.
   task automatic check_ramp(input int lane, input int from, input int to, input string name,
-                            output int zeros, output int stretches, output int skipped);
+                            output int zeros, output int stretches, output int skipped, output int resume);
     int previous;
     int sample;
     int step;
@@ -1239,6 +1553,7 @@ module pecten_grc_tb;
     resumed = 9;
     stretches = 0;
     skipped = 0;
+    resume = -1;
     previous = -1;
     in_stretch = 1'b0;
     for (int i = from; i < to && i < out_count; i++) begin
@@ -1268,8 +1583,10 @@ module pecten_grc_tb;
           fail($sformatf("%s: lane %0d jumps from sample %0d to %0d at output %0d without zero words", name, lane, previous, sample, i));
           return;
         end
-        if (in_stretch)
+        if (in_stretch) begin
           resumed = 0;
+          resume = i;
+        end
         skipped += step - 1;
       end
       previous = sample;
@@ -1334,84 +1651,144 @@ module pecten_grc_tb;
     check_register(lane + 1, 3, 32'h0000_000C, 32'h0000_000D);
   endtask
 
-  // poll the holding bit back to back
-  task automatic wait_holding_end(input int lane, input real reference, input int earliest, input int latest, input string name);
+  // Poll RANGE_STATUS, or STATUS when top is set, back to back until the lane is seen out of holding.
+  task automatic poll_holding(input int lane, input bit top, input real start, input real limit, input string name);
     localparam real SAMPLE_DELAY = 11.5 * RING_PERIOD;
-    localparam real SAMPLE_SPREAD = 2.0 * RING_PERIOD;
-    logic [127:0] bytes;
+    logic [127:0] range_bytes;
+    logic [127:0] top_bytes;
     int frames [$];
-    real sample_times [$];
     bit done;
-    real tick;
-    real last_holding;
-    real first_clear;
-    tick = lane_period[lane];
-    bytes = '0;
-    bytes[127 -: 64] = {1'b0, NODE_ADDRESS, 8'(lane + 1), 8'd3, 32'd0, 8'h00};
-    delay_until(reference + (earliest - 80) * tick - SAMPLE_DELAY);
+    range_bytes = '0;
+    range_bytes[127 -: 64] = {1'b0, NODE_ADDRESS, 8'(lane + 1), 8'd3, 32'd0, 8'h00};
+    top_bytes = '0;
+    top_bytes[127 -: 64] = {1'b0, NODE_ADDRESS, 8'd0, 8'd3, 32'd0, 8'h00};
+    poll_edge.delete();
+    poll_top.delete();
+    poll_held.delete();
+    delay_until(start - SAMPLE_DELAY);
     done = 1'b0;
-    last_holding = -1.0;
-    first_clear = -1.0;
     fork
       begin : sender
         int frame;
-        real sent;
         while (!done) begin
-          sent = $realtime;
-          ring_send(bytes, 8, 1'b1, 1'b0, frame);
-          sample_times.push_back(sent + SAMPLE_DELAY);
+          ring_send(top ? top_bytes : range_bytes, 8, 1'b1, 1'b0, frame);
           frames.push_back(frame);
         end
       end
       begin : receiver
         int frame;
-        real sampled;
+        bit held;
         int deadline;
         while (!done) begin
           wait (frames.size() > 0);
           frame = frames.pop_front();
-          sampled = sample_times.pop_front();
           deadline = ring_cycle + 2 * RING_LATENCY + 12;
           while (answer_count[frame % 16] < 5 && ring_cycle < deadline)
             @(negedge ring_clk);
           if (answer_count[frame % 16] < 5 || answer[frame % 16][4] !== 8'h01) begin
-            fail($sformatf("%s: RANGE_STATUS poll of lane %0d not answered", name, lane));
+            fail($sformatf("%s: poll of lane %0d not answered", name, lane));
             done = 1'b1;
-          end else if (answer[frame % 16][3][2] === 1'b1) begin
-            if (first_clear >= 0.0)
-              fail($sformatf("%s: lane %0d holds again after it stopped holding", name, lane));
-            last_holding = sampled;
-            if (sampled > reference + (latest + 200) * tick) begin
-              fail($sformatf("%s: lane %0d still holds %0.0f ticks after the reference", name, lane, (sampled - reference) / tick));
+          end else begin
+            held = top ? !answer[frame % 16][2][4 + lane] : answer[frame % 16][3][2];
+            poll_edge.push_back(frame_edge[frame % 16]);
+            poll_top.push_back(top);
+            poll_held.push_back(held);
+            if (!held)
+              done = 1'b1;
+            if ($realtime > limit) begin
+              fail($sformatf("%s: lane %0d still holds %0.0f ticks after the slip", name, lane, ($realtime - start) / lane_period[lane]));
               done = 1'b1;
             end
-          end else if (first_clear < 0.0) begin
-            first_clear = sampled;
-            done = 1'b1;
           end
         end
       end
     join
     wait (!ring_busy);
-    $display("%s: lane %0d held until %0.1f to %0.1f ticks after the reference (expected %0d to %0d)", name, lane,
-             (last_holding - reference) / tick, (first_clear - reference) / tick, earliest, latest);
-    if (last_holding < 0.0)
-      fail($sformatf("%s: lane %0d was not seen holding", name, lane));
-    else if (first_clear >= 0.0 && (first_clear + SAMPLE_SPREAD < reference + earliest * tick || last_holding - SAMPLE_SPREAD > reference + latest * tick))
-      fail($sformatf("%s: lane %0d stopped holding outside ticks %0d to %0d after the reference", name, lane, earliest, latest));
+  endtask
+
+  // Judge the polls against the end of holding, HOLD_TICKS ticks after the resume tick whose cycle starts at resume_time.
+  // RANGE_STATUS bit 2 changes at T0 of that tick, and the top's look_valid LOOK_LATENCY cycles later.
+  task automatic judge_holding(input int lane, input real resume_time, input string name);
+    real end_tick;
+    real change_first;
+    real change_last;
+    real read_first;
+    real read_last;
+    real request;
+    real last_held [2];
+    real first_clear [2];
+    bit cleared [2];
+    end_tick = resume_time + HOLD_TICKS * 2.0 * core_period;
+    if (poll_edge.size() == 0) begin
+      fail($sformatf("%s: no holding poll of lane %0d answered", name, lane));
+      return;
+    end
+    foreach (last_held[kind]) begin
+      last_held[kind] = -1.0e9;
+      first_clear[kind] = -1.0e9;
+      cleared[kind] = 1'b0;
+    end
+    foreach (poll_edge[p]) begin
+      request = poll_edge[p] + 10.0 * RING_PERIOD;
+      change_first = end_tick + (poll_top[p] ? LOOK_LATENCY + 1 : 1) * core_period;
+      change_last = change_first + 2.0 * core_period;
+      read_first = request + (poll_top[p] ? STATUS_READ_FIRST : RANGE_READ_FIRST) * core_period;
+      read_last = request + (poll_top[p] ? STATUS_READ_LAST : RANGE_READ_LAST) * core_period;
+      if (poll_held[p]) begin
+        last_held[poll_top[p]] = read_first;
+        if (cleared[poll_top[p]])
+          fail($sformatf("%s: %s shows lane %0d holding again", name, poll_top[p] ? "STATUS" : "RANGE_STATUS", lane));
+        else if (read_first >= change_last)
+          fail($sformatf("%s: %s shows lane %0d holding %0.1f ticks after the resume tick, expected %0d", name,
+                         poll_top[p] ? "STATUS" : "RANGE_STATUS", lane, (read_first - resume_time) / (2.0 * core_period), HOLD_TICKS));
+      end else begin
+        if (!cleared[poll_top[p]])
+          first_clear[poll_top[p]] = read_last;
+        cleared[poll_top[p]] = 1'b1;
+        if (read_last < change_first)
+          fail($sformatf("%s: %s shows lane %0d out of holding %0.1f ticks after the resume tick, expected %0d", name,
+                         poll_top[p] ? "STATUS" : "RANGE_STATUS", lane, (read_last - resume_time) / (2.0 * core_period), HOLD_TICKS));
+      end
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind != poll_top[0])
+        continue;
+      if (last_held[kind] < -1.0e8 || !cleared[kind])
+        fail($sformatf("%s: %s of lane %0d not seen both holding and clear", name, kind ? "STATUS" : "RANGE_STATUS", lane));
+      else
+        $display("%s: %s of lane %0d held until %0.1f to %0.1f ticks after the resume tick (expected %0d)", name,
+                 kind ? "STATUS" : "RANGE_STATUS", lane, (last_held[kind] - resume_time) / (2.0 * core_period),
+                 (first_clear[kind] - resume_time) / (2.0 * core_period), HOLD_TICKS);
+    end
   endtask
 
   // slip a lane and follow it back
-  // An empty slip is repeated at four positions of the write pointer, 61 edges apart.
-  task automatic slip_and_recover(input int lane, input bit full, input real latency_start, input string name);
-    int zeros, stretches, skipped;
+  // An empty slip is repeated at four positions of the write pointer, 61 edges apart. An overflow keeps the FIFO full for
+  // 1,200 writes at 0.6 core periods, faster than re-centring discards, so the lane slips again and again until it slows.
+  // Each slip polls one of the two holding indications, starting 2.5 ticks later than the slip before, so that over the run
+  // the polls of each indication fall at six phases against the end of holding.
+  task automatic slip_and_recover(input int lane, input int kind, input real latency_start, input string name);
+    int zeros, stretches, skipped, resume;
     int mark;
     int restart;
     real reference;
     real latency;
+    real stagger;
+    bit top;
+    top = (lane + kind) % 2;
+    stagger = (3 * lane + kind) * 2.5 * lane_period[lane];
     mark = out_count;
-    if (full)
+    if (kind == SLIP_FULL)
       run_lane_fast(lane, 24, core_period);
+    else if (kind == SLIP_OVERFLOW)
+      fork
+        run_lane_fast(lane, 1200, 0.6 * core_period);
+        begin
+          #1500;
+          write_register(lane + 1, 3, 32'h0000_0001);
+          check_register(lane + 1, 3, 32'h0000_0007, 32'h0000_0007);
+        end
+      join
     else
       for (int stop = 0; stop < 4; stop++) begin
         if (stop > 0) begin
@@ -1422,18 +1799,27 @@ module pecten_grc_tb;
       end
     reference = $realtime;
     check_slipped(lane, name);
-    wait_holding_end(lane, reference, full ? LOOK_DEPTH - 12 : LOOK_DEPTH + 6, LOOK_DEPTH + 14, name);
+    poll_holding(lane, top, reference + (HOLD_TICKS - 60) * lane_period[lane] + stagger, reference + (HOLD_TICKS + 300) * lane_period[lane], name);
     check_register(0, 3, 32'h0000_F000, 32'h0000_FF00);
     wait_outputs(out_count + 100);
-    check_ramp(lane, mark, out_count, name, zeros, stretches, skipped);
-    if (stretches != (full ? 1 : 4) || (full ? skipped == 0 : skipped != 0))
+    check_ramp(lane, mark, out_count, name, zeros, stretches, skipped, resume);
+    if (stretches != (kind == SLIP_EMPTY ? 4 : 1) || (kind == SLIP_EMPTY ? skipped != 0 : skipped == 0))
       fail($sformatf("%s: %0d stretches of zero words and %0d samples lost", name, stretches, skipped));
+    if (kind == SLIP_OVERFLOW && skipped < 1000)
+      fail($sformatf("%s: only %0d samples lost while the FIFO stayed full", name, skipped));
+
+    // With reset coefficients x(R) of the resume tick R comes out with sample R + LOOK_DEPTH + TAPS/2, so sample R + HOLD_TICKS
+    // comes out TAPS/2 - 1 outputs later.
+    if (resume < 0 || resume + TAPS / 2 >= out_count)
+      fail($sformatf("%s: lane %0d did not resume within the outputs seen", name, lane));
+    else
+      judge_holding(lane, out_time[resume + TAPS / 2 - 1] - (OUT_LATENCY + 0.5) * core_period - HOLD_TICKS * 2.0 * core_period, name);
     measure_latency(lane, out_count - 64, out_count, name, latency);
     compare_latency(lane, latency_start, latency, name);
   endtask
 
   task automatic test_slip();
-    int zeros, stretches, skipped;
+    int zeros, stretches, skipped, resume;
     int start_index;
     int first_index;
     int mark;
@@ -1456,16 +1842,17 @@ module pecten_grc_tb;
     $display("first lane sample at output %0d after the start", first_index - start_index);
     if (first_index - start_index != TAPS / 2)
       fail($sformatf("x(0) of lane 0 reached output %0d after the start, expected %0d", first_index - start_index, TAPS / 2));
-    check_ramp(0, start_index + TAPS / 2, out_count, "start", zeros, stretches, skipped);
+    check_ramp(0, start_index + TAPS / 2, out_count, "start", zeros, stretches, skipped, resume);
 
-    // slip every lane both ways
+    // slip every lane three ways
     for (int lane = 0; lane < 4; lane++) begin
       write_register(0, 1, lane << 8);
       mark = out_count + 8;
       wait_outputs(mark + 64);
       measure_latency(lane, mark, out_count, $sformatf("lane %0d start", lane), latency_start);
-      slip_and_recover(lane, 1'b0, latency_start, $sformatf("empty slip of lane %0d", lane));
-      slip_and_recover(lane, 1'b1, latency_start, $sformatf("full slip of lane %0d", lane));
+      slip_and_recover(lane, SLIP_EMPTY, latency_start, $sformatf("empty slip of lane %0d", lane));
+      slip_and_recover(lane, SLIP_FULL, latency_start, $sformatf("full slip of lane %0d", lane));
+      slip_and_recover(lane, SLIP_OVERFLOW, latency_start, $sformatf("overflow of lane %0d", lane));
     end
 
     // A lane that runs fast for 6 us keeps slipping, so a clear in that time does not hold.
@@ -1484,9 +1871,9 @@ module pecten_grc_tb;
       #500;
       write_register(lane + 1, 3, 32'h0000_0001);
       check_register(lane + 1, 3, 32'h0000_0004, 32'h0000_0005);
-      delay_until(reference + (LOOK_DEPTH + 30) * lane_period[lane]);
+      delay_until(reference + (HOLD_TICKS + 30) * lane_period[lane]);
       wait_outputs(out_count + 1);
-      check_ramp(lane, mark, out_count, $sformatf("overrun of lane %0d", lane), zeros, stretches, skipped);
+      check_ramp(lane, mark, out_count, $sformatf("overrun of lane %0d", lane), zeros, stretches, skipped, resume);
       if (stretches < 2 || skipped == 0)
         fail($sformatf("overrun of lane %0d: %0d stretches of zero words and %0d samples lost", lane, stretches, skipped));
       check_register(lane + 1, 3, 32'h0000_0008, 32'h0000_000D);
@@ -1520,18 +1907,6 @@ module pecten_grc_tb;
   endtask
 
   // test adapt
-  function automatic int power_level(input longint power);
-    int lead;
-    int fraction;
-    if (power <= 0)
-      return 0;
-    lead = 63;
-    while (((power >> lead) & 1) == 0)
-      lead--;
-    fraction = lead >= 4 ? int'((power >> (lead - 4)) & 15) : int'((power << (4 - lead)) & 15);
-    return 16 * lead + fraction;
-  endfunction
-
   task automatic check_estimate(input int lane, input int count, input int snr);
     check_register(lane + 1, 4, {8'd0, 8'(snr), 4'd0, 12'(count)});
   endtask
@@ -1542,14 +1917,22 @@ module pecten_grc_tb;
   endtask
 
   task automatic test_adapt();
-    localparam int WINDOW = LOOK_DEPTH + TAPS;
+    localparam real REFERENCE_STOP = 240000.0;
     logic [31:0] start_value [3][2];
     logic [31:0] final_value [TAPS];
+    logic [31:0] held [4][TAPS];
     logic [31:0] frozen;
     logic [31:0] expected;
+    logic [31:0] status;
+    logic [23:0] expected_out;
     int value [4];
     int level [4];
     int floor [4];
+    int raw [4];
+    int y [4];
+    int mark;
+    int mismatches;
+    real stop_time;
 
     // Hold every lane constant, with lane 3 as a reference that the other ranges can never reach.
     value = '{100, -100, 100, 8000};
@@ -1561,6 +1944,7 @@ module pecten_grc_tb;
     lane_source = LANES_CONSTANT;
     core_reset(CORE_RESET_CYCLES);
     shadow_reset();
+    write_register(0, 5, 32'd0);
     write_register(0, 1, 32'h0000_003F);
     for (int target = 1; target <= 4; target++) begin
       if (target < 4)
@@ -1617,7 +2001,65 @@ module pecten_grc_tb;
       check_register(target, 16, 32'h0000_1000 * target);
     lane_stopped[3] = 1'b0;
     write_register(4, 3, 32'h0000_0001);
-    $display("no update while the reference lane holds");
+    $display("no update while the reference lane holds for 10 us");
+
+    // Let ranges 0 to 2 adapt away from written values, then stop the reference lane for far longer than two lookahead depths.
+    wait_outputs(out_count + WINDOW + 200);
+    for (int target = 1; target <= 3; target++)
+      write_register(target, 16, 32'h0000_1000 * target);
+    stop_time = $realtime;
+    lane_stopped[3] = 1'b1;
+    $display("stopping adc_clk3, the reference lane, for %0.0f us at output %0d", REFERENCE_STOP / 1000.0, out_count);
+    #1000;
+    mark = out_count;
+    for (int target = 1; target <= 4; target++)
+      read_coefficients(target, held[target - 1]);
+    for (int target = 1; target <= 3; target++)
+      if (held[target - 1][0] === 32'h0000_1000 * target)
+        fail($sformatf("range %0d COEF0 stayed at its written value %08h before the reference stopped", target - 1, held[target - 1][0]));
+    read_register(0, 3, status);
+    if (status[15:12] !== 4'b0111 || status[11] !== 1'b1)
+      fail($sformatf("STATUS %08h with the reference lane stopped, expected look_valid of ranges 0 to 2 and the slip of lane 3", status));
+
+    // compare every coefficient during and at the end of the stop
+    for (int pass = 0; pass < 2; pass++) begin
+      delay_until(stop_time + (pass == 0 ? 0.4 : 0.7) * REFERENCE_STOP);
+      for (int target = 1; target <= 4; target++) begin
+        read_coefficients(target, final_value);
+        for (int j = 0; j < TAPS; j++)
+          if (final_value[j] !== held[target - 1][j])
+            fail($sformatf("range %0d COEF%0d moved from %08h to %08h %0.0f us after the reference lane stopped", target - 1, j,
+                           held[target - 1][j], final_value[j], ($realtime - stop_time) / 1000.0));
+      end
+      $display("every coefficient unchanged %0.0f us after the reference lane stopped", ($realtime - stop_time) / 1000.0);
+    end
+
+    // The other ranges stay in the blend at their held coefficients.
+    for (int k = 0; k < 4; k++) begin
+      raw[k] = k < 3 ? raw_weight(0, level[k] - floor[k], 0) : 0;
+      y[k] = k < 3 ? equalized(held[k], value[k], 4) : 0;
+    end
+    expected_out = blend_output(raw, y, 0);
+    if (expected_out == 24'd0)
+      fail("the blend of ranges 0 to 2 is zero, so a faded output would pass");
+    mismatches = 0;
+    for (int i = mark; i < out_count; i++)
+      if (out_history[i] !== expected_out) begin
+        if (mismatches < 3)
+          $display("  output %0d: %06h, expected %06h", i, out_history[i], expected_out);
+        mismatches++;
+      end
+    $display("outputs %0d to %0d with the reference lane stopped: %0d differ from %06h, the blend of ranges 0 to 2", mark,
+             out_count - 1, mismatches, expected_out);
+    if (mismatches > 0)
+      fail($sformatf("%0d outputs differ from the blend of ranges 0 to 2 while the reference lane holds", mismatches));
+    if (real'(out_count - mark) < ($realtime - stop_time - 1000.0) / (2.0 * core_period) - 4.0)
+      fail($sformatf("only %0d outputs in %0.0f us with the reference lane stopped", out_count - mark, ($realtime - stop_time) / 1000.0));
+    delay_until(stop_time + REFERENCE_STOP);
+    lane_stopped[3] = 1'b0;
+    write_register(4, 3, 32'h0000_0001);
+    $display("reference lane restarted after %0.0f us, %0.0f ticks", ($realtime - stop_time) / 1000.0,
+             ($realtime - stop_time) / lane_period[3]);
 
     // clip at the level
     write_register(1, 1, 100);
