@@ -68,7 +68,7 @@ backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/grc_range/backend.mk WORK_HOME=$(BUILD)/grc_range NUM_CORES=$(NUM_CORES)
 RANGE_RESULTS := $(call results,grc_range)
 RANGE_SCAN := flow/common/scan_stitch.tcl flow/grc_range/backend.mk constraints/grc_range.func.sdc
-RANGE_CTS := flow/grc_range/cts_groups.tcl flow/grc_range/cts.tcl
+RANGE_CTS := flow/common/clock_groups.tcl flow/grc_range/cts_groups.tcl flow/grc_range/cts.tcl
 RANGE_REPORT_ROUTED := flow/common/report_routed.tcl
 RANGE_CLOCKS := scripts/clock_figures.tcl scripts/clock_common.tcl
 
@@ -97,7 +97,7 @@ $(eval $(call stage,grc_range,finish,route,,\
 # Routed ECO
 # The ECO writes 6_1_fill of the eco variant, and the flow's own steps then report, extract and stream it.
 RANGE_ECO_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/eco
-RANGE_ECO := flow/grc_range/eco.tcl flow/common/fastroute.tcl constraints/grc_range.func.sdc
+RANGE_ECO := flow/grc_range/eco.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl constraints/grc_range.func.sdc
 $(eval $(call stage,grc_range,eco,finish,$(RANGE_ECO),\
 	mkdir -p $(RANGE_ECO_RESULTS) && \
 	FILL_CELLS="$$$$($(backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
@@ -142,7 +142,7 @@ $(TOP_INTERFACE): FORCE | $(if $(wildcard $(RANGE_VIEWS_DIR)/grc_range.lef),,$(c
 
 $(TOP_VIEWS): FORCE | $(TOP_INTERFACE)
 	@sha256sum $(RANGE_VIEWS_DIR)/grc_range.lef $(RANGE_VIEWS_DIR)/grc_range_*.lib \
-		$(call results,grc_range)/6_final.gds | sha256sum > $@.new
+		$(RANGE_ECO_RESULTS)/6_final.gds | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): partition views changed"; fi
 
 TOP_SYNTH := $(call design_files,design.json) design.json \
@@ -155,7 +155,7 @@ $(eval $(call stage,pecten_grc,synth,,$(TOP_SYNTH) $(TOP_INTERFACE),\
 	$(PYTHON) scripts/synth_cells.py $(call reports,pecten_grc)/synth_stat.txt))
 $(eval $(call stage,pecten_grc,floorplan,synth,$(TOP_FLOORPLAN),\
 	$(call orfs,pecten_grc) do-floorplan))
-$(eval $(call stage,pecten_grc,place,floorplan,,\
+$(eval $(call stage,pecten_grc,place,floorplan,flow/pecten_grc/strip.tcl,\
 	$(call orfs,pecten_grc) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 	do-3_place do-3_place.sdc do-3_6_place_repair_timing))
 $(eval $(call stage,pecten_grc,report,place,$(TOP_REPORT),\
@@ -168,7 +168,7 @@ top_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/pecten_grc/backend.mk WORK_HOME=$(BUILD)/pecten_grc NUM_CORES=$(NUM_CORES)
 TOP_RESULTS := $(call results,pecten_grc)
 TOP_SCAN := flow/common/scan_stitch.tcl flow/pecten_grc/backend.mk constraints/pecten_grc.func.sdc
-TOP_CTS := flow/pecten_grc/cts.tcl
+TOP_CTS := flow/common/clock_groups.tcl flow/pecten_grc/cts_groups.tcl flow/pecten_grc/cts.tcl
 TOP_GRT := flow/pecten_grc/partition_antennas.tcl flow/pecten_grc/fastroute.tcl
 TOP_ROUTED := flow/common/report_routed.tcl constraints/pecten_grc.func.sdc
 TOP_CLOCKS := scripts/clock_figures_top.tcl scripts/clock_common.tcl
@@ -197,20 +197,56 @@ $(eval $(call stage,pecten_grc,route,grt,,\
 $(eval $(call stage,pecten_grc,finish,route,,\
 	$(top_backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
+# Routed ECO
+# Repair slew, capacitance, fanout, setup and hold on the extracted top at both corners, then route the changes.
+TOP_ECO_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
+TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
+$(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),\
+	mkdir -p $(TOP_ECO_RESULTS) && \
+	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(TOP_RESULTS)/6_final.spef \
+	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	REPORT_DIR=$(BUILD)/pecten_grc/eco OUT_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco.tcl && \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+	$(top_backend) FLOW_VARIANT=eco do-6_report do-gds))
+
 # Time the routed top on the latest partition views, in functional mode as in sign-off
-$(eval $(call stage,pecten_grc,timing,finish,$(TOP_ROUTED) $(TOP_VIEWS),\
-	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
-	SPEF=$(TOP_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
+$(eval $(call stage,pecten_grc,timing,eco,$(TOP_ROUTED) $(TOP_VIEWS),\
+	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_ECO_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
+	SPEF=$(TOP_ECO_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
+# Hand-off views of the top, one corner a session
+$(eval $(call stage,pecten_grc,views,eco,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
+	for corner in slow typ fast; do \
+	  LEVEL=pecten_grc CORNER=$$$$corner PARTITION_VIEWS=$(RANGE_VIEWS_DIR) \
+	  ODB=$(TOP_ECO_RESULTS)/6_final.odb SPEF=$(TOP_ECO_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
+	  OUT=$(BUILD)/pecten_grc/views $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
+	done))
+
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
-$(eval $(call stage,pecten_grc,clocks,finish,$(TOP_CLOCKS) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,clocks,eco,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$$$corner TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  PARTITION_NETLIST=$(RANGE_RESULTS)/6_final.v PARTITION_SPEF=$(RANGE_RESULTS)/6_final.spef \
+	  CORNER=$$$$corner TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	  PARTITION_NETLIST=$(RANGE_ECO_RESULTS)/6_final.v PARTITION_SPEF=$(RANGE_ECO_RESULTS)/6_final.spef \
 	  $(STA) -no_splash -exit scripts/clock_figures_top.tcl || status=1; \
 	done; \
 	exit $$$$status))
+
+# Scan shift
+# Shift random data through every chain of each level's final netlist. The top runs on the partition's ECO netlist, from which its views are written.
+.PHONY: grc_range-scan-shift pecten_grc-scan-shift
+grc_range-scan-shift:
+	$(PYTHON) scripts/scan_shift.py grc_range --netlist $(RANGE_ECO_RESULTS)/6_final.v \
+		--stitch-report $(BUILD)/grc_range/scan/chains.txt --out $(BUILD)/grc_range/scan_shift
+
+pecten_grc-scan-shift:
+	$(PYTHON) scripts/scan_shift.py pecten_grc --netlist $(TOP_ECO_RESULTS)/6_final.v \
+		--partition-netlist $(RANGE_ECO_RESULTS)/6_final.v \
+		--stitch-report $(BUILD)/pecten_grc/scan/chains.txt \
+		--partition-stitch-report $(BUILD)/grc_range/scan/chains.txt --out $(BUILD)/pecten_grc/scan_shift
 
 # Checks
 # Run the partition through placement, then hold it to its constraints and floorplan targets.
@@ -254,7 +290,7 @@ bench-signoff:
 pin-order:
 	ODB=$(RANGE_ECO_RESULTS)/6_final.odb OUT=doc/pin_order_grc_range.rst \
 		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
-	ODB=$(TOP_RESULTS)/6_final.odb OUT=doc/pin_order_pecten_grc.rst \
+	ODB=$(TOP_ECO_RESULTS)/6_final.odb OUT=doc/pin_order_pecten_grc.rst \
 		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
 
 # Check the top's constraints on a netlist with the partitions as black boxes, which needs no partition views
@@ -270,25 +306,27 @@ early-top:
 .PHONY: signoff handoff
 signoff:
 	status=0; \
-	$(MAKE) -k grc_range-views grc_range-timing grc_range-clocks pecten_grc-timing pecten_grc-clocks || status=1; \
+	$(MAKE) -k grc_range-views grc_range-timing grc_range-clocks pecten_grc-timing pecten_grc-clocks pecten_grc-views || status=1; \
 	signoff run signoff/grc_range.toml -j $(NUM_CORES) --out $(BUILD)/signoff/grc_range || status=1; \
 	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) --out $(BUILD)/signoff/pecten_grc || status=1; \
 	$(PYTHON) model/check_model.py || status=1; \
 	bash tests/four_state/run.sh || status=1; \
+	$(MAKE) --no-print-directory grc_range-scan-shift || status=1; \
+	$(MAKE) --no-print-directory pecten_grc-scan-shift || status=1; \
 	exit $$status
 
 # Collect the hand-off views of both levels; a missing view fails the target
-handoff:
+handoff: grc_range-views pecten_grc-views
 	mkdir -p $(BUILD)/handoff
 	cp $(RANGE_ECO_RESULTS)/6_final.gds $(BUILD)/handoff/grc_range.gds
 	cp $(RANGE_ECO_RESULTS)/6_final.v $(BUILD)/handoff/grc_range.v
 	cp $(BUILD)/grc_range/views/grc_range.lef $(BUILD)/grc_range/views/grc_range_*.lib $(BUILD)/handoff/
-	cp $(TOP_RESULTS)/6_final.gds $(BUILD)/handoff/pecten_grc.gds
-	cp $(TOP_RESULTS)/6_final.v $(BUILD)/handoff/pecten_grc.v
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(BUILD)/handoff/pecten_grc.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(BUILD)/handoff/pecten_grc.v
 	for level in grc_range pecten_grc; do \
 	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(BUILD)/handoff/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	done
+	cp $(BUILD)/pecten_grc/views/pecten_grc.lef $(BUILD)/pecten_grc/views/pecten_grc_*.lib $(BUILD)/handoff/
 	cp constraints/*.sdc $(BUILD)/handoff/
-	test -f $(BUILD)/handoff/pecten_grc.lef || { echo "handoff: the top's LEF and Liberty views are not built yet"; exit 1; }

@@ -106,6 +106,7 @@ foreach lane {0 1 2 3} {
             continue
         }
         lappend clock_arrivals [arrival [pin_of [get_cells -of_objects $loads] CLK]]
+        lappend capture_pins($lane) $loads
         lappend data_arrivals [arrival $loads]
     }
     set label "lane $lane ($partition)"
@@ -118,6 +119,35 @@ foreach lane {0 1 2 3} {
         judge "$label adc_clk$lane insertion to 15 capture flops" "" [dict get $limits lane_insertion]
         judge "$label data arrival spread across 15 bits" "" [dict get $limits lane_spread]
     }
+}
+
+# Time each lane's capture against the pin window
+# Data is valid from 1.6 ns before to 1.6 ns after the forwarded clock's rising edge at the block pins.
+set window 1.6
+puts [format "%-24s %-26s %12s %12s" "lane" "instance" "setup, ns" "hold, ns"]
+foreach lane {0 1 2 3} {
+    set ports [get_ports "adc_data${lane}* adc_ovr$lane"]
+    set_input_delay -clock adc_clk$lane -max [expr {16.667 - $window}] $ports
+    set_input_delay -clock adc_clk$lane -min $window $ports
+    if {![info exists capture_pins($lane)] || [llength $capture_pins($lane)] != 15} {
+        puts "lane $lane: the 15 capture flops were not found"
+        incr failures
+        continue
+    }
+    set setup_slack {}
+    set hold_slack {}
+    foreach pin $capture_pins($lane) {
+        lappend setup_slack [get_property $pin slack_max]
+        lappend hold_slack [get_property $pin slack_min]
+    }
+    set setup_slack [lindex [lsort -real $setup_slack] 0]
+    set hold_slack [lindex [lsort -real $hold_slack] 0]
+    set verdict [expr {$setup_slack >= 0 && $hold_slack >= 0 ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr failures
+    }
+    puts [format "%-24s %-26s %12s %12s  %s" "adc_clk$lane capture" [lindex $partitions $lane] \
+        [format %.3f $setup_slack] [format %.3f $hold_slack] $verdict]
 }
 
 if {$failures} {

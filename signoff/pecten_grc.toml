@@ -7,13 +7,13 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "grc_range"
 lef = "build/grc_range/views/grc_range.lef"
-gds = "build/grc_range/results/ihp-sg13g2/grc_range/base/6_final.gds"
+gds = "build/grc_range/results/ihp-sg13g2/grc_range/eco/6_final.gds"
 lib = { slow = "build/grc_range/views/grc_range_slow.lib", typical = "build/grc_range/views/grc_range_typ.lib", fast = "build/grc_range/views/grc_range_fast.lib" }
 
 [files]
 synth = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/base/1_2_yosys.v"
-odb = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/base/6_final.odb"
-gds = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/base/6_final.gds"
+odb = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/eco/6_final.odb"
+gds = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/eco/6_final.gds"
 
 [[timing.port]]
 name = "core_clk"

@@ -10,10 +10,15 @@ set libraries [dict create \
     typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram_lib}_typ_1p20V_25C.lib] \
     fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_lib}_fast_1p32V_m55C.lib]]
 
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "grc_range"}]
+
 # Load one corner only
 # A session with several corners gives the fast view the slow clock-to-output, which hides hold misses at the top.
 foreach library [dict get $libraries $corner] {
     read_liberty $library
+}
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    read_liberty $::env(PARTITION_VIEWS)/grc_range_$corner.lib
 }
 read_db $::env(ODB)
 source $platform/setRC.tcl
@@ -30,12 +35,18 @@ read_sdc $::env(SDC)
 
 # Write the Liberty view
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name grc_range_$corner -cell_name grc_range $out/grc_range_$corner.lib
-puts "Wrote $out/grc_range_$corner.lib"
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+puts "Wrote $out/${level}_$corner.lib"
 
-# Write the abstract once
+# Write the top's abstract as it is
+if {$corner eq "slow" && $level ne "grc_range"} {
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+    puts "Wrote $out/$level.lef"
+}
+
+# Write the partition's abstract once
 # Drop its TopMetal1 obstruction. The partition's only TopMetal1 shapes are its supply pins, so the top's straps can run over them.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $level eq "grc_range"} {
     write_abstract_lef -bloat_occupied_layers $out/grc_range.lef
     set file [open $out/grc_range.lef]
     set lines [split [read $file] \n]

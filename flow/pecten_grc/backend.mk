@@ -9,6 +9,8 @@ export SCAN_CHAINS = core_clk:20,21,22 ring_clk:23
 export SCAN_RESET_PINS = core_rst_n
 
 # Clock tree
+# Hang the port registers on a leaf group of their own before the tree is built.
+export PRE_CTS_TCL = $(FLOW_DIR)/pecten_grc/cts_groups.tcl
 # Buffer the long trunks every 400 um. At the default of 100 um the gated trees across the 3.9 mm strip were 16 to 19 levels deep,
 # with 5.3 ns of insertion at the slow corner and the partition pins clocked 1.5 ns late to match.
 export CTS_BUF_DISTANCE = 400
@@ -26,4 +28,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # GDS
-export ADDITIONAL_GDS += $(PROJECT_DIR)/build/grc_range/results/ihp-sg13g2/grc_range/base/6_final.gds
+export ADDITIONAL_GDS += $(PROJECT_DIR)/build/grc_range/results/ihp-sg13g2/grc_range/eco/6_final.gds

@@ -41,11 +41,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/pecten_grc/pdn_bridge.tcl
 export RTLMP_ARGS = -halo_width 4 -halo_height 4 -target_util 0.9
 
 # Placement
-# The target density follows the strip's own utilization. A lower one spreads the shared logic over the
-# channels and the south band, which put one divider stage's cells 2 mm apart in the first placement.
+# The target density must stay above the strip's own utilization, 0.63 with the placer's inflation. A lower one
+# spills the shared logic into the channels and the south band, which put divider cells 1.6 mm from their stage.
 # Hard blockages in the channels did not help: global placement still left cells there, and the legalizer
 # could not move them out.
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pecten_grc/strip.tcl
 # Repair buffers that land over a partition must reach the strip, which is further than the legalizer's default reach.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 

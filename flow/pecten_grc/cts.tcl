@@ -4,6 +4,43 @@
 set ::clock_tree_built 1
 read_sdc $::env(GRC_SDC)
 
+# Drive each partition clock pin from a buffer beside it
+# The tree builder hangs two partition pins about 1 mm apart on one leaf net, which leaves 0.3 to 0.4 ns of slew at them.
+# The buffer adds about 0.1 ns, which moves the partitions' flops into the middle of the top's own arrivals.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "grc_range"} continue
+    set name [$inst getName]
+    lassign [[$inst findITerm core_clk] getAvgXY] found pin_x pin_y
+    set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + 8.0}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/core_clk] -location $location \
+        -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    [[$inst findITerm core_clk] getNet] setSigType CLOCK
+    puts "Buffered $name/core_clk at $location"
+}
+estimate_parasitics -placement
+
+# Split a long feed to a partition clock buffer
+# A feed whose slew at the buffer passes 0.2 ns at the slow corner, about 0.13 ns at typical, gets a second buffer half way.
+foreach inst [$block getInsts] {
+    if {![string match *_clock_buffer* [$inst getName]]} continue
+    set input [get_pins [$inst getName]/A]
+    if {[get_property $input slew_max] <= 0.2} continue
+    set feed [[$inst findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found driver_x driver_y
+        }
+    }
+    lassign [[$inst findITerm A] getAvgXY] found load_x load_y
+    set location [list [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $input -location $location \
+        -buffer_name [$inst getName]_feed -net_name [$inst getName]_feed_net
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    puts "Split the feed of [$inst getName] at $location"
+}
+estimate_parasitics -placement
+
 # Repair timing against the propagated clocks
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,116 @@
+// Scan shift testbench
+
+`timescale 1ns/10ps
+
+module scan_shift_tb;
+
+`ifdef PECTEN_GRC
+  localparam int CHAINS = 24;
+`else
+  localparam int CHAINS = 5;
+`endif
+
+  parameter int CYCLES = 1000;
+  parameter int WARMUP = 4;
+  parameter real PERIOD = 40.0;
+
+  logic shift_clock = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
+  logic [CHAINS-1:0] patterns [CYCLES];
+
+  // Pulse every clock together, as the tester does in shift
+  always #(PERIOD / 2) shift_clock = ~shift_clock;
+
+`ifdef PECTEN_GRC
+  pecten_grc dut (
+    .core_clk      (shift_clock),
+    .core_rst_n    (1'b1),
+    .adc_clk0      (shift_clock),
+    .adc_data0     (14'd0),
+    .adc_ovr0      (1'b0),
+    .adc_clk1      (shift_clock),
+    .adc_data1     (14'd0),
+    .adc_ovr1      (1'b0),
+    .adc_clk2      (shift_clock),
+    .adc_data2     (14'd0),
+    .adc_ovr2      (1'b0),
+    .adc_clk3      (shift_clock),
+    .adc_data3     (14'd0),
+    .adc_ovr3      (1'b0),
+    .out_data      (),
+    .out_valid     (),
+    .ring_clk      (shift_clock),
+    .ring_rst_n    (1'b1),
+    .ring_in_data  (8'd0),
+    .ring_in_valid (1'b0),
+    .ring_out_data (),
+    .ring_out_valid(),
+    .scan_en       (1'b1),
+    .test_mode     (1'b1),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+`else
+  grc_range dut (
+    .core_clk   (shift_clock),
+    .core_rst_n (1'b1),
+    .adc_clk    (shift_clock),
+    .adc_data   (14'd0),
+    .adc_ovr    (1'b0),
+    .stream_run (1'b0),
+    .stream_tick(1'b0),
+    .lane_ready (),
+    .lane_slip  (),
+    .look_data  (),
+    .look_valid (),
+    .eq_data    (),
+    .est_clip   (),
+    .est_snr    (),
+    .tap_clip   (),
+    .err_sign   (1'b0),
+    .err_valid  (1'b0),
+    .cfg_sel    (1'b0),
+    .cfg_write  (1'b0),
+    .cfg_read   (1'b0),
+    .cfg_addr   (8'd0),
+    .cfg_wdata  (32'd0),
+    .cfg_rdata  (),
+    .cfg_ack    (),
+    .scan_en    (1'b1),
+    .test_mode  (1'b1),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+`endif
+
+  initial begin
+    string pattern_file;
+    string trace_file;
+    int trace;
+
+    if (!$value$plusargs("patterns=%s", pattern_file) || !$value$plusargs("trace=%s", trace_file))
+      $fatal(1, "scan shift: +patterns= and +trace= are required");
+    $readmemb(pattern_file, patterns);
+    trace = $fopen(trace_file, "w");
+    if (trace == 0)
+      $fatal(1, "scan shift: cannot write %s", trace_file);
+
+    // Let the registered resets release before the first recorded cycle
+    repeat (WARMUP) @(negedge shift_clock);
+
+    // Record each output before the edge that shifts the cycle's input in
+    $display("scan shift: %0d chains, %0d cycles", CHAINS, CYCLES);
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      @(negedge shift_clock);
+      $fwrite(trace, "%b\n", scan_out);
+      scan_in = patterns[cycle];
+      if (cycle % 1000 == 999)
+        $display("scan shift: %0d cycles", cycle + 1);
+    end
+    $fclose(trace);
+    $display("scan shift done");
+    $finish;
+  end
+
+endmodule
