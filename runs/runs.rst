@@ -94,3 +94,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - 0 router; KLayout not run
      - 41,503 cells, 778,964 um2
      - ``r07_top_first_pass.rst``
+   * - R8
+     - 0cf040e and 42afa60
+     - ``grc_range``
+     - rebuilt with the review fixes, ECO, full sign-off (PASS)
+     - +0.425
+     - 0
+     - +0.034
+     - 0
+     - 0 router, 0 KLayout markers
+     - 426,834 um2 of cells
+     - ``r08_partition_rebuild.rst``
