@@ -144,7 +144,7 @@ The safe range of F is therefore 2 to 13. With 8 entries it would be 2 to 5, whi
 Start
 ~~~~~
 
-The lane is captured whenever the core is out of reset. While the registered ``stream_run`` is low, the read side discards the oldest entry in every cycle in which the visible fill exceeds the start level of 7. ``lane_ready`` is asserted while the visible fill is 7 or more.
+The lane is captured whenever the core is out of reset. While the registered ``stream_run`` is low, the read side discards the oldest entry in every cycle in which the visible fill exceeds the start level of 7. ``lane_ready`` is asserted while the visible fill is 7 or more. While the write side finds the FIFO full, the visible fill stays above the start level, so ``lane_ready`` stays asserted.
 
 Discarding holds the visible fill at 7, or at 8 for the one cycle after a write becomes visible. With at most one sample in flight, the true fill is 7 to 9 when the registered ``stream_run`` rises. Discarding then stops. If the first ``stream_tick`` arrives at the partition pins in the same cycle as ``stream_run`` or in the next one, the first pop finds F = 7 to 10, which is the middle of the safe range. It leaves 5 samples of margin below and 3 above for phase drift. Each further two cycles between ``stream_run`` and the first tick add one sample, and a delay of up to 6 cycles still keeps F within the safe range.
 
@@ -412,7 +412,7 @@ The table counts ``core_clk`` cycles from cycle c, in which the top drives ``str
 
 ``out_valid`` is asserted for one cycle for each sample t >= 2048. The blend counts its own output strobes and starts ``out_valid`` at the 2,049th. Between samples ``out_data`` holds its value.
 
-``lane_enable`` is read in cycle c+22 by the weights and the error units, ``clip_shift`` in cycle c+23 and ``fallback_range`` once in cycle c+28. A change of ``ref_select`` applies to the words whose select is sampled after the write. A change of ``REF_DELAY`` applies from the next read point sampled after the write, so the error units can see a reference sample twice, or miss one, for each sample of change. Because the read point is sampled once, a write never mixes the group of one delay with the entry of another.
+``lane_enable`` and ``BLEND_HOLD`` are read in cycle c+22 by the weights (``lane_enable`` also by the error units), ``clip_shift`` in cycle c+23 and ``fallback_range`` once in cycle c+28. A change of ``ref_select`` applies to the words whose select is sampled after the write. A change of ``REF_DELAY`` applies from the next read point sampled after the write, so the error units can see a reference sample twice, or miss one, for each sample of change. Because the read point is sampled once, a write never mixes the group of one delay with the entry of another.
 
 The history, the weight stages and the blend stages capture once per sample, on gated clocks. The history gate opens in cycle c+8, and the weights and blend use one gate for each cycle of the beat. Each error unit has its own capture gate, open in cycle c+21 and while ``core_rst_n`` is low. Separate gates also keep synthesis from merging the four copies of the reference register into one, which would place three of them far from their partitions. The operand registers of the shared multipliers load in every cycle, so the select between the two range pairs never lies on a multiplier path. ``scan_en`` opens every gate during shift.
 

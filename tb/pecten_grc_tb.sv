@@ -50,6 +50,11 @@ module pecten_grc_tb;
   localparam int SLIP_EMPTY = 0;
   localparam int SLIP_FULL = 1;
   localparam int SLIP_OVERFLOW = 2;
+  localparam int OVERFLOW_EDGES = 3600;
+
+  // An overflow writes every 0.55 core periods. A ratio of small whole numbers such as 0.6 would repeat the FIFO's pattern
+  // every few core cycles, and the status polls, which come at whole ring periods, would all see the same point of it.
+  localparam real OVERFLOW_PERIOD = 0.55;
 
   // pins
   logic core_clk = 1'b0;
@@ -103,6 +108,7 @@ module pecten_grc_tb;
   real lane_period [4];
   real lane_phase [4];
   bit lane_stopped [4];
+  int lane_pulses [4];
   int lane_fast_edges [4];
   real lane_fast_period [4];
   real lane_edge_period [4];
@@ -125,6 +131,7 @@ module pecten_grc_tb;
   int lane_edges [4];
   int lane_base [4];
   logic [14:0] lane_constant [4];
+  int lane_clip_sample [4];
   real edge_log [4][RAMP_LENGTH];
 
   // core side monitor
@@ -225,7 +232,7 @@ module pecten_grc_tb;
     if (lane_source == LANES_RAMP)
       return {1'b0, 14'(n + 4096 * lane)};
     if (lane_source == LANES_CONSTANT)
-      return lane_constant[lane];
+      return n == lane_clip_sample[lane] ? lane_constant[lane] | 15'h4000 : lane_constant[lane];
     return 15'd0;
   endfunction
 
@@ -245,8 +252,12 @@ module pecten_grc_tb;
           lane_fast_edges[k] = lane_fast_edges[k] - 1;
         end
         lane_edge_period[k] = period;
-        if (!lane_stopped[k])
+        if (!lane_stopped[k]) begin
           adc_clk[k] = 1'b1;
+        end else if (lane_pulses[k] > 0) begin
+          adc_clk[k] = 1'b1;
+          lane_pulses[k] = lane_pulses[k] - 1;
+        end
         delay_until(edge_time + period / 2.0);
         adc_clk[k] = 1'b0;
         edge_time += period;
@@ -817,9 +828,10 @@ module pecten_grc_tb;
     return -1;
   endfunction
 
-  // Compare outputs with the ranges in joining added at some output from earliest to latest, and report where they joined.
-  task automatic check_join(input string name, input logic [3:0] joining, input logic [3:0] others, input int fallback,
-                            input int from, input int to, input int earliest, input int latest);
+  // Compare outputs with the active ranges changing from old_ranges to new_ranges at some output from earliest to latest,
+  // and report where they changed.
+  task automatic check_change(input string name, input logic [3:0] old_ranges, input logic [3:0] new_ranges,
+                              input int fallback, input int from, input int to, input int earliest, input int latest);
     int seen;
     int found;
     int mismatches;
@@ -828,39 +840,46 @@ module pecten_grc_tb;
     logic [23:0] expected;
     seen = -1;
     for (int i = from; i < to && seen < 0; i++)
-      if (out_history[i] !== constant_output(i + LOOK_DEPTH, others, fallback))
+      if (out_history[i] !== constant_output(i + LOOK_DEPTH, old_ranges, fallback))
         seen = i;
     visible = 1'b0;
     for (int i = earliest; i <= latest + 16; i++)
-      if (constant_output(i + LOOK_DEPTH, others | joining, fallback) !== constant_output(i + LOOK_DEPTH, others, fallback))
+      if (constant_output(i + LOOK_DEPTH, new_ranges, fallback) !== constant_output(i + LOOK_DEPTH, old_ranges, fallback))
         visible = 1'b1;
     if (!visible) begin
-      fail($sformatf("%s: the output cannot show ranges %04b joining", name, joining));
+      fail($sformatf("%s: the output cannot show the active ranges change from %04b to %04b", name, old_ranges, new_ranges));
       return;
     end
     found = -1;
     first_mismatch = -1;
-    for (int join_at = earliest; join_at <= latest && found < 0; join_at++) begin
+    for (int change_at = earliest; change_at <= latest && found < 0; change_at++) begin
       mismatches = 0;
       for (int i = from; i < to; i++) begin
-        expected = constant_output(i + LOOK_DEPTH, i >= join_at ? others | joining : others, fallback);
+        expected = constant_output(i + LOOK_DEPTH, i >= change_at ? new_ranges : old_ranges, fallback);
         if (out_history[i] !== expected) begin
-          if (mismatches == 0 && join_at == earliest)
+          if (mismatches == 0 && change_at == earliest)
             first_mismatch = i;
           mismatches++;
         end
       end
       if (mismatches == 0)
-        found = join_at;
+        found = change_at;
     end
     if (found >= 0)
-      $display("%s: ranges %04b joined at output %0d, first seen at %0d, expected %0d to %0d", name, joining, found, seen, earliest, latest);
+      $display("%s: active ranges %04b became %04b at output %0d, first seen at %0d, expected %0d to %0d", name, old_ranges,
+               new_ranges, found, seen, earliest, latest);
     else begin
       if (first_mismatch >= 0)
         $display("  output %0d: %06h, expected %06h", first_mismatch, out_history[first_mismatch],
-                 constant_output(first_mismatch + LOOK_DEPTH, first_mismatch >= earliest ? others | joining : others, fallback));
-      fail($sformatf("%s: ranges %04b first seen at output %0d, expected to join at %0d to %0d", name, joining, seen, earliest, latest));
+                 constant_output(first_mismatch + LOOK_DEPTH, first_mismatch >= earliest ? new_ranges : old_ranges, fallback));
+      fail($sformatf("%s: active ranges %04b first changed at output %0d, expected to become %04b at %0d to %0d", name,
+                     old_ranges, seen, new_ranges, earliest, latest));
     end
+  endtask
+
+  task automatic check_join(input string name, input logic [3:0] joining, input logic [3:0] others, input int fallback,
+                            input int from, input int to, input int earliest, input int latest);
+    check_change(name, others, others | joining, fallback, from, to, earliest, latest);
   endtask
 
   // check_join for a slip of a lane that is alone and the fallback range
@@ -920,6 +939,8 @@ module pecten_grc_tb;
     int mark;
     int earliest;
     int latest;
+    int changed;
+    int last_change;
     real edge_time;
 
     // Hold every lane constant and freeze every range, so the output shows which ranges carry weight.
@@ -983,6 +1004,250 @@ module pecten_grc_tb;
                  KEPT_LANE, mark, out_count, earliest, latest);
       write_register(0, 1, (KEPT_LANE << 8) | (1 << KEPT_LANE));
     end
+
+    // Enable the lane under a BLEND_HOLD of 1000 and lower it to 500 before the lane has run 500 samples. The lane must
+    // join at its own count of 500, not at the write.
+    write_register(0, 5, 32'd1000);
+    wait_outputs(out_count + 100);
+    mark = out_count;
+    write_register(0, 1, (KEPT_LANE << 8) | (1 << KEPT_LANE) | (1 << HELD_LANE));
+    edge_time = last_frame_edge + 10 * RING_PERIOD;
+    wait_outputs(out_count + 300);
+    earliest = first_reading(edge_time + WRITE_FIRST * core_period);
+    latest = first_reading(edge_time + WRITE_LAST * core_period);
+    write_register(0, 5, 32'd500);
+    edge_time = last_frame_edge + 10 * RING_PERIOD;
+    wait_outputs(latest + 600);
+    changed = first_reading(edge_time + WRITE_LAST * core_period);
+    if (earliest < 0 || latest < 0 || changed < 0 || changed >= earliest + 500)
+      fail($sformatf("BLEND_HOLD lowered to 500 at output %0d, not before lane %0d could join at %0d", changed, HELD_LANE,
+                     earliest + 500));
+    else
+      check_join("BLEND_HOLD lowered from 1000 to 500 while streaming", 4'(1 << HELD_LANE), 4'(1 << KEPT_LANE), KEPT_LANE,
+                 mark, out_count, earliest + 500, latest + 500);
+
+    // Raise it to 1500. The lane leaves at the next sample that reaches the weights and joins again at its count of 1500,
+    // while the other lane has run longer and keeps its weight.
+    mark = out_count;
+    write_register(0, 5, 32'd1500);
+    edge_time = last_frame_edge + 10 * RING_PERIOD;
+    wait_outputs(latest + 1600);
+    changed = first_reading(edge_time + WRITE_FIRST * core_period);
+    last_change = first_reading(edge_time + WRITE_LAST * core_period);
+    if (changed < 0 || last_change < 0 || last_change >= earliest + 1500)
+      fail($sformatf("BLEND_HOLD raised to 1500: no output reads the write before lane %0d rejoins", HELD_LANE));
+    else begin
+      check_change("BLEND_HOLD raised from 500 to 1500 while streaming", 4'(1 << KEPT_LANE) | 4'(1 << HELD_LANE),
+                   4'(1 << KEPT_LANE), KEPT_LANE, mark, earliest + 1500, changed, last_change);
+      check_join("lane back in the blend after 1500 samples", 4'(1 << HELD_LANE), 4'(1 << KEPT_LANE), KEPT_LANE, last_change,
+                 out_count, earliest + 1500, latest + 1500);
+    end
+    check_out_count();
+  endtask
+
+  // clip events and setting changes on constant lanes, in the clip run
+  localparam int EVENT_CLIP = 0;
+  localparam int EVENT_LEVEL = 1;
+  localparam int EVENT_FLOOR = 2;
+  localparam int EVENTS = 12;
+
+  int clip_start [4];
+  int level_tick [4];
+  int floor_tick [4];
+  int quality_before [4];
+  int quality_after [4];
+  int window_shift = 0;
+
+  // Output of sample t with reset coefficients, every range frozen and enabled, and BLEND_HOLD 0. A range may hold one
+  // over-range sample at clip_start, clip every sample from level_tick on, and change its SNR estimate at floor_tick.
+  function automatic logic [23:0] window_output(input int t);
+    int raw [4];
+    int y [4];
+    int count;
+    int snr;
+    bit tapped;
+    for (int k = 0; k < 4; k++) begin
+      count = 0;
+      tapped = 1'b0;
+      if (clip_start[k] >= 0 && t >= clip_start[k] && t < clip_start[k] + WINDOW) begin
+        count++;
+        tapped = t >= clip_start[k] + LOOK_DEPTH;
+      end
+      if (level_tick[k] >= 0 && t >= level_tick[k]) begin
+        count += t - level_tick[k] < WINDOW ? t - level_tick[k] + 1 : WINDOW;
+        tapped = tapped || t >= level_tick[k] + LOOK_DEPTH;
+      end
+      snr = floor_tick[k] >= 0 && t >= floor_tick[k] ? quality_after[k] : quality_before[k];
+      y[k] = 16 * blend_value[k];
+      raw[k] = tapped ? 0 : raw_weight(count, snr, window_shift);
+    end
+    return blend_output(raw, y, 0);
+  endfunction
+
+  function automatic void place_event(input int kind, input int range, input int tick);
+    case (kind)
+      EVENT_CLIP: clip_start[range] = tick;
+      EVENT_LEVEL: level_tick[range] = tick;
+      default: floor_tick[range] = tick;
+    endcase
+  endfunction
+
+  // Place events first to last, each at the first output that the events placed so far do not explain, then compare
+  // every output from from to to against them.
+  task automatic fit_events(input string name, input int kinds [EVENTS], input int ranges [EVENTS], input int first,
+                            input int last, input int from, input int to, inout int ticks [EVENTS]);
+    int i;
+    int mismatches;
+    i = from;
+    for (int e = first; e <= last; e++) begin
+      while (i < to && out_history[i] === window_output(i + LOOK_DEPTH))
+        i++;
+      if (i >= to || i == from) begin
+        fail($sformatf("%s: event %0d of range %0d not found in outputs %0d to %0d", name, e, ranges[e], from, to - 1));
+        return;
+      end
+
+      // Make sure that the event one sample earlier would have shown at the output before.
+      place_event(kinds[e], ranges[e], i - 1 + LOOK_DEPTH);
+      if (window_output(i - 1 + LOOK_DEPTH) === out_history[i - 1]) begin
+        fail($sformatf("%s: event %0d of range %0d cannot be placed to one sample at output %0d", name, e, ranges[e], i));
+        return;
+      end
+      place_event(kinds[e], ranges[e], i + LOOK_DEPTH);
+      ticks[e] = i + LOOK_DEPTH;
+      if (out_history[i] !== window_output(i + LOOK_DEPTH)) begin
+        fail($sformatf("%s: output %0d is %06h, expected %06h with event %0d of range %0d there", name, i, out_history[i],
+                       window_output(i + LOOK_DEPTH), e, ranges[e]));
+        return;
+      end
+    end
+
+    // compare the whole stretch
+    mismatches = 0;
+    for (i = from; i < to; i++)
+      if (out_history[i] !== window_output(i + LOOK_DEPTH)) begin
+        if (mismatches < 3)
+          $display("  output %0d: %06h, expected %06h", i, out_history[i], window_output(i + LOOK_DEPTH));
+        mismatches++;
+      end
+    $display("%s: events %0d to %0d placed at samples %0d to %0d, %0d outputs compared, %0d differ", name, first, last,
+             ticks[first], ticks[last], to - from, mismatches);
+    if (mismatches > 0)
+      fail($sformatf("%s: %0d of %0d outputs differ from the placed events", name, mismatches, to - from));
+  endtask
+
+  // Distance from a time to the next core_clk edge. The core clock starts at time 0, so its edges fall at whole periods.
+  function automatic real core_edge_distance(input real moment);
+    return core_period * $ceil(moment / core_period) - moment;
+  endfunction
+
+  // number of the first core_clk edge after a ring edge
+  function automatic int core_edge_after(input real moment);
+    return int'($ceil(moment / core_period));
+  endfunction
+
+  task automatic test_clip_timing();
+    localparam int CLIP_SPACING = 64;
+    localparam real EDGE_MARGIN = 1.0;
+    int quality [4];
+    int kinds [EVENTS];
+    int ranges [EVENTS];
+    int ticks [EVENTS];
+    int request_edge [8];
+    int offset [8];
+    int split;
+    int mark;
+    real margin;
+    real next_edge;
+
+    // Hold every lane constant and freeze every range, with every range in the blend.
+    blend_value = '{1500, -700, 2600, 900};
+    quality = '{72, 88, 101, 117};
+    for (int k = 0; k < 4; k++) begin
+      lane_constant[k] = 15'(blend_value[k]) & 15'h3FFF;
+      blend_floor[k] = power_level(longint'(WINDOW) * blend_value[k] * blend_value[k]) - quality[k];
+      quality_before[k] = quality[k];
+      quality_after[k] = quality[k] + 16;
+      clip_start[k] = -1;
+      level_tick[k] = -1;
+      floor_tick[k] = -1;
+      kinds[k] = EVENT_CLIP;
+      kinds[4 + k] = EVENT_FLOOR;
+      kinds[8 + k] = EVENT_LEVEL;
+      ranges[k] = k;
+      ranges[4 + k] = k;
+      ranges[8 + k] = k;
+    end
+    foreach (ticks[e])
+      ticks[e] = -1;
+    window_shift = 2;
+    lane_source = LANES_CONSTANT;
+    core_reset(CORE_RESET_CYCLES);
+    shadow_reset();
+    write_register(0, 5, 32'd0);
+    write_register(0, 1, 32'h0000_200F);
+    configure_constant_ranges();
+    wait_outputs(100);
+    mark = out_count;
+
+    // Set the over-range flag of one sample in each lane. Each must raise its range's clip count for exactly 2,048 + TAPS
+    // samples and take the range out of the blend for the TAPS samples in which it sits in the taps.
+    for (int k = 0; k < 4; k++)
+      lane_clip_sample[k] = lane_edges[k] - lane_base[k] + 8 + CLIP_SPACING * k;
+    $display("clip timing: one over-range sample in each lane from output %0d", out_count);
+    wait_outputs(out_count + WINDOW + 4 * CLIP_SPACING + 100);
+    split = out_count;
+    fit_events("over-range samples", kinds, ranges, 0, 3, mark, split, ticks);
+    for (int k = 1; k < 4; k++)
+      if (ticks[k] - ticks[k - 1] < CLIP_SPACING - 4 || ticks[k] - ticks[k - 1] > CLIP_SPACING + 4)
+        fail($sformatf("clip timing: over-range samples of lanes %0d and %0d placed %0d samples apart, sent %0d apart", k - 1,
+                       k, ticks[k] - ticks[k - 1], CLIP_SPACING));
+
+    // Drop clip_shift to 0 while no range has a clip in its window, so that a range whose samples all clip keeps some
+    // weight for 255 samples, which covers the four CLIP_LEVEL writes below.
+    write_register(0, 1, 32'h0000_000F);
+    window_shift = 0;
+
+    // Wait for ring edges at least 1 ns ahead of a core edge, so that every request below crosses to the core in the same
+    // number of cycles. The ring edges drift by about 2 ps a cycle against core_clk.
+    do begin
+      @(posedge ring_clk);
+      next_edge = $realtime + RING_PERIOD;
+    end while (core_edge_distance(next_edge) < EDGE_MARGIN || core_edge_distance(next_edge) > core_period - EDGE_MARGIN);
+
+    // Lower NOISE_FLOOR of every range, then CLIP_LEVEL under the lane value, one frame each.
+    for (int n = 0; n < 8; n++) begin
+      if (n < 4)
+        write_register(n + 1, 2, blend_floor[n] - 16);
+      else
+        write_register(n - 3, 1, blend_value[n - 4] < 0 ? -blend_value[n - 4] : blend_value[n - 4]);
+      margin = core_edge_distance(last_frame_edge + 10 * RING_PERIOD);
+      if (margin < EDGE_MARGIN / 2.0 || margin > core_period - EDGE_MARGIN / 2.0)
+        fail($sformatf("clip timing: request of frame %0d only %0.3f ns from a core edge", n, margin));
+      request_edge[n] = core_edge_after(last_frame_edge + 10 * RING_PERIOD);
+    end
+    wait_outputs(out_count + 200);
+    fit_events("setting changes", kinds, ranges, 4, 11, split, out_count, ticks);
+
+    // Every partition must take the same setting in the same cycle after the request. CLIP_LEVEL is sampled in T0 and
+    // NOISE_FLOOR in T0 + 19, so a write reaches CLIP_LEVEL 9 or 10 samples after NOISE_FLOOR, by the cycle it lands in.
+    for (int n = 0; n < 8; n++) begin
+      if ((request_edge[n] - request_edge[0]) % 2 != 0) begin
+        fail($sformatf("clip timing: frames 0 and %0d are an odd number of core cycles apart", n));
+        return;
+      end
+      offset[n] = ticks[4 + n] - (request_edge[n] - request_edge[0]) / 2;
+    end
+    $display("clip timing: NOISE_FLOOR taken at sample offsets %0d %0d %0d %0d, CLIP_LEVEL at %0d %0d %0d %0d", offset[0],
+             offset[1], offset[2], offset[3], offset[4], offset[5], offset[6], offset[7]);
+    for (int k = 1; k < 4; k++) begin
+      if (offset[k] != offset[0])
+        fail($sformatf("clip timing: range %0d takes NOISE_FLOOR %0d samples after range 0", k, offset[k] - offset[0]));
+      if (offset[4 + k] != offset[4])
+        fail($sformatf("clip timing: range %0d takes CLIP_LEVEL %0d samples after range 0", k, offset[4 + k] - offset[4]));
+    end
+    if (offset[4] - offset[0] != 9 && offset[4] - offset[0] != 10)
+      fail($sformatf("clip timing: CLIP_LEVEL taken %0d samples after NOISE_FLOOR, expected 9 or 10", offset[4] - offset[0]));
     check_out_count();
   endtask
 
@@ -1625,6 +1890,14 @@ module pecten_grc_tb;
       fail($sformatf("%s: lane %0d did not return to its start latency (%0.3f ns, was %0.3f ns)", name, lane, now, start));
   endtask
 
+  // Give every stopped lane clock a number of edges at its own period.
+  task automatic give_lane_edges(input int edges);
+    for (int k = 0; k < 4; k++)
+      lane_pulses[k] = edges;
+    wait (lane_pulses[0] == 0 && lane_pulses[1] == 0 && lane_pulses[2] == 0 && lane_pulses[3] == 0);
+    #(2.0 * lane_period[0]);
+  endtask
+
   task automatic run_lane_fast(input int lane, input int edges, input real period);
     $display("running adc_clk%0d at %0.3f ns for %0d edges at output %0d", lane, period, edges, out_count);
     lane_fast_period[lane] = period;
@@ -1762,9 +2035,56 @@ module pecten_grc_tb;
     end
   endtask
 
+  // Read RANGE_STATUS in back-to-back frames until end_time, and check the bits under mask in every answer.
+  task automatic poll_status(input int lane, input real end_time, input logic [31:0] expected, input logic [31:0] mask,
+                             input string name);
+    logic [127:0] bytes;
+    int frames [$];
+    int polls;
+    bit done;
+    bytes = '0;
+    bytes[127 -: 64] = {1'b0, NODE_ADDRESS, 8'(lane + 1), 8'd3, 32'd0, 8'h00};
+    polls = 0;
+    done = 1'b0;
+    fork
+      begin : sender
+        int frame;
+        while ($realtime < end_time) begin
+          ring_send(bytes, 8, 1'b1, 1'b0, frame);
+          frames.push_back(frame);
+        end
+        done = 1'b1;
+      end
+      begin : receiver
+        int frame;
+        int deadline;
+        logic [31:0] value;
+        forever begin
+          wait (frames.size() > 0 || done);
+          if (frames.size() == 0)
+            break;
+          frame = frames.pop_front();
+          deadline = ring_cycle + 2 * RING_LATENCY + 12;
+          while (answer_count[frame % 16] < 5 && ring_cycle < deadline)
+            @(negedge ring_clk);
+          value = {answer[frame % 16][0], answer[frame % 16][1], answer[frame % 16][2], answer[frame % 16][3]};
+          polls++;
+          if (answer_count[frame % 16] < 5 || answer[frame % 16][4] !== 8'h01)
+            fail($sformatf("%s: poll %0d of RANGE_STATUS of lane %0d not answered", name, polls, lane));
+          else if ((value & mask) !== (expected & mask))
+            fail($sformatf("%s: poll %0d of RANGE_STATUS of lane %0d reads %08h, expected %08h under mask %08h", name, polls,
+                           lane, value, expected, mask));
+        end
+      end
+    join
+    $display("%s: RANGE_STATUS of lane %0d polled %0d times", name, lane, polls);
+  endtask
+
   // slip a lane and follow it back
   // An empty slip is repeated at four positions of the write pointer, 61 edges apart. An overflow keeps the FIFO full for
-  // 1,200 writes at 0.6 core periods, faster than re-centring discards, so the lane slips again and again until it slows.
+  // OVERFLOW_EDGES writes at OVERFLOW_PERIOD, faster than re-centring discards, so the lane slips again and again until it
+  // slows. RANGE_STATUS is polled throughout, and every answer must show the lane ready, holding and slipped, because the
+  // visible fill stays far above the start level.
   // Each slip polls one of the two holding indications, starting 2.5 ticks later than the slip before, so that over the run
   // the polls of each indication fall at six phases against the end of holding.
   task automatic slip_and_recover(input int lane, input int kind, input real latency_start, input string name);
@@ -1782,11 +2102,12 @@ module pecten_grc_tb;
       run_lane_fast(lane, 24, core_period);
     else if (kind == SLIP_OVERFLOW)
       fork
-        run_lane_fast(lane, 1200, 0.6 * core_period);
+        run_lane_fast(lane, OVERFLOW_EDGES, OVERFLOW_PERIOD * core_period);
         begin
-          #1500;
+          #500;
           write_register(lane + 1, 3, 32'h0000_0001);
-          check_register(lane + 1, 3, 32'h0000_0007, 32'h0000_0007);
+          poll_status(lane, $realtime + (OVERFLOW_EDGES * OVERFLOW_PERIOD - 400.0) * core_period, 32'h0000_0007,
+                      32'h0000_0007, name);
         end
       join
     else
@@ -1903,6 +2224,28 @@ module pecten_grc_tb;
     end
     shadow_reset();
     $display("core resets with stopped lane clocks checked");
+
+    // Count the edges that release the lane reset. With every lane clock stopped across a core reset, the first two edges
+    // release it and each later edge writes one sample, so eight edges leave a fill of 6 and the ninth reaches the start level.
+    for (int k = 0; k < 4; k++)
+      lane_stopped[k] = 1'b1;
+    #200;
+    core_reset(CORE_RESET_CYCLES);
+    repeat (4) @(posedge core_clk);
+    give_lane_edges(8);
+    read_register(0, 3, value);
+    if (value[0] !== 1'b0 || value[7:4] !== 4'd0 || value[11:8] !== 4'd0)
+      fail($sformatf("STATUS %08h after 8 lane edges from a core reset, expected no lane ready and no slip", value));
+    give_lane_edges(1);
+    read_register(0, 3, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("STATUS %08h after 9 lane edges from a core reset, expected every lane at the start level and running",
+                     value));
+    for (int k = 0; k < 4; k++)
+      lane_stopped[k] = 1'b0;
+    core_reset(CORE_RESET_CYCLES);
+    shadow_reset();
+    $display("lane reset released on the second lane edge after the core reset");
     check_out_count();
   endtask
 
@@ -2127,6 +2470,8 @@ module pecten_grc_tb;
       lane_fast_period[k] = lane_period[k];
       lane_edge_period[k] = lane_period[k];
       lane_constant[k] = 15'd0;
+      lane_clip_sample[k] = -1;
+      lane_pulses[k] = 0;
       lane_edges[k] = 0;
       lane_base[k] = 0;
     end
@@ -2166,6 +2511,7 @@ module pecten_grc_tb;
         check_register(0, 3, 32'h0000_0003, 32'h0000_0F03);
         check_out_count();
         run_case("clip_burst");
+        test_clip_timing();
       end
       "clip_ref": begin
         names = '{"clip_burst_ref", "", "", ""};
