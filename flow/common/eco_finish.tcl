@@ -31,6 +31,17 @@ foreach inst $new_cells {
         }
     }
 }
+# Clear every signal net where the caller asks for it
+# On the top, incremental detailed routing stopped with DRT-1231 at pins whose access points were blocked by the wires of
+# untouched nets, also after the nets of the new cells' neighbours were cleared. Rerouting every net on the kept global
+# routes avoids that.
+if {[info exists reroute_all] && $reroute_all} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            lappend touched $net
+        }
+    }
+}
 set touched [lsort -unique $touched]
 foreach net $touched {
     set wire [$net getWire]
@@ -41,6 +52,12 @@ foreach net $touched {
 puts "Cleared the wires of [llength $touched] nets"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Repair antennas on the global routes first where the caller asks for it
+# Each round after detailed routing reruns the router's passes over the whole die, which took over 20 minutes at the top.
+if {[info exists antennas_before_route] && $antennas_before_route} {
+    repair_antennas
+}
 
 # Route
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1

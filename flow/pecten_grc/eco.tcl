@@ -94,4 +94,6 @@ foreach name $chain_nets {
 }
 
 set placement_args {-max_displacement {500 100}}
+set antennas_before_route 1
+set reroute_all 1
 source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]
