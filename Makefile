@@ -212,24 +212,41 @@ $(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),\
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
 	$(top_backend) FLOW_VARIANT=eco do-6_report do-gds))
 
+# Second routed ECO on the sign-off extraction of the first
+# The flow's own extraction reads wire capacitance below sign-off's slow corner, so the first ECO leaves misses that
+# only sign-off sees. The sign-off command extracts the first ECO's layout, and the second ECO repairs against that.
+TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco2
+TOP_ECO2 := flow/pecten_grc/eco_signoff.tcl flow/common/eco_finish.tcl flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
+$(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO2) $(TOP_VIEWS),\
+	signoff run signoff/pecten_grc.toml -D eco=eco --only parasitics -j $(NUM_CORES) --out $(BUILD)/pecten_grc/eco_parasitics && \
+	mkdir -p $(TOP_FINAL_RESULTS) && \
+	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	ODB=$(TOP_ECO_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc PARASITICS=$(BUILD)/pecten_grc/eco_parasitics/parasitics \
+	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	REPORT_DIR=$(BUILD)/pecten_grc/eco2 OUT_ODB=$(TOP_FINAL_RESULTS)/6_1_fill.odb \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco_signoff.tcl && \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_1_fill.sdc && \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
+	$(top_backend) FLOW_VARIANT=eco2 do-6_report do-gds))
+
 # Time the routed top on the latest partition views, in functional mode as in sign-off
-$(eval $(call stage,pecten_grc,timing,eco,$(TOP_ROUTED) $(TOP_VIEWS),\
-	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_ECO_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
-	SPEF=$(TOP_ECO_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
+$(eval $(call stage,pecten_grc,timing,eco2,$(TOP_ROUTED) $(TOP_VIEWS),\
+	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
+	SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 # Hand-off views of the top, one corner a session
-$(eval $(call stage,pecten_grc,views,eco,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,views,eco2,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
 	for corner in slow typ fast; do \
 	  LEVEL=pecten_grc CORNER=$$$$corner PARTITION_VIEWS=$(RANGE_VIEWS_DIR) \
-	  ODB=$(TOP_ECO_RESULTS)/6_final.odb SPEF=$(TOP_ECO_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
+	  ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
 	  OUT=$(BUILD)/pecten_grc/views $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
 	done))
 
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
-$(eval $(call stage,pecten_grc,clocks,eco,$(TOP_CLOCKS) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,clocks,eco2,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$$$corner TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
 	  PARTITION_NETLIST=$(RANGE_ECO_RESULTS)/6_final.v PARTITION_SPEF=$(RANGE_ECO_RESULTS)/6_final.spef \
 	  $(STA) -no_splash -exit scripts/clock_figures_top.tcl || status=1; \
 	done; \
@@ -243,7 +260,7 @@ grc_range-scan-shift:
 		--stitch-report $(BUILD)/grc_range/scan/chains.txt --out $(BUILD)/grc_range/scan_shift
 
 pecten_grc-scan-shift:
-	$(PYTHON) scripts/scan_shift.py pecten_grc --netlist $(TOP_ECO_RESULTS)/6_final.v \
+	$(PYTHON) scripts/scan_shift.py pecten_grc --netlist $(TOP_FINAL_RESULTS)/6_final.v \
 		--partition-netlist $(RANGE_ECO_RESULTS)/6_final.v \
 		--stitch-report $(BUILD)/pecten_grc/scan/chains.txt \
 		--partition-stitch-report $(BUILD)/grc_range/scan/chains.txt --out $(BUILD)/pecten_grc/scan_shift
@@ -290,7 +307,7 @@ bench-signoff:
 pin-order:
 	ODB=$(RANGE_ECO_RESULTS)/6_final.odb OUT=doc/pin_order_grc_range.rst \
 		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
-	ODB=$(TOP_ECO_RESULTS)/6_final.odb OUT=doc/pin_order_pecten_grc.rst \
+	ODB=$(TOP_FINAL_RESULTS)/6_final.odb OUT=doc/pin_order_pecten_grc.rst \
 		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
 
 # Check the top's constraints on a netlist with the partitions as black boxes, which needs no partition views
@@ -321,8 +338,8 @@ handoff: grc_range-views pecten_grc-views
 	cp $(RANGE_ECO_RESULTS)/6_final.gds $(BUILD)/handoff/grc_range.gds
 	cp $(RANGE_ECO_RESULTS)/6_final.v $(BUILD)/handoff/grc_range.v
 	cp $(BUILD)/grc_range/views/grc_range.lef $(BUILD)/grc_range/views/grc_range_*.lib $(BUILD)/handoff/
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(BUILD)/handoff/pecten_grc.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(BUILD)/handoff/pecten_grc.v
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(BUILD)/handoff/pecten_grc.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(BUILD)/handoff/pecten_grc.v
 	for level in grc_range pecten_grc; do \
 	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(BUILD)/handoff/$${level}_$$corner.spef || exit 1; \

@@ -59,6 +59,12 @@ foreach lane {0 1 2 3} {
     set lane_inputs [get_ports "adc_data${lane}* adc_ovr$lane scan_in\[$chain\]"]
     set_input_delay {*}$lane_arrival -max 16.0 $lane_inputs
     set_input_delay {*}$lane_arrival -min 0.0 $lane_inputs
+
+    # Drop the lane data paths in shift
+    # The lane capture flops load their scan input while scan_en is high, so no lane data bit is captured. The partitions'
+    # views are written in the functional mode and keep the data arcs. The scan shift simulation changes the lane data
+    # at every clock edge and shows the chains unaffected.
+    set_false_path -from [get_ports "adc_data${lane}* adc_ovr$lane"]
     set_output_delay {*}$lane_arrival -max 16.0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$lane_arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
 }

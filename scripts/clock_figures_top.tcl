@@ -150,6 +150,27 @@ foreach lane {0 1 2 3} {
         [format %.3f $setup_slack] [format %.3f $hold_slack] $verdict]
 }
 
+# Time core_clk register paths flat across both levels
+# Ports stay unconstrained here, since sign-off times them against their budgets. The uncertainty and derates are the sign-off's.
+set_clock_uncertainty -setup [expr {0.03 * 8.333}] [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+set_timing_derate -late 1.05
+set_timing_derate -early 0.95
+set_clock_groups -asynchronous -group core_clk -group adc_clk0 -group adc_clk1 -group adc_clk2 -group adc_clk3
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+foreach {label value} [list "flat setup slack, core_clk registers" $setup_worst "flat hold slack, core_clk registers" $hold_worst] {
+    set verdict [expr {$value >= 0 ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr failures
+    }
+    puts [format "%-${label_width}s %8.3f ns  limit 0.000 ns  %s" $label [sta::time_sta_ui $value] $verdict]
+}
+if {$failures} {
+    report_checks -path_delay max -format end -group_path_count 5
+    report_checks -path_delay min -format end -group_path_count 5
+}
+
 if {$failures} {
     puts "Clock figures at $corner: $failures failed"
     exit 1

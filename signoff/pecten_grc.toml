@@ -1,6 +1,10 @@
 include = "signoff/pecten_grc.limits.toml"
 design = "design.json"
 
+# The final layout is the second routed ECO. The flow extracts the first ECO with eco = "eco" to repair against.
+[vars]
+eco = "eco2"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -12,8 +16,8 @@ lib = { slow = "build/grc_range/views/grc_range_slow.lib", typical = "build/grc_
 
 [files]
 synth = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/base/1_2_yosys.v"
-odb = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/eco/6_final.odb"
-gds = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/eco/6_final.gds"
+odb = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/$eco/6_final.odb"
+gds = "build/pecten_grc/results/ihp-sg13g2/pecten_grc/$eco/6_final.gds"
 
 [[timing.port]]
 name = "core_clk"

@@ -22,22 +22,35 @@ module scan_shift_tb;
   // Pulse every clock together, as the tester does in shift
   always #(PERIOD / 2) shift_clock = ~shift_clock;
 
+  // Change the lane data at every rising edge
+  // The lane capture flops load their scan input while scan_en is high, so the shift mode leaves the lane data untimed.
+  // Data that changes with the clock shows that it never disturbs the chains.
+  logic [14:0] lane_word [4];
+  always @(posedge shift_clock) begin
+    for (int lane = 0; lane < 4; lane++)
+      lane_word[lane] <= 15'($urandom);
+  end
+  initial begin
+    for (int lane = 0; lane < 4; lane++)
+      lane_word[lane] = '0;
+  end
+
 `ifdef PECTEN_GRC
   pecten_grc dut (
     .core_clk      (shift_clock),
     .core_rst_n    (1'b1),
     .adc_clk0      (shift_clock),
-    .adc_data0     (14'd0),
-    .adc_ovr0      (1'b0),
+    .adc_data0     (lane_word[0][13:0]),
+    .adc_ovr0      (lane_word[0][14]),
     .adc_clk1      (shift_clock),
-    .adc_data1     (14'd0),
-    .adc_ovr1      (1'b0),
+    .adc_data1     (lane_word[1][13:0]),
+    .adc_ovr1      (lane_word[1][14]),
     .adc_clk2      (shift_clock),
-    .adc_data2     (14'd0),
-    .adc_ovr2      (1'b0),
+    .adc_data2     (lane_word[2][13:0]),
+    .adc_ovr2      (lane_word[2][14]),
     .adc_clk3      (shift_clock),
-    .adc_data3     (14'd0),
-    .adc_ovr3      (1'b0),
+    .adc_data3     (lane_word[3][13:0]),
+    .adc_ovr3      (lane_word[3][14]),
     .out_data      (),
     .out_valid     (),
     .ring_clk      (shift_clock),
@@ -56,8 +69,8 @@ module scan_shift_tb;
     .core_clk   (shift_clock),
     .core_rst_n (1'b1),
     .adc_clk    (shift_clock),
-    .adc_data   (14'd0),
-    .adc_ovr    (1'b0),
+    .adc_data   (lane_word[0][13:0]),
+    .adc_ovr    (lane_word[0][14]),
     .stream_run (1'b0),
     .stream_tick(1'b0),
     .lane_ready (),
