@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - In ``test_mode`` the lane reset bypass is driven by the registered copy of ``core_rst_n``. That register is a scan flop, so every 0 shifted through it clears the ``adc_clk`` chain asynchronously.
      - medium
      - The flops that carry ``core_rst_n`` are kept out of the chains, and ``core_rst_n`` is held high through shift and across ``test_mode`` changes.
-     - Scan shift simulation through every chain, the ``adc_clk`` chains included, with random patterns. It needs the stitched chains of the first full layout pass and has not run yet.
+     - Scan shift simulation through every chain of each level's final netlist, the ``adc_clk`` and ``ring_clk`` chains included, with random patterns (``make grc_range-scan-shift``, ``make pecten_grc-scan-shift``, runs R8 and R9): every chain shifts its input out after exactly its traced length, with the lane data changing at every clock edge.
    * - DR6
      - An isolated clipped sample that has left the lookahead window is still in the equalizer's taps, so 16 outputs contain it at full weight. A 100-sample burst shows at most 5% clip probability while it passes.
      - high
@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With 4.0 ns of insertion and the output delay counted from the clock pin, ``out_*`` misses by 0.5 ns and ``core_rst_n`` hold fails.
      - medium
      - The case does not apply as stated, because the port budgets count from the mean clock arrival at the port registers (the channelizer is balanced to the same root). The insertion split was still lowered to about 1.2 ns in the top and 2.2 ns in a partition to cut OCV on skew.
-     - Sign-off timing port items in mode ``func`` at both corners and the flat insertion and skew script on the routed top (run R7). The port-register skew of 1.017 ns and the skew of 1.759 ns across both levels miss there, and stand in ``signoff/pending``.
+     - Sign-off timing port items in mode ``func`` at both corners and the flat insertion and skew script on the routed top. Run R7 missed both (port-register skew 1.017 ns, skew across both levels 1.759 ns). In run R9 the port registers share one leaf group, and the skew across both levels is 0.656 ns at slow and 0.336 ns at fast with 2.53 ns of insertion.
    * - DR10
      - The SRAM read path has 0.8 ns left, not 1.3 ns, after 5% OCV, flop setup and uncertainty, and the 0.7 ns skew allowance could take all of it.
      - medium

@@ -6,7 +6,7 @@ PECTEN-GRC is delivered as one hard block, ``pecten_grc``, with its four ``grc_r
 Deliverables
 ------------
 
-``make handoff`` collects the hand-off views of both levels under ``build/handoff/``. The top's own LEF abstract and Liberty views are not built yet, so the target fails at that step and says so.
+``make handoff`` builds and collects the hand-off views of both levels under ``build/handoff/``. The top's LEF abstract and its Liberty views (slow, typical and fast) are written from the final routed database, one corner a session, as the partition's are. Note that the top's Liberty views count the clock ports' driving cell into their arcs, because the top's constraints set it in every session.
 
 .. list-table::
    :header-rows: 1

@@ -580,6 +580,8 @@ The top's tree is built by the flow's tree builder, which reads each partition's
 - Before the tree, the 25 output registers and the reset register hang on one leaf buffer, so the output and reset budgets count from one arrival.
 - After the tree, each partition's clock pin gets a buffer beside it. The tree builder hangs two partition pins about 1 mm apart on one leaf net, which leaves 0.3 to 0.4 ns of slew at them at the slow corner.
 
+Two routed ECOs finish the top. The first repairs slew, capacitance, setup and hold against the flow's own extraction. The second repairs against the sign-off extraction of the first, which reads wire capacitance about 12% higher at the slow corner, and also splits clock nets over the fanout limit of 8 and moves a clock sink with a slow edge to another buffer of its own tree.
+
 SRAM read margin
 ~~~~~~~~~~~~~~~~
 

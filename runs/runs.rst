@@ -105,3 +105,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - 0 router, 0 KLayout markers
      - 426,834 um2 of cells
      - ``r08_partition_rebuild.rst``
+   * - R9
+     - 4e24cc6
+     - ``pecten_grc``
+     - GDS after two routed ECOs, full sign-off (FAIL)
+     - -0.513
+     - 20 endpoints, -1.812 in all
+     - -0.002
+     - 0
+     - 0 router; KLayout see record
+     - 5 electrical misses
+     - ``r09_top_second_pass.rst``

@@ -4,15 +4,15 @@ PECTEN-GRC is the four-range diversity combiner of a radio-telescope digitizer, 
 
 ![Routed pecten_grc](runs/layout.png)
 
-The picture is the routed top of run R7: the four partitions in a row on the south edge, the shared logic in the strip along the north edge, and plain channels of 40 um between the partitions. The routed partition alone is in `runs/layout_grc_range.png`.
+The picture is the routed top of run R9 after its second ECO: the four partitions (drawn from their abstract) in a row on the south edge, the shared logic in the strip along the north edge, and plain channels of 40 um between the partitions. The routed partition alone is in `runs/layout_grc_range.png`.
 
-The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers (`doc/interface.rst`) and the design review (`doc/design_review.rst`). Run records are in `runs/`.
+The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The partition `grc_range` is routed to GDS and passes every check of `signoff run signoff/grc_range.toml` (run R6); its figures are recorded in `runs/signoff.csv`. The top `pecten_grc` is not signed off: it is routed to GDS (run R7) with zero router violations, but it misses setup by 1.49 ns and hold by 0.87 ns at the slow corner because its gated clock trees spread the top's registers over 1.75 ns, and DRC, LVS and the function and logic checks have not been run on its layout. The block as a whole is therefore not signed off. Open items stand in `signoff/pending` with their figures, and `runs/` keeps a record of each run that decided something.
+The partition `grc_range` is routed to GDS and passes every check of `signoff run signoff/grc_range.toml` (run R8, after the review fixes); its figures are recorded in `runs/signoff.csv`. The top `pecten_grc` is routed to GDS with two routed ECOs (run R9) and is not signed off. Its last sign-off run misses setup by 0.513 ns at the slow corner on 20 endpoints of one configuration register's fan-out, hold by 0.002 ns at one scan data pin at the fast corner, and has 2 slew, 3 capacitance and 3 fanout misses. The clock figures that the project's own scripts measure are all within their limits at the top, flat across both levels. The block as a whole is therefore not signed off. Open items stand in `signoff/pending` with their figures, and `runs/` keeps a record of each run that decided something.
 
-RTL freeze is declared in the specification (section RTL freeze) as of commit 62f960a. A later RTL change needs a reason from a report, a review or a failing test, written in its commit.
+RTL freeze is declared in the specification (section RTL freeze) as of commit 62f960a. Commit 0cf040e changed the RTL after the freeze for two cases of a second review of the plan (the holding window after a slip and the new `BLEND_HOLD` register), with the reason in its message.
 
 ## Targets and results
 
@@ -20,34 +20,34 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.211 ns slow, +1.076 ns fast | R6, 62f960a |
-| hold, partition, all corners and modes | >= 0 | +0.018 ns (fast) | R6, 62f960a |
-| `core_clk` period, top | 8.333 ns, setup slack >= 0 | -1.489 ns slow, +1.136 ns fast | R7, 0ea50c1 |
-| hold, top | >= 0 | -0.869 ns slow, -0.368 ns fast | R7, 0ea50c1 |
-| throughput | 2 core cycles per output, at most 2.001 | 2.0000 | bench `workload`, df661c0 |
-| `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | partition 1.675 ns slow (its share 2.2 ns); 3.394 ns slow from the top pin, flat | R6; R7, 0ea50c1 |
-| core skew across both levels | 0.7 ns | partition alone 0.312 ns slow (its share 0.25 ns); across both levels 1.759 ns slow (missed) | R6; R7, 0ea50c1 |
-| lane clock insertion to the capture flops | 1.0 ns | partition part 0.691 ns slow; from the top pin 0.660 ns slow, every lane | R6; R7, 0ea50c1 |
-| lane arrival spread, 15 bits | 0.4 ns | 0.055 ns slow | R6 |
-| SRAM clock pin to its capture flops | 0.2 ns | 0.059 ns slow | R5 |
+| `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.425 ns slow | R8, 42afa60 |
+| hold, partition, all corners and modes | >= 0 | +0.034 ns | R8, 42afa60 |
+| `core_clk` period, top | 8.333 ns, setup slack >= 0 | -0.513 ns slow (20 endpoints), flat across both levels +0.113 ns | R9, 4e24cc6 |
+| hold, top | >= 0 | -0.002 ns fast (1 endpoint), flat across both levels +0.048 ns slow, +0.004 ns fast | R9, 4e24cc6 |
+| throughput | 2 core cycles per output, at most 2.001 | 2.0000 | bench `workload`, 8b900a5 |
+| `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.525 ns slow from the top pin, flat | R9, 4e24cc6 |
+| core skew across both levels | 0.7 ns | 0.656 ns slow, 0.336 ns fast, flat (partition alone 0.308 ns slow against its 0.25 ns share) | R9, 4e24cc6; R8 |
+| lane clock insertion to the capture flops | 1.0 ns | 0.659 ns slow, every lane, from the top pin | R9, 4e24cc6 |
+| lane arrival spread, 15 bits | 0.4 ns | 0.079 ns slow, every lane | R9, 4e24cc6 |
+| lane capture against the 1.6 ns window, every instance | setup and hold > 0 | setup +1.652 ns slow, hold +1.351 ns slow, +1.481 ns fast (worst lane) | R9, 4e24cc6 |
+| SRAM clock pin to its capture flops | 0.2 ns | 0.047 ns slow | R8 |
 | start utilization of a partition | 53% | 52.9% | R2, 9bb5bb6 |
 | outline | about 2.5:1 | 2.33:1 (3,931.68 x 1,689.66 um) | R4, 92a29d4 |
 | channels between partitions | at most 50 um | 40.08 um | R4 |
-| static IR drop, each level | 1.5% | partition 0.107%, top 0.133% | R6; R7 |
-| DRC and LVS | no marker | partition 0 markers and LVS pass; top not run | R6; R7 |
+| static IR drop, each level | 1.5% | partition 0.107%, top 0.12% VDD and 0.15% VSS | R6; R9 |
+| DRC and LVS | no marker | partition 0 markers and LVS pass; top LVS pass, DRC see R9 | R8; R9 |
 | size, partition / top own logic | plan 17,000 / 14,000 cells | 25,033 / 26,146 cells | R6 / R4 |
-| coverage, lines and branches | 90% | partition 99.7% / 99.3%, whole design 98.8% / 98.5% | bench, df661c0 |
-| mutants, all / control | 85% / 70% | partition 93% / 100%, whole design 87% / 80% | R6; bench, df661c0 |
-| power, workload at typical | (figure only) | partition 25.8 mW | R6 |
+| coverage, lines and branches | 90% | partition 99.7% / 99.4%, whole design 98.6% / 98.0% | bench, 8b900a5 |
+| mutants, all / control | 85% / 70% | partition 29 of 30 / 20 of 20, whole design 29 of 30 / 18 of 20 | bench, 8b900a5 |
+| power, workload at typical | (figure only) | partition 25.7 mW | R8 |
 
 
 ## Open items
 
-- The top's clock tree: 1.759 ns of `core_clk` skew across both levels against 0.7 ns, which causes the top's setup and hold misses and its port-register skew of 1.017 ns.
-- The top has no timing repair after detailed routing, and 107 slew, 42 capacitance and 6 fanout misses remain there.
-- DRC, LVS, equivalence, gate-level simulation and the other function and logic checks have not been run on the routed top, and the top's `levels` check has not yet found the partition's passing run on its current GDS.
-- The partition's own skew is 0.314 ns against its 0.25 ns share.
-- The top's own LEF and Liberty views for hand-off are not written yet.
+- Top setup: 20 endpoints from `CONTROL.clip_shift` (`u_regs.control[14]`) to the weights' clip factors miss by up to 0.513 ns at the slow corner after the second ECO, which repaired them against estimates for its new nets.
+- Top hold: one scan data pin misses by 0.002 ns at the fast corner.
+- Top electrical: 2 slew misses (2.558 ns against 2.507), 3 capacitance misses (up to 320.9 fF against 300) and 3 clock buffers with 9 loads against 8. The second ECO's clock-net split moves half the loads of a buffer to a new one, which leaves the old buffer one load over the limit.
+- The partition's own skew is 0.308 ns against its 0.25 ns share; the limit across both levels is met.
 - Both levels are larger than planned (25,033 and 26,146 cells against 17,000 and 14,000), with `TAPS` at 12, the accepted value nearest the plan.
 
 ## Tools
@@ -67,8 +67,9 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make flow` | both levels from RTL through placement and the placed timing report |
-| `make signoff` | every level to GDS, the partition's ECO, timing, clock figures, `signoff run` at both levels and the project's checks |
-| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff/`; the top's own LEF and Liberty are not built yet, so it fails there |
+| `make signoff` | every level to GDS with its ECOs, timing, clock figures, `signoff run` at both levels and the project's checks, the scan shift simulation included |
+| `make grc_range-scan-shift`, `make pecten_grc-scan-shift` | the scan shift simulation through every chain of a level's final netlist |
+| `make handoff` | builds and collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels under `build/handoff/` |
 | `make grc_range-views` | the partition's LEF and Liberty views for the top, one corner a session |
 | `make pin-order` | the pin order of both levels for the converter and channelizer owners |
 | `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
