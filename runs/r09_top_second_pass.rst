@@ -74,6 +74,6 @@ The skew and insertion figures come from ``scripts/clock_figures_top.tcl`` on bo
     fail capacitance/func/slow_1p08V_125C: 3 pins over; worst g_error[3].u_error_unit.bus_rdata[27]$_DFFE_PP_/Q 320.9 fF (at most 300)
     fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_0_clonenet_1_g_error[3].u_error_unit.capture_clk/X 9 (at most 8)
 
-The setup misses all start at ``CONTROL.clip_shift`` bit 2, which the second ECO buffered against estimates for its new nets. The fanout misses are the second ECO's own: it moves half of a buffer's 16 loads to a new buffer, which leaves the old one with 8 loads and the new buffer, one over. Setup repair after the tree had also cloned an error unit's clock gate (``clone_1_g_error[3]``), which a flow setting can forbid. A third round on the second ECO's extraction, and ``SKIP_GATE_CLONING`` in the tree stage, are the next steps; neither was run.
+The setup misses all start at ``CONTROL.clip_shift`` bit 2, which the second ECO buffered against estimates for its new nets. The fanout misses are the second ECO's own: it moves half of a buffer's 16 loads to a new buffer, which leaves the old one with 8 loads and the new buffer, one over. Setup repair after the tree had also cloned an error unit's clock gate (``clone_1_g_error[3]``), which a flow setting can forbid. A third round of the same script on the second ECO's extraction was tried and not adopted. It split the three buffers again (4 of 9 loads each) and read setup +0.395 ns at slow and hold +0.018 ns at fast in the flow, but the skew across both levels rose to 0.712 ns at slow, over the 0.7 ns limit, because every split adds a buffer level to the loads that it moves (top registers 1.854 to 2.566 ns). Its layout was not signed off. The next pass should move loads to buffers of the same tree that have room instead of adding levels, forbid gate cloning in the tree stage's repair (``SKIP_GATE_CLONING``), and repair ``CONTROL.clip_shift``'s fan-out before routing.
 
 The scan shift simulation passed on all 24 chains of the first ECO's netlist, and again on the second ECO's netlist with the lane data changing at every clock edge: ``ring_clk`` and the four ``adc_clk`` chains included, each chain's output follows its input after exactly its traced length over 3,946 shift cycles.
