@@ -66,7 +66,7 @@ The flow's own extraction reads wire capacitance lower than sign-off, so two rou
 
 The skew and insertion figures come from ``scripts/clock_figures_top.tcl`` on both levels' netlists and parasitics. On the final layout it also reads every lane within its limits (insertion 0.659 ns, spread 0.079 ns, capture setup +1.652 ns and hold +1.351 ns against the 1.6 ns window at slow) and ``core_clk`` register slack flat across both levels of +0.113 ns setup and +0.048 ns hold at slow, +0.004 ns hold at fast. The shift-mode hold misses of the first ECO were the lane data paths into the partitions' views, which now stand as a shift-mode exception: the capture flops load their scan input in shift, and the scan shift simulation changes the lane data at every edge.
 
-``signoff run signoff/pecten_grc.toml`` on the second ECO (8 threads) passed lock, design, size, structure, parasitics, corners, antenna, constrained, clocks, exceptions, placement, sdc, equiv, grid, bench, crossings, routing, macros, coverage, power, gatesim, rtl, lvs, ir and mutants. The clocks and lvs groups report only that their pending rows can go. It failed::
+``signoff run signoff/pecten_grc.toml`` on the second ECO (8 threads, 102 min, 95 of them one DRC rule deck on one core) passed lock, design, size, structure, parasitics, corners, antenna, constrained, clocks, exceptions, placement, sdc, equiv, grid, bench, crossings, routing, macros, coverage, power, gatesim, rtl, lvs, ir, mutants and drc (no marker). The clocks, lvs, drc and levels groups report only that their pending rows can go, and record fails because the run was not made with ``--record``. It failed::
 
     fail setup/func/slow_1p08V_125C: -0.51329 ns (at least 0), u_regs.control[14]$_SDFFE_PN0P_/Q to u_weights.clip_factor[7]$_SDFF_PP0_/D; 20 of 12759 endpoints miss, by 1.812 ns in all
     fail hold/func/fast_1p32V_m40C: -0.001584 ns (at least 0), u_blend.data_line[0][496]$_DFF_P_/Q to g_error[1].u_error_unit.range_tap_clip$_DFF_P_/SCD; 1 of 12755 endpoints miss

@@ -108,11 +108,11 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
    * - R9
      - 4e24cc6
      - ``pecten_grc``
-     - GDS after two routed ECOs, full sign-off (FAIL)
+     - GDS after two routed ECOs, full sign-off (FAIL: slack, electrical)
      - -0.513
      - 20 endpoints, -1.812 in all
      - -0.002
      - 0
-     - 0 router; KLayout see record
+     - 0 router, 0 KLayout markers
      - 5 electrical misses
      - ``r09_top_second_pass.rst``

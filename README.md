@@ -10,7 +10,7 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 ## Status
 
-The partition `grc_range` is routed to GDS and passes every check of `signoff run signoff/grc_range.toml` (run R8, after the review fixes); its figures are recorded in `runs/signoff.csv`. The top `pecten_grc` is routed to GDS with two routed ECOs (run R9) and is not signed off. Its last sign-off run misses setup by 0.513 ns at the slow corner on 20 endpoints of one configuration register's fan-out, hold by 0.002 ns at one scan data pin at the fast corner, and has 2 slew, 3 capacitance and 3 fanout misses. The clock figures that the project's own scripts measure are all within their limits at the top, flat across both levels. The block as a whole is therefore not signed off. Open items stand in `signoff/pending` with their figures, and `runs/` keeps a record of each run that decided something.
+The partition `grc_range` is routed to GDS and passes every check of `signoff run signoff/grc_range.toml` (run R8, after the review fixes); its figures are recorded in `runs/signoff.csv`. The top `pecten_grc` is routed to GDS with two routed ECOs (run R9) and is not signed off. Its last sign-off run misses setup by 0.513 ns at the slow corner on 20 endpoints of one configuration register's fan-out, hold by 0.002 ns at one scan data pin at the fast corner, and has 2 slew, 3 capacitance and 3 fanout misses. Its DRC, LVS, equivalence, gate-level simulation and IR-drop checks pass. The clock figures that the project's own scripts measure are all within their limits at the top, flat across both levels. The block as a whole is therefore not signed off. Open items stand in `signoff/pending` with their figures, and `runs/` keeps a record of each run that decided something.
 
 RTL freeze is declared in the specification (section RTL freeze) as of commit 62f960a. Commit 0cf040e changed the RTL after the freeze for two cases of a second review of the plan (the holding window after a slip and the new `BLEND_HOLD` register), with the reason in its message.
 
@@ -35,7 +35,7 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 | outline | about 2.5:1 | 2.33:1 (3,931.68 x 1,689.66 um) | R4, 92a29d4 |
 | channels between partitions | at most 50 um | 40.08 um | R4 |
 | static IR drop, each level | 1.5% | partition 0.107%, top 0.12% VDD and 0.15% VSS | R6; R9 |
-| DRC and LVS | no marker | partition 0 markers and LVS pass; top LVS pass, DRC see R9 | R8; R9 |
+| DRC and LVS | no marker | partition 0 markers and LVS pass; top 0 markers and LVS pass (partitions as black boxes, each passed in its own run) | R8; R9, 4e24cc6 |
 | size, partition / top own logic | plan 17,000 / 14,000 cells | 25,033 / 26,146 cells | R6 / R4 |
 | coverage, lines and branches | 90% | partition 99.7% / 99.4%, whole design 98.6% / 98.0% | bench, 8b900a5 |
 | mutants, all / control | 85% / 70% | partition 29 of 30 / 20 of 20, whole design 29 of 30 / 18 of 20 | bench, 8b900a5 |
