@@ -26,20 +26,20 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 | hold, top | >= 0 | -0.002 ns fast (1 endpoint), flat across both levels +0.048 ns slow, +0.004 ns fast | R9, 4e24cc6 |
 | throughput | 2 core cycles per output, at most 2.001 | 2.0000 | bench `workload`, 8b900a5 |
 | `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.525 ns slow from the top pin, flat | R9, 4e24cc6 |
-| core skew across both levels | 0.7 ns | 0.656 ns slow, 0.336 ns fast, flat (partition alone 0.308 ns slow against its 0.25 ns share) | R9, 4e24cc6; R8 |
+| core skew across both levels | 0.7 ns | 0.656 ns slow, 0.336 ns fast, flat (partition alone 0.308 ns slow against its 0.25 ns share) | R9, 4e24cc6; R8, 42afa60 |
 | lane clock insertion to the capture flops | 1.0 ns | 0.659 ns slow, every lane, from the top pin | R9, 4e24cc6 |
 | lane arrival spread, 15 bits | 0.4 ns | 0.079 ns slow, every lane | R9, 4e24cc6 |
 | lane capture against the 1.6 ns window, every instance | setup and hold > 0 | setup +1.652 ns slow, hold +1.351 ns slow, +1.481 ns fast (worst lane) | R9, 4e24cc6 |
-| SRAM clock pin to its capture flops | 0.2 ns | 0.047 ns slow | R8 |
+| SRAM clock pin to its capture flops | 0.2 ns | 0.047 ns slow | R8, 42afa60 |
 | start utilization of a partition | 53% | 52.9% | R2, 9bb5bb6 |
 | outline | about 2.5:1 | 2.33:1 (3,931.68 x 1,689.66 um) | R4, 92a29d4 |
-| channels between partitions | at most 50 um | 40.08 um | R4 |
-| static IR drop, each level | 1.5% | partition 0.107%, top 0.12% VDD and 0.15% VSS | R6; R9 |
-| DRC and LVS | no marker | partition 0 markers and LVS pass; top 0 markers and LVS pass (partitions as black boxes, each passed in its own run) | R8; R9, 4e24cc6 |
-| size, partition / top own logic | plan 17,000 / 14,000 cells | 25,033 / 26,146 cells | R6 / R4 |
+| channels between partitions | at most 50 um | 40.08 um | R4, 92a29d4 |
+| static IR drop, each level | 1.5% | partition 0.107%, top 0.12% VDD and 0.15% VSS | R6, 62f960a; R9, 4e24cc6 |
+| DRC and LVS | no marker | partition 0 markers and LVS pass; top 0 markers and LVS pass (partitions as black boxes, each passed in its own run) | R8, 42afa60; R9, 4e24cc6 |
+| size, partition / top own logic | plan 17,000 / 14,000 cells | 25,033 / 26,146 cells | R6, 62f960a / R4, 92a29d4 |
 | coverage, lines and branches | 90% | partition 99.7% / 99.4%, whole design 98.6% / 98.0% | bench, 8b900a5 |
 | mutants, all / control | 85% / 70% | partition 29 of 30 / 20 of 20, whole design 29 of 30 / 18 of 20 | bench, 8b900a5 |
-| power, workload at typical | (figure only) | partition 25.7 mW | R8 |
+| power, workload at typical | (figure only) | partition 25.7 mW | R8, 42afa60 |
 
 
 ## Open items
