@@ -58,6 +58,7 @@ module grc_error_unit
   logic                   capture_clk;
   logic [15:0]            reference_word_q;
   logic                   reference_valid_q;
+  logic                   lane_enable_q;
   logic signed [18:0]     reference_scaled;
   logic signed [20:0]     error;
   logic                   update;
@@ -100,12 +101,19 @@ module grc_error_unit
     reference_word_q <= reference_word;
   end
 
+  // copy the lane enable next to the unit
+  // The gate opens during reset, so the copy takes the reset value of CONTROL
+  // without a reset of its own.
+  always_ff @(posedge capture_clk) begin
+    lane_enable_q <= lane_enable;
+  end
+
   // form the error against the reference
   assign reference_scaled = {reference_word_q[14:0], 4'd0};
   assign error = 21'(reference_scaled) - 21'(signed'(range_data));
 
   assign update = (error != '0)
-               && lane_enable
+               && lane_enable_q
                && reference_valid_q
                && !reference_word_q[15]
                && !range_tap_clip

@@ -30,6 +30,7 @@ module grc_reference
 
   logic [3:0][15:0] look_data_q;
   logic [1:0]       select_q;
+  logic [4:0]       ref_delay_q;
   logic [15:0]      history_word [DEPTH];
   logic [DEPTH-1:0] history_valid;
   logic             history_clk;
@@ -87,12 +88,19 @@ module grc_reference
     end
   end
 
+  // copy the delay next to the read point
+  // Like the select, the delay comes from the west end of the strip, and the
+  // copy keeps that wire off the adder below.
+  always_ff @(posedge clk) begin
+    ref_delay_q <= ref_delay;
+  end
+
   // sample the read point once per sample
   // The tap is held from two cycles before the read, so a REF_DELAY write
   // never mixes the group and entry of two different delays.
   always_ff @(posedge clk) begin
     if (select_enable) begin
-      tap <= 6'(ref_delay) + 6'(TAP_OFFSET);
+      tap <= 6'(ref_delay_q) + 6'(TAP_OFFSET);
     end
   end
 

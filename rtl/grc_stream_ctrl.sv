@@ -13,11 +13,17 @@ module grc_stream_ctrl #(
   output logic              output_filled
 );
 
+  logic [3:0]  lane_enable_q;
   logic        lanes_ready;
   logic [11:0] tick_count;
 
+  // copy the lane enables next to the controller
+  always_ff @(posedge clk) begin
+    lane_enable_q <= lane_enable;
+  end
+
   // wait for every enabled lane
-  assign lanes_ready = &(lane_ready | ~lane_enable);
+  assign lanes_ready = &(lane_ready | ~lane_enable_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -22,6 +22,9 @@ module grc_weights (
   logic first_clk;
   logic second_clk;
 
+  logic [3:0]       lane_enable_q;
+  logic [15:0]      blend_hold_q;
+  logic [2:0]       clip_shift_q;
   logic [3:0][11:0] sample_clip;
   logic [3:0][7:0]  sample_snr;
   logic [3:0]       running;
@@ -88,14 +91,24 @@ module grc_weights (
     .gated_clk(second_clk)
   );
 
+  // copy the settings next to the weights
+  // The register unit sits at the west end of the strip, so these copies keep
+  // its wires off the compare and the clip shift. They load one cycle before
+  // the first weight stage and need no reset.
+  always_ff @(posedge second_clk) begin
+    lane_enable_q <= lane_enable;
+    blend_hold_q <= blend_hold;
+    clip_shift_q <= clip_shift;
+  end
+
   // register the range estimates at the centre
-  assign running = lane_enable & range_valid;
+  assign running = lane_enable_q & range_valid;
 
   always_ff @(posedge first_clk) begin
     for (int k = 0; k < 4; k++) begin
       sample_clip[k] <= range_clip[k];
       sample_snr[k] <= range_snr[k];
-      sample_active[k] <= running[k] && run_count[k] >= blend_hold && !range_tap_clip[k];
+      sample_active[k] <= running[k] && run_count[k] >= blend_hold_q && !range_tap_clip[k];
     end
   end
 
@@ -116,7 +129,7 @@ module grc_weights (
   for (genvar k = 0; k < 4; k++) begin : g_raw
     logic [18:0] clip_scaled;
 
-    assign clip_scaled = {7'd0, sample_clip[k]} << clip_shift;
+    assign clip_scaled = {7'd0, sample_clip[k]} << clip_shift_q;
 
     always_ff @(posedge second_clk) begin
       clip_factor[k] <= (clip_scaled[18:8] != '0) ? 8'd0 : ~clip_scaled[7:0];

@@ -33,7 +33,7 @@ module pecten_grc_tb;
 
   // top pipeline, in core cycles from the cycle that drives stream_tick
   localparam int OUT_LATENCY = 56;
-  localparam int ENABLE_READ = 22;
+  localparam int ENABLE_READ = 21;
 
   // A top register write lands 2 to 8 core cycles after the ring request line rises at the end of ring cycle a+9.
   localparam int WRITE_FIRST = 2;
