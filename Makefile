@@ -14,7 +14,7 @@ reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 stages = $(BUILD)/$(1)/stages
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: all flow ci-flow early check-floorplan clean-flow FORCE
+.PHONY: all flow ci-flow early check-floorplan check-floorplan-final check-floorplan-top clean-flow FORCE
 all: flow
 flow: grc_range-report pecten_grc-report
 
@@ -41,14 +41,14 @@ $(call stages,$(1))/$(2).done: $(call stages,$(1))/$(2).sha256 $(if $(3),$(call 
 $(1)-$(2): $(call stages,$(1))/$(2).done
 endef
 
-FLOW_COMMON := flow/common/orfs.mk flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/scan_replace.tcl
+FLOW_COMMON := flow/common/orfs.mk flow/common/set_rc.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/scan_replace.tcl
 
 # grc_range
 RANGE_SYNTH := $(call design_files,designs/grc_range.json) designs/grc_range.json \
 	constraints/grc_range.func.sdc flow/grc_range/config.mk $(FLOW_COMMON)
-RANGE_FLOORPLAN := flow/grc_range/pins.tcl flow/grc_range/macros.tcl flow/grc_range/pdn.tcl
+RANGE_FLOORPLAN := flow/grc_range/outline.mk flow/grc_range/pins.tcl flow/grc_range/macros.tcl flow/grc_range/pdn.tcl
 RANGE_REPORT := flow/common/report_placed.tcl constraints/grc_range.func.sdc
-RANGE_VIEWS := flow/common/write_views.tcl constraints/grc_range.func.sdc
+RANGE_VIEWS := flow/common/write_views.tcl flow/common/set_rc.tcl constraints/grc_range.func.sdc
 
 $(eval $(call stage,grc_range,synth,,$(RANGE_SYNTH),\
 	$(call orfs,grc_range) do-yosys-canonicalize do-yosys do-1_synth && \
@@ -68,9 +68,9 @@ backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/grc_range/backend.mk WORK_HOME=$(BUILD)/grc_range NUM_CORES=$(NUM_CORES)
 RANGE_RESULTS := $(call results,grc_range)
 RANGE_SCAN := flow/common/scan_stitch.tcl flow/grc_range/backend.mk constraints/grc_range.func.sdc
-RANGE_CTS := flow/common/clock_groups.tcl flow/grc_range/cts_groups.tcl flow/grc_range/cts.tcl
-RANGE_REPORT_ROUTED := flow/common/report_routed.tcl
-RANGE_CLOCKS := scripts/clock_figures.tcl scripts/clock_common.tcl
+RANGE_CTS := flow/common/clock_groups.tcl flow/grc_range/cts_groups.tcl flow/grc_range/cts.tcl flow/grc_range/backend.mk
+RANGE_REPORT_ROUTED := flow/common/report_routed.tcl flow/common/set_rc.tcl
+RANGE_CLOCKS := scripts/clock_figures.tcl scripts/clock_common.tcl flow/common/set_rc.tcl
 
 # The clock tree step reads 3_place.odb, so the stitched database takes its place.
 $(eval $(call stage,grc_range,scan,place,$(RANGE_SCAN),\
@@ -92,12 +92,14 @@ $(eval $(call stage,grc_range,grt_timing,grt,$(RANGE_REPORT_ROUTED),\
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 $(eval $(call stage,grc_range,route,grt,,\
 	$(backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,grc_range,finish,route,,\
-	$(backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+$(eval $(call stage,grc_range,finish,route,flow/common/corner_spef.py,\
+	$(backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	$(PYTHON) flow/common/corner_spef.py $(RANGE_RESULTS)/6_final.spef))
 # Routed ECO
 # The ECO writes 6_1_fill of the eco variant, and the flow's own steps then report, extract and stream it.
 RANGE_ECO_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/eco
-RANGE_ECO := flow/grc_range/eco.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl constraints/grc_range.func.sdc
+RANGE_ECO := flow/grc_range/eco.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
+	flow/common/corner_spef.py constraints/grc_range.func.sdc
 $(eval $(call stage,grc_range,eco,finish,$(RANGE_ECO),\
 	mkdir -p $(RANGE_ECO_RESULTS) && \
 	FILL_CELLS="$$$$($(backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
@@ -107,7 +109,8 @@ $(eval $(call stage,grc_range,eco,finish,$(RANGE_ECO),\
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/grc_range/eco.tcl && \
 	cp $(RANGE_RESULTS)/6_final.sdc $(RANGE_ECO_RESULTS)/6_1_fill.sdc && \
 	cp $(RANGE_RESULTS)/6_final.sdc $(RANGE_ECO_RESULTS)/6_final.sdc && \
-	$(backend) FLOW_VARIANT=eco do-6_report do-gds))
+	$(backend) FLOW_VARIANT=eco do-6_report do-gds && \
+	$(PYTHON) flow/common/corner_spef.py $(RANGE_ECO_RESULTS)/6_final.spef))
 
 # Time the routed partition in functional mode, with the test controls held low as in sign-off
 $(eval $(call stage,grc_range,timing,eco,$(RANGE_REPORT_ROUTED) constraints/grc_range.func.sdc,\
@@ -147,7 +150,7 @@ $(TOP_VIEWS): FORCE | $(TOP_INTERFACE)
 
 TOP_SYNTH := $(call design_files,design.json) design.json \
 	constraints/pecten_grc.func.sdc flow/pecten_grc/config.mk $(FLOW_COMMON)
-TOP_FLOORPLAN := flow/pecten_grc/pins.tcl flow/pecten_grc/macros.tcl flow/pecten_grc/pdn.tcl flow/pecten_grc/pdn_bridge.tcl
+TOP_FLOORPLAN := flow/pecten_grc/outline.mk flow/grc_range/outline.mk flow/pecten_grc/pins.tcl flow/pecten_grc/macros.tcl flow/pecten_grc/pdn.tcl flow/pecten_grc/pdn_bridge.tcl
 TOP_REPORT := flow/common/report_placed.tcl constraints/pecten_grc.func.sdc
 
 $(eval $(call stage,pecten_grc,synth,,$(TOP_SYNTH) $(TOP_INTERFACE),\
@@ -168,9 +171,9 @@ top_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/pecten_grc/backend.mk WORK_HOME=$(BUILD)/pecten_grc NUM_CORES=$(NUM_CORES)
 TOP_RESULTS := $(call results,pecten_grc)
 TOP_SCAN := flow/common/scan_stitch.tcl flow/pecten_grc/backend.mk constraints/pecten_grc.func.sdc
-TOP_CTS := flow/common/clock_groups.tcl flow/pecten_grc/cts_groups.tcl flow/pecten_grc/cts.tcl
+TOP_CTS := flow/common/clock_groups.tcl flow/pecten_grc/cts_groups.tcl flow/pecten_grc/cts.tcl flow/pecten_grc/backend.mk
 TOP_GRT := flow/pecten_grc/partition_antennas.tcl flow/pecten_grc/fastroute.tcl
-TOP_ROUTED := flow/common/report_routed.tcl constraints/pecten_grc.func.sdc
+TOP_ROUTED := flow/common/report_routed.tcl flow/common/set_rc.tcl constraints/pecten_grc.func.sdc
 TOP_CLOCKS := scripts/clock_figures_top.tcl scripts/clock_common.tcl
 
 # The clock tree step reads 3_place.odb, so the stitched database takes its place.
@@ -194,48 +197,34 @@ $(eval $(call stage,pecten_grc,grt_timing,grt,$(TOP_ROUTED),\
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 $(eval $(call stage,pecten_grc,route,grt,,\
 	$(top_backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,pecten_grc,finish,route,,\
-	$(top_backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+$(eval $(call stage,pecten_grc,finish,route,flow/common/corner_spef.py,\
+	$(top_backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	$(PYTHON) flow/common/corner_spef.py $(TOP_RESULTS)/6_final.spef))
 
 # Routed ECO
-# Repair slew, capacitance, fanout, setup and hold on the extracted top at both corners, then route the changes.
-TOP_ECO_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
-TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
+# Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route every net again.
+TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
+TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/set_rc.tcl \
+	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 $(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),\
-	mkdir -p $(TOP_ECO_RESULTS) && \
+	mkdir -p $(TOP_FINAL_RESULTS) && \
 	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 	ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(TOP_RESULTS)/6_final.spef \
 	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	REPORT_DIR=$(BUILD)/pecten_grc/eco OUT_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	REPORT_DIR=$(BUILD)/pecten_grc/eco OUT_ODB=$(TOP_FINAL_RESULTS)/6_1_fill.odb \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco.tcl && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
-	$(top_backend) FLOW_VARIANT=eco do-6_report do-gds))
-
-# Second routed ECO on the sign-off extraction of the first
-# The flow's own extraction reads wire capacitance below sign-off's slow corner, so the first ECO leaves misses that
-# only sign-off sees. The sign-off command extracts the first ECO's layout, and the second ECO repairs against that.
-TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco2
-TOP_ECO2 := flow/pecten_grc/eco_signoff.tcl flow/common/eco_finish.tcl flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
-$(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO2) $(TOP_VIEWS),\
-	signoff run signoff/pecten_grc.toml -D eco=eco --only parasitics -j $(NUM_CORES) --out $(BUILD)/pecten_grc/eco_parasitics && \
-	mkdir -p $(TOP_FINAL_RESULTS) && \
-	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	ODB=$(TOP_ECO_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc PARASITICS=$(BUILD)/pecten_grc/eco_parasitics/parasitics \
-	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	REPORT_DIR=$(BUILD)/pecten_grc/eco2 OUT_ODB=$(TOP_FINAL_RESULTS)/6_1_fill.odb \
-	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco_signoff.tcl && \
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_1_fill.sdc && \
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
-	$(top_backend) FLOW_VARIANT=eco2 do-6_report do-gds))
+	$(top_backend) FLOW_VARIANT=eco do-6_report do-gds && \
+	$(PYTHON) flow/common/corner_spef.py $(TOP_FINAL_RESULTS)/6_final.spef))
 
 # Time the routed top on the latest partition views, in functional mode as in sign-off
-$(eval $(call stage,pecten_grc,timing,eco2,$(TOP_ROUTED) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,timing,eco,$(TOP_ROUTED) $(TOP_VIEWS),\
 	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
 	SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 # Hand-off views of the top, one corner a session
-$(eval $(call stage,pecten_grc,views,eco2,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,views,eco,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
 	for corner in slow typ fast; do \
 	  LEVEL=pecten_grc CORNER=$$$$corner PARTITION_VIEWS=$(RANGE_VIEWS_DIR) \
 	  ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
@@ -243,11 +232,11 @@ $(eval $(call stage,pecten_grc,views,eco2,flow/common/write_views.tcl constraint
 	done))
 
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
-$(eval $(call stage,pecten_grc,clocks,eco2,$(TOP_CLOCKS) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,clocks,eco,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
-	  PARTITION_NETLIST=$(RANGE_ECO_RESULTS)/6_final.v PARTITION_SPEF=$(RANGE_ECO_RESULTS)/6_final.spef \
+	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \
+	  PARTITION_NETLIST=$(RANGE_ECO_RESULTS)/6_final.v PARTITION_SPEF=$(RANGE_ECO_RESULTS)/6_final_$$$$corner.spef \
 	  $(STA) -no_splash -exit scripts/clock_figures_top.tcl || status=1; \
 	done; \
 	exit $$$$status))
@@ -271,9 +260,31 @@ ci-flow: grc_range-report check-floorplan
 	signoff run signoff/grc_range.toml -j $(NUM_CORES) --early $(call results,grc_range)/3_6_place_repair_timing.odb --out $(BUILD)/signoff_early/grc_range
 
 check-floorplan: grc_range-place
-	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py \
+	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py --level grc_range \
 		--floorplan $(call results,grc_range)/2_floorplan.odb --placed $(call results,grc_range)/3_6_place_repair_timing.odb \
-		--config flow/grc_range/config.mk flow/common/orfs.mk
+		--config flow/grc_range/config.mk flow/grc_range/outline.mk flow/common/orfs.mk
+
+# Hold both routed levels to their floorplan and layer targets
+check-floorplan-final:
+	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py --level grc_range \
+		--floorplan $(call results,grc_range)/2_floorplan.odb --final $(RANGE_ECO_RESULTS)/6_final.odb \
+		--config flow/grc_range/config.mk flow/grc_range/outline.mk flow/common/orfs.mk
+
+check-floorplan-top:
+	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py --level pecten_grc \
+		--floorplan $(call results,pecten_grc)/2_floorplan.odb --final $(TOP_FINAL_RESULTS)/6_final.odb \
+		--config flow/pecten_grc/config.mk flow/pecten_grc/outline.mk flow/common/orfs.mk
+
+# Feed points
+# Write each level's [power] sources where the chip's TopMetal2 straps cross its TopMetal1 straps.
+CHIP_STRAPS := --pitch 100 --offset 50
+.PHONY: feed-points
+feed-points:
+	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
+		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
+	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level partition $(CHIP_STRAPS) \
+		--odb $(RANGE_ECO_RESULTS)/6_final.odb --top-odb $(TOP_FINAL_RESULTS)/6_final.odb \
+		--toml signoff/grc_range.toml
 
 early: ci-flow pecten_grc-synth
 	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) --early $(call results,pecten_grc)/1_2_yosys.v --out $(BUILD)/signoff_early/pecten_grc
@@ -324,12 +335,15 @@ early-top:
 signoff:
 	status=0; \
 	$(MAKE) -k grc_range-views grc_range-timing grc_range-clocks pecten_grc-timing pecten_grc-clocks pecten_grc-views || status=1; \
+	$(MAKE) --no-print-directory feed-points || status=1; \
 	signoff run signoff/grc_range.toml -j $(NUM_CORES) --out $(BUILD)/signoff/grc_range || status=1; \
 	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) --out $(BUILD)/signoff/pecten_grc || status=1; \
 	$(PYTHON) model/check_model.py || status=1; \
 	bash tests/four_state/run.sh || status=1; \
 	$(MAKE) --no-print-directory grc_range-scan-shift || status=1; \
 	$(MAKE) --no-print-directory pecten_grc-scan-shift || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	exit $$status
 
 # Collect the hand-off views of both levels; a missing view fails the target

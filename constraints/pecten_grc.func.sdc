@@ -36,8 +36,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Drivers and loads
+# Leave the clock drivers out when the timing views are written, because write_timing_model counts them into every arc.
 set clock_ports [get_ports {core_clk adc_clk0 adc_clk1 adc_clk2 adc_clk3 ring_clk}]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+if {![info exists ::env(GRC_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+}
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 

@@ -82,3 +82,43 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - Fixed. The lane holds for 2,048 + TAPS - 1 ticks after the resume tick, until the last zero word has left the taps (specification, Slip and re-centring).
      - Bench runs ``test=lane_stop`` and ``test=slip``: the slipped range joins exactly 2,059 ticks after its resume tick, and the holding bits are polled over the ring around the end.
+   * - DR15
+     - Outline change to 2.5:1. Each channel between partitions holds a ``VSS`` strap of the top's pitch but no ``VDD`` strap, so the rails of cells placed in the channels could be left without a ``VDD`` connection.
+     - high
+     - The top's grid is checked after the partition straps are joined: ``check_power_grid`` on both nets in the floorplan stage, and the flow's unconnected-supply check at placement. pdngen adds a strap of the missing net where a rail segment has none, as it did on the old outline.
+     - Top floorplan of run R11 (``check_power_grid`` on ``VDD`` and ``VSS``) and the sign-off ``power`` and ``ir`` checks of the top.
+   * - DR16
+     - Outline change. The 25 output registers and the reset register hang on one leaf group of 26 sinks, above the fanout limit of 8, and splitting that net in an ECO would give the port budgets four arrivals.
+     - medium
+     - The tree builder builds the group's own tree with leaves of at most 8 sinks, below one group buffer, so the sinks share every level but the last. No ECO adds a level: sinks over the limit move to leaf buffers of the same tree that have room.
+     - Sign-off ``clocks`` (port registers within 2% of the period of the mean) and ``electrical`` (fanout) on the top.
+   * - DR17
+     - The skew split uses the whole 0.7 ns. Spending the insertion reserve below the first branch raises the OCV share (5% early and late on the unshared insertion) and breaks the skew limit, so the binding insertion limit is about 3.0 ns of unshared tree, not 4.6 ns.
+     - medium
+     - The specification now states the unshared insertion as the binding figure (Budgets, Clock insertion and skew).
+     - Flat clock figures at both corners (``make pecten_grc-clocks``), which report insertion and skew with the sign-off derates.
+   * - DR18
+     - The outline window of 2.45:1 to 2.55:1 leaves little room for a change of the partition's size. At 53% start utilization, 11 more rows (about 6% more cells) reach 2.45:1, and a change of width moves the die by a whole strap pitch per partition.
+     - medium
+     - ``TAPS`` stays 12. The specification gives the range of cell area that the outline holds, and a change of ``TAPS`` must choose the width and the strap pitch together (Floorplan, Partition outline).
+     - ``scripts/check_floorplan.py`` in CI on the placed partition and in ``make signoff`` on both levels.
+   * - DR19
+     - The partition table gave 350 rows for the core, which is the die height. The core holds 346.
+     - low
+     - Corrected.
+     - ``scripts/check_floorplan.py`` (core area and utilization).
+   * - DR20
+     - The SRAM strip's channel sizes were quoted to the macro edges, not to the 10 um keep-out, so the usable areas are smaller than stated.
+     - low
+     - The table gives both figures.
+     - ``scripts/check_floorplan.py`` (keep-outs).
+   * - DR21
+     - Figures from runs on the old outline (R8's static drop, R9's strip utilization, the clock-tree figures) read as facts of the new floorplan.
+     - low
+     - Each figure names its run. The new outline's figures come from runs R10 and R11.
+     - Run records R10 and R11.
+   * - DR22
+     - The lane's insertion limit of 1.0 ns and spread of 0.4 ns are not split between the top's south band and the partition, as the ``core_clk`` and drop budgets are.
+     - low
+     - The specification splits them (Budgets, Lane window): the top's lane path from pin to partition pin takes at most 0.2 ns of insertion and 0.1 ns of spread.
+     - The per-lane timing report at both corners for all four instances (``make lane-report``).

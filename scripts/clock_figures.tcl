@@ -8,8 +8,8 @@ set limits {
     core_insertion 2.2
     core_skew 0.25
     sram_skew 0.2
-    lane_insertion 1.0
-    lane_spread 0.4
+    lane_insertion 0.8
+    lane_spread 0.3
 }
 
 # Load one corner
@@ -17,11 +17,11 @@ puts "Clock figures of $::env(ODB) at the $corner corner"
 read_corner_libraries
 read_db $::env(ODB)
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] .. flow common set_rc.tcl]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
-    puts "Reading $::env(SPEF)"
-    read_spef $::env(SPEF)
+    puts "Reading [corner_spef $::env(SPEF) $corner]"
+    read_spef [corner_spef $::env(SPEF) $corner]
 } else {
     estimate_parasitics -placement
 }

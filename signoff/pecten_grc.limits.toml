@@ -73,3 +73,7 @@ against = "pin"
 [[goal]]
 figure = "bench_core_cycles_per_output"
 max = 2.001
+
+[[goal]]
+figure = "die_area_um2"
+max = 6700000

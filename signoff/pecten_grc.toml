@@ -1,9 +1,9 @@
 include = "signoff/pecten_grc.limits.toml"
 design = "design.json"
 
-# The final layout is the second routed ECO. The flow extracts the first ECO with eco = "eco" to repair against.
+# The final layout is the routed ECO. Set eco = "base" to judge the layout before it.
 [vars]
-eco = "eco2"
+eco = "eco"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -40,3 +40,171 @@ proc flop_loads {net} {
     }
     return $loads
 }
+
+# Return the net at the top of a sink's tree: the clock gate's output or the clock port above it
+proc tree_root_net {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Return every buffer below a clock net
+proc tree_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            lappend found $inst
+            lappend found {*}[tree_buffers [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf* [[$inst getMaster] getName]]
+}
+
+# A leaf buffer drives sinks only
+proc is_leaf {buffer} {
+    foreach iterm [net_loads [[$buffer findITerm X] getNet]] {
+        if {[is_buffer [$iterm getInst]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Move a clock sink to the nearest leaf buffer of its own tree that has room under the fanout limit
+# The tree is searched from its root, so that a sink never changes its gated clock.
+proc move_sink {sink limit} {
+    set own [$sink getNet]
+    lassign [$sink getAvgXY] found sink_x sink_y
+    set best {}
+    foreach buffer [tree_buffers [tree_root_net $own]] {
+        set net [[$buffer findITerm X] getNet]
+        if {$net eq $own || [llength [net_loads $net]] >= $limit || ![is_leaf $buffer]} continue
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $sink_x) + abs($buffer_y - $sink_y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set name [[$sink getInst] getName]
+    if {$best eq {}} {
+        puts "No leaf buffer has room for $name"
+        return {}
+    }
+    $sink disconnect
+    $sink connect $best
+    puts "Moved $name from [$own getName] to [$best getName]"
+    return $best
+}
+
+# Move the flops that the tree builder left on trunk nets to leaf buffers
+# A flop on a trunk skips the last levels and arrives up to 0.15 ns before the leaves.
+proc move_trunk_sinks {limit} {
+    set moved 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer $driver] || [is_leaf $driver]} continue
+        foreach sink [net_loads $net] {
+            if {[string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]] && [move_sink $sink $limit] ne {}} {
+                incr moved
+            }
+        }
+    }
+    puts "Moved $moved flops off trunk nets"
+}
+
+# Bring every clock net within the fanout limit by moving its farthest sinks to leaf buffers of the same tree
+proc spread_fanout {limit} {
+    set moved 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        set loads [net_loads $net]
+        if {$driver eq "" || [llength $loads] <= $limit} continue
+        set driver_x [[$driver getBBox] xMin]
+        set driver_y [[$driver getBBox] yMin]
+        set sinks {}
+        foreach iterm $loads {
+            if {[is_buffer [$iterm getInst]]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+        }
+        set excess [expr {[llength $loads] - $limit}]
+        foreach entry [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {$excess - 1}]] {
+            if {[move_sink [lindex $entry 1] $limit] ne {}} {
+                incr moved
+            }
+        }
+    }
+    puts "Moved $moved sinks to bring clock nets within $limit loads"
+}
+
+# Lift late leaf buffers one level up their tree
+# A leaf whose sinks arrive more than the threshold after the median of the clock joins the net above its parent, which
+# skips the parent's delay. The SRAM groups hang below one more buffer than the other leaves and end late otherwise.
+proc lift_late_leaves {clock threshold limit} {
+    set block [ord::get_db_block]
+    set arrivals {}
+    set leaf_arrivals [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set value [get_property $pin arrival_max_rise]
+        if {$value eq "" || abs($value) > 1e20} continue
+        lappend arrivals $value
+        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver ne "" && [is_buffer $driver]} {
+            dict lappend leaf_arrivals [$driver getName] $value
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set lifted 0
+    dict for {name values} $leaf_arrivals {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$mean - $median <= $threshold} continue
+        set buffer [$block findInst $name]
+        set parent [net_driver [[$buffer findITerm A] getNet]]
+        if {$parent eq "" || ![is_buffer $parent]} continue
+        set above [[$parent findITerm A] getNet]
+        if {[llength [net_loads $above]] >= $limit || [net_driver $above] eq ""} continue
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $above
+        puts [format "Lifted %s (%.3f ns, median %.3f ns) above %s" $name $mean $median [$parent getName]]
+        incr lifted
+    }
+    puts "Lifted $lifted late leaf buffers on $clock"
+}

@@ -23,6 +23,10 @@ export ADDITIONAL_SLOW_LIBS += $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS += $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
 
+# Parasitics
+# Estimate each corner's wires as sign-off extracts them.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/set_rc.tcl
+
 # Floorplan
 export MAKE_TRACKS = $(FLOW_DIR)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl

@@ -15,7 +15,7 @@ if {[info exists ::env(VIEWS)]} {
 }
 read_db $::env(ODB)
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] set_rc.tcl]
 estimate_parasitics -placement
 
 # Report setup and hold

@@ -20,12 +20,12 @@ if {[info exists ::env(VIEWS)]} {
     read_liberty -corner fast $::env(VIEWS)/grc_range_fast.lib
 }
 read_db $::env(ODB)
-source $platform/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] set_rc.tcl]
 
 # Take parasitics from the routing that the stage left
 if {[info exists ::env(SPEF)]} {
-    read_spef -corner slow $::env(SPEF)
-    read_spef -corner fast $::env(SPEF)
+    read_spef -corner slow [corner_spef $::env(SPEF) slow]
+    read_spef -corner fast [corner_spef $::env(SPEF) fast]
 } elseif {[info exists ::env(FASTROUTE_TCL)]} {
     # Route again, because parasitics can't be estimated from a guide file
     source $::env(FASTROUTE_TCL)

@@ -10,7 +10,7 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(ODB)
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] set_rc.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -21,11 +21,11 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
     read_liberty $::env(PARTITION_VIEWS)/grc_range_$corner.lib
 }
 read_db $::env(ODB)
-source $platform/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] set_rc.tcl]
 
 # Take the extracted parasitics of a routed database, and the propagated clocks with them
 if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
+    read_spef [corner_spef $::env(SPEF) $corner]
     set ::clock_tree_built 1
 } else {
     estimate_parasitics -placement

@@ -8,12 +8,7 @@ export DESIGN_NICKNAME = grc_range
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell $(DESIGN_FILES) $(PROJECT_DIR)/designs/grc_range.json))
 export SDC_FILE = $(PROJECT_DIR)/constraints/grc_range.func.sdc
 
-# Outline
-# Size the core for 53% start utilization. The width is 13 TopMetal1 strap pitches less the channel between partitions.
-PARTITION_WIDTH ?= 942.72
-PARTITION_HEIGHT ?= 1375.92
-export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
-export CORE_AREA := 4.80 7.56 $(shell echo "$(PARTITION_WIDTH) - 4.80" | bc) $(shell echo "$(PARTITION_HEIGHT) - 7.56" | bc)
+include $(FLOW_DIR)/grc_range/outline.mk
 
 # Floorplan
 export MAX_ROUTING_LAYER = Metal5

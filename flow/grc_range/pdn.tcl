@@ -14,9 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # TopMetal1 straps run north-south and are the partition's supply pins, so the top continues them at the same pitch and offset.
 # The rails join them by via stacks. Metal5 straps in the core left the rails beside the SRAMs unconnected (PDN-0179), so Metal5 is kept to the macros.
+set strap_pitch $::env(STRAP_PITCH)
+set strap_width 2.2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 35.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 13.6 \
+    -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid

@@ -14,6 +14,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pecten_grc/cts_groups.tcl
 # Buffer the long trunks every 400 um. At the default of 100 um the gated trees across the 3.9 mm strip were 16 to 19 levels deep,
 # with 5.3 ns of insertion at the slow corner and the partition pins clocked 1.5 ns late to match.
 export CTS_BUF_DISTANCE = 400
+# Keep repair from cloning clock gates. A cloned error unit gate left one of its buffers with 16 flops in R9.
+export SKIP_GATE_CLONING = 1
 
 # Global route
 # Reserve less of Metal2 and Metal3 than in the partition, because the strip's routing crowds at the partitions' north pins.

@@ -19,16 +19,7 @@ export ADDITIONAL_TYP_LIBS += $(VIEWS)/grc_range_typ.lib
 export ADDITIONAL_SLOW_LIBS += $(VIEWS)/grc_range_slow.lib
 export ADDITIONAL_FAST_LIBS += $(VIEWS)/grc_range_fast.lib
 
-# Outline
-# Four partitions on a 982.8 um pitch (13 TopMetal1 strap pitches) leave 40.08 um channels.
-# A south band of 18.9 um holds the lane port buffers and a top strip of 279.72 um (74 rows) the shared logic,
-# sized for the top's placed cell area of about 0.64 mm2 at 60% of the strip.
-export PARTITION_WIDTH = 942.72
-export PARTITION_HEIGHT = 1375.92
-export PARTITION_PITCH = 982.80
-export SOUTH_BAND = 18.90
-export DIE_AREA = 0 0 3931.68 1689.66
-export CORE_AREA = 20.16 7.56 3911.52 1682.10
+include $(FLOW_DIR)/pecten_grc/outline.mk
 
 # Floorplan
 export MAX_ROUTING_LAYER = TopMetal1

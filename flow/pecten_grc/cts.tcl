@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Move the flops that the tree builder left on trunk nets to leaf buffers
+source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
+move_trunk_sinks 8
+estimate_parasitics -placement
+
 # Repair timing against the propagated clocks
 repair_timing_helper
+spread_fanout 8
 detailed_placement

@@ -12,5 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 is left to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 18.4 -spacing 35.6 -extend_to_boundary
+set strap_pitch $::env(STRAP_PITCH)
+set strap_width 2.2
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 18.4 \
+    -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
