@@ -235,6 +235,37 @@ Target 0. Unused bits read 0 and ignore writes.
      - 8192
      - bits 15:0 samples that a range runs, enabled and with ``look_valid``, before its weight can be nonzero (see the specification, section Weights and blend)
 
+Each field that the stream reads is copied next to its reader, so a write reaches the stream one cycle after the register changes. The table counts ``core_clk`` cycles from the first cycle in which the register holds the written value to the first cycle that shows it. Where two figures are given, the sample beat of two cycles decides which applies. The specification, section Top pipeline, gives the cycle in which each copy is sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 40 12
+
+   * - field
+     - reader
+     - first cycle that shows the write
+     - cycles
+   * - ``lane_enable``, ``BLEND_HOLD``, ``clip_shift``
+     - weights
+     - ``out_valid`` of the first sample weighted with the new value
+     - 35 or 36
+   * - ``lane_enable``
+     - error units
+     - ``err_valid`` of that same sample at the partition pins
+     - 2 or 3
+   * - ``lane_enable``
+     - stream controller
+     - ``stream_run`` high, at the earliest
+     - 2
+   * - ``fallback_range``
+     - weights
+     - ``out_valid`` of the first sample that can fall back to the new range
+     - 28 or 29
+   * - ``REF_DELAY``
+     - reference
+     - ``err_valid`` at the partition pins of the first request against the new delay
+     - 6 or 7
+
 Partition registers
 -------------------
 
@@ -302,11 +333,11 @@ Outcomes where requests meet
    * - ``ref_select`` changed while streaming
      - Takes effect for the words that enter the reference history after the write, so the error units see the new range once those words reach the read point. The coefficients keep adapting, and the change can cause a transient.
    * - ``REF_DELAY`` changed while streaming
-     - The read point of the reference history moves at once, so the next error uses the word at the new delay. Words already in the history are reused or skipped.
+     - The read point of the reference history moves with the latency given under Top registers, and from then on every error uses the word at the new delay. Words already in the history are reused or skipped.
    * - ``lane_enable`` changed while streaming
-     - Takes effect at the next sample that reaches the weights. A disabled lane keeps streaming and re-centring; only its weight is zero and its coefficients are frozen. An enabled lane adapts at once and joins the blend after ``BLEND_HOLD`` samples.
+     - Takes effect with the latency given under Top registers, for the weight and the update request of the same sample. A disabled lane keeps streaming and re-centring; only its weight is zero and its coefficients are frozen. An enabled lane adapts at once and joins the blend after ``BLEND_HOLD`` samples.
    * - ``BLEND_HOLD`` changed while streaming
-     - Takes effect at the next sample that reaches the weights. Each range counts its running samples whatever the setting, so a range that has already run for the new number of samples keeps its weight.
+     - Takes effect with the latency given under Top registers. Each range counts its running samples whatever the setting, so a range that has already run for the new number of samples keeps its weight.
    * - ``mu``, ``coarse_shift`` or ``freeze`` changed while streaming
      - Takes effect from the next sample; the partition applies no update with a mixed setting.
    * - Every weight zero

@@ -312,7 +312,7 @@ A write that is answered 8'h02 is never performed later. The core side performs 
 Resets
 ------
 
-Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the weight and blend stages, the held data of the crossing). The weights' run counters of ``BLEND_HOLD`` are not reset either, because ``look_valid`` is low for the first 2,048 samples after a core reset, which clears them before any weight is formed.
+Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the weight and blend stages, the held data of the crossing). The weights' run counters of ``BLEND_HOLD`` are not reset either, because ``look_valid`` is low for the first 2,048 samples after a core reset, which clears them before any weight is formed. The copies of the top's configuration fields at their readers (see Placement) have no reset. The weights' copies load with the weight stages, ahead of the first sample, and every other copy loads in every cycle of the reset, one cycle after its register.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ A ring reset empties the node. The frames in flight are lost, and ``ring_out_val
 Top pipeline
 ------------
 
-All top timing follows the sample tick. The stream controller raises ``stream_run`` at the end of the first cycle in which every lane enabled in ``lane_enable`` shows ``lane_ready`` at the partition pins (at once if no lane is enabled). The first ``stream_tick`` follows one cycle later, and then one every second cycle until the next core reset. A shift register of the tick gives each stage its enable.
+All top timing follows the sample tick. The stream controller raises ``stream_run`` at the end of the first cycle in which every lane enabled in its copy of ``lane_enable``, which follows the register one cycle late, shows ``lane_ready`` at the partition pins (at once if no lane is enabled). The first ``stream_tick`` follows one cycle later, and then one every second cycle until the next core reset. A shift register of the tick gives each stage its enable.
 
 The table counts ``core_clk`` cycles from cycle c, in which the top drives ``stream_tick`` for sample t. The partition registers the tick, so its T0 is c+1, and ``grc_pkg`` gives the partition latencies from T0. A stage listed at cycle n registers its result at the end of cycle n and holds it for two cycles. Where ranges 0 and 1 and ranges 2 and 3 share a multiplier, both cycles are given.
 
@@ -362,13 +362,13 @@ The table counts ``core_clk`` cycles from cycle c, in which the top drives ``str
    * - c+8
      - The word of range ``ref_select`` enters the reference history.
    * - c+18
-     - The read point, history entry ``REF_DELAY`` + 5, is sampled.
+     - The read point, history entry ``REF_DELAY`` + 5, is sampled from the copy of ``REF_DELAY``, which follows the register one cycle late.
    * - c+19
      - In each group of eight history entries, the entry at the read point is selected.
    * - c+20
      - The group at the read point is selected, and the word of sample t - RD is in the reference register at the centre.
    * - c+21
-     - y(t), C(t), Q(t) and ``tap_clip`` on the pins (T0 + ``EQ_LATENCY``). Each error unit captures them together with the broadcast reference r(t) and ``look_valid`` delayed by 7 samples.
+     - y(t), C(t), Q(t) and ``tap_clip`` on the pins (T0 + ``EQ_LATENCY``). Each error unit captures them together with the broadcast reference r(t) and ``look_valid`` delayed by 7 samples, and copies its lane's bit of ``lane_enable``. The weights copy ``lane_enable``, ``BLEND_HOLD`` and ``clip_shift``.
    * - c+22
      - The error unit forms e(t) and registers the update request. The weights register the four ranges at the centre.
    * - c+23
@@ -412,9 +412,9 @@ The table counts ``core_clk`` cycles from cycle c, in which the top drives ``str
 
 ``out_valid`` is asserted for one cycle for each sample t >= 2048. The blend counts its own output strobes and starts ``out_valid`` at the 2,049th. Between samples ``out_data`` holds its value.
 
-``lane_enable`` and ``BLEND_HOLD`` are read in cycle c+22 by the weights (``lane_enable`` also by the error units), ``clip_shift`` in cycle c+23 and ``fallback_range`` once in cycle c+28. A change of ``ref_select`` applies to the words whose select is sampled after the write. A change of ``REF_DELAY`` applies from the next read point sampled after the write, so the error units can see a reference sample twice, or miss one, for each sample of change. Because the read point is sampled once, a write never mixes the group of one delay with the entry of another.
+``lane_enable``, ``BLEND_HOLD`` and ``clip_shift`` are sampled in cycle c+21 by their copies in the weights, and ``lane_enable`` in the same cycle by the copy in each error unit. ``fallback_range`` is sampled once, in cycle c+28, and the read point of cycle c+18 takes ``REF_DELAY`` as its copy held it in cycle c+17. A write applies to sample t when the register holds the new value in the cycle in which the field is sampled for t. A change of ``ref_select`` applies to the words whose select is sampled after the write. A change of ``REF_DELAY`` applies from the next read point sampled after its copy has taken the write, so the error units can see a reference sample twice, or miss one, for each sample of change. Because the read point is sampled once, a write never mixes the group of one delay with the entry of another.
 
-The history, the weight stages and the blend stages capture once per sample, on gated clocks. The history gate opens in cycle c+8, and the weights and blend use one gate for each cycle of the beat. Each error unit has its own capture gate, open in cycle c+21 and while ``core_rst_n`` is low. Separate gates also keep synthesis from merging the four copies of the reference register into one, which would place three of them far from their partitions. The operand registers of the shared multipliers load in every cycle, so the select between the two range pairs never lies on a multiplier path. ``scan_en`` opens every gate during shift.
+The history, the weight stages and the blend stages capture once per sample, on gated clocks. The history gate opens in cycle c+8, and the weights and blend use one gate for each cycle of the beat. Each error unit has its own capture gate, open in cycle c+21 and while ``core_rst_n`` is low. Separate gates also keep synthesis from merging the four copies of the reference register into one, which would place three of them far from their partitions. For the same reason the weights and each error unit load their copies of ``lane_enable`` on their own gates, and the stream controller loads its copy on the ungated clock. The operand registers of the shared multipliers load in every cycle, so the select between the two range pairs never lies on a multiplier path. ``scan_en`` opens every gate during shift.
 
 Placement
 ~~~~~~~~~
@@ -429,6 +429,8 @@ The top strip is 3.9 mm long, and a wire across it costs several nanoseconds at 
      - registers
    * - Reference select
      - From ``grc_regs`` to a copy of ``ref_select`` in ``grc_reference``, sampled in cycle c+7
+   * - Configuration fields
+     - From ``grc_regs`` to a copy at each reader: ``lane_enable``, ``BLEND_HOLD`` and ``clip_shift`` in the weights, the lane's bit of ``lane_enable`` in each error unit, ``lane_enable`` in the stream controller and ``REF_DELAY`` in ``grc_reference``. ``fallback_range`` goes straight into a register of the weights in cycle c+28.
    * - Reference broadcast
      - From the reference register at the centre to the reference register of each error unit, placed above its partition
    * - Configuration request
@@ -707,3 +709,5 @@ RTL freeze
 ----------
 
 The RTL is frozen. The first full layout pass of both levels called for the last changes (the top's pipelining for the 3.9 mm strip, and the fallback range sampled once per sample), and the testbench reaches 98.8% of the lines and 98.5% of the branches of the whole design. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit gives that reason. A change asked for as an ECO leaves the frozen RTL and scripts as they are and comes as a script on the routed database, with any RTL or test change as a patch in ``eco/``.
+
+After the freeze, the copies of the configuration fields at their readers (see Placement) were added to the top. The sign-off run of R9 missed setup by 0.513 ns at the slow corner on 20 endpoints, all from ``CONTROL.clip_shift`` (``u_regs.control[14]``) to the weights' clip-factor registers, because ``clip_shift`` crossed the strip from ``grc_regs`` straight into the clip shifter. The copies move the sampling of ``lane_enable``, ``BLEND_HOLD`` and ``clip_shift`` to cycle c+21 (see Top pipeline). The partition and ``grc_pkg`` are unchanged, so the partition's synthesis and layout stand.
