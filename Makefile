@@ -98,7 +98,7 @@ $(eval $(call stage,grc_range,finish,route,flow/common/corner_spef.py,\
 # Routed ECO
 # The ECO writes 6_1_fill of the eco variant, and the flow's own steps then report, extract and stream it.
 RANGE_ECO_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/eco
-RANGE_ECO := flow/grc_range/eco.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
+RANGE_ECO := flow/grc_range/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py constraints/grc_range.func.sdc
 $(eval $(call stage,grc_range,eco,finish,$(RANGE_ECO),\
 	mkdir -p $(RANGE_ECO_RESULTS) && \
@@ -338,6 +338,7 @@ signoff:
 	$(MAKE) --no-print-directory feed-points || status=1; \
 	signoff run signoff/grc_range.toml -j $(NUM_CORES) --out $(BUILD)/signoff/grc_range || status=1; \
 	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) --out $(BUILD)/signoff/pecten_grc || status=1; \
+	$(MAKE) --no-print-directory lane-report || status=1; \
 	$(PYTHON) model/check_model.py || status=1; \
 	bash tests/four_state/run.sh || status=1; \
 	$(MAKE) --no-print-directory grc_range-scan-shift || status=1; \
@@ -346,18 +347,25 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	exit $$status
 
-# Collect the hand-off views of both levels; a missing view fails the target
+# Collect the hand-off views of both levels with the partitions' and SRAMs' layout merged in; a missing view fails the target
 handoff: grc_range-views pecten_grc-views
-	mkdir -p $(BUILD)/handoff
-	cp $(RANGE_ECO_RESULTS)/6_final.gds $(BUILD)/handoff/grc_range.gds
-	cp $(RANGE_ECO_RESULTS)/6_final.v $(BUILD)/handoff/grc_range.v
-	cp $(BUILD)/grc_range/views/grc_range.lef $(BUILD)/grc_range/views/grc_range_*.lib $(BUILD)/handoff/
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(BUILD)/handoff/pecten_grc.gds
-	cp $(TOP_FINAL_RESULTS)/6_final.v $(BUILD)/handoff/pecten_grc.v
-	for level in grc_range pecten_grc; do \
-	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(BUILD)/handoff/$${level}_$$corner.spef || exit 1; \
-	  done; \
-	done
-	cp $(BUILD)/pecten_grc/views/pecten_grc.lef $(BUILD)/pecten_grc/views/pecten_grc_*.lib $(BUILD)/handoff/
-	cp constraints/*.sdc $(BUILD)/handoff/
+	$(PYTHON) scripts/handoff.py --out $(BUILD)/handoff --build $(BUILD) \
+		--partition grc_range=$(RANGE_ECO_RESULTS) --top pecten_grc=$(TOP_FINAL_RESULTS)
+
+# Time each lane's capture flat on the netlists and parasitics that sign-off writes from the final databases
+RUN ?= unnamed
+LANE_REPORT := $(BUILD)/lane_report
+.PHONY: lane-report
+lane-report:
+	mkdir -p $(LANE_REPORT) && rm -f $(LANE_REPORT)/slow.tsv $(LANE_REPORT)/fast.tsv
+	status=0; \
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  CORNER=$${corner%%:*} OUT=$(LANE_REPORT)/$${corner%%:*}.tsv \
+	  TOP_NETLIST=$(BUILD)/signoff/pecten_grc/layout/final.v PARTITION_NETLIST=$(BUILD)/signoff/grc_range/layout/final.v \
+	  TOP_SPEF=$(BUILD)/signoff/pecten_grc/parasitics/$${corner#*:}.spef PARTITION_SPEF=$(BUILD)/signoff/grc_range/parasitics/$${corner#*:}.spef \
+	  $(STA) -no_splash -exit scripts/lane_report.tcl || status=1; \
+	done; \
+	$(PYTHON) scripts/lane_report.py $(LANE_REPORT)/slow.tsv $(LANE_REPORT)/fast.tsv --out runs/lane_timing.rst \
+	  --run $(RUN) --commit $$(git rev-parse --short HEAD) \
+	  --database $(TOP_FINAL_RESULTS)/6_final.odb --database $(RANGE_ECO_RESULTS)/6_final.odb || status=1; \
+	exit $$status

@@ -57,14 +57,15 @@ proc tree_root_net {net} {
     }
 }
 
-# Return every buffer below a clock net
+# Return every buffer below a clock net, the tree builder's dummy loads aside
 proc tree_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-            lappend found $inst
-            lappend found {*}[tree_buffers [[$inst findITerm X] getNet]]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        set below [[$inst findITerm X] getNet]
+        if {$below ne "NULL"} {
+            lappend found $inst {*}[tree_buffers $below]
         }
     }
     return $found
@@ -94,8 +95,13 @@ proc is_buffer {inst} {
 }
 
 # A leaf buffer drives sinks only
+# The tree builder's dummy loads drive nothing and are no leaves.
 proc is_leaf {buffer} {
-    foreach iterm [net_loads [[$buffer findITerm X] getNet]] {
+    set net [[$buffer findITerm X] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [net_loads $net] {
         if {[is_buffer [$iterm getInst]]} {
             return 0
         }
@@ -130,21 +136,72 @@ proc move_sink {sink limit} {
     return $best
 }
 
-# Move the flops that the tree builder left on trunk nets to leaf buffers
-# A flop on a trunk skips the last levels and arrives up to 0.15 ns before the leaves.
-proc move_trunk_sinks {limit} {
-    set moved 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [net_driver $net]
-        if {$driver eq "" || ![is_buffer $driver] || [is_leaf $driver]} continue
-        foreach sink [net_loads $net] {
-            if {[string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]] && [move_sink $sink $limit] ne {}} {
-                incr moved
-            }
+# Move early flops to leaf buffers whose sinks arrive near the median
+# The tree builder leaves some flops on trunk nets, which skip the last levels and arrive first. Each flop more than the
+# threshold before the median joins the nearest leaf buffer of its own tree that has room and arrives within the
+# threshold of the median.
+proc move_early_sinks {clock threshold limit {reach 200.0}} {
+    set pins {}
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set value [get_property $pin arrival_max_rise]
+        if {$value eq "" || abs($value) > 1e20} continue
+        lappend pins [list $value $pin]
+        lappend arrivals $value
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+    # Collect the leaf buffers near the median
+    set leaf_values [dict create]
+    foreach entry $pins {
+        lassign $entry value pin
+        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver ne "" && [is_buffer $driver] && [is_leaf $driver]} {
+            dict lappend leaf_values $driver $value
         }
     }
-    puts "Moved $moved flops off trunk nets"
+    set leaves {}
+    dict for {buffer values} $leaf_values {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {abs($mean - $median) > $threshold} continue
+        set net [[$buffer findITerm X] getNet]
+        lappend leaves [list $buffer $net [tree_root_net $net]]
+    }
+
+    # Move the early flops
+    set reach [ord::microns_to_dbu $reach]
+    set moved 0
+    foreach entry $pins {
+        lassign $entry value pin
+        if {$value >= $median - $threshold} continue
+        set sink [sta::sta_to_db_pin $pin]
+        if {![string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]]} continue
+        set own [$sink getNet]
+        set root [tree_root_net $own]
+        lassign [$sink getAvgXY] found sink_x sink_y
+        set best {}
+        foreach leaf $leaves {
+            lassign $leaf buffer net leaf_root
+            if {$leaf_root ne $root || $net eq $own || [llength [net_loads $net]] >= $limit} continue
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set distance [expr {abs($buffer_x - $sink_x) + abs($buffer_y - $sink_y)}]
+            if {$distance <= $reach && ($best eq {} || $distance < $best_distance)} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        set name [[$sink getInst] getName]
+        if {$best eq {}} {
+            puts [format "No leaf near the median within reach of %s (%.3f ns)" $name $value]
+            continue
+        }
+        $sink disconnect
+        $sink connect $best
+        puts [format "Moved %s (%.3f ns, median %.3f ns) from %s to %s" $name $value $median [$own getName] [$best getName]]
+        incr moved
+    }
+    puts "Moved $moved early flops on $clock"
 }
 
 # Bring every clock net within the fanout limit by moving its farthest sinks to leaf buffers of the same tree
@@ -174,36 +231,34 @@ proc spread_fanout {limit} {
 }
 
 # Lift late leaf buffers one level up their tree
-# A leaf whose sinks arrive more than the threshold after the median of the clock joins the net above its parent, which
-# skips the parent's delay. The SRAM groups hang below one more buffer than the other leaves and end late otherwise.
+# A leaf whose sinks arrive more than the threshold after the median joins the net above its parent, which skips the
+# parent's delay. Leaves whose feed runs around an SRAM end late once routed.
 proc lift_late_leaves {clock threshold limit} {
-    set block [ord::get_db_block]
     set arrivals {}
-    set leaf_arrivals [dict create]
+    set leaf_values [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
         set value [get_property $pin arrival_max_rise]
         if {$value eq "" || abs($value) > 1e20} continue
         lappend arrivals $value
         set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-        if {$driver ne "" && [is_buffer $driver]} {
-            dict lappend leaf_arrivals [$driver getName] $value
+        if {$driver ne "" && [is_buffer $driver] && [is_leaf $driver]} {
+            dict lappend leaf_values $driver $value
         }
     }
     set arrivals [lsort -real $arrivals]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     set lifted 0
-    dict for {name values} $leaf_arrivals {
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        if {$mean - $median <= $threshold} continue
-        set buffer [$block findInst $name]
+    dict for {buffer values} $leaf_values {
+        set latest [tcl::mathfunc::max {*}$values]
+        if {$latest - $median <= $threshold} continue
         set parent [net_driver [[$buffer findITerm A] getNet]]
         if {$parent eq "" || ![is_buffer $parent]} continue
         set above [[$parent findITerm A] getNet]
-        if {[llength [net_loads $above]] >= $limit || [net_driver $above] eq ""} continue
+        if {[llength [net_loads $above]] >= $limit} continue
         set input [$buffer findITerm A]
         $input disconnect
         $input connect $above
-        puts [format "Lifted %s (%.3f ns, median %.3f ns) above %s" $name $mean $median [$parent getName]]
+        puts [format "Lifted %s (%.3f ns, median %.3f ns) above %s" [$buffer getName] $latest $median [$parent getName]]
         incr lifted
     }
     puts "Lifted $lifted late leaf buffers on $clock"

@@ -41,6 +41,13 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Balance the routed clock tree
+# The routed tree differs from the estimate that the tree stage balanced. Flops more than 0.05 ns before the median move
+# to leaf buffers near the median, and leaves more than 0.1 ns after it are lifted one level.
+source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
+move_early_sinks core_clk 0.05 8
+lift_late_leaves core_clk 0.1 8
+
 # Delay short hold paths
 set hold_margin 0.02
 set hold_ends [sta::find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1]
@@ -132,4 +139,5 @@ puts "Inserted $count drive buffers"
 puts "Flops moved $moved"
 
 set placement_args {}
+set reroute_all 1
 source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]

@@ -41,9 +41,9 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# Move the flops that the tree builder left on trunk nets to leaf buffers
+# Move the flops that the tree builder left early on trunk nets to leaf buffers near the median
 source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
-move_trunk_sinks 8
+move_early_sinks core_clk 0.06 8
 estimate_parasitics -placement
 
 # Repair timing against the propagated clocks
