@@ -419,7 +419,7 @@ The history, the weight stages and the blend stages capture once per sample, on 
 Placement
 ~~~~~~~~~
 
-The top strip is 3.9 mm long, and a wire across it costs several nanoseconds at the slow corner. Every signal that crosses the strip therefore leaves a register and arrives at one with no logic in between, except where the table below gives the logic.
+The top strip is 4.05 mm long, and a wire across it costs several nanoseconds at the slow corner. Every signal that crosses the strip therefore leaves a register and arrives at one with no logic in between, except where the table below gives the logic.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +481,9 @@ Partition outline
 
 The start utilization is the area of the standard cells (scan flops and ties included, before repair and clock tree) and of the two SRAMs over the core area, measured on the floorplan database by ``scripts/check_floorplan.py``. At 53% the floorplan's 370,564 um2 of cells and 301,300 um2 of SRAM ask for a core of 1,268,000 um2.
 
-The width is set by the top, whose TopMetal1 straps (pitch 75.6 um) must continue the partitions' straps. A partition pitch of 13 strap pitches (982.8 um) with a channel of 40.08 um gives a width of 942.72 um, and the height follows from the core area. A pitch of 14 strap pitches would give a die of 2.8:1.
+The width and the TopMetal1 strap pitch are chosen together, because the top's straps must land on the partitions' straps, which are their supply pins. The partition pitch at the top must therefore be a whole number of strap pitches. With 13 strap pitches of 78.72 um the pitch is 1,023.36 um (2,132 sites), and a width of 980.16 um leaves a channel of 43.2 um. The height follows from the core area, rounded to whole rows. The die outline below shows that this gives the block its 2.5:1 outline.
+
+The outline holds the partition within a narrow range of size. At 53% start utilization, 11 more rows (about 6% more cells) bring the die to 2.45:1 and 5 fewer rows bring it to 2.55:1, and the width can only change by a whole strap pitch, which moves the die by 315 um. A change of ``TAPS`` therefore needs a new width and strap pitch, chosen together as above.
 
 .. list-table::
    :header-rows: 1
@@ -489,37 +491,37 @@ The width is set by the top, whose TopMetal1 straps (pitch 75.6 um) must continu
    * - item
      - value
    * - die
-     - 942.72 x 1,375.92 um
+     - 980.16 x 1,323.00 um (350 rows of 3.78 um)
    * - core
-     - 4.80 to 937.92 um by 7.56 to 1,368.36 um
+     - 4.80 to 975.36 um by 7.56 to 1,315.44 um (346 rows), 1,269,376 um2
    * - start utilization
      - 52.9%
-   * - utilization after placement and repair
-     - 54.2%
    * - SRAM strip
-     - both macros flush with the west core edge (x = 4.88 um, on the track grid); lower macro MX at y = 68.04 um, upper macro R0 at y = 389.34 um
-   * - lane band
-     - 60.5 um below the strip
+     - both macros at the west core edge (x = 4.88 um after place_macro's snapping); lower macro MX at y = 68.04 um, upper macro R0 at y = 389.34 um
+   * - lane band below the strip
+     - 60.5 um to the macro, 50.5 um to its keep-out
    * - pin channel between the macros
-     - 101.5 um
+     - 101.5 um to the macros, 81.5 um between keep-outs
    * - side channel east of the strip
-     - 247.5 um
+     - 285.0 um to the macros, 275.0 um to the keep-out
+   * - logic area above the strip
+     - 970.56 x 706.3 um to the macro, 696.3 um to the keep-out
    * - macro keep-out
      - 10 um placement blockage on every side but the west edge
 
-Pins are placed on Metal4. The 16 lane pins sit on the south edge at a pitch of 2.4 um, centred on the side channel (``adc_clk`` at x = 816.5 um, with 8 of its 15 bits to the west). The other 154 pins sit on the north edge at a pitch of 4.8 um, from west to east: configuration bus, scan pins, ``core_rst_n``, ``core_clk``, ``stream_run`` and ``stream_tick``, ``eq_data`` with ``err_sign`` and ``err_valid``, the estimates, and the lookahead with ``lane_ready`` and ``lane_slip``.
+Pins are placed on Metal4. The 16 lane pins sit on the south edge at a pitch of 2.4 um, centred on the side channel (``adc_clk`` at x = 835.2 um, with 8 of its 15 bits to the west). The other 154 pins sit on the north edge at a pitch of 4.8 um, centred, from west to east: configuration bus, scan pins, ``core_rst_n``, ``core_clk``, ``stream_run`` and ``stream_tick``, ``eq_data`` with ``err_sign`` and ``err_valid``, the estimates, and the lookahead with ``lane_ready`` and ``lane_slip``.
 
 Partition power grid
 ~~~~~~~~~~~~~~~~~~~~
 
-Metal1 rails join TopMetal1 straps (2.2 um wide, pitch 75.6 um, offset 13.6 um from the core edge, north-south) by via stacks. The TopMetal1 straps are the partition's supply pins. Metal5 straps (2.2 um, pitch 37.8 um, east-west) run over each SRAM, land on its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and join the TopMetal1 straps. ``VDDARRAY!`` joins ``VDD``.
+Metal1 rails join TopMetal1 straps (2.2 um wide, pitch 78.72 um, offset 13.6 um from the core edge, north-south) by via stacks. Each pitch holds a ``VDD`` strap and a ``VSS`` strap 39.36 um apart, 13 of ``VDD`` and 12 of ``VSS`` in all. The TopMetal1 straps are the partition's supply pins. Metal5 straps (2.2 um, pitch 37.8 um, east-west) run over each SRAM, land on its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and join the TopMetal1 straps. ``VDDARRAY!`` joins ``VDD``.
 
-Note that Metal5 straps across the whole core, as the plan has them, left the rails east of the SRAM strip unconnected (PDN-0179), so Metal5 is used over the macros only. The static drop of this grid has not been analysed yet.
+Note that Metal5 straps across the whole core, as the plan has them, left the rails east of the SRAM strip unconnected (PDN-0179), so Metal5 is used over the macros only. The sign-off run of each partition database measures the static drop of this grid, fed on every TopMetal1 strap. Run R8 read 0.14% (1.7 mV).
 
 Die outline
 ~~~~~~~~~~~
 
-The four partitions stand in lane order on a pitch of 982.8 um along the south edge, above a band of 18.9 um (five rows) for the lane port buffers. The top strip above them is 279.72 um tall (74 rows). It holds the shared logic, about 0.64 mm2 of placed cells after repair, at the placement density of 0.62, and it is taller than the plan's 200 um because the top's own logic came out 1.7 times its estimate.
+The four partitions stand in lane order on a pitch of 1,023.36 um along the south edge, above a band of 18.9 um (five rows) for the lane port buffers. The top strip above them holds the shared logic. Run R9 placed 0.63 mm2 of the top's cells, 58% of its strip, and routed. The strip keeps that utilization on the wider die with 71 rows (268.38 um, 1,087,000 um2), which the placement density of 0.68 still exceeds. The requirements ask for a rectangle of about 2.5:1, and ``scripts/check_floorplan.py`` holds the outline to 2.45:1 to 2.55:1.
 
 .. list-table::
    :header-rows: 1
@@ -527,23 +529,25 @@ The four partitions stand in lane order on a pitch of 982.8 um along the south e
    * - item
      - value
    * - die
-     - 3,931.68 x 1,689.66 um (2.33:1)
+     - 4,090.56 x 1,625.40 um (2.52:1), 6.65 mm2
    * - core
-     - 20.16 to 3,911.52 um by 7.56 to 1,682.10 um
+     - 20.16 to 4,070.40 um by 7.56 to 1,617.84 um
    * - partition k origin
-     - (20.16 + 982.8 k, 26.46) um
+     - (20.16 + 1,023.36 k, 26.46) um
    * - channels between partitions
-     - 40.08 um
+     - 43.2 um
+   * - top strip
+     - 1,349.46 to 1,617.84 um
    * - area left to the top's cells
-     - 1,330,000 um2 in the strip, the band and the channels, 48% used at placement
+     - 1,335,000 um2 in the strip, the band and the channels
    * - TopMetal1 straps
-     - pitch 75.6 um, offset 18.4 um from the core edge, so they lie on every partition's straps
+     - pitch 78.72 um, offset 18.4 um from the core edge, so they lie on every partition's straps
    * - signal routing
      - Metal2 to TopMetal1 (TopMetal2 is the chip's)
 
-The partitions are placed at their exact origins. Their pitch is not a whole number of sites, so the Metal4 pins of partitions 1 and 3 lie half a track (0.24 um) off the top's Metal4 tracks.
+The partitions are placed at their exact origins. Their pitch is a whole number of sites, so the Metal4 pins of every partition lie on the top's Metal4 tracks.
 
-The top's TopMetal1 straps run over the partitions on their supply pins. The partition's abstract is written without its TopMetal1 obstruction, since its only TopMetal1 shapes are those pins. pdngen still stops the top's straps 3.15 um short of each partition, so a hook after the grid extends them to the partition edges (200 joints), and both supplies then pass ``check_power_grid``.
+The top's TopMetal1 straps run over the partitions on their supply pins. The partition's abstract is written without its TopMetal1 obstruction, since its only TopMetal1 shapes are those pins. pdngen still stops the top's straps 3.15 um short of each partition, so a hook after the grid extends them to the partition edges, and both supplies then pass ``check_power_grid``.
 
 Lane k's pins are on the south edge right below the partition's own lane pins. Each partition's scan pins are on the north edge above its west end. The ring pins and the top's scan chains are in the north-west, and ``core_clk``, ``core_rst_n`` and ``out_*`` are at the centre between partitions 1 and 2.
 
@@ -571,7 +575,11 @@ The insertion limit of 4.6 ns from the ``core_clk`` pin to every flop and SRAM i
    * - reserve
      - 1.2 ns
 
+Inside the partition the tree builder's own tree spreads its arrivals over about 0.28 ns, because it leaves some flops on trunk nets, which arrive first, and the history registers behind their clock gate arrive last. After the tree is built, each flop more than 0.06 ns before the median moves to a leaf buffer that arrives near the median, and an SRAM group that arrives more than 0.06 ns early gets a buffer ahead of its own.
+
 The skew limit of 0.7 ns across both levels is split as 0.25 ns inside a partition (of which each SRAM and its capture flops get 0.2 ns on one leaf group), 0.15 ns for the top's balance of its own flops against the partitions' mean insertion read from their views, and 0.3 ns for 5% OCV on the unshared part of the tree. The OCV share is the reason for keeping the insertion low: at 3.4 ns, early and late derates of 5% on an unshared 3 ns give 0.3 ns.
+
+Note that the split leaves no skew reserve, so the binding figure is the unshared insertion of about 3.0 ns rather than the 4.6 ns limit. Any of the 1.2 ns reserve that is spent below the first branch adds 10% of itself to the skew.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -582,7 +590,11 @@ The top's tree is built by the flow's tree builder, which reads each partition's
 - Before the tree, the 25 output registers and the reset register hang on one leaf buffer, so the output and reset budgets count from one arrival.
 - After the tree, each partition's clock pin gets a buffer beside it. The tree builder hangs two partition pins about 1 mm apart on one leaf net, which leaves 0.3 to 0.4 ns of slew at them at the slow corner.
 
-Two routed ECOs finish the top. The first repairs slew, capacitance, setup and hold against the flow's own extraction. The second repairs against the sign-off extraction of the first, which reads wire capacitance about 12% higher at the slow corner, and also splits clock nets over the fanout limit of 8 and moves a clock sink with a slow edge to another buffer of its own tree.
+The tree stage's repair may not clone gates, so a clock gate is never copied onto a branch of its own. Flops that the tree builder leaves on trunk nets, more than 0.06 ns before the median arrival, move to a leaf buffer of their own tree that arrives near the median.
+
+One routed ECO finishes the top. It reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree.
+
+Every stage of the flow sees the parasitics that sign-off extracts. Sign-off extracts with the flow's own rules and then scales capacitance by 1.12 at the slow corner (maximum RC) and 0.88 at the fast corner (minimum RC). The flow's estimates before routing are scaled by the same factors for each corner, and each routed database gets the two corner extractions in the same way, so the flow's routed timing is sign-off's timing.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~
@@ -611,6 +623,8 @@ Lane window
 ~~~~~~~~~~~
 
 At the top pins the data is valid from 1.6 ns before to 1.6 ns after the rising edge of ``adc_clk<k>``, which gives an input delay of 15.067 ns (max) and 1.6 ns (min) against the pin. The top's port buffers on the clock and on the data may differ by 0.1 ns, so the partition is held to 15.167 ns and 1.5 ns at its own pins.
+
+The lane's limits of 1.0 ns of forwarded-clock insertion and 0.4 ns of arrival spread are split in the same way. The top's path from the lane pins to the partition pins takes at most 0.2 ns of the insertion and 0.1 ns of the spread, and the partition's own clock figures hold it to 0.8 ns and 0.3 ns.
 
 On the placed partition with an ideal ``adc_clk`` the capture has 0.451 ns of setup slack and 1.786 ns of hold slack. The forwarded clock's insertion (1.0 ns at most) adds to the setup slack and takes from the hold slack, which leaves at least 0.786 ns of hold.
 
