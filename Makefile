@@ -283,7 +283,7 @@ feed-points:
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
 		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level partition $(CHIP_STRAPS) \
-		--odb $(RANGE_ECO_RESULTS)/6_final.odb --top-odb $(TOP_FINAL_RESULTS)/6_final.odb \
+		--odb $(RANGE_ECO_RESULTS)/6_final.odb --top-odb $(call results,pecten_grc)/2_floorplan.odb \
 		--toml signoff/grc_range.toml
 
 early: ci-flow pecten_grc-synth
@@ -330,14 +330,13 @@ early-top:
 
 # Sign-off
 # Build every level to GDS, time it, measure the clock figures, and run the sign-off command and the own checks.
-# Every step runs even when an earlier one fails, and the target fails if any did.
-.PHONY: signoff handoff
+# The partition's sign-off runs while the top is built. Every step runs even when an earlier one fails, and the target
+# fails if any did.
+SIGNOFF_RECORD ?= --record
+.PHONY: signoff handoff grc_range-signoff pecten_grc-signoff
 signoff:
 	status=0; \
-	$(MAKE) -k grc_range-views grc_range-timing grc_range-clocks pecten_grc-timing pecten_grc-clocks pecten_grc-views || status=1; \
-	$(MAKE) --no-print-directory feed-points || status=1; \
-	signoff run signoff/grc_range.toml -j $(NUM_CORES) --out $(BUILD)/signoff/grc_range || status=1; \
-	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) --out $(BUILD)/signoff/pecten_grc || status=1; \
+	$(MAKE) -k -j 2 grc_range-signoff pecten_grc-signoff grc_range-timing grc_range-clocks pecten_grc-timing pecten_grc-clocks || status=1; \
 	$(MAKE) --no-print-directory lane-report || status=1; \
 	$(PYTHON) model/check_model.py || status=1; \
 	bash tests/four_state/run.sh || status=1; \
@@ -346,6 +345,18 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	exit $$status
+
+# The partition's feed points follow the rows of the chip's straps over its placed copies, so they wait for the top's floorplan.
+grc_range-signoff: grc_range-views pecten_grc-floorplan
+	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level partition $(CHIP_STRAPS) \
+		--odb $(RANGE_ECO_RESULTS)/6_final.odb --top-odb $(call results,pecten_grc)/2_floorplan.odb \
+		--toml signoff/grc_range.toml
+	signoff run signoff/grc_range.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/grc_range
+
+pecten_grc-signoff: pecten_grc-views
+	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
+		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
+	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pecten_grc
 
 # Collect the hand-off views of both levels with the partitions' and SRAMs' layout merged in; a missing view fails the target
 handoff: grc_range-views pecten_grc-views

@@ -229,37 +229,3 @@ proc spread_fanout {limit} {
     }
     puts "Moved $moved sinks to bring clock nets within $limit loads"
 }
-
-# Lift late leaf buffers one level up their tree
-# A leaf whose sinks arrive more than the threshold after the median joins the net above its parent, which skips the
-# parent's delay. Leaves whose feed runs around an SRAM end late once routed.
-proc lift_late_leaves {clock threshold limit} {
-    set arrivals {}
-    set leaf_values [dict create]
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set value [get_property $pin arrival_max_rise]
-        if {$value eq "" || abs($value) > 1e20} continue
-        lappend arrivals $value
-        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-        if {$driver ne "" && [is_buffer $driver] && [is_leaf $driver]} {
-            dict lappend leaf_values $driver $value
-        }
-    }
-    set arrivals [lsort -real $arrivals]
-    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    set lifted 0
-    dict for {buffer values} $leaf_values {
-        set latest [tcl::mathfunc::max {*}$values]
-        if {$latest - $median <= $threshold} continue
-        set parent [net_driver [[$buffer findITerm A] getNet]]
-        if {$parent eq "" || ![is_buffer $parent]} continue
-        set above [[$parent findITerm A] getNet]
-        if {[llength [net_loads $above]] >= $limit} continue
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect $above
-        puts [format "Lifted %s (%.3f ns, median %.3f ns) above %s" [$buffer getName] $latest $median [$parent getName]]
-        incr lifted
-    }
-    puts "Lifted $lifted late leaf buffers on $clock"
-}

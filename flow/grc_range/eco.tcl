@@ -41,12 +41,11 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Balance the routed clock tree
+# Move early flops with the routed parasitics
 # The routed tree differs from the estimate that the tree stage balanced. Flops more than 0.05 ns before the median move
-# to leaf buffers near the median, and leaves more than 0.1 ns after it are lifted one level.
+# to leaf buffers near the median.
 source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
 move_early_sinks core_clk 0.05 8
-lift_late_leaves core_clk 0.1 8
 
 # Delay short hold paths
 set hold_margin 0.02

@@ -42,12 +42,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Bring clock nets within the fanout limit
+# Every net is routed again below, so the moves need no list of touched nets.
 source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [llength [net_loads $net]] > 8} {
-        lappend touched $net
-    }
-}
 spread_fanout 8
 
 # Move clock sinks with a slow edge to the nearest leaf buffer of the same tree with room
@@ -58,12 +54,8 @@ foreach pin [get_pins -hierarchical */CLK] {
     if {$slew <= $clock_slew_limit} continue
     set sink [sta::sta_to_db_pin $pin]
     if {![string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]]} continue
-    set own [$sink getNet]
     puts "Clock slew [format %.3f $slew] ns at [get_full_name $pin]"
-    set target [move_sink $sink 8]
-    if {$target ne {}} {
-        lappend touched $own $target
-    }
+    move_sink $sink 8
 }
 
 # Repair slew, capacitance and fanout, then setup, then hold
