@@ -171,7 +171,8 @@ top_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/pecten_grc/backend.mk WORK_HOME=$(BUILD)/pecten_grc NUM_CORES=$(NUM_CORES)
 TOP_RESULTS := $(call results,pecten_grc)
 TOP_SCAN := flow/common/scan_stitch.tcl flow/pecten_grc/backend.mk constraints/pecten_grc.func.sdc
-TOP_CTS := flow/common/clock_groups.tcl flow/pecten_grc/cts_groups.tcl flow/pecten_grc/cts.tcl flow/pecten_grc/backend.mk
+TOP_CTS := flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/pecten_grc/cts_groups.tcl flow/pecten_grc/cts.tcl \
+	flow/pecten_grc/backend.mk
 TOP_GRT := flow/pecten_grc/partition_antennas.tcl flow/pecten_grc/fastroute.tcl
 TOP_ROUTED := flow/common/report_routed.tcl flow/common/set_rc.tcl constraints/pecten_grc.func.sdc
 TOP_CLOCKS := scripts/clock_figures_top.tcl scripts/clock_common.tcl
@@ -204,7 +205,7 @@ $(eval $(call stage,pecten_grc,finish,route,flow/common/corner_spef.py,\
 # Routed ECO
 # Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route every net again.
 TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
-TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/set_rc.tcl \
+TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 $(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),\
 	mkdir -p $(TOP_FINAL_RESULTS) && \

@@ -16,12 +16,18 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pecten_grc/cts_groups.tcl
 export CTS_BUF_DISTANCE = 400
 # Keep repair from cloning clock gates. A cloned error unit gate left one of its buffers with 16 flops in R9.
 export SKIP_GATE_CLONING = 1
+# Repair without the buffering move. Against the placement estimate, which reads the divider and the blend's adder
+# 0.6 ns slower than routed, it strung up to 44 rebuffer cells in a row on them. The routed ECO may buffer.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,split
 
 # Global route
 # Reserve less of Metal2 and Metal3 than in the partition, because the strip's routing crowds at the partitions' north pins.
 export FASTROUTE_TCL = $(FLOW_DIR)/pecten_grc/fastroute.tcl
 # The partition abstract carries no antenna values, so its pins get diodes before routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pecten_grc/partition_antennas.tcl
+# Leave timing repair to the routed ECO, which reads the sign-off extraction. On the 2.5:1 outline the incremental
+# global route after the repair stopped with GRT-0116 although the full route before it had no overflow.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route and fill

@@ -47,6 +47,11 @@ move_early_sinks core_clk 0.06 8
 estimate_parasitics -placement
 
 # Repair timing against the propagated clocks
+# Placement's repair leaves chains of rebuffer cells on paths that the estimate misjudges, so they go first.
+source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
+remove_buffer_chains 4
+estimate_parasitics -placement
 repair_timing_helper
+remove_buffer_chains 4
 spread_fanout 8
 detailed_placement

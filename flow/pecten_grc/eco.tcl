@@ -61,6 +61,8 @@ foreach pin [get_pins -hierarchical */CLK] {
 # Repair slew, capacitance and fanout, then setup, then hold
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
+source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
+remove_buffer_chains 4
 repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
 
 set placement_args {-max_displacement {500 100}}
