@@ -7,7 +7,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 STA ?= sta
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
@@ -64,7 +64,7 @@ $(eval $(call stage,grc_range,report,place,$(RANGE_REPORT),\
 
 # grc_range back end
 # Stages from scan on read the back-end settings, which add to the placement's.
-backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+backend = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/grc_range/backend.mk WORK_HOME=$(BUILD)/grc_range NUM_CORES=$(NUM_CORES)
 RANGE_RESULTS := $(call results,grc_range)
 RANGE_SCAN := flow/common/scan_stitch.tcl flow/grc_range/backend.mk constraints/grc_range.func.sdc
@@ -167,7 +167,7 @@ $(eval $(call stage,pecten_grc,report,place,$(TOP_REPORT),\
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_placed.tcl))
 
 # pecten_grc back end
-top_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_backend = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/pecten_grc/backend.mk WORK_HOME=$(BUILD)/pecten_grc NUM_CORES=$(NUM_CORES)
 TOP_RESULTS := $(call results,pecten_grc)
 TOP_SCAN := flow/common/scan_stitch.tcl flow/pecten_grc/backend.mk constraints/pecten_grc.func.sdc
