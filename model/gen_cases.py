@@ -106,8 +106,10 @@ def noise_floor(k):
 # cannot go below 0, so what is left of the gain ratio is put into the
 # centre coefficient when preload is set. The step size grows with the
 # range's gain so that every range adapts at about the same relative rate.
-def user_writes(ref_select=0, lane_enable=0xF, clip_shift=3, preload=True, blend_hold=0):
+def user_writes(ref_select=0, lane_enable=0xF, clip_shift=3, preload=True, blend_hold=0, ref_delay=None):
     writes = [(0, 1, control(lane_enable, ref_select, 0, clip_shift)), (0, 5, blend_hold)]
+    if ref_delay is not None:
+        writes.append((0, 2, ref_delay))
     for k in range(RANGES):
         shift = 4 + LOG2_GAIN[ref_select] - LOG2_GAIN[k]
         writes.append((k + 1, 0, range_control(max(0, shift), LOG2_GAIN[k])))
@@ -185,7 +187,7 @@ def lane_words(lanes):
     return words
 
 
-def save_case(name, lanes, writes):
+def save_case(name, lanes, writes, lanes_name=None):
     regs = model.Registers().apply(writes)
     trace = model.run(lanes, regs)
     outputs = trace.outputs()
@@ -203,7 +205,7 @@ def save_case(name, lanes, writes):
     if settled > lanes.shape[0] - 64:
         raise RuntimeError(f"{name}: coefficients still move at sample {settled}")
 
-    write_hex(CASES / f"{name}.lanes.hex", lane_words(lanes), 16)
+    write_hex(CASES / f"{lanes_name or name}.lanes.hex", lane_words(lanes), 16)
     write_hex(CASES / f"{name}.cfg.hex",
               [(t << 40) | (i << 32) | (d & 0xFFFF_FFFF) for t, i, d in writes], 12,
               end="f" * 12)
@@ -310,6 +312,61 @@ def lane_off():
         raise RuntimeError("disabled lane reached the output or adapted")
 
 
+# Sweeps of one register field over shared lanes
+
+# A stuck bit makes a value act as the value with that bit forced. Show for
+# each bit and level that some value of the sweep then changes the output.
+def check_stuck_bits(field, values, bits, outputs_for):
+    for bit in range(bits):
+        for level in (0, 1):
+            witness = next((v for v in values if (v >> bit) & 1 != level), None)
+            if witness is None:
+                raise RuntimeError(f"{field}: no value has bit {bit} at {1 - level}")
+            forced = witness ^ (1 << bit)
+            differ = int(np.count_nonzero(outputs_for(witness) != outputs_for(forced)))
+            print(f"  {field} bit {bit} stuck at {level}: {witness} acts as {forced}, "
+                  f"{differ} outputs differ", flush=True)
+            if differ == 0:
+                raise RuntimeError(f"{field}: bit {bit} stuck at {level} does not reach the output")
+
+
+def sweep(stem, field, values, bits, lanes, writes_for):
+    traces = {}
+
+    def outputs_for(value):
+        if value not in traces:
+            traces[value] = model.run(lanes, model.Registers().apply(writes_for(value)))
+        return traces[value].outputs()
+
+    for value in values:
+        traces[value] = save_case(f"{stem}_{value}", lanes, writes_for(value), lanes_name=stem)[0]
+    check_stuck_bits(field, values, bits, outputs_for)
+
+
+# Give three ranges over-range samples at different times, so that their clip
+# counts differ and each clip_shift value gives its own weights. Counts of 2
+# and 3 saturate the clip factor at clip_shift 7 only.
+CLIP_SHIFTS = tuple(range(8))
+
+
+def clip_shift():
+    rng = np.random.default_rng(106)
+    lanes = lanes_for(rng, 1536, overloads=((3, 300, 1), (2, 800, 3), (1, 1300, 2)))
+    sweep("clip_shift", "clip_shift", CLIP_SHIFTS, 3, lanes,
+          lambda value: user_writes(clip_shift=value))
+
+
+# Every bit of REF_DELAY is 0 in one value and 1 in another.
+REF_DELAYS = (0, 1, 3, 4, 7, 8, 16, 31)
+
+
+def ref_delay():
+    rng = np.random.default_rng(107)
+    lanes = lanes_for(rng, 1536)
+    sweep("ref_delay", "REF_DELAY", REF_DELAYS, 5, lanes,
+          lambda value: user_writes(ref_delay=value))
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     print(f"writing cases to {CASES} with TAPS {TAPS}, LMS_DELAY {LMS_DELAY}", flush=True)
@@ -320,6 +377,8 @@ def main():
     for reference in range(RANGES):
         lms_ref(reference)
     lane_off()
+    clip_shift()
+    ref_delay()
     size = sum(path.stat().st_size for path in CASES.glob("*.hex"))
     print(f"total size {size / 1e6:.2f} MB", flush=True)
     return 0

@@ -589,19 +589,22 @@ module pecten_grc_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case(input string name);
+  // A sweep names the lanes that its cases share.
+  task automatic load_case(input string name, input string lanes = "");
     string stem;
+    string lanes_file;
     stem = {"tests/cases/", name};
+    lanes_file = {"tests/cases/", lanes == "" ? name : lanes, ".lanes.hex"};
     case_name = name;
     foreach (case_meta[i])
       case_meta[i] = 32'd0;
-    if (!file_present({stem, ".meta.hex"}) || !file_present({stem, ".lanes.hex"}) || !file_present({stem, ".cfg.hex"})
+    if (!file_present({stem, ".meta.hex"}) || !file_present(lanes_file) || !file_present({stem, ".cfg.hex"})
         || !file_present({stem, ".out.hex"}) || !file_present({stem, ".coef.hex"})) begin
       fail($sformatf("case %s is missing files under tests/cases", name));
       return;
     end
     $readmemh({stem, ".meta.hex"}, case_meta);
-    $readmemh({stem, ".lanes.hex"}, case_lanes);
+    $readmemh(lanes_file, case_lanes);
     $readmemh({stem, ".cfg.hex"}, case_config);
     $readmemh({stem, ".out.hex"}, case_out);
     $readmemh({stem, ".coef.hex"}, case_coef);
@@ -619,8 +622,8 @@ module pecten_grc_tb;
   endtask
 
   // Restart the core on the case's sample 0. The preamble covers the samples lost in the reset.
-  task automatic start_case(input string name);
-    load_case(name);
+  task automatic start_case(input string name, input string lanes = "");
+    load_case(name, lanes);
     @(posedge core_clk);
     #1;
     core_rst_n = 1'b0;
@@ -705,10 +708,10 @@ module pecten_grc_tb;
       fail($sformatf("case %s: %0d final coefficients differ from the model", case_name, mismatches));
   endtask
 
-  task automatic run_case(input string name, input bit read_while_adapting = 1'b0);
+  task automatic run_case(input string name, input bit read_while_adapting = 1'b0, input string lanes = "");
     int compared;
     lane_source = LANES_ZERO;
-    start_case(name);
+    start_case(name, lanes);
     apply_config();
     if (read_while_adapting)
       read_coefficients_while_adapting();
@@ -1576,6 +1579,13 @@ module pecten_grc_tb;
   task automatic test_cases(input string names [4], input int count, input bit read_while_adapting = 1'b0);
     for (int i = 0; i < count; i++)
       run_case(names[i], read_while_adapting);
+  endtask
+
+  // Run one case for each value of a register field. The cases share their lanes and differ only in the field.
+  task automatic test_sweep(input string stem, input int values [$]);
+    $display("sweep %s: %0d values", stem, values.size());
+    foreach (values[i])
+      run_case($sformatf("%s_%0d", stem, values[i]), 1'b0, stem);
   endtask
 
   // test registers
@@ -2512,6 +2522,7 @@ module pecten_grc_tb;
         check_out_count();
         run_case("clip_burst");
         test_clip_timing();
+        test_sweep("clip_shift", '{0, 1, 2, 3, 4, 5, 6, 7});
       end
       "clip_ref": begin
         names = '{"clip_burst_ref", "", "", ""};
@@ -2520,6 +2531,7 @@ module pecten_grc_tb;
       "lms": begin
         names = '{"lms_ref0", "lms_ref1", "lms_ref2", "lms_ref3"};
         test_cases(names, 4, 1'b1);
+        test_sweep("ref_delay", '{0, 1, 3, 4, 7, 8, 16, 31});
       end
       "registers": test_registers();
       "slip": test_slip();
