@@ -98,7 +98,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The specification now states the unshared insertion as the binding figure (Budgets, Clock insertion and skew).
      - Flat clock figures at both corners (``make pecten_grc-clocks``), which report insertion and skew with the sign-off derates.
    * - DR18
-     - The outline window of 2.45:1 to 2.55:1 leaves little room for a change of the partition's size. At 53% start utilization, 11 more rows (about 6% more cells) reach 2.45:1, and a change of width moves the die by a whole strap pitch per partition.
+     - The outline window of 2.45:1 to 2.55:1 leaves little room for a change of the partition's size. At 53% start utilization, 11 more rows (about 6% more cells) reach 2.45:1, and a change of width moves the die by a whole strap pitch per partition. (With the strip of 74 rows that the build needed, 8 rows reach 2.45:1, and the die area goal leaves none.)
      - medium
      - ``TAPS`` stays 12. The specification gives the range of cell area that the outline holds, and a change of ``TAPS`` must choose the width and the strap pitch together (Floorplan, Partition outline).
      - ``scripts/check_floorplan.py`` in CI on the placed partition and in ``make signoff`` on both levels.

@@ -483,7 +483,7 @@ The start utilization is the area of the standard cells (scan flops and ties inc
 
 The width and the TopMetal1 strap pitch are chosen together, because the top's straps must land on the partitions' straps, which are their supply pins. The partition pitch at the top must therefore be a whole number of strap pitches. With 13 strap pitches of 78.72 um the pitch is 1,023.36 um (2,132 sites), and a width of 980.16 um leaves a channel of 43.2 um. The height follows from the core area, rounded to whole rows. The die outline below shows that this gives the block its 2.5:1 outline.
 
-The outline holds the partition within a narrow range of size. At 53% start utilization, 11 more rows (about 6% more cells) bring the die to 2.45:1 and 5 fewer rows bring it to 2.55:1, and the width can only change by a whole strap pitch, which moves the die by 315 um. A change of ``TAPS`` therefore needs a new width and strap pitch, chosen together as above.
+The outline holds the partition within a narrow range of size. With the top strip of 74 rows, 8 more partition rows (about 2% more cells) bring the die to 2.45:1 and 8 fewer bring it to 2.55:1, and the die's area of 6.70 mm2 already meets its goal of 6.7 mm2 with no row to spare. The width can only change by a whole strap pitch, which moves the die by 315 um. A change of ``TAPS`` therefore needs a new width and strap pitch, chosen together as above.
 
 .. list-table::
    :header-rows: 1
@@ -514,14 +514,14 @@ Pins are placed on Metal4. The 16 lane pins sit on the south edge at a pitch of 
 Partition power grid
 ~~~~~~~~~~~~~~~~~~~~
 
-Metal1 rails join TopMetal1 straps (2.2 um wide, pitch 78.72 um, offset 13.6 um from the core edge, north-south) by via stacks. Each pitch holds a ``VDD`` strap and a ``VSS`` strap 39.36 um apart, 13 of ``VDD`` and 12 of ``VSS`` in all. The TopMetal1 straps are the partition's supply pins. Metal5 straps (2.2 um, pitch 37.8 um, east-west) run over each SRAM, land on its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and join the TopMetal1 straps. ``VDDARRAY!`` joins ``VDD``.
+Metal1 rails join TopMetal1 straps (2.2 um wide, pitch 78.72 um, offset 13.6 um from the core edge, north-south) by via stacks. Each pitch holds a ``VSS`` strap and, 39.36 um east of it, a ``VDD`` strap, 13 of ``VSS`` and 12 of ``VDD`` in all. The TopMetal1 straps are the partition's supply pins. Metal5 straps (2.2 um, pitch 37.8 um, east-west) run over each SRAM, land on its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and join the TopMetal1 straps. ``VDDARRAY!`` joins ``VDD``.
 
 Note that Metal5 straps across the whole core, as the plan has them, left the rails east of the SRAM strip unconnected (PDN-0179), so Metal5 is used over the macros only. The sign-off run of each partition database measures the static drop of this grid, fed on every TopMetal1 strap. Run R8 read 0.14% (1.7 mV).
 
 Die outline
 ~~~~~~~~~~~
 
-The four partitions stand in lane order on a pitch of 1,023.36 um along the south edge, above a band of 18.9 um (five rows) for the lane port buffers. The top strip above them holds the shared logic. Run R9 placed 0.63 mm2 of the top's cells, 58% of its strip, and routed. The strip keeps that utilization on the wider die with 71 rows (268.38 um, 1,087,000 um2), which the placement density of 0.68 still exceeds. The requirements ask for a rectangle of about 2.5:1, and ``scripts/check_floorplan.py`` holds the outline to 2.45:1 to 2.55:1.
+The four partitions stand in lane order on a pitch of 1,023.36 um along the south edge, above a band of 18.9 um (five rows) for the lane port buffers. The top strip above them holds the shared logic. Run R9 placed 0.63 mm2 of the top's cells, 58% of its strip, and routed. On this outline global placement spilled the shared logic into the channels and the south band at R9's placement density of 0.68, even with a strip of R9's area (71 rows, 463 cells). It spilled 75 cells at a density of 0.75 with 71 rows and none with 74 rows (run R11). The strip is therefore 74 rows (279.72 um, 1,133,000 um2, 56% used at placement) at a density of 0.75. The requirements ask for a rectangle of about 2.5:1, and ``scripts/check_floorplan.py`` holds the outline to 2.45:1 to 2.55:1.
 
 .. list-table::
    :header-rows: 1
@@ -529,17 +529,17 @@ The four partitions stand in lane order on a pitch of 1,023.36 um along the sout
    * - item
      - value
    * - die
-     - 4,090.56 x 1,625.40 um (2.52:1), 6.65 mm2
+     - 4,090.56 x 1,636.74 um (2.50:1), 6.70 mm2
    * - core
-     - 20.16 to 4,070.40 um by 7.56 to 1,617.84 um
+     - 20.16 to 4,070.40 um by 7.56 to 1,629.18 um
    * - partition k origin
      - (20.16 + 1,023.36 k, 26.46) um
    * - channels between partitions
      - 43.2 um
    * - top strip
-     - 1,349.46 to 1,617.84 um
+     - 1,349.46 to 1,629.18 um
    * - area left to the top's cells
-     - 1,335,000 um2 in the strip, the band and the channels
+     - 1,381,000 um2 in the strip, the band and the channels
    * - TopMetal1 straps
      - pitch 78.72 um, offset 18.4 um from the core edge, so they lie on every partition's straps
    * - signal routing

@@ -32,11 +32,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/pecten_grc/pdn_bridge.tcl
 export RTLMP_ARGS = -halo_width 4 -halo_height 4 -target_util 0.9
 
 # Placement
-# The target density must stay above the strip's own utilization, 0.63 with the placer's inflation. A lower one
-# spills the shared logic into the channels and the south band, which put divider cells 1.6 mm from their stage.
+# The target density must stay well above the strip's own utilization. A lower one spills the shared logic into the
+# channels and the south band, which put divider cells up to 2 mm from their stage. On the 2.5:1 outline 0.68 spilled
+# 463 cells (placed setup -1.43 ns), and a strip three rows taller still spilled 268. At 0.75 none spills.
 # Hard blockages in the channels did not help: global placement still left cells there, and the legalizer
 # could not move them out.
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY = 0.75
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pecten_grc/strip.tcl
 # Repair buffers that land over a partition must reach the strip, which is further than the legalizer's default reach.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
