@@ -87,9 +87,9 @@ def collect(handoff, level, results, build):
     handoff.add("abstract", level, views / f"{level}.lef", f"{level}.lef", rf"^MACRO {level}\s*$")
     for corner in ["slow", "typ", "fast"]:
         handoff.add("timing", level, views / f"{level}_{corner}.lib", f"{level}_{corner}.lib", rf'^\s*cell\s*\(\s*"?{level}"?\s*\)')
-    handoff.add("netlist", level, results / "6_final.v", f"{level}.v", rf"^module {level}\b")
-
-    # Take the parasitics that sign-off extracted at its slow and fast corners
+    # Take the netlist and the parasitics that sign-off wrote from the final database
+    # The flow's own netlist leaves out the antenna diodes, which the extraction names, so the two would not annotate.
+    handoff.add("netlist", level, build / "signoff" / level / "layout" / "final.v", f"{level}.v", rf"^module {level}\b")
     parasitics = build / "signoff" / level / "parasitics"
     for corner in ["slow", "fast"]:
         found = sorted(parasitics.glob(f"{corner}_*.spef"))
