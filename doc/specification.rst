@@ -443,33 +443,65 @@ The top strip is 4.05 mm long, and a wire across it costs several nanoseconds at
 Size
 ----
 
-The equalizer's ``TAPS`` sets the partition's size. The first synthesis of each level (flat Yosys with read_slang and ``ABC_AREA`` = 1, cells counted without ABC buffers) gave the following counts. The equalizer's eight multipliers are most of the partition, so ``TAPS`` was set to 12, the accepted value nearest 17,000 cells.
+The equalizer's ``TAPS`` sets the partition's size. The first synthesis of each level (run R1, flat Yosys with read_slang and ``ABC_AREA`` = 1) counted the cells without the buffers that ABC inserts, because the floorplan removes them. The equalizer's eight multipliers are most of the partition, so ``TAPS`` was set to 12, the accepted value nearest the estimate of 17,000 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - ``TAPS``
-     - cells
+     - cells without ABC buffers
      - flops
-     - plan
    * - ``grc_range``
      - 16
      - 30,886
      - 2,575
-     - 17,000
    * - ``grc_range``
      - 12
      - 25,050
      - 2,254
-     - 17,000
    * - ``pecten_grc`` (own logic)
      - 12
      - 23,479
      - 4,076
-     - 14,000
 
-Both levels stay larger than the plan. The size limits of the specification (34,000 cells for the partition and 28,000 for the top, 1.5 times allowed) are met. The block holds about 124,000 placed cells, of which about 48,500 are unique.
+Sign-off counts the synthesized netlist in two ways. ``synth_cells`` counts every standard cell. ``logic_cells`` leaves out buffers, delay cells and tie cells, and it is held to the planned size, which synthesis may exceed by half. For the partition these are 31,592 and 24,748 cells, and the difference is 6,818 ABC buffers, 24 delay cells and 2 tie cells. The R1 figure of 25,050 subtracts the ABC buffers only, on the netlist of commit 9bb5bb6. The same count on the netlist of R10 gives 24,774. The table gives the size of each level and of the block as synthesized now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - planned
+     - ``logic_cells``
+     - ``synth_cells``
+     - run
+   * - ``grc_range``
+     - 17,000
+     - 34,000
+     - 24,748
+     - 31,592
+     - R10, 8bd4df8
+   * - ``pecten_grc`` (own logic)
+     - 14,000
+     - 28,000
+     - 26,785
+     - 28,174
+     - R11, 35a0044
+   * - block (four partitions and the top)
+     - 82,000
+     - 164,000
+     - 125,777
+     - 154,542
+     - R10 and R11
+   * - unique (one partition and the top)
+     - 31,000
+     - 62,000
+     - 51,533
+     - 59,766
+     - R10 and R11
+
+Both levels are larger than the estimate and within the planned size. Placement adds repair buffers and the clock trees. The sign-off of R8 counted 31,098 placed cells in the partition and that of R9 39,936 in the top, about 164,000 in the block.
 
 Floorplan
 ---------
