@@ -204,28 +204,44 @@ $(eval $(call stage,pecten_grc,finish,route,flow/common/corner_spef.py,\
 
 # Routed ECO
 # Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route every net again.
-TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
+TOP_ECO_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
 TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 $(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),\
-	mkdir -p $(TOP_FINAL_RESULTS) && \
+	mkdir -p $(TOP_ECO_RESULTS) && \
 	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 	ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(TOP_RESULTS)/6_final.spef \
 	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	REPORT_DIR=$(BUILD)/pecten_grc/eco OUT_ODB=$(TOP_FINAL_RESULTS)/6_1_fill.odb \
+	REPORT_DIR=$(BUILD)/pecten_grc/eco OUT_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco.tcl && \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+	$(top_backend) FLOW_VARIANT=eco do-6_report do-gds && \
+	$(PYTHON) flow/common/corner_spef.py $(TOP_ECO_RESULTS)/6_final.spef))
+
+# Second round of the routed ECO, on the extraction of the first
+# Repair cannot see the wire of the nets that it creates, since they are not in the extraction that it reads, so the
+# first round's buffers can route slower than it counted. The second round repairs against their extracted wires.
+TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco2
+$(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),\
+	mkdir -p $(TOP_FINAL_RESULTS) && \
+	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	ODB=$(TOP_ECO_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	REPORT_DIR=$(BUILD)/pecten_grc/eco2 OUT_ODB=$(TOP_FINAL_RESULTS)/6_1_fill.odb \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco.tcl && \
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_1_fill.sdc && \
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
-	$(top_backend) FLOW_VARIANT=eco do-6_report do-gds && \
+	$(top_backend) FLOW_VARIANT=eco2 do-6_report do-gds && \
 	$(PYTHON) flow/common/corner_spef.py $(TOP_FINAL_RESULTS)/6_final.spef))
 
 # Time the routed top on the latest partition views, in functional mode as in sign-off
-$(eval $(call stage,pecten_grc,timing,eco,$(TOP_ROUTED) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,timing,eco2,$(TOP_ROUTED) $(TOP_VIEWS),\
 	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
 	SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 # Hand-off views of the top, one corner a session
-$(eval $(call stage,pecten_grc,views,eco,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,views,eco2,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
 	for corner in slow typ fast; do \
 	  LEVEL=pecten_grc CORNER=$$$$corner PARTITION_VIEWS=$(RANGE_VIEWS_DIR) \
 	  ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
@@ -233,7 +249,7 @@ $(eval $(call stage,pecten_grc,views,eco,flow/common/write_views.tcl constraints
 	done))
 
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
-$(eval $(call stage,pecten_grc,clocks,eco,$(TOP_CLOCKS) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,clocks,eco2,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \

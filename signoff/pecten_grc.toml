@@ -1,9 +1,9 @@
 include = "signoff/pecten_grc.limits.toml"
 design = "design.json"
 
-# The final layout is the routed ECO. Set eco = "base" to judge the layout before it.
+# The final layout is the second round of the routed ECO. Set eco = "base" or "eco" to judge an earlier layout.
 [vars]
-eco = "eco"
+eco = "eco2"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

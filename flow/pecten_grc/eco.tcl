@@ -20,11 +20,6 @@ read_db $::env(ODB)
 source [file join [file dirname [file normalize [info script]]] .. common set_rc.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-
-# Estimate every net before the extraction is read
-# Repair then estimates each net that it creates or changes. Without the estimate those nets had no wire at all, and
-# the ECO read +0.053 ns of setup on a layout that routed to -0.941 ns.
-estimate_parasitics -placement
 foreach corner {slow fast} {
     puts "Reading [corner_spef $::env(SPEF) $corner]"
     read_spef -corner $corner [corner_spef $::env(SPEF) $corner]
