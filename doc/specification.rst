@@ -751,6 +751,71 @@ In the flow SDC, ``test_mode`` is free, so the reset bypass makes ``core_rst_n``
 
 At the top, ``scan_en`` and ``test_mode`` reach the partitions' ``adc_clk`` checks through their views. The flow SDC bounds them to one lane period with a hold false path. Sign-off holds both by case analysis, where that exception is not read.
 
+Verification
+------------
+
+The top testbench checks every output against the reference model or against the rule that its run tests, and ends each run with ``BENCH PASS``. Sign-off runs it on the RTL and on the netlists of both levels, measures its coverage and draws mutants from the RTL. A mutant that no run catches gets a better test, unless it changes no output. The run with the four lane clocks at independent phases and drifting is recorded in run R13.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Four mutants of the draw at commit 8b900a5 survive every run. None of them changes an output under the port rules of this document, and ``scripts/mutant_equivalence.py`` proves this for each of them. Sign-off numbers a mutant by its place in the draw, and that place can move when the RTL changes, so the table names each mutant by its file, the line that it changes and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 40 16
+
+   * - line
+     - change
+     - why no output changes
+     - draw
+   * - ``bus_timer <= bus_timer + 4'd1`` in ``grc_regs``
+     - bit 3 of the sum inverted
+     - The count runs 0, 9, 2, 11, 4, 13, 6, 15, 8, 1, 10, so it reaches the time-out after the same 10 cycles. Every bus access starts it from 0.
+     - ``pecten_grc`` 107
+   * - ``input_valid <= sample_valid`` in ``grc_equalizer``
+     - the value kept out of reset inverted, so the flag also inverts in every cycle without a load
+     - The history takes the flag two cycles after the load, after two inversions. This holds while ``stream_tick`` comes at most every second cycle and ``scan_en`` and ``test_mode`` are low.
+     - ``pecten_grc`` 26, in ``u_range3``
+   * - ``core_request_index <= held_index`` in ``grc_ring_cdc``
+     - load condition inverted
+     - The index loads in every cycle but the one that starts a request, so it takes the held index one cycle early. The ring side changes the held request only when it raises a request, which the core sees two or three cycles later, so the early copy is the same. ``grc_regs`` reads the index only with ``request_valid``. This holds while a ``ring_clk`` period lasts at least four core cycles. With edges one core cycle apart, the copies differ.
+     - ``pecten_grc`` 102
+   * - ``strobe <= '0`` in the reset of ``grc_lookahead``
+     - reset removed
+     - The registered tick is low in every reset cycle after the first, so a reset of 6 cycles shifts the strobes out. The top holds ``core_rst_n`` low for at least 8 cycles.
+     - ``grc_range`` 20
+
+With the partition's own minimum reset of 4 or 5 cycles, the last mutant can leave one strobe after the reset. It then loads one zero word into the equalizer's history, which is all zeros after a reset, and the outputs stay the same. An induction over 24 cycles for that case was stopped unfinished after 83 minutes, so the mutant is shown equivalent under the top's reset only.
+
+Each proof compares a changed copy of the RTL with the original in Yosys. Clock gates become enables, and the SRAM wrapper and the lane capture are cut out, so that their pins are compared and their outputs are inputs shared by both sides. Every signal that has the same name on both sides is compared, except those that the mutant changes without reaching an output. The ports are always compared. The port rules above are assumptions in the harnesses of ``tests/cases/mutants``. Induction shows that the compared signals stay equal once they have been equal for k cycles, and a bounded check in ABC covers the first k + 1 cycles from the zero state. The crossing mutant has two clocks and is proved from the zero state by PDR in ABC instead. An unfinished proof or a time-out fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - scope
+     - proof
+     - time, one thread
+   * - ``bus_timer``
+     - ``grc_regs``
+     - induction over 20 cycles, 21 bounded
+     - 6 s
+   * - ``input_valid``
+     - ``grc_range`` with the stream and test pin rules
+     - induction over 12 cycles, 13 bounded
+     - 229 s
+   * - ``core_request_index``
+     - ``grc_ring_cdc`` with ``grc_regs``, two clocks
+     - PDR
+     - 142 s
+   * - ``strobe``
+     - ``grc_range`` with a reset of 6 cycles
+     - induction over 10 cycles, 11 bounded
+     - 166 s
+
+Run ``python3 scripts/mutant_equivalence.py`` to repeat the proofs. Each mutation in ``tests/cases/mutants/not_equivalent.toml`` changes an output, and the script reports each of them as not proven.
+
 RTL freeze
 ----------
 
