@@ -1296,6 +1296,8 @@ module pecten_grc_tb;
     int lane;
     int phase;
     int distance;
+    int compared_of_lane [4];
+    int breaks_of_lane [4];
     logic [31:0] value;
 
     lane_source = LANES_RAMP;
@@ -1318,8 +1320,11 @@ module pecten_grc_tb;
     wait_outputs(TAPS + 4000);
 
     // check every visible sequence
-    foreach (phase_known[k])
+    foreach (phase_known[k]) begin
       phase_known[k] = 1'b0;
+      compared_of_lane[k] = 0;
+      breaks_of_lane[k] = 0;
+    end
     visit = 0;
     for (int i = TAPS; i < out_count && i < MAX_OUTPUTS; i++) begin
       if (out_history[i][7:0] != 8'd0 || out_history[i][23:22] == 2'b01 || out_history[i][23:22] == 2'b10) begin
@@ -1342,16 +1347,21 @@ module pecten_grc_tb;
             if (distance > 64 && distance < 16384 - 64)
               fail($sformatf("output %0d (%06h) after fallback_range %0d is not a sample of lane %0d", i, out_history[i], lane, lane));
           end else if (phase != phase_of_lane[lane]) begin
+            breaks_of_lane[lane]++;
             fail($sformatf("lane %0d lost or repeated %0d samples between visits (output %0d)", lane, ((phase - phase_of_lane[lane] + 8192) & 16383) - 8192, i));
           end
           if (i > visit_end[visit] + 64)
             fail($sformatf("fallback_range %0d took effect at output %0d, written by %0d", lane, i, visit_end[visit]));
         end else begin
+          breaks_of_lane[lane]++;
           fail($sformatf("lane %0d lost or repeated %0d samples at output %0d", lane, ((phase - phase_of_lane[lane] + 8192) & 16383) - 8192, i));
           break;
         end
       end
+      compared_of_lane[lane]++;
     end
+    for (int k = 0; k < 4; k++)
+      $display("lane %0d: %0d samples compared, %0d breaks in the sequence", k, compared_of_lane[k], breaks_of_lane[k]);
     if (visit != 7)
       fail($sformatf("only %0d of 8 fallback visits seen", visit + 1));
     for (int k = 1; k < 4; k++)
