@@ -325,6 +325,11 @@ check-model:
 four-state:
 	bash tests/four_state/run.sh
 
+# Prove the surviving mutants equivalent at the ports of their modules (about 8 minutes on one thread)
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	$(PYTHON) scripts/mutant_equivalence.py
+
 bench-signoff:
 	signoff run signoff/grc_range.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/grc_range
 	signoff run signoff/pecten_grc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/pecten_grc
