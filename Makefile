@@ -20,10 +20,11 @@ flow: grc_range-report pecten_grc-report
 
 # Stage bookkeeping
 # A stage's hash file is rewritten only when the content of its inputs changes, and its done marker follows the hash.
-# The checkout is laid anew each session while build/ survives, so dates alone would rerun every stage.
+# The checkout is laid anew each session while build/ survives, so dates alone would rerun every stage. Paths are
+# hashed relative to the checkout, so that a checkout in another folder finds its stages current.
 define hash_inputs
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+@cd $(CURDIR) && sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^)) | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -144,8 +145,8 @@ $(TOP_INTERFACE): FORCE | $(if $(wildcard $(RANGE_VIEWS_DIR)/grc_range.lef),,$(c
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): partition interface changed"; fi
 
 $(TOP_VIEWS): FORCE | $(TOP_INTERFACE)
-	@sha256sum $(RANGE_VIEWS_DIR)/grc_range.lef $(RANGE_VIEWS_DIR)/grc_range_*.lib \
-		$(RANGE_ECO_RESULTS)/6_final.gds | sha256sum > $@.new
+	@cd $(CURDIR) && views=$(patsubst $(CURDIR)/%,%,$(RANGE_VIEWS_DIR)) && sha256sum $$views/grc_range.lef $$views/grc_range_*.lib \
+		$(patsubst $(CURDIR)/%,%,$(RANGE_ECO_RESULTS))/6_final.gds | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): partition views changed"; fi
 
 TOP_SYNTH := $(call design_files,design.json) design.json \
