@@ -1,46 +1,224 @@
 PECTEN-GRC integration notes
 ============================
 
-PECTEN-GRC is delivered as one hard block, ``pecten_grc``, with its four ``grc_range`` partitions inside. You place it beside the channelizer with the converter lanes on its south edge and the output, ring, reset, clock and scan pins on its north edge. The pin order of both levels is generated from the placed databases into ``doc/pin_order_pecten_grc.rst`` and ``doc/pin_order_grc_range.rst`` by ``make pin-order``.
+PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The views and figures in these notes come from run R12, built from commit f276a6d (the partition from 8bd4df8). The block is not signed off: run R12 leaves a setup miss of 0.035 ns, one capacitance miss and a core skew of 0.725 ns, listed in the README.
 
-Deliverables
-------------
+Outline and pins
+----------------
 
-``make handoff`` builds and collects the hand-off views of both levels under ``build/handoff/``. The top's LEF abstract and its Liberty views (slow, typical and fast) are written from the final routed database, one corner a session, as the partition's are. Note that the top's Liberty views count the clock ports' driving cell into their arcs, because the top's constraints set it in every session.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 4,090.56 x 1,636.74 um (2.50:1)
+   * - core
+     - 20.16 to 4,070.40 um by 7.56 to 1,629.18 um
+   * - partitions
+     - 980.16 x 1,323.00 um, placed R0 with partition k at (20.16 + 1,023.36 k, 26.46) um
+   * - channels between partitions
+     - 43.2 um
+   * - lane port buffers
+     - south band, 7.56 to 26.46 um
+   * - shared logic
+     - north strip, 1,349.46 to 1,629.18 um
+   * - routing
+     - Metal1 to TopMetal1, with TopMetal2 left free for the chip
+
+The signal pins are on Metal4. The converter lanes are on the south edge at a pitch of 2.4 um, and the other pins are on the north edge at a pitch of 4.8 um. The position of each pin is listed in the documents Pin order of pecten_grc and Pin order of grc_range, which ``make pin-order`` writes from the final databases. Pin orders written for an earlier outline do not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+   * - ``adc_clk<k>``, ``adc_data<k>[13:0]``, ``adc_ovr<k>``
+     - south
+     - Below partition k, with ``adc_clk<k>`` at x = 855.36 + 1,023.36 k um between ``adc_data<k>[7]`` and ``adc_data<k>[6]``
+   * - ``scan_in[5k+4:5k]``, ``scan_out[5k+4:5k]``
+     - north
+     - Above the west end of partition k
+   * - ``ring_*``, ``scan_en``, ``test_mode``, ``scan_in[23:20]``, ``scan_out[23:20]``
+     - north
+     - West end, east of the scan pins of partition 0
+   * - ``core_rst_n``, ``out_data[23:0]``, ``out_valid``, ``core_clk``
+     - north
+     - Centre, with ``core_clk`` at x = 2,045.28 um
+
+Clocks and port budgets
+-----------------------
+
+``core_clk`` reaches the flops and SRAMs of both levels through the block's clock tree, and its insertion is limited to 4.6 ns at the slow corner. The port budgets count from the mean arrival of ``core_clk`` at the block's registers, which is given below as a delay from the block's ``core_clk`` pin. Balance the channelizer and the converter control logic to that arrival. The ``ring_clk`` budgets count from the mean arrival of ``ring_clk`` in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, ns
+     - output delay, ns
+   * - ``out_data``, ``out_valid``
+     - ``core_clk``
+     -
+     - 3.7
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 3.3
+     -
+   * - ``ring_in_*``, ``ring_rst_n``
+     - ``ring_clk``
+     - 20.0
+     -
+   * - ``ring_out_*``
+     - ``ring_clk``
+     -
+     - 20.0
+
+The minimum delay of each budget is 0 ns from the same arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run R12)
+     - limit
+     - slow, ns
+     - fast, ns
+   * - ``core_clk`` insertion to the latest flop or SRAM, both levels flat
+     - 4.6 ns at slow
+     - 2.718
+     - 1.221
+   * - ``core_clk`` mean arrival at the block's registers
+     -
+     - 2.343
+     - 1.029
+   * - ``ring_clk`` mean arrival at the ring node's registers
+     -
+     - 0.520
+     - 0.225
+   * - lane capture setup slack against the window, worst lane
+     - 0
+     - 1.078
+     - 1.125
+   * - lane capture hold slack against the window, worst lane
+     - 0
+     - 1.280
+     - 1.419
+
+The slow corner is 1.08 V and 125 C with maximum RC, and the fast corner 1.32 V and -40 C with minimum RC, both with 5% OCV.
+
+Converter lanes
+---------------
+
+Each converter forwards its 60 MHz clock with its lane. The clock is frequency-locked to ``core_clk`` with any phase, and the lane FIFO in each partition absorbs that phase and its slow drift. At the block pins, ``adc_data<k>`` and ``adc_ovr<k>`` must be valid from 1.6 ns before to 1.6 ns after the rising edge of ``adc_clk<k>``.
+
+The window is the whole budget between the converter and the block. Route the 16 signals of each lane (the clock, 14 data bits and the over-range bit) as a matched group, with equal lengths on the same layers, from the converter to the block pins. Inside the block, each lane clock reaches its 15 capture flops within 1.0 ns, and the data arrivals at those flops spread by at most 0.4 ns. The capture of each lane in all four copies is timed flat at both corners in the record Lane capture timing.
+
+Resets
+------
+
+Both resets are active low, synchronous to their clocks and registered at their pins. Either can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect when asserted alone
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - Streaming stops. Every partition and lane is reset, ``out_valid`` is low and ``out_data`` returns to 0. The top registers return to their reset values. The ring keeps forwarding bytes, and an access that reaches the core during the reset is answered 8'h02 and not performed.
+   * - ``ring_rst_n``
+     - 1 ``ring_clk`` cycle
+     - The ring node is emptied and the frames in it are lost. ``ring_out_valid`` stays low for 16 cycles, until bytes that arrived after the reset have passed through. A request that the core had already taken is completed but not answered. The core registers keep their values.
+
+After a core reset, an access whose request reaches the core within about three core cycles of the end of the reset can still be answered 8'h02, and later accesses are served normally. When streaming restarts, the lookahead must fill first, so the first ``out_valid`` is that of sample 2,048.
+
+Keep each ``adc_clk<k>`` running through a core reset. The lane reset is released on the second ``adc_clk<k>`` edge after the core reset ends, so a lane whose clock is stopped stays in reset.
+
+After a ring reset, a byte that arrives in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is discarded. Start the next frame in the cycle after that or later.
+
+Scan
+----
+
+The block has 24 scan chains of mux-D scan flops, and each chain is clocked by one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - logic
+     - flops, longest chain
+   * - 5k to 5k + 3
+     - ``core_clk``
+     - partition k
+     - 495
+   * - 5k + 4
+     - ``adc_clk<k>``
+     - lane k capture side
+     - 275
+   * - 20 to 22
+     - ``core_clk``
+     - shared logic
+     - 1,985
+   * - 23
+     - ``ring_clk``
+     - ring node
+     - 349
+
+Shift at 25 MHz on every clock with ``scan_en`` and ``test_mode`` high. Every scan port then has 16 ns of input and output delay against the mean arrival of its clock. Hold ``core_rst_n`` high through shift and across every change of ``test_mode``, because ``test_mode`` bypasses the lane reset synchronizers. The lane data pins may toggle during shift, since the capture flops load their scan input while ``scan_en`` is high. In functional use, hold ``scan_en`` and ``test_mode`` low.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps, 2.2 um wide, that run north-south across the die at a pitch of 78.72 um. The ``VSS`` straps are centred at x = 38.56 + 78.72 m um and the ``VDD`` straps 39.36 um east of them, at x = 77.92 + 78.72 m um. Over the partitions these straps are the partitions' supply pins. The block has no TopMetal2, so you can run the chip's TopMetal2 straps east-west across it and drop vias at their crossings with the TopMetal1 straps, over the partitions as well as over the strip and the channels.
+
+The static IR-drop limit of 3% per rail is shared out as 1.5% in the top and 1.5% in each partition, because the drops of the two levels add. Both figures assume chip TopMetal2 straps east-west at a pitch of 100 um from y = 50 um, with a feed point at each crossing. ``make feed-points`` writes these points into the ``[power]`` table of each level's sign-off configuration. The top is fed at the crossings in the strip and the channels, because a crossing over a partition lands on the partition's pins. Each partition is fed where the chip straps cross its straps, at the same rows in all four copies. If your straps have another pitch or offset, run ``make feed-points`` with ``CHIP_STRAPS`` set to match (for example ``CHIP_STRAPS="--pitch 120 --offset 60"``) and run sign-off again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (run R12)
+     - limit, %
+     - static drop, worst rail, %
+   * - ``pecten_grc``
+     - 1.5
+     - 0.09 (VDD), 0.12 (VSS)
+   * - ``grc_range``
+     - 1.5
+     - 0.128
+
+Views
+-----
+
+``make handoff`` writes the views of both levels and collects them in ``build/handoff/``. It fails and leaves the previous hand-off in place when a view is missing, or when a file has changed since the sign-off run that extracted the parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - files
    * - layout
-     - ``pecten_grc.gds``, ``grc_range.gds``
+     - ``pecten_grc.gds`` with the partitions and SRAMs merged in, ``grc_range.gds`` with its SRAMs merged in
    * - abstract
      - ``pecten_grc.lef``, ``grc_range.lef``
    * - timing models
      - ``pecten_grc_{slow,typ,fast}.lib``, ``grc_range_{slow,typ,fast}.lib``
-   * - final netlists
+   * - netlists
      - ``pecten_grc.v``, ``grc_range.v``
    * - parasitics
      - ``pecten_grc_{slow,fast}.spef``, ``grc_range_{slow,fast}.spef``
    * - constraints
-     - ``constraints/pecten_grc.func.sdc``, ``constraints/pecten_grc.shift.sdc`` and the partition's pair
+     - ``constraints/pecten_grc.func.sdc``, ``constraints/pecten_grc.shift.sdc``, ``constraints/grc_range.func.sdc``, ``constraints/grc_range.shift.sdc``
+   * - manifest
+     - ``manifest.txt``
 
-Clocks
-------
+The manifest records the commit (f276a6d), any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
 
-``core_clk`` enters at the centre of the north edge. The insertion from that pin to every flop and SRAM of both levels is at most 4.6 ns, and the channelizer and the converter control logic must be balanced to the same root. The output delay of 3.7 ns on ``out_data`` and ``out_valid`` and the input delay of 3.3 ns on ``core_rst_n`` are counted from the mean clock arrival at the block's port registers, which is the arrival that the balanced channelizer sees too.
+The Liberty views are written from the final routed databases in the functional mode, one corner a session, without a driving cell on the clock ports. Their arcs therefore start at the clock pins, and your own clock driver is timed by your flow. The typical view is at 1.20 V and 25 C. Time scan shift on the netlists and parasitics with the shift constraints, because the Liberty views cover the functional mode only.
 
-Each ``adc_clk<k>`` comes from converter k and is placed in the middle of its 15 data pins on the south edge. The block captures the lane with its data valid from 1.6 ns before to 1.6 ns after the clock's rising edge at the block pins. Route the lane's 16 signals as a matched group from the converter. ``ring_clk`` is asynchronous to every other clock.
+The parasitics are sign-off's extraction at the slow and fast corners. For a flat run, read the partition's file into each copy (``read_spef -path u_range<k>``).
 
-Resets and test
----------------
-
-``core_rst_n`` is synchronous to ``core_clk`` and must be low for at least 8 ``core_clk`` cycles. ``ring_rst_n`` is synchronous to ``ring_clk`` and must be low for at least 1 cycle. Either can be asserted alone, with the outcomes given in the specification, section Resets.
-
-The block has 24 scan chains with the mux-D flops of the kit, shifted at 25 MHz with ``scan_en`` and ``test_mode`` high. Chains 0 to 19 run through the partitions (partition k holds chains 5k to 5k + 4, and chain 5k + 4 is clocked by ``adc_clk<k>``), chains 20 to 22 through the top's ``core_clk`` logic and chain 23 through the ring node. Hold ``core_rst_n`` high through shift and across every change of ``test_mode``, because the lane reset synchronizers are bypassed in test mode.
-
-Power
------
-
-The block's supply pins are ``VDD`` and ``VSS`` on TopMetal1 straps that run north-south at a pitch of 75.6 um, offset 18.4 um from the core's west edge. TopMetal2 is left to the chip: run its straps east-west across the block and drop vias onto the TopMetal1 straps. The static IR-drop limit of 3% per rail is shared as 1.5% in the top and 1.5% in each partition, and the top's figure assumes feed points at the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps.
+The constraints define the budgets through ``at_mean_arrival`` from the sign-off command's ``/opt/signoff/sdc.tcl``, so read them in OpenSTA or OpenROAD where that command is installed. The functional constraints hold ``scan_en`` and ``test_mode`` low only when the environment variable ``SIGNOFF_MODE`` is set, as it is in sign-off. The partition's pair times the partition alone against its share of the budgets.

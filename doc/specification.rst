@@ -624,7 +624,7 @@ The top's tree is built by the flow's tree builder, which reads each partition's
 
 The tree stage's repair may not clone gates, so a clock gate is never copied onto a branch of its own. Flops that the tree builder leaves on trunk nets, more than 0.06 ns before the median arrival, move to a leaf buffer of their own tree that arrives near the median.
 
-One routed ECO finishes the top. It reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree.
+Two rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes every net again. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree. The second round is needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). The second round reads their extracted wire.
 
 Every stage of the flow sees the parasitics that sign-off extracts. Sign-off extracts with the flow's own rules and then scales capacitance by 1.12 at the slow corner (maximum RC) and 0.88 at the fast corner (minimum RC). The flow's estimates before routing are scaled by the same factors for each corner, and each routed database gets the two corner extractions in the same way, so the flow's routed timing is sign-off's timing.
 

@@ -116,3 +116,36 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - 0 router, 0 KLayout markers
      - 5 electrical misses
      - ``r09_top_second_pass.rst``
+   * - R10
+     - 8bd4df8 (trial passes from b79b20b)
+     - ``grc_range``
+     - 2.5:1 outline, routed with ECO, timing checks of sign-off only
+     - +0.654
+     - 0
+     - +0.047
+     - 0
+     - not run
+     - die 980.16 x 1,323.00 um
+     - ``r10_partition_outline.rst``
+   * - R11
+     - feb31e7 to 35a0044
+     - ``pecten_grc``
+     - trial passes to the routed ECO, stopped on the strip spill
+     - -1.018
+     - -
+     - +0.050
+     - 0
+     - not run
+     - 463 cells spilled at density 0.68
+     - ``r11_top_outline.rst``
+   * - R12
+     - 8bd4df8 (partition), f276a6d (top)
+     - both
+     - empty build folder, GDS, sign-off with --record (partition PASS; top FAIL: slack, electrical; DRC running at landing)
+     - +0.588 / -0.035
+     - 0 / -0.039
+     - +0.031 / +0.049
+     - 0
+     - partition 0 markers; top not finished
+     - die 4,090.56 x 1,636.74 um (2.50:1)
+     - ``r12_signoff.rst``

@@ -4,51 +4,52 @@ PECTEN-GRC is the four-range diversity combiner of a radio-telescope digitizer, 
 
 ![Routed pecten_grc](runs/layout.png)
 
-The picture is the routed top of run R9 after its second ECO: the four partitions (drawn from their abstract) in a row on the south edge, the shared logic in the strip along the north edge, and plain channels of 40 um between the partitions. The routed partition alone is in `runs/layout_grc_range.png`.
+The picture is the final top of run R12 drawn from its merged GDS (`scripts/layout_png.py`): the four partitions in a row on the south edge with their two SRAMs each (blue) and their placed cells, plain channels of 43.2 um between them, and the shared logic in the strip along the north edge. The partition alone is in `runs/layout_grc_range.png`.
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The partition `grc_range` is routed to GDS and passes every check of `signoff run signoff/grc_range.toml` (run R8, after the review fixes); its figures are recorded in `runs/signoff.csv`. The top `pecten_grc` is routed to GDS with two routed ECOs (run R9) and is not signed off. Its last sign-off run misses setup by 0.513 ns at the slow corner on 20 endpoints of one configuration register's fan-out, hold by 0.002 ns at one scan data pin at the fast corner, and has 2 slew, 3 capacitance and 3 fanout misses. Its DRC, LVS, equivalence, gate-level simulation and IR-drop checks pass. The clock figures that the project's own scripts measure are all within their limits at the top, flat across both levels. The block as a whole is therefore not signed off. Open items stand in `signoff/pending` with their figures, and `runs/` keeps a record of each run that decided something.
+The block is not signed off. The partition `grc_range` passes every check of `signoff run signoff/grc_range.toml` on its final database (run R12, SIGNOFF PASS with `--record`, setup +0.588 ns, hold +0.031 ns). The top `pecten_grc` misses two of them on its final database (run R12): setup by 0.035 ns at the slow corner on 2 endpoints of the blend, and the capacitance limit on one net by 9.6 fF. Its other checks that had reported by the time this was written pass, LVS, equivalence, gate-level simulation, IR drop and mutants included. Its DRC decks and the recorded figures were still running. The project's own scripts pass on the final databases, except the core skew: 0.725 ns at slow across both levels against 0.7 ns, with the partition's own 0.308 ns against its 0.25 ns share. Open items stand in `signoff/pending` with their figures.
 
-RTL freeze is declared in the specification (section RTL freeze) as of commit 62f960a. Commit 0cf040e changed the RTL after the freeze for two cases of a second review of the plan (the holding window after a slip and the new `BLEND_HOLD` register), with the reason in its message.
+Both levels are built on the 2.5:1 outline (die 4,090.56 x 1,636.74 um, 2.50:1, 6.70 mm2), and every stage of the flow sees the parasitics that sign-off extracts, so the flow's routed timing equals sign-off's (run R10). RTL freeze is declared in the specification (section RTL freeze). Commits 0cf040e and 2c30a75 changed the RTL after the freeze, for two review cases and for copy registers of the configuration fields at their readers, with the reasons in their messages.
+
+`make signoff` has not yet been run as one command from an empty build folder at the final commit. Run R12 started it at 8bd4df8, which signed off the partition, and finished the top from a second checkout after two flow fixes (`runs/r12_signoff.rst`).
 
 ## Targets and results
 
-Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; fast is 1.32 V, -40 C. A figure names the run in `runs/` and the commit it was made from.
+Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; fast is 1.32 V, -40 C. A figure names the run in `runs/` and the commit that its database was built from (R12: partition 8bd4df8, top f276a6d).
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.425 ns slow | R8, 42afa60 |
-| hold, partition, all corners and modes | >= 0 | +0.034 ns | R8, 42afa60 |
-| `core_clk` period, top | 8.333 ns, setup slack >= 0 | -0.513 ns slow (20 endpoints), flat across both levels +0.113 ns | R9, 4e24cc6 |
-| hold, top | >= 0 | -0.002 ns fast (1 endpoint), flat across both levels +0.048 ns slow, +0.004 ns fast | R9, 4e24cc6 |
-| throughput | 2 core cycles per output, at most 2.001 | 2.0000 | bench `workload`, 8b900a5 |
-| `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.525 ns slow from the top pin, flat | R9, 4e24cc6 |
-| core skew across both levels | 0.7 ns | 0.656 ns slow, 0.336 ns fast, flat (partition alone 0.308 ns slow against its 0.25 ns share) | R9, 4e24cc6; R8, 42afa60 |
-| lane clock insertion to the capture flops | 1.0 ns | 0.659 ns slow, every lane, from the top pin | R9, 4e24cc6 |
-| lane arrival spread, 15 bits | 0.4 ns | 0.079 ns slow, every lane | R9, 4e24cc6 |
-| lane capture against the 1.6 ns window, every instance | setup and hold > 0 | setup +1.652 ns slow, hold +1.351 ns slow, +1.481 ns fast (worst lane) | R9, 4e24cc6 |
-| SRAM clock pin to its capture flops | 0.2 ns | 0.047 ns slow | R8, 42afa60 |
-| start utilization of a partition | 53% | 52.9% | R2, 9bb5bb6 |
-| outline | about 2.5:1 | 2.33:1 (3,931.68 x 1,689.66 um) | R4, 92a29d4 |
-| channels between partitions | at most 50 um | 40.08 um | R4, 92a29d4 |
-| static IR drop, each level | 1.5% | partition 0.107%, top 0.12% VDD and 0.15% VSS | R6, 62f960a; R9, 4e24cc6 |
-| DRC and LVS | no marker | partition 0 markers and LVS pass; top 0 markers and LVS pass (partitions as black boxes, each passed in its own run) | R8, 42afa60; R9, 4e24cc6 |
-| size, partition / top own logic | plan 17,000 / 14,000 cells | 25,033 / 26,146 cells | R6, 62f960a / R4, 92a29d4 |
-| coverage, lines and branches | 90% | partition 99.7% / 99.4%, whole design 98.6% / 98.0% | bench, 8b900a5 |
-| mutants, all / control | 85% / 70% | partition 29 of 30 / 20 of 20, whole design 29 of 30 / 18 of 20 | bench, 8b900a5 |
-| power, workload at typical | (figure only) | partition 25.7 mW | R8, 42afa60 |
-
+| `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.588 ns slow | R12 |
+| hold, partition, all corners and modes | >= 0 | +0.031 ns fast | R12 |
+| `core_clk` period, top | 8.333 ns, setup slack >= 0 | -0.035 ns slow (2 endpoints); flat across both levels -0.035 ns | R12 |
+| hold, top | >= 0 | +0.049 ns fast; flat +0.112 ns slow, +0.031 ns fast | R12 |
+| electrical, top | Liberty limits, fanout 8 | 1 capacitance miss (309.6 fF against 300), no slew or fanout miss | R12 |
+| throughput | 2 core cycles per output, at most 2.001 | 2.0000 | bench `workload`, 4626bde |
+| `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.718 ns slow, flat | R12 |
+| core skew across both levels | 0.7 ns | 0.725 ns slow, 0.379 ns fast, flat (partition alone 0.308 ns slow against its 0.25 ns share) | R12 |
+| lane clock insertion to the capture flops | 1.0 ns | 0.672 ns slow, every lane, from the top pin | R12 |
+| lane arrival spread, 15 bits | 0.4 ns | 0.096 ns slow, every lane | R12 |
+| lane capture against the 1.6 ns window, every instance | setup and hold > 0 | every lane passes at both corners (`runs/lane_timing.rst`) | R12 |
+| start utilization of a partition | 53% | 52.9% | R12 |
+| outline | about 2.5:1 | 2.50:1 (4,090.56 x 1,636.74 um) | R12 |
+| channels between partitions | at most 50 um | 43.2 um | R12 |
+| static IR drop, each level | 1.5% | partition 0.128%, top 0.09% VDD and 0.12% VSS, at the chip's TopMetal2 rows | R12 |
+| DRC and LVS | no marker | partition 0 markers and LVS pass; top LVS pass, DRC running | R12 |
+| size, partition / top own logic | 34,000 / 28,000 cells | 24,748 / 26,785 logic cells | R12 |
+| coverage, lines and branches | 90% | whole design 98.6% / 98.0% | R12 |
+| mutants, all / control | 85% / 70% | whole design 29 of 30 / 18 of 20, the survivors proven equivalent (`make mutant-equivalence`) | R12 |
+| power, workload at typical | (figure only) | partition 26.2 mW | R12 |
 
 ## Open items
 
-- Top setup: 20 endpoints from `CONTROL.clip_shift` (`u_regs.control[14]`) to the weights' clip factors miss by up to 0.513 ns at the slow corner after the second ECO, which repaired them against estimates for its new nets.
-- Top hold: one scan data pin misses by 0.002 ns at the fast corner.
-- Top electrical: 2 slew misses (2.558 ns against 2.507), 3 capacitance misses (up to 320.9 fF against 300) and 3 clock buffers with 9 loads against 8. The second ECO's clock-net split moves half the loads of a buffer to a new one, which leaves the old buffer one load over the limit.
-- The partition's own skew is 0.308 ns against its 0.25 ns share; the limit across both levels is met.
-- Both levels are larger than planned (25,033 and 26,146 cells against 17,000 and 14,000), with `TAPS` at 12, the accepted value nearest the plan.
+- Top setup: 2 endpoints of the blend's partial products miss by up to 0.035 ns at the slow corner. The second round of the routed ECO could not see the wire of the 7 buffers that it added. A third round on its extraction is the next step.
+- Top capacitance: one flop of the blend's delay line drives 309.6 fF against 300.
+- Core skew: 0.725 ns across both levels against 0.7 ns. The partition's own 0.308 ns misses its 0.25 ns share because the routed clock feed into the SRAM pin channel runs round the upper macro.
+- The top's DRC and the recording of its figures were still running when this was written.
+- Both levels are larger than the estimates (24,748 and 26,785 logic cells against 17,000 and 14,000), within the size limits.
 
 ## Tools
 
