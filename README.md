@@ -14,6 +14,8 @@ The block is not signed off. The partition `grc_range` passes every check of `si
 
 Both levels are built on the 2.5:1 outline (die 4,090.56 x 1,636.74 um, 2.50:1, 6.70 mm2), and every stage of the flow sees the parasitics that sign-off extracts, so the flow's routed timing equals sign-off's (run R10). RTL freeze is declared in the specification (section RTL freeze). Commits 0cf040e and 2c30a75 changed the RTL after the freeze, for two review cases and for copy registers of the configuration fields at their readers, with the reasons in their messages.
 
+`signoff run signoff/grc_range.toml --release` passes on the partition's final database (SIGNOFF PASS, 31 checks, the record check included, run R12 at commit 34e9623). The top's release run waits for its misses.
+
 `make signoff` has not yet been run as one command from an empty build folder at the final commit. Run R12 started it at 8bd4df8, which signed off the partition, and finished the top from a second checkout after two flow fixes (`runs/r12_signoff.rst`).
 
 ## Targets and results
