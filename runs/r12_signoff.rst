@@ -35,7 +35,7 @@ The top was then rebuilt in the same build folder from a second checkout: at 35a
      - 36 min
    * - top sign-off (``-j 8``)
      - 4626bde (same layout as f276a6d)
-     - running at the time of this record; timing, layout and function checks reported below
+     - 121 min, 116 of them the DRC decks
 
 Results
 -------
@@ -48,7 +48,7 @@ Results
      - ``pecten_grc``
    * - sign-off verdict
      - SIGNOFF PASS, recorded
-     - slack and electrical fail (below); DRC still running
+     - SIGNOFF FAIL: slack and electrical open, 28 passed, figures recorded
    * - setup WNS, slow, ns (sign-off / flow)
      - +0.588 / +0.588
      - -0.0353 / -0.035 (2 endpoints, ``u_blend.upper_low[0][26]``, ``lower_low[0][26]``)
@@ -77,7 +77,7 @@ Results
      - 980.16 x 1,323.00 um
      - 4,090.56 x 1,636.74 um, 2.50:1
 
-Top sign-off items passed by the time of this record: lock, design, size, structure, antenna, equiv, placement, parasitics, corners, constrained, clocks, exceptions, sdc, bench, grid, crossings, routing, macros, coverage, power, gatesim, rtl, lvs, ir.
+Top sign-off items that passed: drc, levels, goals, lock, design, size, structure, antenna, equiv, placement, parasitics, corners, constrained, clocks, exceptions, sdc, bench, grid, crossings, routing, macros, coverage, power, gatesim, rtl, lvs, ir.
 
 The flow's routed timing and sign-off's agree to the picosecond at both levels, since the flow reads the same corner extraction (R10).
 

@@ -141,11 +141,11 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
    * - R12
      - 8bd4df8 (partition), f276a6d (top)
      - both
-     - empty build folder, GDS, sign-off with --record (partition PASS; top FAIL: slack, electrical; DRC running at landing)
+     - empty build folder, GDS, sign-off with --record (partition PASS; top FAIL: slack, electrical)
      - +0.588 / -0.035
      - 0 / -0.039
      - +0.031 / +0.049
      - 0
-     - partition 0 markers; top not finished
+     - 0 KLayout markers at both levels
      - die 4,090.56 x 1,636.74 um (2.50:1)
      - ``r12_signoff.rst``

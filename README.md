@@ -10,7 +10,7 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 ## Status
 
-The block is not signed off. The partition `grc_range` passes every check of `signoff run signoff/grc_range.toml` on its final database (run R12, SIGNOFF PASS with `--record`, setup +0.588 ns, hold +0.031 ns). The top `pecten_grc` misses two of them on its final database (run R12): setup by 0.035 ns at the slow corner on 2 endpoints of the blend, and the capacitance limit on one net by 9.6 fF. Its other checks that had reported by the time this was written pass, LVS, equivalence, gate-level simulation, IR drop and mutants included. Its DRC decks and the recorded figures were still running. The project's own scripts pass on the final databases, except the core skew: 0.725 ns at slow across both levels against 0.7 ns, with the partition's own 0.308 ns against its 0.25 ns share. Open items stand in `signoff/pending` with their figures.
+The block is not signed off. The partition `grc_range` passes every check of `signoff run signoff/grc_range.toml` on its final database (run R12, SIGNOFF PASS with `--record`, setup +0.588 ns, hold +0.031 ns). The top `pecten_grc` misses two of them on its final database (run R12): setup by 0.035 ns at the slow corner on 2 endpoints of the blend, and the capacitance limit on one net by 9.6 fF. Its other checks pass, DRC, LVS, equivalence, gate-level simulation, IR drop and mutants included (28 passed), and its figures are recorded in `runs/signoff.csv`. The project's own scripts pass on the final databases, except the core skew: 0.725 ns at slow across both levels against 0.7 ns, with the partition's own 0.308 ns against its 0.25 ns share. Open items stand in `signoff/pending` with their figures.
 
 Both levels are built on the 2.5:1 outline (die 4,090.56 x 1,636.74 um, 2.50:1, 6.70 mm2), and every stage of the flow sees the parasitics that sign-off extracts, so the flow's routed timing equals sign-off's (run R10). RTL freeze is declared in the specification (section RTL freeze). Commits 0cf040e and 2c30a75 changed the RTL after the freeze, for two review cases and for copy registers of the configuration fields at their readers, with the reasons in their messages.
 
@@ -39,7 +39,7 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 | outline | about 2.5:1 | 2.50:1 (4,090.56 x 1,636.74 um) | R12 |
 | channels between partitions | at most 50 um | 43.2 um | R12 |
 | static IR drop, each level | 1.5% | partition 0.128%, top 0.09% VDD and 0.12% VSS, at the chip's TopMetal2 rows | R12 |
-| DRC and LVS | no marker | partition 0 markers and LVS pass; top LVS pass, DRC running | R12 |
+| DRC and LVS | no marker | partition 0 markers and LVS pass; top 0 markers and LVS pass | R12 |
 | size, partition / top own logic | 34,000 / 28,000 cells | 24,748 / 26,785 logic cells | R12 |
 | coverage, lines and branches | 90% | whole design 98.6% / 98.0% | R12 |
 | mutants, all / control | 85% / 70% | whole design 29 of 30 / 18 of 20, the survivors proven equivalent (`make mutant-equivalence`) | R12 |
@@ -50,7 +50,6 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 - Top setup: 2 endpoints of the blend's partial products miss by up to 0.035 ns at the slow corner. The second round of the routed ECO could not see the wire of the 7 buffers that it added. A third round on its extraction is the next step.
 - Top capacitance: one flop of the blend's delay line drives 309.6 fF against 300.
 - Core skew: 0.725 ns across both levels against 0.7 ns. The partition's own 0.308 ns misses its 0.25 ns share because the routed clock feed into the SRAM pin channel runs round the upper macro.
-- The top's DRC and the recording of its figures were still running when this was written.
 - Both levels are larger than the estimates (24,748 and 26,785 logic cells against 17,000 and 14,000), within the size limits.
 
 ## Tools
