@@ -205,36 +205,28 @@ $(eval $(call stage,pecten_grc,finish,route,flow/common/corner_spef.py,\
 
 # Routed ECO
 # Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route every net again.
-TOP_ECO_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
+# $(1) folder of the database to start from, $(2) folder to write, $(3) flow variant
 TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
-$(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),\
-	mkdir -p $(TOP_ECO_RESULTS) && \
+top_eco = mkdir -p $(2) && \
 	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(TOP_RESULTS)/6_final.spef \
+	ODB=$(1)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(1)/6_final.spef \
 	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	REPORT_DIR=$(BUILD)/pecten_grc/eco OUT_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	REPORT_DIR=$(BUILD)/pecten_grc/$(3) OUT_ODB=$(2)/6_1_fill.odb \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco.tcl && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
-	$(top_backend) FLOW_VARIANT=eco do-6_report do-gds && \
-	$(PYTHON) flow/common/corner_spef.py $(TOP_ECO_RESULTS)/6_final.spef))
+	cp $(TOP_RESULTS)/6_final.sdc $(2)/6_1_fill.sdc && \
+	cp $(TOP_RESULTS)/6_final.sdc $(2)/6_final.sdc && \
+	$(top_backend) FLOW_VARIANT=$(3) do-6_report do-gds && \
+	$(PYTHON) flow/common/corner_spef.py $(2)/6_final.spef
 
-# Second round of the routed ECO, on the extraction of the first
+TOP_ECO_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
+$(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),eco)))
+
+# Second round, on the extraction of the first
 # Repair cannot see the wire of the nets that it creates, since they are not in the extraction that it reads, so the
 # first round's buffers can route slower than it counted. The second round repairs against their extracted wires.
 TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco2
-$(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),\
-	mkdir -p $(TOP_FINAL_RESULTS) && \
-	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	ODB=$(TOP_ECO_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
-	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	REPORT_DIR=$(BUILD)/pecten_grc/eco2 OUT_ODB=$(TOP_FINAL_RESULTS)/6_1_fill.odb \
-	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco.tcl && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_1_fill.sdc && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
-	$(top_backend) FLOW_VARIANT=eco2 do-6_report do-gds && \
-	$(PYTHON) flow/common/corner_spef.py $(TOP_FINAL_RESULTS)/6_final.spef))
+$(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO_RESULTS),$(TOP_FINAL_RESULTS),eco2)))
 
 # Time the routed top on the latest partition views, in functional mode as in sign-off
 $(eval $(call stage,pecten_grc,timing,eco2,$(TOP_ROUTED) $(TOP_VIEWS),\

@@ -82,27 +82,22 @@ def proof_script(case, work, gate_dir):
         "design -load pair",
     ]
 
-    if case.get("engine", "induction") == "pdr":
-        return "\n".join(lines + bounded_problem(case, blacklist, work)) + "\n"
-
-    # Match the signals of both sides
-    lines += [
-        f"equiv_make -blacklist {blacklist} gold gate equiv",
-        "hierarchy -top equiv",
-        "select -assert-any t:$equiv",
-        "equiv_status",
-    ]
-
-    # Prove and merge the easy signals, then induct over the full depth on the cone of the rest
-    lines += [
-        "equiv_simple -seq 2 -set-assumes",
-        "equiv_remove",
-        "equiv_induct -seq 2 -set-assumes",
-        "equiv_remove",
-        "select -set cone t:$equiv %ci* t:$assume %ci* %u",
-        f"equiv_induct -seq {case['steps']} -set-assumes @cone",
-        "equiv_status -assert",
-    ]
+    # Match the signals of both sides, prove and merge the easy ones, then induct over the full depth on the rest
+    # A PDR case is proved on the bounded problem alone.
+    if case.get("engine", "induction") != "pdr":
+        lines += [
+            f"equiv_make -blacklist {blacklist} gold gate equiv",
+            "hierarchy -top equiv",
+            "select -assert-any t:$equiv",
+            "equiv_status",
+            "equiv_simple -seq 2 -set-assumes",
+            "equiv_remove",
+            "equiv_induct -seq 2 -set-assumes",
+            "equiv_remove",
+            "select -set cone t:$equiv %ci* t:$assume %ci* %u",
+            f"equiv_induct -seq {case['steps']} -set-assumes @cone",
+            "equiv_status -assert",
+        ]
 
     return "\n".join(lines + bounded_problem(case, blacklist, work)) + "\n"
 
