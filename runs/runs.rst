@@ -149,3 +149,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - 0 KLayout markers at both levels
      - die 4,090.56 x 1,636.74 um (2.50:1)
      - ``r12_signoff.rst``
+   * - R13
+     - 030c759 (RTL), bench counts from 3acd387
+     - ``pecten_grc`` bench
+     - drift run on the RTL, four lane clocks at +-100 ppm
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 954 to 1,048 samples a lane, 0 breaks
+     - ``r13_drift.rst``
