@@ -225,16 +225,22 @@ $(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco
 # Second round, on the extraction of the first
 # Repair cannot see the wire of the nets that it creates, since they are not in the extraction that it reads, so the
 # first round's buffers can route slower than it counted. The second round repairs against their extracted wires.
-TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco2
-$(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO_RESULTS),$(TOP_FINAL_RESULTS),eco2)))
+TOP_ECO2_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco2
+$(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),eco2)))
+
+# Third round, on the extraction of the second
+# In run R12 the second round's 7 buffers again routed slower than counted (setup -0.035 ns on 2 endpoints) and its
+# reroute lengthened one net past the capacitance limit. The third repairs against their extracted wires.
+TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco3
+$(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO2_RESULTS),$(TOP_FINAL_RESULTS),eco3)))
 
 # Time the routed top on the latest partition views, in functional mode as in sign-off
-$(eval $(call stage,pecten_grc,timing,eco2,$(TOP_ROUTED) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,timing,eco3,$(TOP_ROUTED) $(TOP_VIEWS),\
 	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
 	SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 # Hand-off views of the top, one corner a session
-$(eval $(call stage,pecten_grc,views,eco2,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,views,eco3,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
 	for corner in slow typ fast; do \
 	  LEVEL=pecten_grc CORNER=$$$$corner PARTITION_VIEWS=$(RANGE_VIEWS_DIR) \
 	  ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
@@ -242,7 +248,7 @@ $(eval $(call stage,pecten_grc,views,eco2,flow/common/write_views.tcl constraint
 	done))
 
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
-$(eval $(call stage,pecten_grc,clocks,eco2,$(TOP_CLOCKS) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,clocks,eco3,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \

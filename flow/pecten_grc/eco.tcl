@@ -44,6 +44,27 @@ global_route -start_incremental
 # Bring clock nets within the fanout limit
 # Every net is routed again below, so the moves need no list of touched nets.
 source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
+
+# Take the sinks off repeaters on clock nets
+# Placement repair put a repeater (wire9810 in run R12) on a long leaf net of an error unit's gated clock. Its four flops
+# arrived 0.12 ns after every other sink and set the late end of the skew across both levels. They move to the nearest
+# leaf of their own tree with room, and the idle repeater goes.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer $driver] || [string match clkbuf_* [$driver getName]]} continue
+    puts "Clock repeater [$driver getName] drives [llength [net_loads $net]] pins"
+    foreach iterm [net_loads $net] {
+        if {![is_buffer [$iterm getInst]]} {
+            move_sink $iterm 8
+        }
+    }
+    if {[llength [net_loads $net]] == 0} {
+        puts "Removed clock repeater [$driver getName]"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
 spread_fanout 8
 
 # Move clock sinks with a slow edge to the nearest leaf buffer of the same tree with room
