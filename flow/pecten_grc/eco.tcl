@@ -45,17 +45,18 @@ global_route -start_incremental
 # Every net is routed again below, so the moves need no list of touched nets.
 source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
 
-# Take the sinks off repeaters on clock nets
+# Take the flops off repair's repeaters on clock nets
 # Placement repair put a repeater (wire9810 in run R12) on a long leaf net of an error unit's gated clock. Its four flops
 # arrived 0.12 ns after every other sink and set the late end of the skew across both levels. They move to the nearest
-# leaf of their own tree with room, and the idle repeater goes.
+# leaf of their own tree with room, and the idle repeater goes. Repair names its repeaters wire*; the tree's own delay
+# buffers and the partitions' feed buffers stay.
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [net_driver $net]
-    if {$driver eq "" || ![is_buffer $driver] || [string match clkbuf_* [$driver getName]]} continue
+    if {$driver eq "" || ![is_buffer $driver] || ![string match wire* [$driver getName]]} continue
     puts "Clock repeater [$driver getName] drives [llength [net_loads $net]] pins"
     foreach iterm [net_loads $net] {
-        if {![is_buffer [$iterm getInst]]} {
+        if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
             move_sink $iterm 8
         }
     }
