@@ -97,37 +97,47 @@ $(eval $(call stage,grc_range,finish,route,flow/common/corner_spef.py,\
 	$(backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	$(PYTHON) flow/common/corner_spef.py $(RANGE_RESULTS)/6_final.spef))
 # Routed ECO
-# The ECO writes 6_1_fill of the eco variant, and the flow's own steps then report, extract and stream it.
-RANGE_ECO_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/eco
-RANGE_ECO := flow/grc_range/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
-	flow/common/corner_spef.py constraints/grc_range.func.sdc
-$(eval $(call stage,grc_range,eco,finish,$(RANGE_ECO),\
-	mkdir -p $(RANGE_ECO_RESULTS) && \
+# An ECO script writes 6_1_fill of its flow variant, and the flow's own steps then report, extract and stream it.
+# $(1) folder of the database to start from, $(2) folder to write, $(3) flow variant, $(4) ECO script
+range_eco = mkdir -p $(2) && \
 	FILL_CELLS="$$$$($(backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	ODB=$(RANGE_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_RESULTS)/6_final.spef \
+	ODB=$(1)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(1)/6_final.spef \
 	FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	REPORT_DIR=$(BUILD)/grc_range/eco OUT_ODB=$(RANGE_ECO_RESULTS)/6_1_fill.odb \
-	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/grc_range/eco.tcl && \
-	cp $(RANGE_RESULTS)/6_final.sdc $(RANGE_ECO_RESULTS)/6_1_fill.sdc && \
-	cp $(RANGE_RESULTS)/6_final.sdc $(RANGE_ECO_RESULTS)/6_final.sdc && \
-	$(backend) FLOW_VARIANT=eco do-6_report do-gds && \
-	$(PYTHON) flow/common/corner_spef.py $(RANGE_ECO_RESULTS)/6_final.spef))
+	REPORT_DIR=$(BUILD)/grc_range/$(3) OUT_ODB=$(2)/6_1_fill.odb \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) $(4) && \
+	cp $(RANGE_RESULTS)/6_final.sdc $(2)/6_1_fill.sdc && \
+	cp $(RANGE_RESULTS)/6_final.sdc $(2)/6_final.sdc && \
+	$(backend) FLOW_VARIANT=$(3) do-6_report do-gds && \
+	$(PYTHON) flow/common/corner_spef.py $(2)/6_final.spef
+RANGE_ECO_COMMON := flow/grc_range/load_routed.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
+	flow/common/corner_spef.py constraints/grc_range.func.sdc
+RANGE_ECO_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/eco
+$(eval $(call stage,grc_range,eco,finish,flow/grc_range/eco.tcl flow/common/clock_groups.tcl $(RANGE_ECO_COMMON),\
+	$(call range_eco,$(RANGE_RESULTS),$(RANGE_ECO_RESULTS),eco,flow/grc_range/eco.tcl)))
+
+# Clock tap for the SRAM pin channel
+# The channel's leaves are fed from above the upper SRAM, and the routed feed runs round it, so their flops arrived 0.15
+# to 0.23 ns after the median (runs R10 and R12). A buffer at the channel's mouth on a level-4 net of the same tree feeds
+# them instead, with one buffer for each group of up to seven leaves; hold is repaired and every net routed again.
+RANGE_FINAL_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/tap
+$(eval $(call stage,grc_range,tap,eco,flow/grc_range/channel_tap.tcl $(RANGE_ECO_COMMON),\
+	$(call range_eco,$(RANGE_ECO_RESULTS),$(RANGE_FINAL_RESULTS),tap,flow/grc_range/channel_tap.tcl)))
 
 # Time the routed partition in functional mode, with the test controls held low as in sign-off
-$(eval $(call stage,grc_range,timing,eco,$(RANGE_REPORT_ROUTED) constraints/grc_range.func.sdc,\
-	SIGNOFF_MODE=func STAGE=finish ODB=$(RANGE_ECO_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_ECO_RESULTS)/6_final.spef \
+$(eval $(call stage,grc_range,timing,tap,$(RANGE_REPORT_ROUTED) constraints/grc_range.func.sdc,\
+	SIGNOFF_MODE=func STAGE=finish ODB=$(RANGE_FINAL_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_FINAL_RESULTS)/6_final.spef \
 	OUT=$(BUILD)/grc_range/routed $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 
 # Views for the top, one corner a session, from the ECO database
-$(eval $(call stage,grc_range,views,eco,$(RANGE_VIEWS),\
+$(eval $(call stage,grc_range,views,tap,$(RANGE_VIEWS),\
 	for corner in slow typ fast; do \
-	  CORNER=$$$$corner ODB=$(RANGE_ECO_RESULTS)/6_final.odb SPEF=$(RANGE_ECO_RESULTS)/6_final.spef SDC=constraints/grc_range.func.sdc \
+	  CORNER=$$$$corner ODB=$(RANGE_FINAL_RESULTS)/6_final.odb SPEF=$(RANGE_FINAL_RESULTS)/6_final.spef SDC=constraints/grc_range.func.sdc \
 	  OUT=$(BUILD)/grc_range/views $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
 	done))
-$(eval $(call stage,grc_range,clocks,eco,$(RANGE_CLOCKS),\
+$(eval $(call stage,grc_range,clocks,tap,$(RANGE_CLOCKS),\
 	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$$$corner ODB=$(RANGE_ECO_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_ECO_RESULTS)/6_final.spef \
+	  CORNER=$$$$corner ODB=$(RANGE_FINAL_RESULTS)/6_final.odb SDC=constraints/grc_range.func.sdc SPEF=$(RANGE_FINAL_RESULTS)/6_final.spef \
 	  $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) scripts/clock_figures.tcl || status=1; \
 	done; \
 	exit $$$$status))
@@ -146,7 +156,7 @@ $(TOP_INTERFACE): FORCE | $(if $(wildcard $(RANGE_VIEWS_DIR)/grc_range.lef),,$(c
 
 $(TOP_VIEWS): FORCE | $(TOP_INTERFACE)
 	@cd $(CURDIR) && views=$(patsubst $(CURDIR)/%,%,$(RANGE_VIEWS_DIR)) && sha256sum $$views/grc_range.lef $$views/grc_range_*.lib \
-		$(patsubst $(CURDIR)/%,%,$(RANGE_ECO_RESULTS))/6_final.gds | sha256sum > $@.new
+		$(patsubst $(CURDIR)/%,%,$(RANGE_FINAL_RESULTS))/6_final.gds | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): partition views changed"; fi
 
 TOP_SYNTH := $(call design_files,design.json) design.json \
@@ -206,7 +216,7 @@ $(eval $(call stage,pecten_grc,finish,route,flow/common/corner_spef.py,\
 # Routed ECO
 # Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route every net again.
 # $(1) folder of the database to start from, $(2) folder to write, $(3) flow variant
-TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/set_rc.tcl \
+TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/drive_sizing.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 top_eco = mkdir -p $(2) && \
 	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
@@ -252,7 +262,7 @@ $(eval $(call stage,pecten_grc,clocks,eco3,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \
-	  PARTITION_NETLIST=$(RANGE_ECO_RESULTS)/6_final.v PARTITION_SPEF=$(RANGE_ECO_RESULTS)/6_final_$$$$corner.spef \
+	  PARTITION_NETLIST=$(RANGE_FINAL_RESULTS)/6_final.v PARTITION_SPEF=$(RANGE_FINAL_RESULTS)/6_final_$$$$corner.spef \
 	  $(STA) -no_splash -exit scripts/clock_figures_top.tcl || status=1; \
 	done; \
 	exit $$$$status))
@@ -261,12 +271,12 @@ $(eval $(call stage,pecten_grc,clocks,eco3,$(TOP_CLOCKS) $(TOP_VIEWS),\
 # Shift random data through every chain of each level's final netlist. The top runs on the partition's ECO netlist, from which its views are written.
 .PHONY: grc_range-scan-shift pecten_grc-scan-shift
 grc_range-scan-shift:
-	$(PYTHON) scripts/scan_shift.py grc_range --netlist $(RANGE_ECO_RESULTS)/6_final.v \
+	$(PYTHON) scripts/scan_shift.py grc_range --netlist $(RANGE_FINAL_RESULTS)/6_final.v \
 		--stitch-report $(BUILD)/grc_range/scan/chains.txt --out $(BUILD)/grc_range/scan_shift
 
 pecten_grc-scan-shift:
 	$(PYTHON) scripts/scan_shift.py pecten_grc --netlist $(TOP_FINAL_RESULTS)/6_final.v \
-		--partition-netlist $(RANGE_ECO_RESULTS)/6_final.v \
+		--partition-netlist $(RANGE_FINAL_RESULTS)/6_final.v \
 		--stitch-report $(BUILD)/pecten_grc/scan/chains.txt \
 		--partition-stitch-report $(BUILD)/grc_range/scan/chains.txt --out $(BUILD)/pecten_grc/scan_shift
 
@@ -283,7 +293,7 @@ check-floorplan: grc_range-place
 # Hold both routed levels to their floorplan and layer targets
 check-floorplan-final:
 	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py --level grc_range \
-		--floorplan $(call results,grc_range)/2_floorplan.odb --final $(RANGE_ECO_RESULTS)/6_final.odb \
+		--floorplan $(call results,grc_range)/2_floorplan.odb --final $(RANGE_FINAL_RESULTS)/6_final.odb \
 		--config flow/grc_range/config.mk flow/grc_range/outline.mk flow/common/orfs.mk
 
 check-floorplan-top:
@@ -299,7 +309,7 @@ feed-points:
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
 		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level partition $(CHIP_STRAPS) \
-		--odb $(RANGE_ECO_RESULTS)/6_final.odb --top-odb $(call results,pecten_grc)/2_floorplan.odb \
+		--odb $(RANGE_FINAL_RESULTS)/6_final.odb --top-odb $(call results,pecten_grc)/2_floorplan.odb \
 		--toml signoff/grc_range.toml
 
 early: ci-flow pecten_grc-synth
@@ -337,7 +347,7 @@ bench-signoff:
 # Write the pin order of each level from its placed database.
 .PHONY: pin-order
 pin-order:
-	ODB=$(RANGE_ECO_RESULTS)/6_final.odb OUT=doc/pin_order_grc_range.rst \
+	ODB=$(RANGE_FINAL_RESULTS)/6_final.odb OUT=doc/pin_order_grc_range.rst \
 		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
 	ODB=$(TOP_FINAL_RESULTS)/6_final.odb OUT=doc/pin_order_pecten_grc.rst \
 		$(OPENROAD) -no_splash -exit scripts/pin_order.tcl
@@ -370,7 +380,7 @@ signoff:
 # The partition's feed points follow the rows of the chip's straps over its placed copies, so they wait for the top's floorplan.
 grc_range-signoff: grc_range-views pecten_grc-floorplan
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level partition $(CHIP_STRAPS) \
-		--odb $(RANGE_ECO_RESULTS)/6_final.odb --top-odb $(call results,pecten_grc)/2_floorplan.odb \
+		--odb $(RANGE_FINAL_RESULTS)/6_final.odb --top-odb $(call results,pecten_grc)/2_floorplan.odb \
 		--toml signoff/grc_range.toml
 	signoff run signoff/grc_range.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/grc_range
 
@@ -382,7 +392,7 @@ pecten_grc-signoff: pecten_grc-views
 # Collect the hand-off views of both levels with the partitions' and SRAMs' layout merged in; a missing view fails the target
 handoff: grc_range-views pecten_grc-views
 	$(PYTHON) scripts/handoff.py --out $(BUILD)/handoff --build $(BUILD) \
-		--partition grc_range=$(RANGE_ECO_RESULTS) --top pecten_grc=$(TOP_FINAL_RESULTS)
+		--partition grc_range=$(RANGE_FINAL_RESULTS) --top pecten_grc=$(TOP_FINAL_RESULTS)
 
 # Time each lane's capture flat on the netlists and parasitics that sign-off writes from the final databases
 RUN ?= unnamed
@@ -399,5 +409,5 @@ lane-report:
 	done; \
 	$(PYTHON) scripts/lane_report.py $(LANE_REPORT)/slow.tsv $(LANE_REPORT)/fast.tsv --out runs/lane_timing.rst \
 	  --run $(RUN) --commit $$(git rev-parse --short HEAD) \
-	  --database $(TOP_FINAL_RESULTS)/6_final.odb --database $(RANGE_ECO_RESULTS)/6_final.odb || status=1; \
+	  --database $(TOP_FINAL_RESULTS)/6_final.odb --database $(RANGE_FINAL_RESULTS)/6_final.odb || status=1; \
 	exit $$status

@@ -80,12 +80,20 @@ foreach pin [get_pins -hierarchical */CLK] {
     move_sink $sink 8
 }
 
+# Size the capacitance violators up first, since a buffer that splits their nets adds a net whose wire repair can't see
+source [file join [file dirname [file normalize [info script]]] .. common drive_sizing.tcl]
+set capacitance_limits [read_capacitance_limits $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+size_capacitance_violators $capacitance_limits $report_dir/capacitance_before.rpt
+
 # Repair slew, capacitance and fanout, then setup, then hold
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
 source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
 remove_buffer_chains 4
 repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
+
+# Size the new buffers for the wire of their nets
+size_new_buffers $original_cells $capacitance_limits
 
 set placement_args {-max_displacement {500 100}}
 set antennas_before_route 1

@@ -1,0 +1,122 @@
+# Drive sizing for the routed ECO
+#
+# Repair in a routed ECO reads the sign-off extraction, which has no wire for the nets that repair itself creates. In run
+# R12 a new buffer routed slower than counted (setup -0.035 ns), and in a trial third round repair split a ring read
+# data net with a sg13g2_buf_1 whose new net spans 1,400 um (330 fF against the cell's 300 fF). Sizing a driver up
+# raises its capacitance limit (0.3 pF for each unit of drive in the kit's Liberty) and creates no net, so these steps
+# size drivers instead of adding buffers.
+
+# Read each cell's output capacitance limit from a Liberty file
+proc read_capacitance_limits {liberty} {
+    set limits [dict create]
+    set file [open $liberty]
+    set cell ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+            set cell $name
+        } elseif {$cell ne "" && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            if {![dict exists $limits $cell] || $value > [dict get $limits $cell]} {
+                dict set limits $cell $value
+            }
+        }
+    }
+    close $file
+    return $limits
+}
+
+# Return the larger drives of a cell's function, smallest first
+proc larger_drives {master} {
+    if {![regexp {^(.+)_(\d+)$} $master -> base drive]} {
+        return {}
+    }
+    set found {}
+    foreach size {2 4 8 16} {
+        if {$size <= $drive} continue
+        if {[[ord::get_db] findMaster ${base}_$size] ne "NULL"} {
+            lappend found ${base}_$size
+        }
+    }
+    return $found
+}
+
+# Size an instance up to the smallest drive whose limit holds the load with the margin; return the new master or ""
+proc size_for_load {inst load limits {margin 0.8}} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $limits $master] || $load <= $margin * [dict get $limits $master]} {
+        return ""
+    }
+    foreach candidate [larger_drives $master] {
+        if {[dict exists $limits $candidate] && $load <= $margin * [dict get $limits $candidate]} {
+            replace_cell [$inst getName] $candidate
+            return $candidate
+        }
+    }
+    return ""
+}
+
+# Size up every driver that breaks its capacitance limit on the extraction
+# The violators come from the timing report, whose first column is the driver pin.
+proc size_capacitance_violators {limits report} {
+    report_check_types -max_capacitance -violators > $report
+    set file [open $report]
+    set sized 0
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> inst_name pin limit load slack]} continue
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "capacitance violator $inst_name not found"
+        }
+        set old [[$inst getMaster] getName]
+        set new [size_for_load $inst $load $limits]
+        if {$new ne ""} {
+            puts [format "Sized %s from %s to %s for %.3f pF" $inst_name $old $new $load]
+            incr sized
+        } else {
+            puts [format "No larger drive holds %.3f pF at %s (%s)" $load $inst_name $old]
+        }
+    }
+    close $file
+    puts "Sized $sized capacitance violators"
+}
+
+# Size up each new buffer for the wire of its new net, estimated from the net's span
+# The estimate is 0.25 fF/um at the slow corner (the R12 extraction of the net above gives 0.21) and 6 fF a load pin.
+proc size_new_buffers {original_cells limits {cap_per_um 0.00025} {pin_cap 0.006}} {
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $original_cells [$inst getName]]} continue
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set x_min {}
+        set pins 0
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            if {$x_min eq {}} {
+                lassign [list $x $x $y $y] x_min x_max y_min y_max
+            } else {
+                set x_min [expr {min($x_min, $x)}]
+                set x_max [expr {max($x_max, $x)}]
+                set y_min [expr {min($y_min, $y)}]
+                set y_max [expr {max($y_max, $y)}]
+            }
+            incr pins
+        }
+        if {$x_min eq {}} continue
+        set span [ord::dbu_to_microns [expr {$x_max - $x_min + $y_max - $y_min}]]
+        set load [expr {$span * $cap_per_um + ($pins - 1) * $pin_cap}]
+        set old [[$inst getMaster] getName]
+        set new [size_for_load $inst $load $limits]
+        if {$new ne ""} {
+            puts [format "Sized new buffer %s from %s to %s for %.0f um (about %.3f pF)" [$inst getName] $old $new $span $load]
+            incr sized
+        }
+    }
+    puts "Sized $sized new buffers for the wire of their nets"
+}
