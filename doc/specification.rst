@@ -609,6 +609,8 @@ The insertion limit of 4.6 ns from the ``core_clk`` pin to every flop and SRAM i
 
 Inside the partition the tree builder's own tree spreads its arrivals over about 0.28 ns, because it leaves some flops on trunk nets, which arrive first, and the history registers behind their clock gate arrive last. After the tree is built, each flop more than 0.06 ns before the median moves to a leaf buffer that arrives near the median, and an SRAM group that arrives more than 0.06 ns early gets a buffer ahead of its own.
 
+Once routed, the leaves in the pin channel between the two SRAMs arrived last: the tree builder feeds them from buffers above the upper macro, and the routed feed runs round it, 0.15 to 0.23 ns after the median (runs R10 and R12). A routed ECO after the partition's first one (``flow/grc_range/channel_tap.tcl``) therefore feeds the channel from its mouth: one buffer east of the macros on the nearest level-4 net of the register tree, and one buffer inside the channel for each group of up to seven of the channel's leaves. It repairs hold against the new arrivals and routes every net again. On the database of run R12 it took the partition's skew from 0.308 to 0.201 ns at the slow corner (run R14).
+
 The skew limit of 0.7 ns across both levels is split as 0.25 ns inside a partition (of which each SRAM and its capture flops get 0.2 ns on one leaf group), 0.15 ns for the top's balance of its own flops against the partitions' mean insertion read from their views, and 0.3 ns for 5% OCV on the unshared part of the tree. The OCV share is the reason for keeping the insertion low: at 3.4 ns, early and late derates of 5% on an unshared 3 ns give 0.3 ns.
 
 Note that the split leaves no skew reserve, so the binding figure is the unshared insertion of about 3.0 ns rather than the 4.6 ns limit. Any of the 1.2 ns reserve that is spent below the first branch adds 10% of itself to the skew.
@@ -624,7 +626,7 @@ The top's tree is built by the flow's tree builder, which reads each partition's
 
 The tree stage's repair may not clone gates, so a clock gate is never copied onto a branch of its own. Flops that the tree builder leaves on trunk nets, more than 0.06 ns before the median arrival, move to a leaf buffer of their own tree that arrives near the median.
 
-Two rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes every net again. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree. The second round is needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). The second round reads their extracted wire.
+Three rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes every net again. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, buffers a driver with an edge slower than 1.0 ns on a setup path within the 0.05 ns margin, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
 
 Every stage of the flow sees the parasitics that sign-off extracts. Sign-off extracts with the flow's own rules and then scales capacitance by 1.12 at the slow corner (maximum RC) and 0.88 at the fast corner (minimum RC). The flow's estimates before routing are scaled by the same factors for each corner, and each routed database gets the two corner extractions in the same way, so the flow's routed timing is sign-off's timing.
 

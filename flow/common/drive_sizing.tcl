@@ -120,3 +120,30 @@ proc size_new_buffers {original_cells limits {cap_per_um 0.00025} {pin_cap 0.006
     }
     puts "Sized $sized new buffers for the wire of their nets"
 }
+
+# Buffer the weak drivers of long nets on failing setup paths
+# A gate with a slow edge on a setup path that misses the margin drives more wire than it can: a sg13g2_xnor2_1 with
+# 129 fF took 1.31 ns on the blend's worst path in run R12, and the ECO's repair left it three rounds running. A
+# buffer beside the driver takes the wire. Its new net is sized afterwards by size_new_buffers.
+proc buffer_weak_drivers {margin slew_limit {buffer sg13g2_buf_4} {paths 200}} {
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count $paths -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            if {[get_property $pin slew_max] < $slew_limit} continue
+            dict set drivers [get_full_name $pin] $pin
+        }
+    }
+    set count 0
+    dict for {name pin} $drivers {
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        puts [format "Buffering %s (%.3f ns, %d loads)" $name [get_property $pin slew_max] [llength $loads]]
+        insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_weak_$count -net_name eco_weak_net_$count
+        incr count
+    }
+    puts "Buffered $count weak drivers on paths within $margin ns"
+}

@@ -87,6 +87,7 @@ size_capacitance_violators $capacitance_limits $report_dir/capacitance_before.rp
 
 # Repair slew, capacitance and fanout, then setup, then hold
 repair_design -slew_margin 10 -cap_margin 10
+buffer_weak_drivers 0.05 1.0
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
 source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
 remove_buffer_chains 4
