@@ -229,3 +229,60 @@ proc spread_fanout {limit} {
     }
     puts "Moved $moved sinks to bring clock nets within $limit loads"
 }
+
+# Bring every clock buffer within the fanout limit by copying it
+# The tree builder gave the roots of three gated trees 16 buffers each (run R12), against Liberty's limit of 8. Each such
+# buffer gets copies of itself on the same input net, and its loads are shared among them in strips along the longer side
+# of their spread, so every load keeps the same number of levels. Antenna diodes are not loads.
+proc split_buffer_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer $driver]} continue
+        set loads {}
+        foreach iterm [net_loads $net] {
+            if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+        set count [llength $loads]
+        if {$count <= $limit} continue
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set loads [lsort -integer -index $axis $loads]
+        set groups [expr {($count + $limit - 1) / $limit}]
+        set size [expr {($count + $groups - 1) / $groups}]
+        set input [[$driver findITerm A] getNet]
+        for {set group 1} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name [$driver getName]_copy$group
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            set x 0
+            set y 0
+            foreach member $members {
+                incr x [lindex $member 0]
+                incr y [lindex $member 1]
+            }
+            lassign [$driver getLocation] driver_x driver_y
+            set x [expr {($driver_x + $x / [llength $members]) / 2}]
+            set y [expr {($driver_y + $y / [llength $members]) / 2}]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $copy_net
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            puts "Copied [$driver getName] as $name for [llength $members] of its $count loads"
+            incr split
+        }
+    }
+    puts "Added $split copies of clock buffers over $limit loads"
+}

@@ -44,6 +44,9 @@ estimate_parasitics -placement
 # Move the flops that the tree builder left early on trunk nets to leaf buffers near the median
 source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
 move_early_sinks core_clk 0.06 8
+
+# Copy clock buffers that drive more than the fanout limit of 8
+split_buffer_fanout 8
 estimate_parasitics -placement
 
 # Repair timing against the propagated clocks

@@ -67,6 +67,7 @@ foreach net [$block getNets] {
     }
 }
 spread_fanout 8
+split_buffer_fanout 8
 
 # Move clock sinks with a slow edge to the nearest leaf buffer of the same tree with room
 # The limit of 0.25 ns at the slow corner is about 150 ps at typical.
