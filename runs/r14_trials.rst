@@ -22,6 +22,15 @@ The worst setup path of the top (-0.035 ns) ends in a ``sg13g2_xnor2_1`` of the 
 library has no larger drive of that cell. The capacitance miss (``data_line[0][595]``, 309.6 fF) is a
 ``sg13g2_sdfrbpq_1``, whose limit is 0.3 pF; its ``_2`` drive has 0.6 pF.
 
+Sign-off's electrical check of R12 failed more than the one capacitance item that the R12 record and the pending row
+named: it also failed three fanout items at every corner and mode, the root buffers of the gated trees of error units 0
+and 1 and of the reference history, each with 16 buffers against Liberty's limit of 8 (tool line below). The flow's own
+fanout report had shown them too, and the R12 record put all of the flow's fanout items down to antenna diodes, which
+was wrong for these three. The fix (commit b529f60) copies such a buffer onto its own input net after the tree is
+built, with its loads shared out, so that no load gains a level; on the R12 database it left no clock net over 8::
+
+    fanout/func/slow_1p08V_125C fail 3 pins over; worst clkbuf_0_g_error[0].u_error_unit.capture_clk/X 16 (at most 8)
+
 Trials
 ------
 
@@ -104,5 +113,6 @@ What went into the flow
 - Top: ``eco3b`` is the only trial with every figure met, so every round of the routed ECO moves flops off repair's clock repeaters, sizes capacitance violators up before
   repair, buffers weak drivers on setup paths within the margin, and sizes its new buffers for their span; a third round
   runs on the second's extraction.
+- Top: clock buffers over the fanout limit are copied after the tree is built, and each ECO round checks again.
 
 The clean build of both levels with these changes is run R15.

@@ -160,3 +160,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - -
      - 954 to 1,048 samples a lane, 0 breaks
      - ``r13_drift.rst``
+   * - R14
+     - 2298f2d to 0824746, on the databases of R12
+     - both
+     - trial routed ECOs: the partition's channel tap, a third top round with drive sizing and weak-driver buffering
+     - +0.571 / +0.021
+     - 0 / 0
+     - +0.058 / +0.045
+     - 0
+     - router clean; no sign-off run
+     - partition skew 0.201 ns slow
+     - ``r14_trials.rst``
