@@ -1,7 +1,7 @@
 PECTEN-GRC integration notes
 ============================
 
-PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The views and figures in these notes come from run R12, built from commit f276a6d (the partition from 8bd4df8). The block is not signed off: run R12 leaves a setup miss of 0.035 ns, one capacitance miss and a core skew of 0.725 ns, listed in the README.
+PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The views and figures in these notes come from run R12, built from commit f276a6d (the partition from 8bd4df8), except where a figure names run R15 (commit b529f60). The block is not signed off: run R15 leaves a setup miss of 0.408 ns on the ring read answer, two slew items, one fanout item and one clock edge item at the top, listed in the README; its partition is signed off.
 
 Outline and pins
 ----------------

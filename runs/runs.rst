@@ -171,3 +171,25 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - router clean; no sign-off run
      - partition skew 0.201 ns slow
      - ``r14_trials.rst``
+   * - R15
+     - b529f60 (pending rows from 03fb90d)
+     - both
+     - make signoff from an empty build folder: partition SIGNOFF PASS with --record and --release; top sign-off fails slack, electrical, clocks
+     - +0.571 / -0.408
+     - 0 / -0.437
+     - +0.050 / +0.053
+     - 0
+     - partition 0 markers; top see the record
+     - partition skew 0.201 ns, flat skew 0.668 ns
+     - ``r15_release.rst``
+   * - R16
+     - eco.tcl after b529f60, on the top of R15
+     - ``pecten_grc``
+     - trial fourth ECO round: slow clock edges and slow data edges buffered
+     - -0.126
+     - -0.159
+     - -0.011
+     - 0
+     - no sign-off run
+     - 0 slew items
+     - ``r16_trial.rst``

@@ -2,7 +2,7 @@
 
 # Move a set of clock sinks onto a buffer of their own at their centre
 # The tree builder then clusters each group apart, so the sinks of a group share their last levels.
-proc hang_group {name root sinks} {
+proc hang_group {name root sinks {master sg13g2_buf_8}} {
     set x 0
     set y 0
     foreach iterm $sinks {
@@ -12,7 +12,7 @@ proc hang_group {name root sinks} {
     }
     set count [llength $sinks]
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
@@ -24,6 +24,7 @@ proc hang_group {name root sinks} {
         $iterm connect $net
     }
     puts "Clock group $name: $count sinks"
+    return $buffer
 }
 
 # Return the flops whose data pin a net drives, directly or through repair buffers
@@ -285,4 +286,45 @@ proc split_buffer_fanout {limit} {
         }
     }
     puts "Added $split copies of clock buffers over $limit loads"
+}
+
+# Hang clock sinks on a new leaf buffer at their centre, fed from the net above the leaf that drives a given net
+# A new buffer on the same level as that leaf keeps their arrival near the leaf's, since it hangs on the same net.
+proc hang_on_new_leaf {net sinks} {
+    set block [ord::get_db_block]
+    set leaf [net_driver $net]
+    if {$leaf eq "" || ![is_buffer $leaf]} {
+        puts "No leaf buffer drives [$net getName]"
+        return ""
+    }
+    set parent [[$leaf findITerm A] getNet]
+    set index 0
+    while {[$block findInst [$leaf getName]_slow${index}_buffer] ne "NULL"} {
+        incr index
+    }
+    set name [$leaf getName]_slow$index
+    set buffer [hang_group $name $parent $sinks [[$leaf getMaster] getName]]
+    puts "Hung [llength $sinks] clock sinks from [$net getName] on $name"
+    return $buffer
+}
+
+# Give clock sinks with a slow edge a leaf buffer of their own at their centre
+# Moving them to the nearest leaf with room left four flops in run R15 on long leaf nets, with 0.30 ns of slew at the
+# slow corner and 0.25 ns at typical against sign-off's 0.15 ns.
+proc hang_slow_sinks {slew_limit} {
+    set groups [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_limit} continue
+        set sink [sta::sta_to_db_pin $pin]
+        if {![string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]]} continue
+        dict lappend groups [[$sink getNet] getName] $sink
+    }
+    set hung 0
+    dict for {net_name sinks} $groups {
+        if {[hang_on_new_leaf [[ord::get_db_block] findNet $net_name] $sinks] ne ""} {
+            incr hung
+        }
+    }
+    puts "Added $hung leaf buffers for sinks with a slow clock edge"
 }

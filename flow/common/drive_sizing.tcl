@@ -147,3 +147,26 @@ proc buffer_weak_drivers {margin slew_limit {buffer sg13g2_buf_4} {paths 200}} {
     }
     puts "Buffered $count weak drivers on paths within $margin ns"
 }
+
+# Buffer every driver whose edge passes a share of the Liberty limit
+# Each round routes every net again, and a weak gate on a long net moves most: in run R15 the ring read mux's
+# sg13g2_nand2_1 on a 1,025 um net read +0.117 ns of setup on the second round's extraction and -0.408 ns, with a
+# 2.64 ns edge against the 2.51 ns limit, after the third round's reroute. A buffer beside such a driver takes the wire.
+proc buffer_slow_edges {slew_limit {buffer sg13g2_buf_4}} {
+    set count 0
+    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew < $slew_limit} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 0} continue
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || [[$db_pin getNet] getSigType] ne "SIGNAL"} continue
+        lassign [$db_pin getAvgXY] found x y
+        insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_edge_$count -net_name eco_edge_net_$count
+        incr count
+    }
+    puts "Buffered $count drivers with an edge over $slew_limit ns"
+}

@@ -47,20 +47,22 @@ source [file join [file dirname [file normalize [info script]]] .. common clock_
 
 # Take the flops off repair's repeaters on clock nets
 # Placement repair put a repeater (wire9810 in run R12) on a long leaf net of an error unit's gated clock. Its four flops
-# arrived 0.12 ns after every other sink and set the late end of the skew across both levels. They move to the nearest
-# leaf of their own tree with room, and the idle repeater goes. Repair names its repeaters wire*; the tree's own delay
+# arrived 0.12 ns after every other sink and set the late end of the skew across both levels. They hang on a new leaf
+# buffer at their centre, on the level of the leaf that fed the repeater, and the idle repeater goes. Moving them to the
+# nearest leaf with room instead gave them a slow edge (run R15). Repair names its repeaters wire*; the tree's own delay
 # buffers and the partitions' feed buffers stay.
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [net_driver $net]
     if {$driver eq "" || ![is_buffer $driver] || ![string match wire* [$driver getName]]} continue
     puts "Clock repeater [$driver getName] drives [llength [net_loads $net]] pins"
+    set sinks {}
     foreach iterm [net_loads $net] {
         if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-            move_sink $iterm 8
+            lappend sinks $iterm
         }
     }
-    if {[llength [net_loads $net]] == 0} {
+    if {[llength $sinks] == [llength [net_loads $net]] && [hang_on_new_leaf [[$driver findITerm A] getNet] $sinks] ne ""} {
         puts "Removed clock repeater [$driver getName]"
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
@@ -69,17 +71,9 @@ foreach net [$block getNets] {
 spread_fanout 8
 split_buffer_fanout 8
 
-# Move clock sinks with a slow edge to the nearest leaf buffer of the same tree with room
+# Give clock sinks with a slow edge a leaf buffer of their own on the level of their leaf
 # The limit of 0.25 ns at the slow corner is about 150 ps at typical.
-set clock_slew_limit 0.25
-foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew <= $clock_slew_limit} continue
-    set sink [sta::sta_to_db_pin $pin]
-    if {![string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]]} continue
-    puts "Clock slew [format %.3f $slew] ns at [get_full_name $pin]"
-    move_sink $sink 8
-}
+hang_slow_sinks 0.25
 
 # Size the capacitance violators up first, since a buffer that splits their nets adds a net whose wire repair can't see
 source [file join [file dirname [file normalize [info script]]] .. common drive_sizing.tcl]
@@ -88,6 +82,7 @@ size_capacitance_violators $capacitance_limits $report_dir/capacitance_before.rp
 
 # Repair slew, capacitance and fanout, then setup, then hold
 repair_design -slew_margin 10 -cap_margin 10
+buffer_slow_edges 1.5
 buffer_weak_drivers 0.05 1.0
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
 source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]

@@ -10,32 +10,35 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 ## Status
 
-The block is not signed off. The partition `grc_range` passes every check of `signoff run signoff/grc_range.toml` on its final database (run R12, SIGNOFF PASS with `--record`, setup +0.588 ns, hold +0.031 ns). The top `pecten_grc` misses two of them on its final database (run R12): setup by 0.035 ns at the slow corner on 2 endpoints of the blend, and the capacitance limit on one net by 9.6 fF. Its other checks pass, DRC, LVS, equivalence, gate-level simulation, IR drop and mutants included (28 passed), and its figures are recorded in `runs/signoff.csv`. The project's own scripts pass on the final databases, except the core skew: 0.725 ns at slow across both levels against 0.7 ns, with the partition's own 0.308 ns against its 0.25 ns share. Open items stand in `signoff/pending` with their figures.
+The block is not signed off. Run R15 is one `make signoff` from an empty build folder at commit b529f60 (`runs/r15_release.rst`).
+
+- The partition `grc_range` passes every check of `signoff run signoff/grc_range.toml` on its final database (R15, SIGNOFF PASS with `--record`, setup +0.571 ns, hold +0.050 ns), and its release run passes on the same database (`--release`, SIGNOFF PASS, 31 checks, the record check included). Its own core skew is 0.201 ns at slow against its 0.25 ns share, since a clock tap now feeds the SRAM pin channel from its mouth (runs R14 and R15).
+- The top `pecten_grc` of R15 fails three sign-off checks on its final database: slack (setup -0.408 ns on 2 endpoints of the ring read mux), electrical (2 slew items on one net of that mux, 1 fanout item of 19 loads on a repair buffer) and clocks (a 248 ps clock edge at typical on 4 flops of error unit 2, against 150 ps). All three came from the third round of the routed ECO, whose reroute lengthened weak nets that the second round's extraction had read within the margins (R15 read setup +0.117 ns and hold +0.027 ns after two rounds). A fourth round on R15's database with two more fixes (slow clock edges get a leaf buffer of their own, drivers with edges over 1.5 ns get a buffer) cleared the slew and clock items but left setup at -0.126 ns and hold at -0.011 ns (run R16, no sign-off run). The setup path's cause is in the RTL: the ring read answer ORs the four partitions' read data across the 4 mm strip into one register, against the specification's Placement rule; registering each partition's read data beside it is the next step.
+- The project's own scripts pass on R15's databases except the flat setup slack: the core skew across both levels is 0.668 ns at slow against 0.7 ns (0.278 ns at fast), and every lane's insertion and spread pass. The lane report, the scan shift simulation, the four-state run and the floorplan checks of R15 ran after its top sign-off; their results are in the run record.
+
+Open items stand in `signoff/pending` with their figures. Release 1.0 is not made, since the top does not pass its release bars; see Release below.
 
 Both levels are built on the 2.5:1 outline (die 4,090.56 x 1,636.74 um, 2.50:1, 6.70 mm2), and every stage of the flow sees the parasitics that sign-off extracts, so the flow's routed timing equals sign-off's (run R10). RTL freeze is declared in the specification (section RTL freeze). Commits 0cf040e and 2c30a75 changed the RTL after the freeze, for two review cases and for copy registers of the configuration fields at their readers, with the reasons in their messages.
 
-`signoff run signoff/grc_range.toml --release` passes on the partition's final database (SIGNOFF PASS, 31 checks, the record check included, run R12 at commit 34e9623). The top's release run waits for its misses.
-
-`make signoff` has not yet been run as one command from an empty build folder at the final commit. Run R12 started it at 8bd4df8, which signed off the partition, and finished the top from a second checkout after two flow fixes (`runs/r12_signoff.rst`).
-
 ## Targets and results
 
-Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; fast is 1.32 V, -40 C. A figure names the run in `runs/` and the commit that its database was built from (R12: partition 8bd4df8, top f276a6d).
+Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; fast is 1.32 V, -40 C. A figure names the run in `runs/` and the commit that its database was built from (R15: both levels b529f60; R12: partition 8bd4df8, top f276a6d).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.588 ns slow | R12 |
-| hold, partition, all corners and modes | >= 0 | +0.031 ns fast | R12 |
-| `core_clk` period, top | 8.333 ns, setup slack >= 0 | -0.035 ns slow (2 endpoints); flat across both levels -0.035 ns | R12 |
-| hold, top | >= 0 | +0.049 ns fast; flat +0.112 ns slow, +0.031 ns fast | R12 |
-| electrical, top | Liberty limits, fanout 8 | 1 capacitance miss (309.6 fF against 300), no slew or fanout miss | R12 |
+| `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.571 ns slow | R15 |
+| hold, partition, all corners and modes | >= 0 | +0.050 ns | R15 |
+| `core_clk` period, top | 8.333 ns, setup slack >= 0 | -0.408 ns slow (2 endpoints); flat across both levels -0.408 ns | R15 |
+| hold, top | >= 0 | flat +0.100 ns slow, +0.053 ns fast | R15 |
+| electrical, top | Liberty limits, fanout 8 | 2 slew items (2.643 ns against 2.507 on one net), 1 fanout item (19 loads); no capacitance miss | R15 |
+| clock edge at the sinks, top | 150 ps at typical | 248 ps at 4 flops of error unit 2 | R15 |
 | throughput | 2 core cycles per output, at most 2.001 | 2.0000 | bench `workload`, 4626bde |
-| `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.718 ns slow, flat | R12 |
-| core skew across both levels | 0.7 ns | 0.725 ns slow, 0.379 ns fast, flat (partition alone 0.308 ns slow against its 0.25 ns share) | R12 |
-| lane clock insertion to the capture flops | 1.0 ns | 0.672 ns slow, every lane, from the top pin | R12 |
-| lane arrival spread, 15 bits | 0.4 ns | 0.096 ns slow, every lane | R12 |
+| `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.578 ns slow, flat | R15 |
+| core skew across both levels | 0.7 ns | 0.668 ns slow, 0.278 ns fast, flat (partition alone 0.201 ns slow against its 0.25 ns share) | R15 |
+| lane clock insertion to the capture flops | 1.0 ns | 0.672 ns slow, every lane, from the top pin | R15 |
+| lane arrival spread, 15 bits | 0.4 ns | 0.096 ns slow, every lane | R15 |
 | lane capture against the 1.6 ns window, every instance | setup and hold > 0 | every lane passes at both corners (`runs/lane_timing.rst`) | R12 |
-| start utilization of a partition | 53% | 52.9% | R12 |
+| start utilization of a partition | 53% | 52.9% | R15 |
 | outline | about 2.5:1 | 2.50:1 (4,090.56 x 1,636.74 um) | R12 |
 | channels between partitions | at most 50 um | 43.2 um | R12 |
 | static IR drop, each level | 1.5% | partition 0.128%, top 0.09% VDD and 0.12% VSS, at the chip's TopMetal2 rows | R12 |
@@ -47,10 +50,13 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 
 ## Open items
 
-- Top setup: 2 endpoints of the blend's partial products miss by up to 0.035 ns at the slow corner. The second round of the routed ECO could not see the wire of the 7 buffers that it added. A third round on its extraction is the next step.
-- Top capacitance: one flop of the blend's delay line drives 309.6 fF against 300.
-- Core skew: 0.725 ns across both levels against 0.7 ns. The partition's own 0.308 ns misses its 0.25 ns share because the routed clock feed into the SRAM pin channel runs round the upper macro.
+- Top setup, electrical and clock edge (run R15): see Status. Each is listed in `signoff/pending` with its figure and cause.
+- The third ECO round moves sinks and buffers on the second round's extraction and then reroutes every net, so a net that was within its margin can leave it. The rounds do not converge by themselves; R15 shows it on the ring read mux.
 - Both levels are larger than the estimates (24,748 and 26,785 logic cells against 17,000 and 14,000), within the size limits.
+
+## Release
+
+Release 1.0 is not made. `signoff run --release` passes on the partition's final database of R15 (SIGNOFF PASS, 31 checks). The top's release run was not made, since its sign-off fails. The hand-off views are built by `make handoff` from the final databases (see the integration notes, section Views); a hand-off built from R15 is not signed off and says so in its manifest.
 
 ## Tools
 
