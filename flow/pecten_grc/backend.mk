@@ -36,4 +36,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # GDS
-export ADDITIONAL_GDS += $(PROJECT_DIR)/build/grc_range/results/ihp-sg13g2/grc_range/eco/6_final.gds
+export ADDITIONAL_GDS += $(PROJECT_DIR)/build/grc_range/results/ihp-sg13g2/grc_range/tap/6_final.gds
