@@ -4,7 +4,10 @@ R15: make signoff from an empty build folder, release candidate 1.0
 R15 is one ``make signoff NUM_CORES=12`` in a fresh clone of commit b529f60, with ``build/`` a link to an empty folder
 (``/var/cache/pecten-grc/r15``). It builds both levels from RTL to GDS with every routed ECO, times them, measures the
 clock figures, runs ``signoff run --record`` at both levels and the project's own checks. It was started at 15:50:34 and
-@@WALL@@
+had not finished when this session ended (about 20:25): the top's sign-off, started at about 17:30, was still in
+its DRC decks, and the steps of ``make signoff`` after it (the lane report, the model check, the four-state run, both
+scan shift simulations and both floorplan checks) had not run. Its wall time and the top's final verdict are
+therefore not recorded. The partition's part and the top's build took 1 h 40 min (15:50 to 17:30).
 
 Two earlier starts of the same command from empty folders were stopped by hand and are not results: one at commit
 2298f2d, replaced once the trials of run R14 had found the partition's channel tap and the top ECO's drive sizing, and
@@ -119,5 +122,18 @@ Tool lines::
             fail slew/func/typ_1p20V_25C: 248.09 ps (at most 150), g_error[2].u_error_unit.range_valid$_SDFF_PN0_/CLK; 4 of 6303 pins over
     core_clk skew across both levels                            0.668 ns  limit 0.700 ns  pass
 
-@@TOP_END@@
+Checks of the top's sign-off that had finished when the session ended: structure, placement, antenna, parasitics,
+corners, equiv, crossings, bench, grid, constrained, exceptions, sdc, macros, coverage, routing, power, gatesim, rtl,
+ir and mutants pass; electrical, slack, clocks and lvs fail. DRC had not finished.
+
+The lvs failure is the flow's, found by this run::
+
+    FAIL  lvs          9 of 10 items passed, 532 s
+            fail gds/macros: 1 macros differ from their own GDS files: grc_range
+
+The top's backend still merged the partition's ``eco`` variant GDS into the top's GDS after the ``tap`` stage had
+become the partition's final database (commit fbed19c changed the sign-off configurations but not
+``flow/pecten_grc/backend.mk``). The top's timing views and abstract were read from the ``tap`` variant, so timing is
+unaffected; the merged GDS, and with it the top's DRC and LVS, hold the partition without its tap. Commit 85d0889
+fixes the path; no rebuild was made in this session.
 

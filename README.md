@@ -13,8 +13,8 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 The block is not signed off. Run R15 is one `make signoff` from an empty build folder at commit b529f60 (`runs/r15_release.rst`).
 
 - The partition `grc_range` passes every check of `signoff run signoff/grc_range.toml` on its final database (R15, SIGNOFF PASS with `--record`, setup +0.571 ns, hold +0.050 ns), and its release run passes on the same database (`--release`, SIGNOFF PASS, 31 checks, the record check included). Its own core skew is 0.201 ns at slow against its 0.25 ns share, since a clock tap now feeds the SRAM pin channel from its mouth (runs R14 and R15).
-- The top `pecten_grc` of R15 fails three sign-off checks on its final database: slack (setup -0.408 ns on 2 endpoints of the ring read mux), electrical (2 slew items on one net of that mux, 1 fanout item of 19 loads on a repair buffer) and clocks (a 248 ps clock edge at typical on 4 flops of error unit 2, against 150 ps). All three came from the third round of the routed ECO, whose reroute lengthened weak nets that the second round's extraction had read within the margins (R15 read setup +0.117 ns and hold +0.027 ns after two rounds). A fourth round on R15's database with two more fixes (slow clock edges get a leaf buffer of their own, drivers with edges over 1.5 ns get a buffer) cleared the slew and clock items but left setup at -0.126 ns and hold at -0.011 ns (run R16, no sign-off run). The setup path's cause is in the RTL: the ring read answer ORs the four partitions' read data across the 4 mm strip into one register, against the specification's Placement rule; registering each partition's read data beside it is the next step.
-- The project's own scripts pass on R15's databases except the flat setup slack: the core skew across both levels is 0.668 ns at slow against 0.7 ns (0.278 ns at fast), and every lane's insertion and spread pass. The lane report, the scan shift simulation, the four-state run and the floorplan checks of R15 ran after its top sign-off; their results are in the run record.
+- The top `pecten_grc` of R15 fails four sign-off checks on its final database: lvs, because its GDS merged the partition's layout from before the clock tap (a path in the top's backend, fixed in commit 85d0889, not rebuilt), and slack (setup -0.408 ns on 2 endpoints of the ring read mux), electrical (2 slew items on one net of that mux, 1 fanout item of 19 loads on a repair buffer) and clocks (a 248 ps clock edge at typical on 4 flops of error unit 2, against 150 ps). All three came from the third round of the routed ECO, whose reroute lengthened weak nets that the second round's extraction had read within the margins (R15 read setup +0.117 ns and hold +0.027 ns after two rounds). A fourth round on R15's database with two more fixes (slow clock edges get a leaf buffer of their own, drivers with edges over 1.5 ns get a buffer) cleared the slew and clock items but left setup at -0.126 ns and hold at -0.011 ns (run R16, no sign-off run). The setup path's cause is in the RTL: the ring read answer ORs the four partitions' read data across the 4 mm strip into one register, against the specification's Placement rule; registering each partition's read data beside it is the next step.
+- The project's own scripts pass on R15's databases except the flat setup slack: the core skew across both levels is 0.668 ns at slow against 0.7 ns (0.278 ns at fast), and every lane's insertion and spread pass. R15's top sign-off was still in its DRC decks when this session ended, so its DRC, its final verdict and the steps of `make signoff` after it (lane report, scan shift simulations, four-state run, floorplan checks) were not recorded in R15; R12's pass of those checks is on an earlier layout.
 
 Open items stand in `signoff/pending` with their figures. Release 1.0 is not made, since the top does not pass its release bars; see Release below.
 
@@ -50,7 +50,7 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 
 ## Open items
 
-- Top setup, electrical and clock edge (run R15): see Status. Each is listed in `signoff/pending` with its figure and cause.
+- Top setup, electrical, clock edge and the merged GDS (run R15): see Status. Each is listed in `signoff/pending` with its figure and cause.
 - The third ECO round moves sinks and buffers on the second round's extraction and then reroutes every net, so a net that was within its margin can leave it. The rounds do not converge by themselves; R15 shows it on the ring read mux.
 - Both levels are larger than the estimates (24,748 and 26,785 logic cells against 17,000 and 14,000), within the size limits.
 
