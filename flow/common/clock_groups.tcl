@@ -1,5 +1,18 @@
 # Clock leaf group helpers
 
+# Create a clock buffer of a master at a location, on an input net, driving a new clock net; return the buffer
+proc new_clock_buffer {name net_name master x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    return $buffer
+}
+
 # Move a set of clock sinks onto a buffer of their own at their centre
 # The tree builder then clusters each group apart, so the sinks of a group share their last levels.
 proc hang_group {name root sinks {master sg13g2_buf_8}} {
@@ -11,14 +24,8 @@ proc hang_group {name root sinks {master sg13g2_buf_8}} {
         incr y $sink_y
     }
     set count [llength $sinks]
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm X] connect $net
+    set buffer [new_clock_buffer ${name}_buffer $name $master [expr {$x / $count}] [expr {$y / $count}] $root]
+    set net [[$buffer findITerm X] getNet]
     foreach iterm $sinks {
         $iterm disconnect
         $iterm connect $net
@@ -260,7 +267,6 @@ proc split_buffer_fanout {limit} {
         for {set group 1} {$group < $groups} {incr group} {
             set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
             set name [$driver getName]_copy$group
-            set copy [odb::dbInst_create $block [$driver getMaster] $name]
             set x 0
             set y 0
             foreach member $members {
@@ -270,12 +276,8 @@ proc split_buffer_fanout {limit} {
             lassign [$driver getLocation] driver_x driver_y
             set x [expr {($driver_x + $x / [llength $members]) / 2}]
             set y [expr {($driver_y + $y / [llength $members]) / 2}]
-            $copy setLocation $x $y
-            $copy setPlacementStatus PLACED
-            set copy_net [odb::dbNet_create $block ${name}_net]
-            $copy_net setSigType CLOCK
-            [$copy findITerm A] connect $input
-            [$copy findITerm X] connect $copy_net
+            set copy [new_clock_buffer $name ${name}_net [[$driver getMaster] getName] $x $y $input]
+            set copy_net [[$copy findITerm X] getNet]
             foreach member $members {
                 set iterm [lindex $member 2]
                 $iterm disconnect

@@ -121,6 +121,13 @@ proc size_new_buffers {original_cells limits {cap_per_um 0.00025} {pin_cap 0.006
     puts "Sized $sized new buffers for the wire of their nets"
 }
 
+# Put a buffer beside a driver pin for the given loads, named prefix_N with its net prefix_net_N
+proc buffer_beside {pin loads buffer prefix index} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+}
+
 # Buffer the weak drivers of long nets on failing setup paths
 # A gate with a slow edge on a setup path that misses the margin drives more wire than it can: a sg13g2_xnor2_1 with
 # 129 fF took 1.31 ns on the blend's worst path in run R12, and the ECO's repair left it three rounds running. A
@@ -139,10 +146,8 @@ proc buffer_weak_drivers {margin slew_limit {buffer sg13g2_buf_4} {paths 200}} {
     dict for {name pin} $drivers {
         set net [get_nets -of_objects $pin]
         set loads [get_pins -of_objects $net -filter "direction == input"]
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         puts [format "Buffering %s (%.3f ns, %d loads)" $name [get_property $pin slew_max] [llength $loads]]
-        insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_weak_$count -net_name eco_weak_net_$count
+        buffer_beside $pin $loads $buffer eco_weak $count
         incr count
     }
     puts "Buffered $count weak drivers on paths within $margin ns"
@@ -163,9 +168,7 @@ proc buffer_slow_edges {slew_limit {buffer sg13g2_buf_4}} {
         if {[llength $loads] == 0} continue
         set db_pin [sta::sta_to_db_pin $pin]
         if {$db_pin eq "NULL" || [[$db_pin getNet] getSigType] ne "SIGNAL"} continue
-        lassign [$db_pin getAvgXY] found x y
-        insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_edge_$count -net_name eco_edge_net_$count
+        buffer_beside $pin $loads $buffer eco_edge $count
         incr count
     }
     puts "Buffered $count drivers with an edge over $slew_limit ns"
