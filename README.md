@@ -4,7 +4,7 @@ PECTEN-GRC is the four-range diversity combiner of a radio-telescope digitizer, 
 
 ![Routed pecten_grc](runs/layout.png)
 
-The picture is the final top of run R12 drawn from its merged GDS (`scripts/layout_png.py`): the four partitions in a row on the south edge with their two SRAMs each (blue) and their placed cells, plain channels of 43.2 um between them, and the shared logic in the strip along the north edge. The partition alone is in `runs/layout_grc_range.png`.
+The picture is the final top of run R15 (commit b529f60, third ECO round) drawn from its GDS with the partitions and SRAMs merged in (`scripts/merge_gds.py`, `scripts/layout_png.py`): the four partitions in a row on the south edge with their two SRAMs each (blue) and their placed cells, plain channels of 43.2 um between them, and the shared logic in the strip along the north edge. R15's top GDS holds the partition from before its clock tap (see Status), so the partitions are drawn as that GDS holds them. The partition alone, with its tap, is in `runs/layout_grc_range.png` (R15).
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`.
 
@@ -41,8 +41,8 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 | start utilization of a partition | 53% | 52.9% | R15 |
 | outline | about 2.5:1 | 2.50:1 (4,090.56 x 1,636.74 um) | R12 |
 | channels between partitions | at most 50 um | 43.2 um | R12 |
-| static IR drop, each level | 1.5% | partition 0.128%, top 0.09% VDD and 0.12% VSS, at the chip's TopMetal2 rows | R12 |
-| DRC and LVS | no marker | partition 0 markers and LVS pass; top 0 markers and LVS pass | R12 |
+| static IR drop, each level | 1.5% | partition 0.110% (R15); top 0.09% VDD and 0.12% VSS (R12; R15's ir check passes, its figure not yet written), at the chip's TopMetal2 rows | R15, R12 |
+| DRC and LVS | no marker | partition 0 markers and LVS pass (R15); top: LVS fails gds/macros on the stale partition GDS and DRC did not finish (R15), 0 markers and LVS pass on the R12 layout | R15, R12 |
 | size, partition / top own logic | 34,000 / 28,000 cells | 24,748 / 26,785 logic cells | R12 |
 | coverage, lines and branches | 90% | whole design 98.6% / 98.0% | R12 |
 | mutants, all / control | 85% / 70% | whole design 29 of 30 / 18 of 20, the survivors proven equivalent (`make mutant-equivalence`) | R12 |
