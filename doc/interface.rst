@@ -188,7 +188,7 @@ A frame that is not followed by an idle cycle, or that ends early, is passed on 
 Configuration bus
 -----------------
 
-Inside the block the top's register unit reaches each partition over a request and answer bus on ``core_clk``. A request is one cycle with ``cfg_sel`` and exactly one of ``cfg_write`` and ``cfg_read`` high, with ``cfg_addr`` and, for a write, ``cfg_wdata``. The partition answers with ``cfg_ack`` high for one cycle, and ``cfg_rdata`` valid in that cycle (0 for a write), between 2 and 8 cycles after the request. Only one request is outstanding at a time. Each partition has its own copy of ``cfg_sel``, ``cfg_addr``, ``cfg_wdata`` and the strobes, and its copy changes only when that partition is addressed. The request path has the same registers for each partition, so a write reaches every partition's registers the same number of core cycles after its request.
+Inside the block the top's register unit reaches each partition over a request and answer bus on ``core_clk``. A request is one cycle with ``cfg_sel`` and exactly one of ``cfg_write`` and ``cfg_read`` high, with ``cfg_addr`` and, for a write, ``cfg_wdata``. The partition answers with ``cfg_ack`` high for one cycle, and ``cfg_rdata`` valid in that cycle (0 for a write), between 2 and 8 cycles after the request. Only one request is outstanding at a time. Each partition has its own copy of ``cfg_sel``, ``cfg_addr``, ``cfg_wdata`` and the strobes, and its copy changes only when that partition is addressed. The request path has the same registers for each partition, so a write reaches every partition's registers the same number of core cycles after its request. The answer is registered above the partition and again where it arrives at the register unit, so the register unit sees it two cycles after the partition gave it; the register unit gives up 11 cycles after its request and then answers the ring with 8'h02.
 
 Top registers
 -------------

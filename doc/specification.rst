@@ -296,23 +296,23 @@ You can count on an answer before the deadline whenever the core is out of reset
    * - configuration request registered onto the bus
      - 1
      - 41.7
-   * - bus time-out, 10 cycles after the request cycle
-     - 11
-     - 133.3
+   * - bus time-out, 11 cycles after the request cycle
+     - 12
+     - 141.7
    * - answer loaded and ``core_tag`` changed
      - 1
-     - 141.7
+     - 150.0
 
-For the answer to be taken by the deadline, the first synchronizer stage must capture the new tag at the end of ring cycle a+15, which is 300 ns after the start of a+10. Allowing one ring cycle for metastability, the tag must change by 250 ns, so the slowest access leaves 108 ns of margin.
+For the answer to be taken by the deadline, the first synchronizer stage must capture the new tag at the end of ring cycle a+15, which is 300 ns after the start of a+10. Allowing one ring cycle for metastability, the tag must change by 250 ns, so the slowest access leaves 100 ns of margin.
 
-The request is registered once more in the top strip above the addressed partition, and the answer is registered there again on its way back, because a wire across the strip takes most of a cycle at the slow corner. A partition that acknowledges 8 cycles after the request reaches its pins is therefore seen by ``grc_regs`` 10 cycles after the request cycle, in the same cycle as the time-out, and the acknowledge wins. The bus time-out of 10 cycles is the shortest that accepts every answer in time, and a partition that answers later is reported as not accepted (8'h02).
+The request is registered once more in the top strip above the addressed partition, and the answer is registered there again on its way back, because a wire across the strip takes most of a cycle at the slow corner. The answer then crosses the strip into an arrival register in ``grc_regs``, ahead of the selection of the addressed partition (see Placement). A partition that acknowledges 8 cycles after the request reaches its pins is therefore seen by ``grc_regs`` 11 cycles after the request cycle, in the same cycle as the time-out, and the acknowledge wins. The bus time-out of 11 cycles is the shortest that accepts every answer in time, and a partition that answers later is reported as not accepted (8'h02).
 
 A write that is answered 8'h02 is never performed later. The core side performs a request only from its idle state, and it leaves that state only for a request that it can answer before the deadline. A request that arrives while the core is in reset is discarded when the reset ends (see Resets).
 
 Resets
 ------
 
-Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the weight and blend stages, the held data of the crossing). The weights' run counters of ``BLEND_HOLD`` are not reset either, because ``look_valid`` is low for the first 2,048 samples after a core reset, which clears them before any weight is formed. The copies of the top's configuration fields at their readers (see Placement) have no reset. The weights' copies load with the weight stages, ahead of the first sample, and every other copy loads in every cycle of the reset, one cycle after its register.
+Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the arrival registers of the answer data in ``grc_regs``, the weight and blend stages, the held data of the crossing). The weights' run counters of ``BLEND_HOLD`` are not reset either, because ``look_valid`` is low for the first 2,048 samples after a core reset, which clears them before any weight is formed. The copies of the top's configuration fields at their readers (see Placement) have no reset. The weights' copies load with the weight stages, ahead of the first sample, and every other copy loads in every cycle of the reset, one cycle after its register.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +436,7 @@ The top strip is 4.05 mm long, and a wire across it costs several nanoseconds at
    * - Configuration request
      - From ``grc_regs`` at the west end to a request register above each partition, loaded only when that partition is addressed
    * - Configuration answer
-     - From an answer register above each partition to ``grc_regs``, through a one-hot AND-OR with the addressed partition
+     - From an answer register above each partition to an arrival register for that partition in ``grc_regs``, which selects the addressed partition's answer by a one-hot AND-OR one cycle later
    * - Range estimates and y(t)
      - From the error unit registers to the weight and blend registers at the centre
 
@@ -761,7 +761,7 @@ The top testbench checks every output against the reference model or against the
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-Four mutants of the draw at commit 8b900a5 survive every run. None of them changes an output under the port rules of this document, and ``scripts/mutant_equivalence.py`` proves this for each of them. Sign-off numbers a mutant by its place in the draw, and that place can move when the RTL changes, so the table names each mutant by its file, the line that it changes and the change.
+Three mutants of the draw at commit 8b900a5 survive every run. None of them changes an output under the port rules of this document, and ``scripts/mutant_equivalence.py`` proves this for each of them. Sign-off numbers a mutant by its place in the draw, and that place can move when the RTL changes, so the table names each mutant by its file, the line that it changes and the change.
 
 .. list-table::
    :header-rows: 1
@@ -771,10 +771,6 @@ Four mutants of the draw at commit 8b900a5 survive every run. None of them chang
      - change
      - why no output changes
      - draw
-   * - ``bus_timer <= bus_timer + 4'd1`` in ``grc_regs``
-     - bit 3 of the sum inverted
-     - The count runs 0, 9, 2, 11, 4, 13, 6, 15, 8, 1, 10, so it reaches the time-out after the same 10 cycles. Every bus access starts it from 0.
-     - ``pecten_grc`` 107
    * - ``input_valid <= sample_valid`` in ``grc_equalizer``
      - the value kept out of reset inverted, so the flag also inverts in every cycle without a load
      - The history takes the flag two cycles after the load, after two inversions. This holds while ``stream_tick`` comes at most every second cycle and ``scan_en`` and ``test_mode`` are low.
@@ -799,10 +795,6 @@ Each proof compares a changed copy of the RTL with the original in Yosys. Clock 
      - scope
      - proof
      - time, one thread
-   * - ``bus_timer``
-     - ``grc_regs``
-     - induction over 20 cycles, 21 bounded
-     - 6 s
    * - ``input_valid``
      - ``grc_range`` with the stream and test pin rules
      - induction over 12 cycles, 13 bounded
@@ -816,6 +808,8 @@ Each proof compares a changed copy of the RTL with the original in Yosys. Clock 
      - induction over 10 cycles, 11 bounded
      - 166 s
 
+A fourth survivor of that draw, ``pecten_grc`` 107 (bit 3 of the sum in ``bus_timer <= bus_timer + 4'd1`` inverted), was equivalent while the bus time-out was 10 cycles: the mutated count runs 0, 9, 2, 11, 4, 13, 6, 15, 8, 1, 10 and reached the time-out after the same 10 cycles. With the time-out of 11 cycles that the arrival registers of the configuration answer brought (see RTL freeze), the mutated count reaches it after 3 cycles, so every partition access is refused. The mutation is now one of the cases that must not be proven equivalent.
+
 Run ``python3 scripts/mutant_equivalence.py`` to repeat the proofs. Each mutation in ``tests/cases/mutants/not_equivalent.toml`` changes an output, and the script reports each of them as not proven.
 
 RTL freeze
@@ -824,3 +818,5 @@ RTL freeze
 The RTL is frozen. The first full layout pass of both levels called for the last changes (the top's pipelining for the 3.9 mm strip, and the fallback range sampled once per sample), and the testbench reaches 98.8% of the lines and 98.5% of the branches of the whole design. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit gives that reason. A change asked for as an ECO leaves the frozen RTL and scripts as they are and comes as a script on the routed database, with any RTL or test change as a patch in ``eco/``.
 
 After the freeze, the copies of the configuration fields at their readers (see Placement) were added to the top. The sign-off run of R9 missed setup by 0.513 ns at the slow corner on 20 endpoints, all from ``CONTROL.clip_shift`` (``u_regs.control[14]``) to the weights' clip-factor registers, because ``clip_shift`` crossed the strip from ``grc_regs`` straight into the clip shifter. The copies move the sampling of ``lane_enable``, ``BLEND_HOLD`` and ``clip_shift`` to cycle c+21 (see Top pipeline). The partition and ``grc_pkg`` are unchanged, so the partition's synthesis and layout stand.
+
+Later, the arrival registers of the configuration answer were added to ``grc_regs``. The sign-off run of R15 missed setup by 0.408 ns at the slow corner on 2 endpoints, from ``u_regs.bus_target[3]`` to ``u_regs.answer_rdata[24]``: the answer registers above the partitions reached ``answer_rdata`` through the one-hot AND-OR, whose gates placement spread along the strip, so the path crossed it in one cycle with logic in it, and from ``bus_target`` at the west end it crossed twice. Each answer and acknowledge now crosses into a register of its own, and the selection follows one cycle later. A partition's read or write answer is seen one core cycle later, and the bus time-out is 11 cycles instead of 10 (see Deadline). The partition and ``grc_pkg`` are unchanged.

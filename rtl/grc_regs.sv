@@ -51,11 +51,11 @@ module grc_regs
   localparam logic [4:0] REF_DELAY_RESET = 5'(EQ_TAPS / 2);
   localparam logic [15:0] BLEND_HOLD_RESET = 16'd8192;
 
-  // A partition answers within 8 cycles of its request, and the hops above
-  // each partition add one cycle each way, so its answer is seen at most 10
-  // cycles after the request. The bus gives up after 10, which still meets
-  // the ring deadline.
-  localparam int BUS_TIMEOUT = 10;
+  // A partition answers within 8 cycles of its request, the hops above each
+  // partition add one cycle each way, and the arrival registers here one
+  // more, so its answer is seen at most 11 cycles after the request. The bus
+  // gives up after 11, which still meets the ring deadline.
+  localparam int BUS_TIMEOUT = 11;
 
   logic [31:0] control;
   logic [31:0] out_count;
@@ -70,6 +70,8 @@ module grc_regs
   logic [3:0]  bus_timer;
   logic        bus_answered;
   logic [31:0] bus_rdata;
+  logic [3:0]        arrived_ack;
+  logic [3:0][31:0]  arrived_rdata;
 
   assign lane_enable = control[3:0];
   assign ref_select = control[5:4];
@@ -98,15 +100,29 @@ module grc_regs
     endcase
   end
 
+  // take the answers as they arrive
+  // The answers leave a register in the hop above each partition and cross the
+  // strip to these registers with no logic in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_ack <= '0;
+    end else begin
+      arrived_ack <= cfg_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_rdata <= cfg_rdata;
+  end
+
   // take the answer of the addressed partition
-  // The answers arrive registered from the hop above each partition, so the
-  // selection is a one-hot AND-OR with no decoder on the long wires.
-  assign bus_answered = |(cfg_ack & bus_target);
+  // The selection is a one-hot AND-OR, here at the west end of the strip.
+  assign bus_answered = |(arrived_ack & bus_target);
 
   always_comb begin
     bus_rdata = '0;
     for (int k = 0; k < 4; k++) begin
-      bus_rdata |= cfg_rdata[k] & {32{bus_target[k]}};
+      bus_rdata |= arrived_rdata[k] & {32{bus_target[k]}};
     end
   end
 

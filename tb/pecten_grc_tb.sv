@@ -40,11 +40,11 @@ module pecten_grc_tb;
   localparam int WRITE_LAST = 8;
 
   // A poll reads STATUS 2 to 7 core cycles after the request line rises. A partition read adds the bus, the strip
-  // register, the port register and up to 8 cycles for the answer.
+  // register, the port register, the arrival register and up to 8 cycles for the answer.
   localparam int STATUS_READ_FIRST = 2;
   localparam int STATUS_READ_LAST = 7;
-  localparam int RANGE_READ_FIRST = 4;
-  localparam int RANGE_READ_LAST = 20;
+  localparam int RANGE_READ_FIRST = 5;
+  localparam int RANGE_READ_LAST = 21;
 
   // slip kinds
   localparam int SLIP_EMPTY = 0;
