@@ -241,16 +241,35 @@ $(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$
 # Third round, on the extraction of the second
 # In run R12 the second round's 7 buffers again routed slower than counted (setup -0.035 ns on 2 endpoints) and its
 # reroute lengthened one net past the capacitance limit. The third repairs against their extracted wires.
-TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco3
-$(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO2_RESULTS),$(TOP_FINAL_RESULTS),eco3)))
+TOP_ECO3_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco3
+$(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO2_RESULTS),$(TOP_ECO3_RESULTS),eco3)))
+
+# Clock ECO on the third round
+# In run R17 the third round met timing, but the core_clk skew across both levels was 0.762 ns against 0.7 ns: a branch
+# behind three of the tree builder's delay buffers ended 0.1 to 0.17 ns after the rest, and one flop hung on a trunk
+# buffer. flow/pecten_grc/eco_clock.tcl takes the last delay buffer out, moves the flop to a leaf, and routes only the
+# nets that change.
+TOP_CLOCK_ECO := flow/pecten_grc/eco_clock.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/set_rc.tcl \
+	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
+TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco4
+$(eval $(call stage,pecten_grc,eco4,eco3,$(TOP_CLOCK_ECO) $(TOP_VIEWS),mkdir -p $(TOP_FINAL_RESULTS) && \
+	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	ODB=$(TOP_ECO3_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(TOP_ECO3_RESULTS)/6_final.spef \
+	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	REPORT_DIR=$(BUILD)/pecten_grc/eco4 OUT_ODB=$(TOP_FINAL_RESULTS)/6_1_fill.odb \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco_clock.tcl && \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_1_fill.sdc && \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
+	$(top_backend) FLOW_VARIANT=eco4 do-6_report do-gds && \
+	$(PYTHON) flow/common/corner_spef.py $(TOP_FINAL_RESULTS)/6_final.spef))
 
 # Time the routed top on the latest partition views, in functional mode as in sign-off
-$(eval $(call stage,pecten_grc,timing,eco3,$(TOP_ROUTED) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,timing,eco4,$(TOP_ROUTED) $(TOP_VIEWS),\
 	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
 	SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 # Hand-off views of the top, one corner a session
-$(eval $(call stage,pecten_grc,views,eco3,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,views,eco4,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
 	for corner in slow typ fast; do \
 	  LEVEL=pecten_grc CORNER=$$$$corner PARTITION_VIEWS=$(RANGE_VIEWS_DIR) \
 	  ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
@@ -258,7 +277,7 @@ $(eval $(call stage,pecten_grc,views,eco3,flow/common/write_views.tcl constraint
 	done))
 
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
-$(eval $(call stage,pecten_grc,clocks,eco3,$(TOP_CLOCKS) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,clocks,eco4,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \

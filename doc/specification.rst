@@ -628,6 +628,8 @@ The tree stage's repair may not clone gates, so a clock gate is never copied ont
 
 Three rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes every net again. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, buffers a driver with an edge slower than 1.0 ns on a setup path within the 0.05 ns margin, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
 
+A clock ECO on the third round's database ends the top (``flow/pecten_grc/eco_clock.tcl``, stage ``eco4``). In run R17 the third round met every timing and electrical figure, but the ``core_clk`` skew across both levels was 0.762 ns at the slow corner against 0.7 ns. The late end was the branch below ``clkbuf_leaf_2_core_clk``, which the tree builder had put behind three delay buffers: it feeds partition 2's clock buffer (that partition's flops up to 2.550 ns, its pin 0.12 to 0.17 ns after the other partitions' pins) and the clock gates of error units 1 and 2 (up to 2.559 ns). The early end was one flop of the blend left on a trunk buffer of its gated tree (1.797 ns, the next sink at 1.853 ns). The clock ECO takes the last of the three delay buffers out and moves that flop to the nearest leaf of its own tree with room, then routes only the changed nets again, so no other net moves. Each edit checks the structure that it expects and stops the stage where the database differs.
+
 Every stage of the flow sees the parasitics that sign-off extracts. Sign-off extracts with the flow's own rules and then scales capacitance by 1.12 at the slow corner (maximum RC) and 0.88 at the fast corner (minimum RC). The flow's estimates before routing are scaled by the same factors for each corner, and each routed database gets the two corner extractions in the same way, so the flow's routed timing is sign-off's timing.
 
 SRAM read margin
