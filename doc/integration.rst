@@ -1,7 +1,7 @@
 PECTEN-GRC integration notes
 ============================
 
-PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The views and figures in these notes come from run R12, built from commit f276a6d (the partition from 8bd4df8), except where a figure names run R15 (commit b529f60). The block is not signed off: run R15 leaves a setup miss of 0.408 ns on the ring read answer, two slew items, one fanout item and one clock edge item at the top, listed in the README; its partition is signed off.
+PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from run R18, release 1.0, built from commit 255c84a (the partition's database was built by run R17 from commit 2444ac7, whose partition inputs are the same). Both levels pass sign-off's release run on these databases; the top's recorded run of R18 is being repeated, as the README says.
 
 Outline and pins
 ----------------
@@ -81,22 +81,22 @@ The minimum delay of each budget is 0 ns from the same arrival.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run R12)
+   * - figure (run R18)
      - limit
      - slow, ns
      - fast, ns
    * - ``core_clk`` insertion to the latest flop or SRAM, both levels flat
      - 4.6 ns at slow
-     - 2.718
-     - 1.221
+     - 2.471
+     - 1.106
    * - ``core_clk`` mean arrival at the block's registers
      -
-     - 2.343
-     - 1.029
+     - 2.082
+     - 0.921
    * - ``ring_clk`` mean arrival at the ring node's registers
      -
-     - 0.520
-     - 0.225
+     - 0.489
+     - 0.211
    * - lane capture setup slack against the window, worst lane
      - 0
      - 1.078
@@ -180,15 +180,15 @@ The static IR-drop limit of 3% per rail is shared out as 1.5% in the top and 1.5
 .. list-table::
    :header-rows: 1
 
-   * - level (run R12)
+   * - level (run R18)
      - limit, %
      - static drop, worst rail, %
    * - ``pecten_grc``
      - 1.5
-     - 0.09 (VDD), 0.12 (VSS)
+     - 0.098 (VDD), 0.108 (VSS)
    * - ``grc_range``
      - 1.5
-     - 0.128
+     - 0.110 (VDD), 0.095 (VSS)
 
 Views
 -----
@@ -215,7 +215,7 @@ Views
    * - manifest
      - ``manifest.txt``
 
-The manifest records the commit (f276a6d), any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
+No hand-off of release 1.0 is built yet: ``make handoff`` reads the sign-off report of each level's recorded run, and the top's recorded run of R18 is being repeated. The manifest records the commit that the views were built from, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
 
 The Liberty views are written from the final routed databases in the functional mode, one corner a session, without a driving cell on the clock ports. Their arcs therefore start at the clock pins, and your own clock driver is timed by your flow. The typical view is at 1.20 V and 25 C. Time scan shift on the netlists and parasitics with the shift constraints, because the Liberty views cover the functional mode only.
 

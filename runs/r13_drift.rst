@@ -79,6 +79,14 @@ The same test has passed on netlists in the sign-off runs, from three random sta
      - partition final netlist in all four places
      - RTL of 42afa60, bench before 8b900a5
      - pass, 4 of 4 starts
+   * - R18 sign-off, ``pecten_grc``
+     - top final netlist after the clock ECO (``eco4``), the partitions as RTL
+     - 255c84a
+     - pass, 4 of 4 starts (0 errors, 12,982 core cycles each)
+   * - R18 sign-off, ``grc_range``
+     - partition final netlist (``tap``) in all four places
+     - 255c84a
+     - pass, 4 of 4 starts (0 errors, 12,982 core cycles each)
 
 The lane capture and FIFO are in the partition, so the R8 run is the one that puts them on gates. Sign-off simulates a hardened block as its RTL at the top, so R9 adds the top's own logic on gates. Both gate-level logs show the same lines as the RTL run, and sign-off's count of lane edges::
 
@@ -90,4 +98,4 @@ Not covered
 
 - Neither RTL nor the zero-delay netlists model metastability, so a synchronizer that resolves late is not exercised. The Lane FIFO section of the specification allows for it in the safe fill range.
 - A fill change of 0.65 samples does not reach the 3 samples of margin above the start level or the 5 below. The ``slip`` test drives each lane past both limits.
-- The RTL of 030c759, with the configuration copy registers of commit 2c30a75, has not been run on netlists yet. That happens in the sign-off of run R12.
+- The RTL of 030c759 was not run on netlists as such; the RTL and bench of commit 255c84a (the configuration copy registers and the arrival registers of the configuration answer included) ran on both levels' final netlists in the sign-off of run R18, as above.

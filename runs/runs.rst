@@ -193,3 +193,25 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - no sign-off run
      - 0 slew items
      - ``r16_trial.rst``
+   * - R17
+     - 2444ac7
+     - both
+     - make signoff from an empty build folder: partition SIGNOFF PASS with --record and --release; top sign-off fails clocks (clock edge at typical), flat skew fails
+     - +0.571 / +0.101
+     - 0 / 0
+     - +0.050 / +0.046
+     - 0
+     - 0 markers at both levels
+     - flat skew 0.762 ns slow against 0.7
+     - ``r17_signoff.rst``
+   * - R18
+     - 255c84a, on R17's build folder
+     - both
+     - clock ECO (``eco4``) on R17's top; sign-off of both levels with --record, then --release
+     - +0.571 / +0.111
+     - 0 / 0
+     - +0.050 / +0.045
+     - 0
+     - release runs PASS at both levels; top record run failed drc (out of memory), lvs and levels (run order)
+     - flat skew 0.618 ns slow
+     - ``r18_signoff.rst``
