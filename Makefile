@@ -403,7 +403,9 @@ grc_range-signoff: grc_range-views pecten_grc-floorplan
 		--toml signoff/grc_range.toml
 	signoff run signoff/grc_range.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/grc_range
 
-pecten_grc-signoff: pecten_grc-views
+# The top's lvs and levels checks read the partition's sign-off report, so the top waits for the partition's run (R18
+# started the top's first and failed both).
+pecten_grc-signoff: pecten_grc-views grc_range-signoff
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
 		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
 	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pecten_grc

@@ -85,7 +85,7 @@ Neither failure is the design's:
   only ``eco4`` and its views, so its sign-off started at 23:24 while the partition's was still running (it finished
   at 23:49), and the top found no finished report that judged the partition's GDS. The same missing report dropped
   the partitions' power from the top's total (45.9 mW against 150.8 mW with them). ``pecten_grc-signoff`` in the
-  Makefile should wait for ``grc_range-signoff``; that change is not made (it would change no result, only the order).
+  Makefile now waits for ``grc_range-signoff`` (a later commit; it changes the order only, not a result).
 - drc: the kernel's out-of-memory killer ended three KLayout deck runs (``dmesg``: 13.0, 10.8 and 11.3 GB resident)
   between 23:33 and 00:07, while R17's top sign-off, this run and the partition's release run were all running on the
   48 GB machine. That was this session's scheduling, not a limit of the design: R17's DRC of the same top with the

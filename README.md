@@ -49,7 +49,7 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 ## Open items
 
 - The top's recorded run of R18 (see Status): to be repeated alone; the release runs pass.
-- `make signoff` starts both levels' sign-off side by side, so the top's can start before the partition's report exists when the top is rebuilt faster than the partition is signed off (R18). The top's target should depend on the partition's; not changed.
+- `make signoff` started both levels' sign-off side by side, so the top's started before the partition's report existed in R18. The top's target now waits for the partition's (commit after 16948a7); no run has used that order yet.
 - `make handoff` was not run on R18's databases: it reads the top's sign-off report of the recorded run, which was being repeated. The integration notes list the views it builds.
 - The routed ECO rounds (`flow/pecten_grc/eco.tcl`) hang clock sinks with a slow edge only above 0.25 ns at slow, which misses sinks of 0.2 ns that exceed 150 ps at typical (R17); the clock ECO applies 0.15 ns. The rounds' threshold was left, since changing it rebuilds every top round.
 - Every routed ECO round reroutes every net, so a round can move weak long nets by tenths of a nanosecond after its repair has judged them; R17's rounds converged (+0.012 then +0.101 ns), R15's did not. The clock ECO routes only the nets that it changes.
