@@ -1,7 +1,7 @@
 PECTEN-GRC integration notes
 ============================
 
-PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from run R18, release 1.0, built from commit 255c84a (the partition's database was built by run R17 from commit 2444ac7, whose partition inputs are the same). Both levels pass sign-off's release run on these databases; the top's recorded run of R18 is being repeated, as the README says.
+PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from run R18, release 1.0, built from commit 255c84a (the partition's database was built by run R17 from commit 2444ac7, whose partition inputs are the same). Both levels pass sign-off's recorded and release runs on these databases.
 
 Outline and pins
 ----------------
@@ -215,7 +215,7 @@ Views
    * - manifest
      - ``manifest.txt``
 
-No hand-off of release 1.0 is built yet: ``make handoff`` reads the sign-off report of each level's recorded run, and the top's recorded run of R18 is being repeated. The manifest records the commit that the views were built from, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
+The hand-off of release 1.0 was built from R18's databases and recorded runs at commit 255c84a. The manifest records the commit that the views were built from, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
 
 The Liberty views are written from the final routed databases in the functional mode, one corner a session, without a driving cell on the clock ports. Their arcs therefore start at the clock pins, and your own clock driver is timed by your flow. The typical view is at 1.20 V and 25 C. Time scan shift on the netlists and parasitics with the shift constraints, because the Liberty views cover the functional mode only.
 

@@ -122,5 +122,17 @@ mean ``core_clk`` arrival at the port registers 2.082 ns at slow and 0.921 ns at
 ns; port skew 0.232 ns against 0.5; clock edge at typical 91.7 ps; 26,573 logic cells of its own; coverage 98.6% of
 lines and 98.0% of branches; mutants 96.7% and 95.0% of control.
 
-A second recorded run of the top alone (``signoff run signoff/pecten_grc.toml -j 4 --record``) was started at
-01:19, after the partition's report existed and with nothing else running; its result is not in this record.
+A second recorded run of the top alone (``signoff run signoff/pecten_grc.toml -j 4 --record``, same database,
+same folder ``build/signoff/pecten_grc``) was started at 01:19, after the partition's report existed and with nothing
+else running, and ended at about 03:15 (DRC 6,772 s)::
+
+    PASS  lvs          10 of 10 items passed, 650 s
+    PASS  drc          3 of 3 items passed, 6772 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_core_cycles_per_output=2 synth_cells=27899 die_area_um2=6.6952e+06 core_area_um2=6.568e+06 cell_area_um2=7.7476e+05 wire_length_um=2.2589e+06 power_mw=150.76 period_ns=8.333 setup_slack_ns=0.11074 hold_slack_ns=0.045319 timed_endpoints=26244 exceptions=13 excepted_endpoints=544 max_delays_ns=8.333
+    SIGNOFF PASS pecten_grc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures, now in ``runs/signoff.csv``, equal those of the top's release run. ``scripts/handoff.py`` (the recipe of
+``make handoff``) then built the hand-off from R18's databases and both recorded runs in 14 s: 20 views and the
+manifest, which lists ``runs/lane_timing.rst`` and ``runs/signoff.csv`` as differing from 255c84a in the working
+tree (the run's own outputs).

@@ -212,6 +212,6 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - 0 / 0
      - +0.050 / +0.045
      - 0
-     - release runs PASS at both levels; top record run failed drc (out of memory), lvs and levels (run order)
+     - record and release runs PASS at both levels (the top's first record run failed drc for memory and lvs and levels for run order; its second passed)
      - flat skew 0.618 ns slow
      - ``r18_signoff.rst``

@@ -10,9 +10,9 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 ## Status
 
-Release 1.0 is built from commit 255c84a (run R18, `runs/r18_signoff.rst`). Both levels pass `signoff run --release` on their final databases: `grc_range` (SIGNOFF PASS, 31 checks) and `pecten_grc` (SIGNOFF PASS, 31 checks, after the clock ECO `eco4`). The partition also passes its recorded run (`--record`, SIGNOFF PASS, 30 checks; R17 and R18 on the same database).
+Release 1.0 is built from commit 255c84a (run R18, `runs/r18_signoff.rst`). Both levels pass their recorded runs and `signoff run --release` on their final databases: `grc_range` (SIGNOFF PASS, 31 checks) and `pecten_grc` (SIGNOFF PASS, 31 checks, after the clock ECO `eco4`). The partition also passes its recorded run (`--record`, SIGNOFF PASS, 30 checks; R17 and R18 on the same database).
 
-- The top's recorded run of R18 failed for two faults of the run, not of the design: its lvs and levels checks ran before the partition's sign-off had written its report (`make signoff` runs the two levels side by side, and in R18 the top was ready first), and the out-of-memory killer ended three of its KLayout DRC decks while three sign-off runs shared the machine. A second recorded run of the top alone was started at the end of this work; until it lands, the top's rows of `runs/signoff.csv` are those of R17's recorded run of the same top before the clock ECO, which the top's release run compared within 2%.
+- The top's first recorded run of R18 failed for two faults of the run, not of the design: its lvs and levels checks ran before the partition's sign-off had written its report, and the out-of-memory killer ended three of its KLayout DRC decks while three sign-off runs shared the machine. A second recorded run of the top alone on the same database passed (`signoff run signoff/pecten_grc.toml --record`, SIGNOFF PASS, 30 checks, DRC with the kit's extra rules 0 markers), and `runs/signoff.csv` holds its figures. `make signoff` now runs the top's sign-off after the partition's (commit af39b97).
 - One `make signoff` from an empty build folder, run R17 (commit 2444ac7, 12 threads, 3 h 52 min 28 s), built both levels and passed every step but two: the top's sign-off failed its clock edge at typical (163 ps on five flops against 150 ps) and the project's flat clock figures failed the core skew across both levels (0.762 ns against 0.7 ns). Run R18 is that folder carried on by `make signoff` at commit 255c84a, which rebuilt only the top's clock ECO and what follows it; the clock figures then pass (0.618 ns).
 - Commit 2444ac7 changed the RTL after the freeze: each partition's configuration answer is registered where it arrives in `grc_regs`, the cause of R15's setup miss of 0.408 ns. A partition's answer is seen one core cycle later and the bus time-out is 11 cycles.
 
@@ -48,16 +48,15 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 
 ## Open items
 
-- The top's recorded run of R18 (see Status): to be repeated alone; the release runs pass.
-- `make signoff` started both levels' sign-off side by side, so the top's started before the partition's report existed in R18. The top's target now waits for the partition's (commit after 16948a7); no run has used that order yet.
-- `make handoff` was not run on R18's databases: it reads the top's sign-off report of the recorded run, which was being repeated. The integration notes list the views it builds.
+- `make signoff` started both levels' sign-off side by side, so the top's started before the partition's report existed in R18. The top's target now waits for the partition's (commit af39b97); no full run has used that order yet.
+- The one `make signoff` from an empty build folder (R17, commit 2444ac7) failed two clock items that the clock ECO of 255c84a fixes; no run from an empty folder has been made at 255c84a or later, so the clock ECO has been built only on R17's folder (R18).
 - The routed ECO rounds (`flow/pecten_grc/eco.tcl`) hang clock sinks with a slow edge only above 0.25 ns at slow, which misses sinks of 0.2 ns that exceed 150 ps at typical (R17); the clock ECO applies 0.15 ns. The rounds' threshold was left, since changing it rebuilds every top round.
 - Every routed ECO round reroutes every net, so a round can move weak long nets by tenths of a nanosecond after its repair has judged them; R17's rounds converged (+0.012 then +0.101 ns), R15's did not. The clock ECO routes only the nets that it changes.
 - Both levels are larger than the estimates (24,748 and 26,573 logic cells against 17,000 and 14,000), within the size limits.
 
 ## Release
 
-Release 1.0 is commit 255c84a, the databases of run R18. Signed off: `signoff run --release` passes on both levels (`grc_range`: 31 checks; `pecten_grc`: 31 checks, the record check against R17's recorded figures of the same top before its clock ECO). Open: the top's recorded run of R18, which failed for the order of the runs and for memory (see Status), and the hand-off built from R18. The hand-off views are built by `make handoff` from the final databases and the sign-off reports of the recorded runs (see the integration notes, section Views); it refuses to build while a recorded run is missing.
+Release 1.0 is commit 255c84a, the databases of run R18. Signed off: both levels pass `signoff run --record` (`grc_range`: 30 checks; `pecten_grc`: 30 checks, its second recorded run) and `signoff run --release` (31 checks each; the top's release run compared its record against R17's recorded figures of the same top before the clock ECO, 16 of 16 within 2%, and R18's recorded figures equal the release run's). The hand-off was built by `make handoff`'s script from R18's databases and recorded runs (20 views and a manifest; the manifest lists the two run records that differed from 255c84a in the working tree, `runs/lane_timing.rst` and `runs/signoff.csv`). Open: no `make signoff` from an empty folder at 255c84a (see Open items). The hand-off views are built by `make handoff` from the final databases and the recorded sign-off reports (integration notes, section Views).
 
 ## Tools
 
