@@ -115,7 +115,7 @@ The top's release run was started at 00:19, after the partition's release run ha
 ``runs/signoff.csv`` taken from R17's recorded run of the same top before the clock ECO (its record check: 16 of 16
 figures within 2%). Its lvs and levels checks read the partition's release report. At a release of over 10,000 cells
 sign-off does not run the kit's extra DRC rules (``note: the kit's extra rules were not run``); R17's recorded run ran
-them on the top before the clock ECO, which changed nine nets and added two buffers, and passed.
+them on the top before the clock ECO, which changed nine nets and added two buffers, and passed; the second recorded run below ran them on this top and passed.
 
 Other figures of the top's release run: IR drop 0.108% (VSS) and 0.098% (VDD) at the 198 and 192 feed points;
 mean ``core_clk`` arrival at the port registers 2.082 ns at slow and 0.921 ns at fast, ``ring_clk`` 0.489 and 0.211

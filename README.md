@@ -10,7 +10,7 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 ## Status
 
-Release 1.0 is built from commit 255c84a (run R18, `runs/r18_signoff.rst`). Both levels pass their recorded runs and `signoff run --release` on their final databases: `grc_range` (SIGNOFF PASS, 31 checks) and `pecten_grc` (SIGNOFF PASS, 31 checks, after the clock ECO `eco4`). The partition also passes its recorded run (`--record`, SIGNOFF PASS, 30 checks; R17 and R18 on the same database).
+Release 1.0 is built from commit 255c84a (run R18, `runs/r18_signoff.rst`). Both levels pass `signoff run --record` (SIGNOFF PASS, 30 checks each; the partition in R17 and R18 on the same database) and `signoff run --release` (SIGNOFF PASS, 31 checks each) on their final databases, the top after its clock ECO `eco4`.
 
 - The top's first recorded run of R18 failed for two faults of the run, not of the design: its lvs and levels checks ran before the partition's sign-off had written its report, and the out-of-memory killer ended three of its KLayout DRC decks while three sign-off runs shared the machine. A second recorded run of the top alone on the same database passed (`signoff run signoff/pecten_grc.toml --record`, SIGNOFF PASS, 30 checks, DRC with the kit's extra rules 0 markers), and `runs/signoff.csv` holds its figures. `make signoff` now runs the top's sign-off after the partition's (commit af39b97).
 - One `make signoff` from an empty build folder, run R17 (commit 2444ac7, 12 threads, 3 h 52 min 28 s), built both levels and passed every step but two: the top's sign-off failed its clock edge at typical (163 ps on five flops against 150 ps) and the project's flat clock figures failed the core skew across both levels (0.762 ns against 0.7 ns). Run R18 is that folder carried on by `make signoff` at commit 255c84a, which rebuilt only the top's clock ECO and what follows it; the clock figures then pass (0.618 ns).
@@ -40,7 +40,7 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 | outline | about 2.5:1 | 2.50:1 (4,090.56 x 1,636.74 um) | R17 |
 | channels between partitions | at most 50 um | 43.2 um | R17 |
 | static IR drop, each level | 1.5% | partition 0.110%, top 0.108% (VSS) and 0.098% (VDD), at the chip's TopMetal2 rows | R18 |
-| DRC and LVS | no marker | partition 0 markers, LVS pass (R18, record and release); top: release run 0 markers and LVS pass (R18, without the kit's extra rules, which sign-off leaves out of a release this size), 0 markers with the extra rules before the clock ECO (R17) | R18, R17 |
+| DRC and LVS | no marker | partition 0 markers, LVS pass (R18, record and release); top 0 markers with the kit's extra rules and LVS pass (R18, second recorded run; the release run, which leaves the extra rules out at this size, also 0 markers) | R18 |
 | size, partition / top own logic | 34,000 / 28,000 cells | 24,748 / 26,573 logic cells | R18 |
 | coverage, lines and branches | 90% | partition 99.7% / 99.3%, whole design 98.6% / 98.0% | R18 |
 | mutants, all / control | 85% / 70% | 96.7% / 95.0% at the top, 96.7% / 100% in the partition; survivors 26 and 102 proven equivalent (`make mutant-equivalence`) | R18 |
