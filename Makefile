@@ -1,7 +1,9 @@
 # PECTEN-GRC build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Release 1.0 is built at 12 threads: placement, repair and routing repeat exactly only at a fixed thread count, and the
+# top's clock ECO (flow/pecten_grc/eco_clock.tcl) stops on a database other than the one that it was written for.
+NUM_CORES ?= 12
 BUILD := $(CURDIR)/build
 PYTHON ?= python3
 OPENROAD ?= openroad
