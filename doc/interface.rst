@@ -226,9 +226,9 @@ Target 0. Unused bits read 0 and ignore writes.
      - bit 0 ``stream_run``; bit 1 output filled (2,048 ticks since the start); bits 7:4 ``lane_ready`` of lanes 0 to 3; bits 11:8 ``lane_slip`` of lanes 0 to 3; bits 15:12 each lane's ``look_valid`` at the last tick
    * - 4
      - ``OUT_COUNT``
-     - RO
+     - RW
      - 0
-     - Number of ``out_valid`` cycles since reset, unsigned, wrapping at 2^32
+     - Number of ``out_valid`` cycles since a core reset or the last write to this register, unsigned, wrapping at 2^32. A write of any data restarts the count.
    * - 5
      - ``BLEND_HOLD``
      - RW
@@ -265,6 +265,10 @@ Each field that the stream reads is copied next to its reader, so a write reache
      - reference
      - ``err_valid`` at the partition pins of the first request against the new delay
      - 6 or 7
+
+An access to a top register is performed in one ``core_clk`` cycle, which begins 16.7 to 33.3 ns after the start of ring cycle a+10, where a is the ring cycle in which byte 0 of the frame arrives. When a write to ``OUT_COUNT`` is performed in cycle W, the register holds the restarted count from cycle W+1, and a read performed in a later cycle R returns the number of ``out_valid`` cycles from W to R-1, modulo 2^32. The accesses of two frames to this node that start n ring cycles apart are performed more than 50n - 16.7 ns and less than 50n + 16.7 ns apart, so a read in any later frame shows the restarted count. With both clocks at their nominal frequencies and ``out_valid`` asserted every second cycle, that read returns 3n - 1 to 3n + 1 (26 to 28 for the nearest frame, n = 9).
+
+The frame of the write returns bytes 3 to 6 as written, with status 8'h01 when the write was performed and 8'h02 when it was not accepted. It never returns the old count. If you read ``OUT_COUNT`` and then write it, the samples between the two accesses are in neither value, 3n - 1 to 3n + 1 of them for frames n ring cycles apart. To count every sample over a series of intervals, leave the count running and take the difference of successive reads modulo 2^32.
 
 Partition registers
 -------------------
@@ -322,12 +326,16 @@ Outcomes where requests meet
      - outcome
    * - A ring write to ``COEF<j>`` and an LMS update of c_j in the same cycle
      - The written value is kept and that sample's update of c_j is dropped. The other coefficients take their update.
+   * - A ring write to ``OUT_COUNT`` in a cycle in which ``out_valid`` is asserted
+     - The register holds 1 in the next cycle, because the sample of that cycle is the first of the new count. A write in the other cycle of the two-cycle sample beat leaves 0, and the next ``out_valid`` makes it 1. While ``out_valid`` is asserted every second cycle, the count is therefore 1 two cycles after the write in either phase of the beat. The samples before the write cycle stay in the old count, so inside the register none is lost between the two counts and none is in both. Top registers gives what a read before the write misses.
    * - A ring access while the core is in reset
-     - Answered with status 8'h02, and no register changes then or later. A read returns 0.
+     - Answered with status 8'h02, and no register changes then or later. A read returns 0. A write to ``OUT_COUNT`` clears nothing, so the count runs from the end of the reset.
    * - A core reset that ends while a ring request is waiting in the crossing
      - The request is discarded and answered as not accepted.
    * - A ring reset alone
      - The frames in flight in the node are lost; ``ring_out_valid`` is low until new bytes have passed through. A request already handed to the core is completed there but not answered. Core registers keep their values.
+   * - A ring reset alone while a write to ``OUT_COUNT`` is in flight
+     - If ``ring_rst_n`` falls in ring cycle a+9 to a+21, the node has already handed the request on, so the core performs the write and the count restarts as above, but the frame comes back without its status byte or not at all. If it falls in a+8 or earlier, the write is never performed. If it falls in a+22 or later, the whole frame has already left with its status. When a frame to ``OUT_COUNT`` does not come back whole, write ``OUT_COUNT`` again once the ring is out of reset.
    * - Reading ``RANGE_STATUS`` while the slip flag is being set
      - The read returns the value before or after the change; a slip in the same cycle as a write 1 to clear leaves the flag set.
    * - ``ref_select`` changed while streaming

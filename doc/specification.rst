@@ -309,6 +309,11 @@ The request is registered once more in the top strip above the addressed partiti
 
 A write that is answered 8'h02 is never performed later. The core side performs a request only from its idle state, and it leaves that state only for a request that it can answer before the deadline. A request that arrives while the core is in reset is discarded when the reset ends (see Resets).
 
+Output count
+~~~~~~~~~~~~
+
+``grc_regs`` counts the cycles in which the port ``out_valid`` is asserted in a 32-bit counter that wraps. A ring write to ``OUT_COUNT`` restarts it in the cycle in which ``grc_regs`` performs the write, which is the cycle in which the crossing presents the request with the bus idle. The clear is decoded from that request alone (write, target 0, index 4) and takes precedence over the increment. It loads the ``out_valid`` of its own cycle, so the count becomes 1 when that cycle carries a sample and 0 otherwise, and the sample is counted in the new count instead of being lost between the two. The written data is ignored. The phase of ``ring_clk`` against ``core_clk`` and the synchronizer of the crossing decide the core cycle of the write, so the ring cannot place it on a chosen cycle of the sample beat, and both outcomes occur in use. The interface document, section Top registers, gives the timing seen from the ring.
+
 Resets
 ------
 
@@ -331,7 +336,7 @@ Both resets are synchronous and active low, and each is registered at its pin be
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset stops streaming: ``stream_run`` falls, every partition and lane is reset, ``out_valid`` is low and ``out_data`` returns to 0. The top registers return to their reset values, and ``OUT_COUNT`` and the 2,048-tick count restart. The ring keeps forwarding every byte. Accesses that reach the core while it is in reset are answered 8'h02.
+A core reset stops streaming: ``stream_run`` falls, every partition and lane is reset, ``out_valid`` is low and ``out_data`` returns to 0. The top registers return to their reset values, so ``OUT_COUNT`` returns to 0, and the 2,048-tick count restarts. The ring keeps forwarding every byte. Accesses that reach the core while it is in reset are answered 8'h02, and a write to ``OUT_COUNT`` among them never clears the count later.
 
 When the reset ends, the core side of the crossing waits 3 cycles (``SETTLE_CYCLES``) so that the synchronizer shows a request line raised before the end of the reset. It then waits until ``request_line`` reads low, which drops any request that was already waiting. Then it adopts the ring's tag as ``core_tag`` and raises ``core_idle``. An access whose request is raised within about three core cycles of the end of the reset can therefore be answered 8'h02, and it is then not performed. Every later access is served normally. An access whose first byte arrives in the first ring cycle after the reset is served, because its request is raised 9 ring cycles later.
 
@@ -340,7 +345,7 @@ A core reset leaves the held answer of the crossing in place, so an answer that 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset empties the node. The frames in flight are lost, and ``ring_out_valid`` stays low until bytes that arrived after the reset have passed through, which takes 16 cycles. The ring side of the crossing lowers ``request_line``. It then waits 3 cycles and until ``core_idle`` reads high before it adopts ``core_tag`` as its own tag, so it can never take an answer that was meant for a request from before the reset. A request that the core had already captured is completed in the core but not answered. Core registers keep their values.
+A ring reset empties the node. The frames in flight are lost, and ``ring_out_valid`` stays low until bytes that arrived after the reset have passed through, which takes 16 cycles. The ring side of the crossing lowers ``request_line``. It then waits 3 cycles and until ``core_idle`` reads high before it adopts ``core_tag`` as its own tag, so it can never take an answer that was meant for a request from before the reset. A request that the core had already captured is completed in the core but not answered. The request line stays high for at least one ring cycle after it rises, even when the reset reaches the node in the next cycle, so the core captures every request that the node has handed to the crossing. A write to ``OUT_COUNT`` that the node has handed on therefore restarts the count even when the reset cuts its frame (see the interface document, section Outcomes where requests meet). Core registers keep their values.
 
 Top pipeline
 ------------
@@ -813,6 +818,13 @@ Each proof compares a changed copy of the RTL with the original in Yosys. Clock 
 A fourth survivor of that draw, ``pecten_grc`` 107 (bit 3 of the sum in ``bus_timer <= bus_timer + 4'd1`` inverted), was equivalent while the bus time-out was 10 cycles: the mutated count runs 0, 9, 2, 11, 4, 13, 6, 15, 8, 1, 10 and reached the time-out after the same 10 cycles. With the time-out of 11 cycles that the arrival registers of the configuration answer brought (see RTL freeze), the mutated count reaches it after 3 cycles, so every partition access is refused. The mutation is now one of the cases that must not be proven equivalent.
 
 Run ``python3 scripts/mutant_equivalence.py`` to repeat the proofs. Each mutation in ``tests/cases/mutants/not_equivalent.toml`` changes an output, and the script reports each of them as not proven.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 makes ``OUT_COUNT`` writable (see Output count) and changes no other register, port or behaviour. It is made as an ECO on the final top database of release 1.0. The frozen RTL and scripts stay as they are, so make still rebuilds that database. The change to ``grc_regs`` and to the testbench is a patch in ``eco/``, which make applies to a copy of the sources. The ECO is signed off under its own configuration, ``signoff/pecten_grc_eco.toml``, which includes the same locked limits as the top and has a ``[frozen]`` table.
+
+The testbench gains checks of the clear. Writes to ``OUT_COUNT`` are made in mid-stream until one has been performed in a cycle with ``out_valid`` asserted and one in a cycle without, which are the two phases of the sample beat. One write frame starts in the first ring cycle after a core reset ends and must be answered 8'h01. Another is made during a core reset and must be answered 8'h02. Both checks rest on the status byte alone, because ``out_valid`` stays low until the output has filled after the reset, so ``OUT_COUNT`` reads 0 whether or not such a write was performed. Every read of ``OUT_COUNT`` is checked against ``OutputCount`` of the reference model, stepped in every core cycle with ``out_valid`` and with the clear in the cycle in which the write is performed. The wrap from 2^32 - 1 to 0 needs 2^32 samples, about 72 s of streaming, so the testbench does not reach it. The self-test of the model (``model/check_model.py``) checks the model's wrap, and no run checks the wrap in ``grc_regs``.
 
 RTL freeze
 ----------

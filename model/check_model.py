@@ -155,6 +155,57 @@ check("reset values", model.Registers().ref_delay == TAPS // 2
       and model.Registers().ranges[3].clip_level == 8064
       and model.Registers().blend_hold == 8192)
 
+
+# Output count by hand
+def count_run(steps, value=0):
+    count = model.OutputCount(value)
+    return [count.step(out_valid, clear) for out_valid, clear in steps]
+
+
+check("count clear with out_valid keeps that sample",
+      count_run([(1, 0), (0, 0), (1, 0), (1, 1), (0, 0), (1, 0)]) == [1, 1, 2, 1, 1, 2])
+check("count clear without out_valid gives 0",
+      count_run([(1, 0), (0, 0), (1, 0), (0, 1), (1, 0), (0, 0)]) == [1, 1, 2, 0, 1, 1])
+check("count clear with no stream stays 0",
+      count_run([(1, 0)] * 3 + [(0, 1)] + [(0, 0)] * 3) == [1, 2, 3, 0, 0, 0, 0])
+check("count wraps from 2^32 - 1 to 0",
+      count_run([(1, 0), (0, 0), (1, 0)], value=(1 << 32) - 1) == [0, 0, 1])
+check("count clear then increment",
+      count_run([(0, 1), (1, 0), (0, 0), (1, 0), (0, 0), (1, 0)]) == [0, 1, 1, 2, 2, 3])
+
+
+# Clear at either cycle of the sample beat. Two cycles later the count is 1
+# in both.
+def beat_clear(phase):
+    clear_cycle = 10 + phase
+    beat = [n % 2 for n in range(16)]
+    values = count_run([(out_valid, int(n == clear_cycle)) for n, out_valid in enumerate(beat)])
+    since = [sum(beat[clear_cycle:n + 1]) for n in range(clear_cycle, len(beat))]
+    return values[clear_cycle:] == since and values[clear_cycle + 1] == 1
+
+
+check("count clear at both phases of the beat", beat_clear(0) and beat_clear(1))
+
+
+# Compare the count with its definition over random runs: the out_valid
+# cycles since the last clear, or since the start value, modulo 2^32
+rng = np.random.default_rng(11)
+agree = True
+for trial in range(200):
+    length = 120
+    start = int(rng.choice((0, (1 << 32) - 40)))
+    beat = [int(n % 2 == trial % 2 and rng.random() < 0.9) for n in range(length)]
+    clears = [int(v) for v in rng.random(length) < 0.04]
+    values = count_run(list(zip(beat, clears)), value=start)
+    base, since = start, 0
+    for n in range(length):
+        if clears[n]:
+            base, since = 0, 0
+        since += beat[n]
+        if values[n] != (base + since) % (1 << 32):
+            agree = False
+check("count agrees with its definition", agree)
+
 # One lane at unit gain through the fallback
 length = LOOK_DEPTH + 600
 lanes = random_lane(length, 1, 100, 500)

@@ -208,7 +208,7 @@ class Registers:
         self.ranges = [RangeRegisters(taps) for _ in range(RANGES)]
 
     # Apply one ring write. Read-only and missing registers change nothing,
-    # as on the ring.
+    # as on the ring. OutputCount keeps OUT_COUNT.
     def write(self, target, index, data):
         data &= 0xFFFF_FFFF
         if target == 0:
@@ -238,6 +238,21 @@ class Registers:
         for target, index, data in writes:
             self.write(target, index, data)
         return self
+
+
+# Each step is one core cycle and returns OUT_COUNT in the next one. A clear
+# in a cycle with out_valid counts that sample in the new count, so no sample
+# falls between the old count and the new one.
+class OutputCount:
+    def __init__(self, value=0):
+        self.value = value
+
+    def step(self, out_valid, clear):
+        if clear:
+            self.value = int(bool(out_valid))
+        elif out_valid:
+            self.value = (self.value + 1) & 0xFFFF_FFFF
+        return self.value
 
 
 # Partition

@@ -30,6 +30,15 @@ OUTLINE_RATIO = (2.45, 2.55)
 PARTITION_CHANNEL = 50.0
 HIGHEST_SIGNAL_LAYER = {PARTITION: "Metal5", TOP: "TopMetal1"}
 SUPPLY_PIN_LAYER = "TopMetal1"
+FLOP = re.compile(r"sg13g2_s?df")
+SCAN_FLOP = "sg13g2_sdf"
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
+CHAIN_BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+RESET_PINS = ("RESET_B", "SET_B")
+CHAIN_SETTING = re.compile(r"(\w+):(\d+(?:,\d+)*)$")
+REPORT_HEADER = re.compile(r"chain\s+clock\s+flops\s+wire, um\s+first and last flop$")
+REPORT_ROW = re.compile(r"(\d+)\s+(\w+)\s+(\d+)\s+(\d+)\s+(\S+) \.\.\. (\S+)$")
+REPORT_KEPT = re.compile(r"kept out:\s*(.*)$")
 
 
 class Checker:
@@ -114,6 +123,317 @@ def signal_shape_layers(block):
     return layers
 
 
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    for term in net.getBTerms():
+        if term.getIoType() == "INPUT":
+            return term
+    return None
+
+
+def is_tie(iterm, master_name):
+    return isinstance(iterm, odb.dbITerm) and iterm.getInst().getMaster().getName() == master_name
+
+
+def is_port(term, name):
+    return isinstance(term, odb.dbBTerm) and term.getName() == name
+
+
+# Follow a clock pin back through the tree and the clock gates to its port
+def clock_port(iterm):
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        source = driver_of(net)
+        if source is None or isinstance(source, odb.dbBTerm):
+            return source.getName() if source else None
+        inputs = [pin for pin in source.getInst().getITerms() if pin.getMTerm().getName() in ("A", "CLK")]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+# Follow a net back through buffers and delay cells to the pin that drives it
+def source_through_buffers(net):
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        source = driver_of(net)
+        if not isinstance(source, odb.dbITerm) or not source.getInst().getMaster().getName().startswith(CHAIN_BUFFERS):
+            return source
+        net = source.getInst().findITerm("A").getNet()
+    return None
+
+
+# Return the sequential cells behind a net, through any logic or through buffers only
+def sequential_fanin(net, buffers_only=False):
+    found = []
+    queue = [net]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        source = driver_of(net)
+        if not isinstance(source, odb.dbITerm):
+            continue
+        inst = source.getInst()
+        master = inst.getMaster()
+        if master.isBlock() or SEQUENTIAL.match(master.getName()):
+            found.append(inst)
+            continue
+        if buffers_only and not master.getName().startswith(CHAIN_BUFFERS):
+            continue
+        queue.extend(pin.getNet() for pin in inst.getITerms() if pin.isInputSignal())
+    return found
+
+
+# Find the flops that carry a reset
+# These reach an asynchronous reset pin or the named reset pins of a partition, or feed such a flop. Hold repair's
+# delay cells (sg13g2_dlygate) count as buffers here, although the stitch step's latch pattern sg13g2_dl* takes them in.
+def reset_carriers(block, flops, reset_pins):
+    pending = []
+    for inst in flops:
+        for pin in RESET_PINS:
+            iterm = inst.findITerm(pin)
+            net = iterm.getNet() if iterm else None
+            source = driver_of(net) if net else None
+            if source is not None and not (isinstance(source, odb.dbITerm)
+                                           and source.getInst().getMaster().getName().startswith("sg13g2_tie")):
+                pending.extend(sequential_fanin(net))
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for pin in reset_pins:
+            iterm = inst.findITerm(pin)
+            if iterm and iterm.getNet():
+                pending.extend(sequential_fanin(iterm.getNet(), buffers_only=True))
+    carriers = {}
+    while pending:
+        inst = pending.pop()
+        if inst.getName() in carriers or not inst.getMaster().getName().startswith(SCAN_FLOP):
+            continue
+        carriers[inst.getName()] = inst
+        pending.extend(sequential_fanin(inst.findITerm("D").getNet()))
+    return carriers
+
+
+def read_chain_plan(check, path):
+    print(f"reading {path}")
+    if not os.path.isfile(path):
+        check.expect("scan settings", False, f"{path} does not exist")
+        return None
+    settings = read_settings([path])
+    plan = []
+    for entry in settings.get("SCAN_CHAINS", "").split():
+        match = CHAIN_SETTING.match(entry)
+        if not match:
+            check.expect("scan settings", False, f"SCAN_CHAINS entry {entry!r} is not clock:index,index")
+            return None
+        plan.append((match.group(1), [int(index) for index in match.group(2).split(",")]))
+    indices = [index for _, chain_indices in plan for index in chain_indices]
+    check.expect("scan settings", plan and len(indices) == len(set(indices)),
+                 f"SCAN_CHAINS = {settings.get('SCAN_CHAINS')}, SCAN_RESET_PINS = {settings.get('SCAN_RESET_PINS', 'none')}")
+    if not plan or len(indices) != len(set(indices)):
+        return None
+    return plan, settings.get("SCAN_RESET_PINS", "").split()
+
+
+def read_stitch_report(check, path):
+    print(f"reading {path}")
+    if not os.path.isfile(path):
+        check.expect("stitch report", False, f"{path} does not exist")
+        return None
+    rows = {}
+    kept = None
+    unparsed = []
+    with open(path) as report:
+        lines = [line.rstrip("\n") for line in report]
+    if not lines or not REPORT_HEADER.match(lines[0].strip()):
+        unparsed.append(1)
+    for number, line in enumerate(lines[1:], 2):
+        row = REPORT_ROW.match(line.strip())
+        kept_line = REPORT_KEPT.match(line.strip())
+        if row and int(row.group(1)) not in rows:
+            rows[int(row.group(1))] = {"clock": row.group(2), "length": int(row.group(3)),
+                                       "first": row.group(5), "last": row.group(6)}
+        elif kept_line and kept is None:
+            kept = {name for name in kept_line.group(1).split(", ") if name}
+        elif line.strip():
+            unparsed.append(number)
+    problems = [f"unparsed lines {unparsed[:5]}"] if unparsed else []
+    if kept is None:
+        problems.append("no kept out line")
+    check.expect("stitch report", rows and not problems,
+                 ", ".join([f"{len(rows)} chains", f"{len(kept or ())} flops kept out"] + problems))
+    return (rows, kept) if rows and not problems else None
+
+
+# Trace a chain from its scan output back to the port that feeds it
+# Each flop's SCD leads back to the previous flop's Q through buffers and hold repair's delay cells, and at the top
+# through a partition from its scan_out pin to the scan_in pin of the same index.
+def trace_chain(block, index):
+    members = []
+    crossings = []
+    seen = set()
+    term = block.findBTerm(f"scan_out[{index}]")
+    net = term.getNet() if term else None
+    problem = None if term else f"no port scan_out[{index}]"
+    start = None
+    while problem is None:
+        if net is None:
+            problem = f"an open pin after {len(members)} flops"
+            break
+        if net.getName() in seen:
+            problem = f"a loop at net {net.getName()}"
+            break
+        seen.add(net.getName())
+        source = driver_of(net)
+        if source is None:
+            problem = f"undriven net {net.getName()}"
+            break
+        if isinstance(source, odb.dbBTerm):
+            start = source.getName()
+            break
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        pin = source.getMTerm().getName()
+        if master.startswith(SCAN_FLOP) and pin == "Q":
+            members.append(inst)
+            net = inst.findITerm("SCD").getNet()
+        elif master.startswith(CHAIN_BUFFERS):
+            net = inst.findITerm("A").getNet()
+        elif master == PARTITION and re.match(r"scan_out\[\d+\]$", pin):
+            crossings.append(f"{inst.getName()} {pin}")
+            scan_in = inst.findITerm(pin.replace("scan_out", "scan_in"))
+            net = scan_in.getNet() if scan_in else None
+        else:
+            problem = f"{inst.getName()} ({master}) pin {pin} on net {net.getName()}"
+    members.reverse()
+    crossings.reverse()
+    return {"members": members, "crossings": crossings, "start": start, "problem": problem}
+
+
+def check_chains(check, block, level, settings_path, report_path):
+    plan = read_chain_plan(check, settings_path)
+    report = read_stitch_report(check, report_path)
+    if plan is None or report is None:
+        check.expect("chains", False, "not traced without the scan settings and the stitch report")
+        return
+    plan, reset_pins = plan
+    rows, kept = report
+
+    # Trace each flop's clock
+    flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+    print(f"tracing the clocks of {len(flops)} flops")
+    clocks = {inst.getName(): clock_port(inst.findITerm("CLK")) for inst in flops}
+    untraced = [name for name, clock in clocks.items() if clock is None]
+    check.expect("flop clocks", not untraced, f"{len(untraced)} flops without a traced clock port {untraced[:3]}")
+
+    # Hold the reset carriers out
+    carriers = reset_carriers(block, flops, reset_pins)
+    loose = [name for name, inst in carriers.items()
+             if not all(inst.findITerm(pin).getNet() and is_tie(driver_of(inst.findITerm(pin).getNet()), "sg13g2_tielo")
+                        for pin in ("SCE", "SCD"))]
+    unlisted = sorted(set(carriers) - kept)
+    unexplained = sorted(kept - set(carriers))
+    check.expect("chain exemptions", not unlisted and not unexplained and not loose,
+                 f"{len(carriers)} reset carriers {sorted(carriers)[:5]}, stitch report keeps out {len(kept)}, "
+                 f"{len(unlisted)} not in the report {unlisted[:3]}, {len(unexplained)} in the report alone {unexplained[:3]}, "
+                 f"{len(loose)} without SCE and SCD tied low {loose[:3]}")
+
+    # Derive each chain's length from the split of its clock's flops
+    planned = {}
+    chain_clock = {}
+    for clock, indices in plan:
+        count = sum(1 for name in clocks if clocks[name] == clock and name not in carriers)
+        for k, index in enumerate(indices):
+            planned[index] = (k + 1) * count // len(indices) - k * count // len(indices)
+            chain_clock[index] = clock
+        print(f"note  {clock}: {count} chain flops split into chains {', '.join(map(str, indices))}")
+
+    # Number the chains through the partitions by lane
+    partition_chains = {}
+    for inst in block.getInsts():
+        match = re.match(r"u_range(\d+)$", inst.getName())
+        if inst.getMaster().getName() != PARTITION or not match:
+            continue
+        pins = [int(pin.group(1)) for term in inst.getMaster().getMTerms()
+                for pin in [re.match(r"scan_in\[(\d+)\]$", term.getName())] if pin]
+        for pin in pins:
+            partition_chains[int(match.group(1)) * len(pins) + pin] = f"{inst.getName()} scan_out[{pin}]"
+    ports = {int(match.group(1)) for term in block.getBTerms()
+             for match in [re.match(r"scan_(?:in|out)\[(\d+)\]$", term.getName())] if match}
+    expected = set(planned) | set(partition_chains)
+    check.expect("chain ports", ports == expected and not set(planned) & set(partition_chains),
+                 f"scan ports for chains {min(ports, default=0)} to {max(ports, default=0)}, "
+                 f"{len(planned)} chains of {level}'s own flops, {len(partition_chains)} through partitions")
+
+    # Trace every chain
+    placed = collections.Counter()
+    print(f"tracing {len(expected)} chains from their scan_out ports")
+    for index in sorted(expected):
+        chain = trace_chain(block, index)
+        members = chain["members"]
+        placed.update(inst.getName() for inst in members)
+        faults = []
+        if chain["problem"]:
+            faults.append(f"stops at {chain['problem']}")
+        elif chain["start"] != f"scan_in[{index}]":
+            faults.append(f"starts at {chain['start']}")
+        strangers = [inst.getName() for inst in members if clocks.get(inst.getName()) != chain_clock.get(index)]
+        if strangers and index in planned:
+            faults.append(f"{len(strangers)} flops on another clock {strangers[:2]}")
+        held = [inst.getName() for inst in members if inst.getName() in carriers]
+        if held:
+            faults.append(f"reset carriers on the chain {held[:2]}")
+        no_enable = [inst.getName() for inst in members
+                     if not is_port(source_through_buffers(inst.findITerm("SCE").getNet()), "scan_en")]
+        if no_enable:
+            faults.append(f"{len(no_enable)} flops without scan_en on SCE {no_enable[:2]}")
+        if index in partition_chains:
+            expected_crossing = [partition_chains[index]]
+            if chain["crossings"] != expected_crossing or members:
+                faults.append(f"passes {chain['crossings']} and {len(members)} top flops, "
+                              f"planned {expected_crossing} alone")
+            check.expect(f"chain {index}", not faults,
+                         f"scan_in[{index}] through {', '.join(chain['crossings']) or 'no partition'} to scan_out[{index}]"
+                         f"{', ' + '; '.join(faults) if faults else ''}")
+            continue
+        row = rows.get(index)
+        if row is None:
+            faults.append("missing from the stitch report")
+        else:
+            if row["clock"] != chain_clock[index]:
+                faults.append(f"stitch report clock {row['clock']}")
+            ends = (members[0].getName(), members[-1].getName()) if members else ("none", "none")
+            if ends != (row["first"], row["last"]):
+                faults.append(f"first and last flop {' ... '.join(ends)}, stitch report {row['first']} ... {row['last']}")
+        if chain["crossings"]:
+            faults.append(f"passes {chain['crossings']}")
+        if len(members) != planned[index] or (row and row["length"] != planned[index]):
+            faults.append("length off the plan")
+        check.expect(f"chain {index}", not faults,
+                     f"{len(members)} flops on {chain_clock[index]} from {chain['start'] or 'no port'} to scan_out[{index}], "
+                     f"planned {planned[index]}, stitch report {row['length'] if row else 'none'}"
+                     f"{', ' + '; '.join(faults) if faults else ''}")
+    extra = sorted(set(rows) - set(planned))
+    if extra:
+        check.expect("stitch report chains", False, f"chains {extra} are not in SCAN_CHAINS")
+
+    # Check that every flop is on exactly one chain
+    missing = sorted(name for name in clocks if name not in carriers and name not in placed)
+    repeated = sorted(name for name, count in placed.items() if count > 1)
+    check.expect("chain coverage", not missing and not repeated,
+                 f"{len(placed)} of {len(flops) - len(carriers)} flops on the chains, {len(missing)} on none {missing[:3]}, "
+                 f"{len(repeated)} on more than one {repeated[:3]}")
+
+
 def check_layers(check, block, level, routed):
     order = routing_layers(block)
     limit = HIGHEST_SIGNAL_LAYER[level]
@@ -140,7 +460,7 @@ def check_layers(check, block, level, routed):
         check.expect(f"{net_name} pins", layers == {SUPPLY_PIN_LAYER}, f"on {sorted(layers)}")
 
 
-def check_partition_layout(check, block, routed):
+def check_partition_layout(check, block, routed, scan=None):
     die = block.getDieArea()
     core = block.getCoreArea()
     print(f"note  utilization: {utilization(block):.1f}%")
@@ -208,17 +528,20 @@ def check_partition_layout(check, block, routed):
                      f"adc_clk at x = {microns(block, clock):.1f} um with {west} of {len(bits)} bits to the west")
 
     # Scan flops
-    flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
-    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
+    flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith(SCAN_FLOP)]
     check.expect("scan flops", flops and not plain, f"{len(flops) - len(plain)} scan flops, {len(plain)} plain flops {plain[:3]}")
-    stitched = sum(1 for inst in flops if inst.findITerm("SCE") and inst.findITerm("SCE").getNet()
-                   and inst.findITerm("SCE").getNet().getName() == "scan_en")
-    print(f"note  scan chains: {stitched} flops have scan_en on their SCE pin; the chains are not checked here")
+
+    # Scan chains
+    if scan:
+        check_chains(check, block, PARTITION, *scan)
+    else:
+        print("note  scan chains: stitched after placement, so they are checked on the final database")
 
     check_layers(check, block, PARTITION, routed)
 
 
-def check_top_layout(check, block, routed):
+def check_top_layout(check, block, routed, scan=None):
     die = block.getDieArea()
 
     # Outline
@@ -302,6 +625,12 @@ def check_top_layout(check, block, routed):
         check.expect(f"{group} pins north", terms and not misplaced,
                      f"{len(terms) - len(misplaced)} of {len(terms)} on the north edge, misplaced {misplaced[:5]}")
 
+    # Scan chains
+    if scan:
+        check_chains(check, block, TOP, *scan)
+    else:
+        print("note  scan chains: stitched after placement, so they are checked on the final database")
+
     check_layers(check, block, TOP, routed)
 
 
@@ -312,8 +641,12 @@ def main():
     parser.add_argument("--placed", help="placed database")
     parser.add_argument("--final", help="routed database")
     parser.add_argument("--config", nargs="+", required=True, help="flow settings of the level")
+    parser.add_argument("--scan-settings", help="back-end settings with SCAN_CHAINS, flow/LEVEL/backend.mk by default")
+    parser.add_argument("--stitch-report", help="chain report of the stitch step, build/LEVEL/scan/chains.txt by default")
     arguments = parser.parse_args()
     check = Checker()
+    scan = (arguments.scan_settings or f"flow/{arguments.level}/backend.mk",
+            arguments.stitch_report or f"build/{arguments.level}/scan/chains.txt")
 
     if arguments.level == PARTITION:
         # Start utilization on the floorplan
@@ -325,14 +658,14 @@ def main():
         if arguments.placed:
             check_partition_layout(check, load(arguments.placed), routed=False)
         if arguments.final:
-            check_partition_layout(check, load(arguments.final), routed=True)
+            check_partition_layout(check, load(arguments.final), routed=True, scan=scan)
     else:
         # Top floorplan and routed top
         check_top_layout(check, load(arguments.floorplan), routed=False)
         if arguments.placed:
             check_top_layout(check, load(arguments.placed), routed=False)
         if arguments.final:
-            check_top_layout(check, load(arguments.final), routed=True)
+            check_top_layout(check, load(arguments.final), routed=True, scan=scan)
 
     # Flow settings
     print(f"reading {' '.join(arguments.config)}")
