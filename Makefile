@@ -270,7 +270,7 @@ $(eval $(call stage,pecten_grc,eco4,eco3,$(TOP_CLOCK_ECO) $(TOP_VIEWS),mkdir -p 
 # changes are patches in eco/, applied to a copy of the sources, and the ECO itself is a stage on 1.0's final top.
 ECO_SOURCE := build/pecten_grc_eco/source
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_SYNTH_RESULTS := $(call results,pecten_grc_eco)
+ECO_SYNTH_RESULTS := $(BUILD)/pecten_grc_eco/results/ihp-sg13g2/pecten_grc/base
 $(eval $(call stage,pecten_grc_eco,source,,$(ECO_PATCHES) scripts/eco_source.py design.json $(call design_files,design.json) tb/pecten_grc_tb.sv,\
 	$(PYTHON) scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)))
 $(eval $(call stage,pecten_grc_eco,synth,source,$(TOP_SYNTH) $(TOP_INTERFACE) flow/pecten_grc/eco.mk,\
