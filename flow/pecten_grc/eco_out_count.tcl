@@ -198,6 +198,37 @@ repair_design -slew_margin 10 -cap_margin 10
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Size the new cells for the wires that they will have
+# The synthesized cones come unsized, and placement repair never saw them. Every original cell and net is held with
+# dont_touch, so that repair changes the new cells alone, and the wires are estimated from the legalized placement.
+foreach inst [$block getInsts] {
+    if {[dict exists $original_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![string match eco_out_count* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+detailed_placement -max_displacement {100 20}
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin 0.2 -skip_gate_cloning
+report_worst_slack -max -digits 3
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
 # Route the changed nets and write the database
 set resolved {}
 foreach name [lsort -unique $touched] {
