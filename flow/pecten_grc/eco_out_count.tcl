@@ -190,6 +190,20 @@ set report [open $report_dir/removed_cells.txt w]
 puts $report [join $removed \n]
 close $report
 
+# Take out the buffers that synthesis left in the cones
+# Mapped for delay, every carry node of the output count drove the next stage through a buf_8, about 0.14 ns of a
+# 0.4 ns stage on the 16-stage carry chain (run R20, second attempt). Sizing the gates serves the chain better.
+set cone_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match eco_out_count* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend cone_buffers [$inst getName]
+    }
+}
+if {[llength $cone_buffers]} {
+    remove_buffers {*}$cone_buffers
+}
+puts "Took out [llength $cone_buffers] buffers of the copied cones"
+
 # Repair fanout, slew and capacitance on the new nets
 # The synthesized cones come without the flow's buffering, and their inputs have new loads. The routed nets keep their
 # sign-off extraction, so repair sees only what the copy changed.
