@@ -33,6 +33,10 @@ set original_cells {}
 foreach inst [$block getInsts] {
     dict set original_cells [$inst getName] [[$inst getMaster] getName]
 }
+set original_nets {}
+foreach net [$block getNets] {
+    dict set original_nets [$net getName] 1
+}
 set touched {}
 
 # Read the cones to copy
@@ -224,7 +228,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [$block getNets] {
-    if {![string match eco_out_count* [$net getName]]} {
+    if {[dict exists $original_nets [$net getName]]} {
         $net setDoNotTouch 1
     }
 }
