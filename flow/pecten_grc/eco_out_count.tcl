@@ -33,10 +33,6 @@ set original_cells {}
 foreach inst [$block getInsts] {
     dict set original_cells [$inst getName] [[$inst getMaster] getName]
 }
-set original_nets {}
-foreach net [$block getNets] {
-    dict set original_nets [$net getName] 1
-}
 set touched {}
 
 # Read the cones to copy
@@ -217,19 +213,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Size the new cells for the wires that they will have
-# The synthesized cones come unsized, and placement repair never saw them. Every original cell and net is held with
-# dont_touch, so that repair changes the new cells alone, and the wires are estimated from the legalized placement.
+# The synthesized cones come unsized, and placement repair never saw them. Every original cell is held with dont_touch,
+# so that repair sizes and buffers around the new cells alone, and the wires are estimated from the legalized
+# placement. Held nets stopped repair (ODB-0372) where a cone's input had merged into a net of the release.
 foreach inst [$block getInsts] {
     if {[dict exists $original_cells [$inst getName]]} {
         $inst setDoNotTouch 1
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
-    }
-}
-foreach net [$block getNets] {
-    if {[dict exists $original_nets [$net getName]]} {
-        $net setDoNotTouch 1
     }
 }
 detailed_placement -max_displacement {100 20}
@@ -242,9 +234,6 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
 }
 
 # Route the changed nets and write the database
