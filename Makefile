@@ -282,7 +282,7 @@ $(eval $(call stage,pecten_grc_eco,synth,source,$(TOP_SYNTH) $(TOP_INTERFACE) fl
 # database, sweep what no longer drives anything, place the new cells with every other cell locked and route the nets
 # that changed. The flow's own steps then report, extract and stream it.
 ECO_CHANGES := $(BUILD)/pecten_grc_eco/changes
-TOP_ECO_OUT_COUNT := flow/pecten_grc/eco_out_count.tcl flow/pecten_grc/eco_compare.tcl scripts/eco_registers.py scripts/eco_cones.py \
+TOP_ECO_OUT_COUNT := flow/pecten_grc/eco_out_count.tcl flow/pecten_grc/eco_compare.tcl scripts/eco_registers.py scripts/eco_cones.py flow/common/buffer_chains.tcl \
 	flow/common/eco_finish.tcl flow/common/set_rc.tcl flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/out_count
 # The ECO follows the synthesized netlist's content, so that a change of the bench patch alone leaves the layout current.

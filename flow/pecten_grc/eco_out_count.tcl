@@ -60,6 +60,35 @@ proc find_register {name} {
     return [lindex [dict get $registers $name] 0]
 }
 
+# Pick the copy of a register's output nearest to the changed registers
+# A register's output may reach its loads through a tree of buffers, such as the core reset, whose root can lie a
+# millimetre away. Tapping the buffered copy next to the changed registers keeps the cone's inputs short; a root tap
+# took 25 repair buffers and missed setup by 0.20 ns (run R20, fourth attempt).
+proc nearest_copy {net} {
+    global target_x target_y
+    set best $net
+    set best_distance ""
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "SIGNAL"} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $output
+                set best_distance $distance
+            }
+            lappend queue $output
+        }
+    }
+    return $best
+}
+
 # Resolve a cone's input or internal net in the database
 set new_nets {}
 proc eco_net {reference} {
@@ -73,7 +102,7 @@ proc eco_net {reference} {
             return [dict get $new_nets $name]
         }
         register {
-            set net [[[find_register $name] findITerm $pin] getNet]
+            set net [nearest_copy [[[find_register $name] findITerm $pin] getNet]]
         }
         instance {
             set inst [$block findInst $name]
@@ -111,6 +140,15 @@ proc eco_net {reference} {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Centre of the changed registers
+set target_x 0
+set target_y 0
+foreach register $eco_registers {
+    lassign [[find_register [lindex $register 0]] getLocation] x y
+    set target_x [expr {$target_x + $x / [llength $eco_registers]}]
+    set target_y [expr {$target_y + $y / [llength $eco_registers]}]
+}
 
 # Copy the cones
 # Each cell starts at the centre of the registers that it feeds; detailed placement legalizes it below.
@@ -228,6 +266,8 @@ detailed_placement -max_displacement {100 20}
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 repair_timing -setup -setup_margin 0.2 -skip_gate_cloning
+source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
+remove_buffer_chains 4
 report_worst_slack -max -digits 3
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
