@@ -265,10 +265,13 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement {100 20}
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
-repair_timing -setup -setup_margin 0.2 -skip_gate_cloning
 source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
-remove_buffer_chains 4
-report_worst_slack -max -digits 3
+foreach pass {1 2} {
+    repair_timing -setup -setup_margin 0.3
+    remove_buffer_chains 4
+    report_worst_slack -max -digits 3
+}
+report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_out_count*]] -format end -group_path_count 5 -digits 3
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
     if {[$inst getPlacementStatus] eq "LOCKED"} {
