@@ -469,7 +469,7 @@ pecten_grc_eco-signoff: pecten_grc-views grc_range-signoff
 # Collect the hand-off views of both levels with the partitions' and SRAMs' layout merged in; a missing view fails the target
 handoff: grc_range-views pecten_grc-views
 	$(PYTHON) scripts/handoff.py --out $(BUILD)/handoff --build $(BUILD) \
-		--partition grc_range=$(RANGE_FINAL_RESULTS) --top pecten_grc=$(TOP_FINAL_RESULTS)
+		--partition grc_range=$(RANGE_FINAL_RESULTS) --top pecten_grc=$(TOP_FINAL_RESULTS) --signoff pecten_grc=pecten_grc_eco
 
 # Time each lane's capture flat on the netlists and parasitics that sign-off writes from the final databases
 RUN ?= unnamed

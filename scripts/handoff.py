@@ -82,15 +82,15 @@ def merge_gds(handoff, level, results, partitions):
     handoff.record("layout", level, name, results / "6_final.gds")
 
 
-def collect(handoff, level, results, build):
+def collect(handoff, level, results, build, name):
     views = build / level / "views"
     handoff.add("abstract", level, views / f"{level}.lef", f"{level}.lef", rf"^MACRO {level}\s*$")
     for corner in ["slow", "typ", "fast"]:
         handoff.add("timing", level, views / f"{level}_{corner}.lib", f"{level}_{corner}.lib", rf'^\s*cell\s*\(\s*"?{level}"?\s*\)')
     # Take the netlist and the parasitics that sign-off wrote from the final database
     # The flow's own netlist leaves out the antenna diodes, which the extraction names, so the two would not annotate.
-    handoff.add("netlist", level, build / "signoff" / level / "layout" / "final.v", f"{level}.v", rf"^module {level}\b")
-    parasitics = build / "signoff" / level / "parasitics"
+    handoff.add("netlist", level, build / "signoff" / name / "layout" / "final.v", f"{level}.v", rf"^module {level}\b")
+    parasitics = build / "signoff" / name / "parasitics"
     for corner in ["slow", "fast"]:
         found = sorted(parasitics.glob(f"{corner}_*.spef"))
         if len(found) != 1:
@@ -99,18 +99,18 @@ def collect(handoff, level, results, build):
         handoff.add("parasitics", level, found[0], f"{level}_{corner}.spef", rf'^\*DESIGN "{level}"', head=4096)
 
     # Take every mode's constraints from the sign-off configuration
-    with open(ROOT / "signoff" / f"{level}.toml", "rb") as configuration:
+    with open(ROOT / "signoff" / f"{name}.toml", "rb") as configuration:
         modes = tomllib.load(configuration).get("mode", [])
     if not modes:
-        handoff.error(f"{level} constraints: signoff/{level}.toml names no mode")
+        handoff.error(f"{level} constraints: signoff/{name}.toml names no mode")
     for mode in modes:
         for sdc in mode.get("sdc", []):
             handoff.add("constraints", level, ROOT / sdc, f"constraints/{Path(sdc).name}", r"create_clock")
 
 
-def check_signoff(handoff, level, results, build):
+def check_signoff(handoff, level, results, build, name):
     # Hold the handed-off files to the hashes that the last sign-off run of the level read
-    report_path = build / "signoff" / level / "report.json"
+    report_path = build / "signoff" / name / "report.json"
     if not report_path.is_file():
         handoff.error(f"{level}: no sign-off report at {shown(report_path)}, so its parasitics cannot be traced")
         return "none"
@@ -139,6 +139,7 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--partition", action="append", default=[], metavar="LEVEL=RESULTS", help="a partition and its final results folder")
     parser.add_argument("--top", required=True, metavar="LEVEL=RESULTS", help="the top and its final results folder")
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=NAME", help="a level judged under another sign-off configuration")
     arguments = parser.parse_args()
     levels = []
     for entry in arguments.partition + [arguments.top]:
@@ -147,6 +148,7 @@ def main():
         level, results = entry.split("=", 1)
         levels.append((level, Path(results)))
     partitions = [level for level, _ in levels[:-1]]
+    names = dict(entry.split("=", 1) for entry in arguments.signoff)
     if "PDK_ROOT" not in os.environ:
         sys.exit("handoff: error: PDK_ROOT is not set")
 
@@ -165,8 +167,9 @@ def main():
     for index, (level, results) in enumerate(levels):
         log(f"collecting {level} from {shown(results)}")
         merge_gds(handoff, level, results, partitions if index == len(levels) - 1 else [])
-        collect(handoff, level, results, arguments.build)
-        verdicts[level] = check_signoff(handoff, level, results, arguments.build)
+        name = names.get(level, level)
+        collect(handoff, level, results, arguments.build, name)
+        verdicts[level] = check_signoff(handoff, level, results, arguments.build, name)
     if handoff.errors:
         shutil.rmtree(staging)
         sys.exit(f"handoff: {len(handoff.errors)} views missing or out of date, {shown(arguments.out)} left as it was")
