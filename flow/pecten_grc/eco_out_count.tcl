@@ -290,5 +290,43 @@ foreach name [lsort -unique $touched] {
 set touched $resolved
 set placement_args {-max_displacement {100 20}}
 source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]
+
+# Route the nets that incremental global routing left out
+# In R20's seventh attempt two nets between cells that repair had resized or cloned kept no wire at all. Touching a pin
+# of each puts it in the next incremental global route.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unrouted $net
+    }
+}
+puts "Nets with pins and no wire: [llength $unrouted]"
+if {[llength $unrouted]} {
+    foreach net $unrouted {
+        puts "  [$net getName]"
+    }
+    global_route -start_incremental
+    foreach net $unrouted {
+        set pin [lindex [$net getITerms] 0]
+        $pin disconnect
+        $pin connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+    check_antennas -report_file $report_dir/eco_antennas.log
+    set left 0
+    foreach net $unrouted {
+        if {[$net getWire] eq "NULL"} {
+            puts "ECO: [$net getName] is still not routed"
+            incr left
+        }
+    }
+    if {$left} {
+        exit 1
+    }
+    write_db $::env(OUT_ODB)
+    puts "Wrote $::env(OUT_ODB) again with [llength $unrouted] more nets routed"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report_dir/electrical_after.rpt
 puts "Copied [llength $eco_cells] cells, removed [llength $removed]"
