@@ -92,7 +92,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
          last_frame_edge = frame_edge[frame % 16];
        end
        tx_frame = frame;
-@@ -418,6 +452,77 @@
+@@ -418,6 +452,80 @@
      end while (ring_busy);
    endtask
  
@@ -143,7 +143,10 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
 +    high = samples_at(last) - count_base_low;
 +    count = int'(value);
 +    if (value > 32'h7FFF_FFFF || count < low || count > high) begin
-+      fail($sformatf("OUT_COUNT reads %0d, expected %0d to %0d", value, low, high));
++      if (low == high)
++        fail($sformatf("OUT_COUNT reads %0d, expected %0d", value, low));
++      else
++        fail($sformatf("OUT_COUNT reads %0d, expected %0d to %0d", value, low, high));
 +      return;
 +    end
 +    if (low == high)
@@ -170,7 +173,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
    task automatic ring_access(input bit write, input int target, input int index, input logic [31:0] data, input bit aligned,
                               output bit returned, output logic [7:0] status, output logic [31:0] read_data);
      logic [127:0] bytes;
-@@ -436,6 +541,12 @@
+@@ -436,6 +544,12 @@
        fail($sformatf("write of %08h to %0d.%0d returned %08h", data, target, index, read_data));
      if (returned && !write && status != 8'h01 && read_data !== 32'd0)
        fail($sformatf("read of %0d.%0d with status %02h returned %08h", target, index, status, read_data));
@@ -183,7 +186,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
    endtask
  
    task automatic write_register(input int target, input int index, input logic [31:0] value, input logic [7:0] expected = 8'h01);
-@@ -720,14 +831,10 @@
+@@ -720,14 +834,10 @@
      compare_coefficients();
    endtask
  
@@ -199,7 +202,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
    endtask
  
    // weights and blend
-@@ -1650,6 +1757,113 @@
+@@ -1650,6 +1760,113 @@
        end
    endtask
  
@@ -313,7 +316,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
    task automatic test_registers();
      logic [31:0] value;
      logic [31:0] previous;
-@@ -1694,8 +1908,6 @@
+@@ -1694,8 +1911,6 @@
      read_register(0, 3, previous);
      write_register(0, 3, ~previous);
      check_register(0, 3, previous, 32'h0000_0FF3);
@@ -322,7 +325,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
      for (int target = 1; target <= 4; target++) begin
        write_register(target, 4, 32'hFFFF_FFFF);
        check_register(target, 4, 32'd0);
-@@ -1704,6 +1916,10 @@
+@@ -1704,6 +1919,10 @@
      end
      $display("read-only fields checked");
  
@@ -333,7 +336,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
      // nonexistent targets and registers
      write_register(0, 1, 32'h0000_0005);
      write_register(0, 2, 32'h0000_0003);
-@@ -1747,6 +1963,11 @@
+@@ -1747,6 +1966,11 @@
      check_register(0, 1, 32'h0000_0005);
      $display("foreign and malformed frames checked");
  
@@ -345,7 +348,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
      // slip flags and write 1 to clear
      lane_source = LANES_RAMP;
      for (int lane = 0; lane < 4; lane++) begin
-@@ -1763,6 +1984,9 @@
+@@ -1763,6 +1987,9 @@
      end
      $display("slip flags checked");
  
@@ -355,7 +358,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
      // ring access during core reset
      @(posedge core_clk);
      #1;
-@@ -1770,6 +1994,7 @@
+@@ -1770,6 +1997,7 @@
      #1000;
      read_register(0, 0, value, 8'h02);
      write_register(0, 1, 32'h0000_0003, 8'h02);

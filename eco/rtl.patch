@@ -1,5 +1,5 @@
 ECO for release 1.1: a ring write to OUT_COUNT, of any data, restarts the output count.
-Applied by make (target eco-source) to a copy of the sources under build/eco/source; patch -p1.
+Applied by make (pecten_grc_eco-source) to a copy of the sources under build/pecten_grc_eco/source; patch -p1.
 
 --- a/rtl/grc_regs.sv
 +++ b/rtl/grc_regs.sv

@@ -292,8 +292,8 @@ set placement_args {-max_displacement {100 20}}
 source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]
 
 # Route the nets that incremental global routing left out
-# In R20's seventh attempt two nets between cells that repair had resized or cloned kept no wire at all. Touching a pin
-# of each puts it in the next incremental global route.
+# In R20's seventh attempt two nets between cells that repair had resized or cloned kept no wire at all, and touching
+# their pins did not bring them into the next incremental global route (eighth attempt). Each is made anew instead.
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
@@ -307,11 +307,21 @@ if {[llength $unrouted]} {
         puts "  [$net getName]"
     }
     global_route -start_incremental
+    set fresh {}
     foreach net $unrouted {
-        set pin [lindex [$net getITerms] 0]
-        $pin disconnect
-        $pin connect $net
+        set name [$net getName]
+        set pins [$net getITerms]
+        foreach pin $pins {
+            $pin disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        foreach pin $pins {
+            $pin connect $net
+        }
+        lappend fresh $net
     }
+    set unrouted $fresh
     global_route -end_incremental
     detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
     check_antennas -report_file $report_dir/eco_antennas.log
