@@ -141,12 +141,12 @@ The change that makes ``OUT_COUNT`` writable (specification, Verification, Relea
      - A clear performed in cycle W with ``out_valid`` high reads 1, 1 and 2 in cycles W+1 to W+3. With ``out_valid`` low in W it reads 0, 1, 1 and 2 in W+1 to W+4. The documents, the model and the RTL agree. Only the phrase "while streaming" is loose, because ``out_valid`` stays low for the first 2,048 ticks of streaming and the count then stays 0.
      - low
      - Applied. The outcome reads "while ``out_valid`` is asserted every second cycle" (interface, Outcomes where requests meet).
-     - Model checks "count clear with out_valid keeps that sample", "count clear without out_valid gives 0" and "count clear at both phases of the beat". Bench: none yet (DR32).
+     - Model checks "count clear with out_valid keeps that sample", "count clear without out_valid gives 0" and "count clear at both phases of the beat". Bench run ``test=registers`` of the patched copy: a clear with ``out_valid`` and one without, each followed by an exact read.
    * - DR24
      - The write cycle W begins 16.7 to 33.3 ns after the start of ring cycle a+10, which matches the deadline table and the RTL, and the register holds the new count from W+1. The cycle of a read was not tied to its frame, so "the number of ``out_valid`` cycles from W to R-1" gave you no figure, and the first read that shows the cleared count was not given from the ring.
      - medium
      - Applied. Every top access is performed in that window of its own frame. Frames n ring cycles apart are performed between 50n - 16.7 ns and 50n + 16.7 ns apart, so every later read shows the restarted count and returns 3n - 1 to 3n + 1 while ``out_valid`` is asserted every second cycle (26 to 28 for the nearest frame, as the simulation gave 27). Interface, Top registers.
-     - None yet. The model has no crossing.
+     - Bench run ``test=registers`` of the patched copy checks every read of ``OUT_COUNT`` against the window of its own frame. The model has no crossing.
    * - DR25
      - A firmware loop reads ``OUT_COUNT``, writes it and reads it again at the end. The samples between the first read and the write are in neither value, 26 to 28 of them for frames 9 ring cycles apart, because the write's frame returns the written data and not the old count. The statement that none is lost between the two counts holds only inside the register. No sample is counted twice.
      - medium
@@ -161,12 +161,12 @@ The change that makes ``OUT_COUNT`` writable (specification, Verification, Relea
      - No write can be performed in the first core cycle after a core reset, because the crossing first waits ``SETTLE_CYCLES`` and for ``request_line`` to read low. A frame that starts in the first ring cycle after the reset is served with 8'h01. A request that reaches the crossing as the reset ends is either discarded with 8'h02 or performed with 8'h01, and the status says which. ``OUT_COUNT`` reads 0 either way, because ``out_valid`` stays low until the output has filled. The documents specify this completely, but the Release 1.1 bench plan spoke of a frame in the first core cycle and of a count check that cannot fail.
      - low
      - Applied. The plan names the first ring cycle and says that both reset checks rest on the status byte (specification, Verification, Release 1.1).
-     - Bench run ``test=reset_core`` with plain registers (an access in the first ring cycle after the reset, and the reset in each cycle of a transfer). For ``OUT_COUNT``: none yet.
+     - Bench run ``test=reset_core`` with plain registers (an access in the first ring cycle after the reset, and the reset in each cycle of a transfer). For ``OUT_COUNT``: ``test=registers`` of the patched copy, a write in the first ring cycle after a core reset answered 8'h01 and the count 0 afterwards.
    * - DR28
      - A write to ``OUT_COUNT`` during a core reset is answered 8'h02, is discarded when the reset ends and clears nothing. Both documents say so, and the crossing does it. The specification said that the reset restarts the count "as it does after a ring write", which differs because a write can leave 1.
      - low
      - Applied. The core reset returns ``OUT_COUNT`` to 0 (specification, Core reset alone).
-     - Bench run ``test=reset_core`` (a write answered 8'h02 is never performed later) with plain registers. For ``OUT_COUNT``: none yet.
+     - Bench run ``test=reset_core`` (a write answered 8'h02 is never performed later) with plain registers. For ``OUT_COUNT``: ``test=registers`` of the patched copy, a write during a core reset answered 8'h02 and the count running on from the end of the reset.
    * - DR29
      - A ring reset with a write to ``OUT_COUNT`` in flight. With ``ring_rst_n`` low from a+8 or earlier the write is not performed, and from a+9 it is, as stated. The statement that the frame never returns is wrong from a+22, when the whole frame has already left with 8'h01. From a+15 to a+21 the frame comes back cut short, without its status byte.
      - low
@@ -185,5 +185,5 @@ The change that makes ``OUT_COUNT`` writable (specification, Verification, Relea
    * - DR32
      - The bench checks that the Release 1.1 plan lists do not exist. The Makefile names ``eco/bench.patch`` among the ECO patches, but only ``eco/rtl.patch`` is present, so the patched source copy cannot be made. The release 1.0 run ``test=registers`` also writes 32'hFFFF_FFFF to ``OUT_COUNT`` and then checks that the count holds every output seen since the reset, which fails under the patched RTL whenever outputs were counted before the write. That run was not made in this review.
      - high
-     - Not a document fix. The bench patch must expect the restart in ``test=registers``, count from the last performed clear when it checks ``OUT_COUNT``, and add the checks that the plan lists.
-     - None yet.
+     - Not a document fix. The bench patch must expect the restart in ``test=registers``, count from the last performed clear when it checks ``OUT_COUNT``, and add the checks that the plan lists. Done afterwards in ``eco/bench.patch``.
+     - ``test=registers`` of the patched copy passes, and fails on release 1.0's RTL (specification, Verification, Release 1.1).
