@@ -1,7 +1,12 @@
 PECTEN-GRC integration notes
 ============================
 
-PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from run R18, release 1.0, built from commit 255c84a (the partition's database was built by run R17 from commit 2444ac7, whose partition inputs are the same). Both levels pass sign-off's recorded and release runs on these databases.
+PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from release 1.1: run R20, the ECO on the top of run R19, which rebuilt release 1.0 from an empty folder at commit d90a3e9. The partition is R19's.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one register. ``OUT_COUNT`` (top register 4) becomes read-write, and a ring write of any data restarts the count; the interface document, sections Top registers and Outcomes where requests meet, gives the cycle of the restart, what the frame returns and what a read before the write misses. Every other register, port, pin, timing view boundary and behaviour is as in release 1.0. The change was made as an ECO on release 1.0's routed top: 123 cells of new logic were placed in the strip next to the counter and 124 cells of the old counter logic were removed, with no other cell moved, and 364 nets, the changed ones and some of their neighbours, were routed again. Pins, outline, clock tree and partitions are unchanged, so a floorplan or a pin assignment made for release 1.0 holds for release 1.1.
 
 Outline and pins
 ----------------
@@ -215,7 +220,26 @@ Views
    * - manifest
      - ``manifest.txt``
 
-The hand-off of release 1.0 was built from R18's databases and recorded runs at commit 255c84a. The manifest records the commit that the views were built from, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
+The hand-off of release 1.1 was built by ``make handoff`` at commit 074776d from the databases below. The manifest records that commit, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - database
+     - built by
+   * - ``grc_range`` layout, abstract, timing models, netlist and parasitics
+     - the partition's ``tap`` database
+     - run R19 at commit d90a3e9 (release 1.0's sources; the same as R17's and R18's partition)
+   * - ``pecten_grc`` layout, abstract, timing models, netlist and parasitics
+     - the top's ``out_count`` database, the ECO on R19's ``eco4``
+     - run R20, the ECO stage of commit 62b77d8 on R19's folder
+   * - netlists and parasitics of both levels
+     - written by sign-off from those databases
+     - ``signoff run --record`` of ``signoff/grc_range.toml`` (R19) and ``signoff/pecten_grc_eco.toml`` (R20)
+   * - constraints
+     - ``constraints/*.sdc``, unchanged since release 1.0
+     - commit 074776d
 
 The Liberty views are written from the final routed databases in the functional mode, one corner a session, without a driving cell on the clock ports. Their arcs therefore start at the clock pins, and your own clock driver is timed by your flow. The typical view is at 1.20 V and 25 C. Time scan shift on the netlists and parasitics with the shift constraints, because the Liberty views cover the functional mode only.
 

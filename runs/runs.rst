@@ -215,3 +215,25 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - record and release runs PASS at both levels (the top's first record run failed drc for memory and lvs and levels for run order; its second passed)
      - flat skew 0.618 ns slow
      - ``r18_signoff.rst``
+   * - R19
+     - d90a3e9, empty build folder
+     - both
+     - release 1.0 rebuilt by one ``make signoff`` with no arguments (12 threads, 3 h 55 min 43 s); sign-off of both levels with --record
+     - +0.571 / +0.034
+     - 0 / 0
+     - +0.050 / +0.011
+     - 0
+     - record runs PASS at both levels (0 markers with the kit's extra rules); every project step passed but the top's scan shift, which collided with R20's and passed when run again alone
+     - top cell area 774,255 um2; flat skew 0.577 ns slow
+     - ``r19_rebuild.rst``
+   * - R20
+     - 6b8f9b7 to 62b77d8, on R19's folder
+     - ``pecten_grc``
+     - release 1.1 ECO ``out_count`` on R19's ``eco4`` (nine attempts), then ``signoff run signoff/pecten_grc_eco.toml --record``
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - record run PASS (31 checks, 0 markers with the kit's extra rules); frozen: 123 cells added, 124 removed, 0 moved, 364 nets rerouted
+     - cell area 774,460 um2; flat skew 0.577 ns slow
+     - ``r20_eco.rst``

@@ -14,16 +14,30 @@ grc_range,synth_cells,31592
 grc_range,timed_endpoints,9456
 grc_range,wire_length_um,1.0788e+06
 pecten_grc,bench_core_cycles_per_output,2
-pecten_grc,cell_area_um2,774255
+pecten_grc,cell_area_um2,774762
 pecten_grc,core_area_um2,6.56795e+06
 pecten_grc,die_area_um2,6.69518e+06
 pecten_grc,excepted_endpoints,544
 pecten_grc,exceptions,13
-pecten_grc,hold_slack_ns,0.010916
+pecten_grc,hold_slack_ns,0.045319
 pecten_grc,max_delays_ns,8.333
 pecten_grc,period_ns,8.333
-pecten_grc,power_mw,150.762
-pecten_grc,setup_slack_ns,0.034193
+pecten_grc,power_mw,150.765
+pecten_grc,setup_slack_ns,0.110737
 pecten_grc,synth_cells,27899
 pecten_grc,timed_endpoints,26244
-pecten_grc,wire_length_um,2.25631e+06
+pecten_grc,wire_length_um,2.25891e+06
+pecten_grc_eco,bench_core_cycles_per_output,2
+pecten_grc_eco,cell_area_um2,774460
+pecten_grc_eco,core_area_um2,6.56795e+06
+pecten_grc_eco,die_area_um2,6.69518e+06
+pecten_grc_eco,excepted_endpoints,544
+pecten_grc_eco,exceptions,13
+pecten_grc_eco,hold_slack_ns,0.011049
+pecten_grc_eco,max_delays_ns,8.333
+pecten_grc_eco,period_ns,8.333
+pecten_grc_eco,power_mw,150.785
+pecten_grc_eco,setup_slack_ns,0.035709
+pecten_grc_eco,synth_cells,34078
+pecten_grc_eco,timed_endpoints,26244
+pecten_grc_eco,wire_length_um,2.26524e+06
