@@ -234,6 +234,6 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - 0
      - +0.011
      - 0
-     - record run PASS (31 checks, 0 markers with the kit's extra rules); frozen: 123 cells added, 124 removed, 0 moved, 364 nets rerouted
+     - record run PASS (31 checks, 0 markers with the kit's extra rules) and release run PASS (32 checks); frozen: 123 cells added, 124 removed, 0 moved, 364 nets rerouted
      - cell area 774,460 um2; flat skew 0.577 ns slow
      - ``r20_eco.rst``

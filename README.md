@@ -12,7 +12,7 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 Release 1.1 makes `OUT_COUNT` (top register 4) read-write: a ring write of any data restarts the count (interface, section Top registers). It is made as an ECO on release 1.0's final top database, as the requirements ask for a change after hand-off. Release 1.0's RTL and scripts are unchanged, so `make` still builds release 1.0's databases. The RTL and bench changes are patches in `eco/` that `make pecten_grc_eco-source` applies to a copy under `build/`. The ECO itself is the stage `out_count` (`flow/pecten_grc/eco_out_count.tcl`) on the top's `eco4` database, and it is signed off under its own configuration, `signoff/pecten_grc_eco.toml`, with the same locked limits, a `[frozen]` table on `eco4` and goals on the cells added, the cells moved and the nets rerouted. The partition is not changed.
 
-Signed off: `signoff run signoff/pecten_grc_eco.toml --record` on R20's top gave SIGNOFF PASS (31 checks, 6,841 s; DRC with the kit's extra rules 0 markers; equivalence with the synthesized patched RTL and the RTL check passed; `[frozen]` passed with 123 cells added, 124 removed, none moved and 364 nets rerouted, within the goals of 250, 0 and 600 set before the run). The partition's `signoff run --record` (R19) and `--release` gave SIGNOFF PASS (30 and 31 checks). The project's checks passed on R20's databases: flat clock figures at both corners, lane report, scan shift through all 24 chains of the top and 5 of the partition, four-state run on the patched copy, model self-test, and both floorplan checks with the chains traced. `signoff run --release` on the ECO's configuration was started after its recorded run; its verdict is in run R20's record.
+Signed off: `signoff run signoff/pecten_grc_eco.toml --record` on R20's top gave SIGNOFF PASS (31 checks, 6,841 s; DRC with the kit's extra rules 0 markers; equivalence with the synthesized patched RTL and the RTL check passed; `[frozen]` passed with 123 cells added, 124 removed, none moved and 364 nets rerouted, within the goals of 250, 0 and 600 set before the run). The partition's `signoff run --record` (R19) and `--release` gave SIGNOFF PASS (30 and 31 checks). The project's checks passed on R20's databases: flat clock figures at both corners, lane report, scan shift through all 24 chains of the top and 5 of the partition, four-state run on the patched copy, model self-test, and both floorplan checks with the chains traced. `signoff run signoff/pecten_grc_eco.toml --release` then gave SIGNOFF PASS (32 checks, 579 s; record 16 of 16 figures within 2%; at this size the release run leaves out the kit's extra DRC rules, which the recorded run ran).
 
 Release 1.0 was rebuilt from an empty folder by one `make signoff` with no arguments, run R19 (commit d90a3e9, 3 h 55 min 43 s, `runs/r19_rebuild.rst`). Both levels gave SIGNOFF PASS under `--record` (30 checks each), and every project step passed except the top's scan shift simulation, which failed because a second scan shift of R20 wrote the same build folder at the same time; run again alone on R19's top it passed through every chain. R19's top differs from R18's in its last digits (setup +0.034 ns against +0.111 ns), because OpenROAD's clock tree step does not repeat from the same database: four runs from R19's placed database, at 12 threads and at 1, built four different trees. The Makefile now pins the thread count at 12, but no thread count makes the top repeat exactly, so the README's release 1.0 figures are R19's, and R19's `eco4` is the ECO's start. The partition rebuilt exactly (netlist and parasitics equal to R17's).
 
