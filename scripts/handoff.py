@@ -148,7 +148,12 @@ def main():
         level, results = entry.split("=", 1)
         levels.append((level, Path(results)))
     partitions = [level for level, _ in levels[:-1]]
-    names = dict(entry.split("=", 1) for entry in arguments.signoff)
+    names = {}
+    for entry in arguments.signoff:
+        level, separator, name = entry.partition("=")
+        if not separator or level not in [known for known, _ in levels]:
+            parser.error(f"--signoff {entry} is not LEVEL=NAME for a level that is handed off")
+        names[level] = name
     if "PDK_ROOT" not in os.environ:
         sys.exit("handoff: error: PDK_ROOT is not set")
 
