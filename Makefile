@@ -387,7 +387,7 @@ FORCE:
 # Tests
 # Judge the bench, its mutants and the lock at both levels, each run in a folder of its own.
 .PHONY: ci model check-model four-state bench-signoff
-ci: check-model four-state bench-signoff ci-flow early-top
+ci: check-model four-state bench-signoff mutant-equivalence-eco ci-flow early-top
 
 model:
 	$(PYTHON) model/gen_cases.py
@@ -402,6 +402,15 @@ four-state:
 .PHONY: mutant-equivalence
 mutant-equivalence:
 	$(PYTHON) scripts/mutant_equivalence.py
+
+# Release 1.1: the hand-made mutant of the clear that no run catches is proved equivalent on the patched copy. The
+# second file holds a mutant that changes an output; the target fails unless the script reports it as not proven.
+.PHONY: mutant-equivalence-eco
+mutant-equivalence-eco: pecten_grc_eco-source
+	$(PYTHON) scripts/mutant_equivalence.py tests/cases/mutants/eco_equivalent.toml --out $(BUILD)/mutant_equivalence_eco
+	$(PYTHON) scripts/mutant_equivalence.py tests/cases/mutants/eco_not_equivalent.toml --out $(BUILD)/mutant_equivalence_eco_bad \
+		| tee $(BUILD)/mutant_equivalence_eco_bad.log; \
+	grep -q '^  NOT PROVEN: PDR failed: diverges in frame' $(BUILD)/mutant_equivalence_eco_bad.log
 
 # The top's bench is judged on the ECO's patched copy, release 1.1; release 1.0's top bench is bench-signoff-1.0.
 bench-signoff: pecten_grc_eco-source

@@ -828,6 +828,8 @@ The testbench gains checks of the clear, in the run ``test=registers``, because 
 
 On the patched copy the mutant draw numbers the survivor of ``grc_ring_cdc`` described above as 103 instead of 102, because the patch adds lines to ``grc_regs``.
 
+A mutant made by hand, not drawn by sign-off, drops ``!bus_busy`` from the clear, and no run catches it. It changes no output: the crossing raises ``request_valid`` only from its idle state and then waits for the answer, and ``grc_regs`` clears ``bus_busy`` in the cycle in which it raises that answer, so ``request_valid`` never meets ``bus_busy``. ``tests/cases/mutants/eco_equivalent.toml`` proves this by PDR on ``grc_ring_cdc`` with the patched ``grc_regs`` (the harness of the crossing mutant above, two clocks, every signal of both sides compared, 6 s on one thread), and the mutant that also clears the count on a read, in ``tests/cases/mutants/eco_not_equivalent.toml``, is reported as not proven. ``make mutant-equivalence-eco`` runs both files on the patched copy, and CI runs the first.
+
 RTL freeze
 ----------
 
