@@ -171,12 +171,12 @@ The change that makes ``OUT_COUNT`` writable (specification, Verification, Relea
      - A ring reset with a write to ``OUT_COUNT`` in flight. With ``ring_rst_n`` low from a+8 or earlier the write is not performed, and from a+9 it is, as stated. The statement that the frame never returns is wrong from a+22, when the whole frame has already left with 8'h01. From a+15 to a+21 the frame comes back cut short, without its status byte.
      - low
      - Applied. The outcome gives a+9 to a+21, a+8 or earlier, and a+22 or later, and tells you to write again whenever the frame does not come back whole (interface, Outcomes where requests meet). The specification's ring reset text says that the write is performed even when the reset cuts its frame.
-     - Bench run ``test=reset_ring`` sweeps plain-register writes through the frame but accepts either outcome for a lost frame, so the boundaries are not checked: none yet.
+     - Bench run ``test=registers`` of the patched copy: a write to ``OUT_COUNT`` with ``ring_rst_n`` falling in ring cycle a+8 must not restart the count, in a+9, a+15 and a+21 must restart it without coming back whole, and in a+22 must come back whole with 8'h01; each is followed by a read checked against the count. The check failed when the bench took a+9 as not performed. (``test=reset_ring`` sweeps plain-register writes through the frame but accepts either outcome for a lost frame.)
    * - DR30
      - At 2^32 - 1 with ``out_valid`` the count wraps to 0. A clear in that same cycle gives 1, because the clear takes precedence and loads ``out_valid``. The documents and the RTL agree. The plan said that the model's self-test covers the wrap in place of the testbench, but it checks only the model, and its random run never places a clear at 2^32 - 1.
      - low
      - Applied. The plan says that the testbench does not reach the wrap and that no run checks it in ``grc_regs`` (specification, Verification, Release 1.1).
-     - Model check "count wraps from 2^32 - 1 to 0" for the model. The clear at 2^32 - 1, and the wrap in the RTL: none yet.
+     - Model check "count wraps from 2^32 - 1 to 0" for the model. In the RTL, ``make formal-out-count`` proves by PDR that every answered read of ``OUT_COUNT`` equals the specified count in every state reachable from the reset, which includes the wrap and a clear at 2^32 - 1; the proof fails on release 1.0's ``grc_regs`` and on a copy whose clear ignores ``out_valid``. No simulation reaches the wrap.
    * - DR31
      - Two writes back to back, and a read that races a clear. The crossing carries one request at a time in frame order, so two accesses never share a core cycle, and the nearest frames are performed 53 to 55 cycles apart. A read returns the old count when its frame comes first and the count from W otherwise.
      - none

@@ -202,7 +202,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
    endtask
  
    // weights and blend
-@@ -1650,6 +1760,113 @@
+@@ -1650,6 +1760,161 @@
        end
    endtask
  
@@ -313,10 +313,58 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
 +    check_out_count();
 +  endtask
 +
++  // Write OUT_COUNT with ring_rst_n falling in ring cycle a+k of the frame that starts in ring cycle a, the core running.
++  // Up to a+8 the write is never performed. From a+9 to a+21 the node has handed the request on, so the count restarts,
++  // but the frame comes back without its status byte or not at all. From a+22 the frame comes back whole with 01.
++  task automatic clear_across_ring_reset();
++    int offsets [5] = '{8, 9, 15, 21, 22};
++    int frame;
++    int fall_cycle;
++    bit returned;
++    logic [7:0] status;
++    logic [31:0] echo;
++    foreach (offsets[i]) begin
++      ring_wait_free();
++      frame = next_frame;
++      fork
++        ring_access(1'b1, 0, 4, $urandom(), 1'b1, returned, status, echo);
++        begin
++          // as ring_reset does, 1 ns ahead of the drive point of cycle a+k
++          repeat (offsets[i]) @(posedge ring_clk);
++          #(RING_DRIVE_DELAY - 1.0);
++          fall_cycle = ring_cycle;
++          ring_rst_n = 1'b0;
++          ring_cut = 1'b1;
++          repeat (RING_RESET_CYCLES) @(posedge ring_clk);
++          #(RING_DRIVE_DELAY - 1.0);
++          ring_rst_n = 1'b1;
++          ring_cut = 1'b0;
++        end
++      join
++      if (fall_cycle - frame_cycle[frame % 16] != offsets[i])
++        fail($sformatf("ring reset fell in cycle a+%0d, meant for a+%0d", fall_cycle - frame_cycle[frame % 16], offsets[i]));
++      if (offsets[i] <= 8) begin
++        if (returned)
++          fail($sformatf("OUT_COUNT write cut by a ring reset in cycle a+%0d came back", offsets[i]));
++      end else if (offsets[i] <= 21) begin
++        if (returned)
++          fail($sformatf("OUT_COUNT write cut by a ring reset in cycle a+%0d came back whole", offsets[i]));
++        restart_count(frame);
++      end else if (!returned || status !== 8'h01) begin
++        fail($sformatf("OUT_COUNT write with a ring reset in cycle a+%0d answered %02h, returned %0b", offsets[i], status,
++                       returned));
++      end
++      $display("OUT_COUNT write with the ring reset in cycle a+%0d: %s", offsets[i],
++               offsets[i] <= 8 ? "not performed" : offsets[i] <= 21 ? "performed, frame cut" : "performed, answered");
++      #1;
++      check_out_count();
++    end
++  endtask
++
    task automatic test_registers();
      logic [31:0] value;
      logic [31:0] previous;
-@@ -1694,8 +1911,6 @@
+@@ -1694,8 +1959,6 @@
      read_register(0, 3, previous);
      write_register(0, 3, ~previous);
      check_register(0, 3, previous, 32'h0000_0FF3);
@@ -325,7 +373,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
      for (int target = 1; target <= 4; target++) begin
        write_register(target, 4, 32'hFFFF_FFFF);
        check_register(target, 4, 32'd0);
-@@ -1704,6 +1919,10 @@
+@@ -1704,6 +1967,10 @@
      end
      $display("read-only fields checked");
  
@@ -336,7 +384,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
      // nonexistent targets and registers
      write_register(0, 1, 32'h0000_0005);
      write_register(0, 2, 32'h0000_0003);
-@@ -1747,6 +1966,11 @@
+@@ -1747,6 +2014,13 @@
      check_register(0, 1, 32'h0000_0005);
      $display("foreign and malformed frames checked");
  
@@ -344,11 +392,13 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
 +    clear_in_both_phases();
 +    write_count_neighbours();
 +    $display("OUT_COUNT writes in mid-stream checked");
++    clear_across_ring_reset();
++    $display("OUT_COUNT writes cut by a ring reset checked");
 +
      // slip flags and write 1 to clear
      lane_source = LANES_RAMP;
      for (int lane = 0; lane < 4; lane++) begin
-@@ -1763,6 +1987,9 @@
+@@ -1763,6 +2037,9 @@
      end
      $display("slip flags checked");
  
@@ -358,7 +408,7 @@ The new checks of the clear run in +test=registers. Applied by make (pecten_grc_
      // ring access during core reset
      @(posedge core_clk);
      #1;
-@@ -1770,6 +1997,7 @@
+@@ -1770,6 +2047,7 @@
      #1000;
      read_register(0, 0, value, 8'h02);
      write_register(0, 1, 32'h0000_0003, 8'h02);

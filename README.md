@@ -48,7 +48,7 @@ Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x
 - No one `make signoff` from an empty build folder has built release 1.1 yet. R19 built release 1.0 that way at d90a3e9, and R20 carried R19's folder on with the ECO stage and its sign-off as separate commands (`make pecten_grc-views pecten_grc-timing pecten_grc-clocks`, then `signoff run`). The Makefile's `make signoff` now runs that whole sequence as one command, which no run has exercised.
 - The top does not repeat exactly from an empty folder, because OpenROAD's clock tree step gives a different tree from the same database (R19's record). A rebuild's `eco4` will differ from R19's in its last digits; the ECO script finds its registers and cones by query and should still apply, but the `[frozen]` exceptions list the 124 cells that it removed from R19's database, and `flow/pecten_grc/eco_clock.tcl` stops where the cells that it names are missing.
 - The ECO's setup margin is thin: +0.036 ns at slow on `u_regs.out_count`, the counter's carry chain (release 1.0's top had +0.034 ns elsewhere). The ECO sizes only its own cells.
-- The bench does not reach the 2^32 wrap of `OUT_COUNT` in the RTL, nor the ring reset during a write to it (specification, Verification, Release 1.1). A hand-made mutant that drops `!bus_busy` from the clear survives every run; `make mutant-equivalence-eco` proves that it changes no output, since the crossing never presents a request while the bus is busy, and sees a mutant that clears on a read fail the same proof.
+- The bench does not reach the 2^32 wrap of `OUT_COUNT` in the RTL; `make formal-out-count` proves the register's reads against the specified count in every reachable state, the wrap included (specification, Verification, Release 1.1). A hand-made mutant that drops `!bus_busy` from the clear survives every run; `make mutant-equivalence-eco` proves that it changes no output, since the crossing never presents a request while the bus is busy, and sees a mutant that clears on a read fail the same proof.
 - Release 1.0's routed ECO rounds (`flow/pecten_grc/eco.tcl`) hang clock sinks with a slow edge only above 0.25 ns at slow, and every round reroutes every net; both were left, since changing them rebuilds release 1.0.
 - Both levels are larger than the estimates (24,748 and 26,573 logic cells against 17,000 and 14,000), within the size limits.
 
@@ -68,7 +68,7 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys (with read_s
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the ECO's patched copy of the top (`signoff/pecten_grc_eco.toml`; release 1.0's top bench is `make bench-signoff-1.0`), the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-eco`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,464 s (24 min 24 s) at 3 threads with an empty HOME, at commit 62b77d8, while a sign-off run shared the machine; at 2444ac7, alone, it took 1,240 s.
+`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the ECO's patched copy of the top (`signoff/pecten_grc_eco.toml`; release 1.0's top bench is `make bench-signoff-1.0`), the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-eco`), the proof of `OUT_COUNT` (`make formal-out-count`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,464 s (24 min 24 s) at 3 threads with an empty HOME, at commit 62b77d8, while a sign-off run shared the machine; at 2444ac7, alone, it took 1,240 s.
 
 Other targets:
 
