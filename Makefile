@@ -9,6 +9,11 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 STA ?= sta
 
+# Hold a lock on the build folder for the rest of a recipe line. A second run of the same step on the same folder, from
+# another checkout whose build link points there, then stops at once instead of writing the same outputs (run R19's
+# top scan shift failed so).
+hold = mkdir -p $(BUILD) && exec 9>$(BUILD)/.$(1).lock && flock -n 9 || { echo "$(1): another run holds $(BUILD)/.$(1).lock"; exit 1; }
+
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
@@ -333,11 +338,11 @@ $(eval $(call stage,pecten_grc,clocks,out_count,$(TOP_CLOCKS) $(TOP_VIEWS),\
 # Shift random data through every chain of each level's final netlist. The top runs on the partition's ECO netlist, from which its views are written.
 .PHONY: grc_range-scan-shift pecten_grc-scan-shift
 grc_range-scan-shift:
-	$(PYTHON) scripts/scan_shift.py grc_range --netlist $(RANGE_FINAL_RESULTS)/6_final.v \
+	$(call hold,grc_range-scan-shift); $(PYTHON) scripts/scan_shift.py grc_range --netlist $(RANGE_FINAL_RESULTS)/6_final.v \
 		--stitch-report $(BUILD)/grc_range/scan/chains.txt --out $(BUILD)/grc_range/scan_shift
 
 pecten_grc-scan-shift:
-	$(PYTHON) scripts/scan_shift.py pecten_grc --netlist $(TOP_FINAL_RESULTS)/6_final.v \
+	$(call hold,pecten_grc-scan-shift); $(PYTHON) scripts/scan_shift.py pecten_grc --netlist $(TOP_FINAL_RESULTS)/6_final.v \
 		--partition-netlist $(RANGE_FINAL_RESULTS)/6_final.v \
 		--stitch-report $(BUILD)/pecten_grc/scan/chains.txt \
 		--partition-stitch-report $(BUILD)/grc_range/scan/chains.txt --out $(BUILD)/pecten_grc/scan_shift
@@ -415,6 +420,7 @@ formal-out-count: pecten_grc_eco-source
 .PHONY: mutant-equivalence-eco
 mutant-equivalence-eco: pecten_grc_eco-source
 	$(PYTHON) scripts/mutant_equivalence.py tests/cases/mutants/eco_equivalent.toml --out $(BUILD)/mutant_equivalence_eco
+	@echo "mutant-equivalence-eco: the next mutant changes an output, so its proof must fail"
 	$(PYTHON) scripts/mutant_equivalence.py tests/cases/mutants/eco_not_equivalent.toml --out $(BUILD)/mutant_equivalence_eco_bad \
 		| tee $(BUILD)/mutant_equivalence_eco_bad.log; \
 	grep -q '^  NOT PROVEN: PDR failed: diverges in frame' $(BUILD)/mutant_equivalence_eco_bad.log
@@ -468,19 +474,19 @@ grc_range-signoff: grc_range-views pecten_grc-floorplan
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level partition $(CHIP_STRAPS) \
 		--odb $(RANGE_FINAL_RESULTS)/6_final.odb --top-odb $(call results,pecten_grc)/2_floorplan.odb \
 		--toml signoff/grc_range.toml
-	signoff run signoff/grc_range.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/grc_range
+	$(call hold,grc_range-signoff); signoff run signoff/grc_range.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/grc_range
 
 # The top's lvs and levels checks read the partition's sign-off report, so the top waits for the partition's run (R18
 # started the top's first and failed both). Release 1.0's top has a target of its own; make signoff judges the ECO's.
 pecten_grc-signoff: pecten_grc-eco4 grc_range-signoff
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
 		--odb $(TOP_RELEASE_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
-	signoff run signoff/pecten_grc.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pecten_grc
+	$(call hold,pecten_grc-signoff); signoff run signoff/pecten_grc.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pecten_grc
 
 pecten_grc_eco-signoff: pecten_grc-views grc_range-signoff
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
 		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc_eco.toml
-	signoff run signoff/pecten_grc_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pecten_grc_eco
+	$(call hold,pecten_grc_eco-signoff); signoff run signoff/pecten_grc_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pecten_grc_eco
 
 # Collect the hand-off views of both levels with the partitions' and SRAMs' layout merged in; a missing view fails the target
 handoff: grc_range-views pecten_grc-views
