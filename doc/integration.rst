@@ -1,7 +1,7 @@
 PECTEN-GRC integration notes
 ============================
 
-PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from release 1.1: run R20, the ECO on the top of run R19, which rebuilt release 1.0 from an empty folder at commit d90a3e9. The partition is R19's.
+PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from release 1.1: run R20, the ECO on the top of run R19, which rebuilt release 1.0 from an empty folder at commit d90a3e9. The partition is R19's. Run R21 built release 1.1 again from an empty folder, by one ``make signoff`` at commit 8a254c4, and gave the same netlists and parasitics, so every figure and view here holds for it as well.
 
 Release 1.1
 -----------
@@ -240,6 +240,8 @@ The hand-off of release 1.1 was built by ``make handoff`` at commit 074776d from
    * - constraints
      - ``constraints/*.sdc``, unchanged since release 1.0
      - commit 074776d
+
+R21's databases equal these in content (netlists identical, parasitics apart from their date line); the views were not built again from them.
 
 The Liberty views are written from the final routed databases in the functional mode, one corner a session, without a driving cell on the clock ports. Their arcs therefore start at the clock pins, and your own clock driver is timed by your flow. The typical view is at 1.20 V and 25 C. Time scan shift on the netlists and parasitics with the shift constraints, because the Liberty views cover the functional mode only.
 

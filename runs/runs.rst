@@ -237,3 +237,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - record run PASS (31 checks, 0 markers with the kit's extra rules) and release run PASS (32 checks); frozen: 123 cells added, 124 removed, 0 moved, 364 nets rerouted
      - cell area 774,460 um2; flat skew 0.577 ns slow
      - ``r20_eco.rst``
+   * - R21
+     - 8a254c4, empty build folder
+     - both
+     - release 1.1 built by one ``make signoff`` with no arguments (release 1.0 rebuilt, patches, ECO ``out_count``; 12 threads, 3 h 47 min 13 s); sign-off of the partition and of ``signoff/pecten_grc_eco.toml`` with --record, then --release
+     - +0.571 / +0.036
+     - 0 / 0
+     - +0.050 / +0.011
+     - 0
+     - record runs PASS at both levels (0 markers with the kit's extra rules), release runs PASS; every project step passed; databases equal to R19's and R20's in content
+     - top cell area 774,460 um2; flat skew 0.577 ns slow
+     - ``r21_release.rst``

@@ -4,7 +4,7 @@ PECTEN-GRC is the four-range diversity combiner of a radio-telescope digitizer, 
 
 ![Routed pecten_grc](runs/layout.png)
 
-The picture is the final top of release 1.1, run R20 (the ECO on R19's database), drawn from its GDS with the partitions and SRAMs merged in (`scripts/merge_gds.py`, `scripts/layout_png.py`): the four partitions in a row on the south edge with their two SRAMs each (blue) and their placed cells, plain channels of 43.2 um between them, and the shared logic in the strip along the north edge. The partition alone is in `runs/layout_grc_range.png` (R18; the partition of R19 is the same layout).
+The picture is the final top of release 1.1, run R20 (the ECO on R19's database; R21 rebuilt the same layout from an empty folder), drawn from its GDS with the partitions and SRAMs merged in (`scripts/merge_gds.py`, `scripts/layout_png.py`): the four partitions in a row on the south edge with their two SRAMs each (blue) and their placed cells, plain channels of 43.2 um between them, and the shared logic in the strip along the north edge. The partition alone is in `runs/layout_grc_range.png` (R18; the partition of R19 is the same layout).
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`.
 
@@ -14,13 +14,15 @@ Release 1.1 makes `OUT_COUNT` (top register 4) read-write: a ring write of any d
 
 Signed off: `signoff run signoff/pecten_grc_eco.toml --record` on R20's top gave SIGNOFF PASS (31 checks, 6,841 s; DRC with the kit's extra rules 0 markers; equivalence with the synthesized patched RTL and the RTL check passed; `[frozen]` passed with 123 cells added, 124 removed, none moved and 364 nets rerouted, within the goals of 250, 0 and 600 set before the run). The partition's `signoff run --record` (R19) and `--release` gave SIGNOFF PASS (30 and 31 checks). The project's checks passed on R20's databases: flat clock figures at both corners, lane report, scan shift through all 24 chains of the top and 5 of the partition, four-state run on the patched copy, model self-test, and both floorplan checks with the chains traced. `signoff run signoff/pecten_grc_eco.toml --release` then gave SIGNOFF PASS (32 checks, 579 s; record 16 of 16 figures within 2%; at this size the release run leaves out the kit's extra DRC rules, which the recorded run ran).
 
+Release 1.1 was then built and signed off by one `make signoff` with no arguments from an empty build folder, run R21 (commit 8a254c4, 12 threads, 3 h 47 min 13 s, exit 0, `runs/r21_release.rst`): it rebuilt release 1.0, applied the patches, ran the ECO stage on the rebuilt `eco4`, and gave SIGNOFF PASS for the partition (30 checks) and for `signoff/pecten_grc_eco.toml` (31 checks, DRC with the kit's extra rules 0 markers, `[frozen]` with the same 123 cells added, 124 removed, 0 moved, 364 nets rerouted), both under `--record`, and every project check passed (flat clock figures, lane report, model self-test, four-state run, scan shift through every chain of both levels, both floorplan checks). R21's databases equal R19's and R20's in content: the clock tree step happened to build R19's tree again (byte-identical `4_1_cts.odb`), every later netlist is identical and the parasitics differ only in their date line, so `runs/signoff.csv` kept its rows. `signoff run --release` on R21's folder gave SIGNOFF PASS for the partition (31 checks, at 8a254c4) and for the ECO's configuration (32 checks, 586 s, record 16 of 16 figures within 2%, at commit 819a8ec with the patched bench of that commit).
+
 Release 1.0 was rebuilt from an empty folder by one `make signoff` with no arguments, run R19 (commit d90a3e9, 3 h 55 min 43 s, `runs/r19_rebuild.rst`). Both levels gave SIGNOFF PASS under `--record` (30 checks each), and every project step passed except the top's scan shift simulation, which failed because a second scan shift of R20 wrote the same build folder at the same time; run again alone on R19's top it passed through every chain. R19's top differs from R18's in its last digits (setup +0.034 ns against +0.111 ns), because OpenROAD's clock tree step does not repeat from the same database: four runs from R19's placed database, at 12 threads and at 1, built four different trees. The Makefile now pins the thread count at 12, but no thread count makes the top repeat exactly, so the README's release 1.0 figures are R19's, and R19's `eco4` is the ECO's start. The partition rebuilt exactly (netlist and parasitics equal to R17's).
 
 ## Targets and results
 
-Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; fast is 1.32 V, -40 C. A figure names its run and the commit that its database was built from: R19 is commit d90a3e9 (release 1.0's sources), R20 is the ECO stage of commit 62b77d8 on R19's folder. The partition of both is R19's.
+Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; fast is 1.32 V, -40 C. A figure names its run and the commit that its database was built from: R19 is commit d90a3e9 (release 1.0's sources), R20 is the ECO stage of commit 62b77d8 on R19's folder, and R21 (commit 8a254c4, from an empty folder) rebuilt the same databases in content, so every release 1.1 figure below is R20's and R21's. The partition of all three is the same.
 
-| target | limit | release 1.1 (R20) | release 1.0 (R19) |
+| target | limit | release 1.1 (R20; R21 equal) | release 1.0 (R19) |
 |---|---|---|---|
 | `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.571 ns slow | +0.571 ns slow |
 | hold, partition, all corners and modes | >= 0 | +0.050 ns | +0.050 ns |
@@ -31,7 +33,7 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 | throughput | 2 core cycles per output, at most 2.001 | 2.0000 (bench `workload`) | 2.0000 |
 | `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.467 ns slow, flat | 2.467 ns slow, flat |
 | core skew across both levels | 0.7 ns | 0.577 ns slow, 0.315 ns fast, flat | 0.577 / 0.315 ns |
-| lane clock insertion to the capture flops | 1.0 ns | 0.707 ns slow, every lane (lane report of R20) | 0.707 ns slow, every lane |
+| lane clock insertion to the capture flops | 1.0 ns | 0.707 ns slow, every lane (lane report of R21) | 0.707 ns slow, every lane |
 | lane capture against the 1.6 ns window, every instance | setup and hold > 0 | setup +1.078 ns, hold +1.280 ns at slow; +1.125 / +1.419 ns at fast (`runs/lane_timing.rst`) | setup +1.078 ns, hold +1.280 ns at slow |
 | static IR drop, each level | 1.5% | partition 0.110%, top 0.108% | partition 0.110%, top 0.108% |
 | DRC and LVS | no marker | 0 markers with the kit's extra rules, LVS pass, both levels (R20, R19) | 0 markers with the kit's extra rules, LVS pass, both levels |
@@ -45,8 +47,7 @@ Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x
 
 ## Open items
 
-- No one `make signoff` from an empty build folder has built release 1.1 yet. R19 built release 1.0 that way at d90a3e9, and R20 carried R19's folder on with the ECO stage and its sign-off as separate commands (`make pecten_grc-views pecten_grc-timing pecten_grc-clocks`, then `signoff run`). The Makefile's `make signoff` now runs that whole sequence as one command, which no run has exercised.
-- The top does not repeat exactly from an empty folder, because OpenROAD's clock tree step gives a different tree from the same database (R19's record). A rebuild's `eco4` will differ from R19's in its last digits; the ECO script finds its registers and cones by query and should still apply, but the `[frozen]` exceptions list the 124 cells that it removed from R19's database, and `flow/pecten_grc/eco_clock.tcl` stops where the cells that it names are missing.
+- The top does not repeat exactly from an empty folder, because OpenROAD's clock tree step gives a different tree from the same database (R19's record). R21 met R19's tree again, but a repeat of the step from R21's placed database in a third folder built another (R21's record), so a later rebuild's `eco4` may differ in its last digits. The ECO script finds its registers and cones by query and should still apply, but the `[frozen]` exceptions list the 124 cells that it removed from R19's (and R21's) database, and `flow/pecten_grc/eco_clock.tcl` stops where the cells that it names are missing.
 - The ECO's setup margin is thin: +0.036 ns at slow on `u_regs.out_count`, the counter's carry chain (release 1.0's top had +0.034 ns elsewhere). The ECO sizes only its own cells.
 - The bench does not reach the 2^32 wrap of `OUT_COUNT` in the RTL; `make formal-out-count` proves the register's reads against the specified count in every reachable state, the wrap included (specification, Verification, Release 1.1). A hand-made mutant that drops `!bus_busy` from the clear survives every run; `make mutant-equivalence-eco` proves that it changes no output, since the crossing never presents a request while the bus is busy, and sees a mutant that clears on a read fail the same proof.
 - Release 1.0's routed ECO rounds (`flow/pecten_grc/eco.tcl`) hang clock sinks with a slow edge only above 0.25 ns at slow, and every round reroutes every net; both were left, since changing them rebuilds release 1.0.
@@ -54,7 +55,7 @@ Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x
 
 ## Release
 
-Release 1.1 is commit 62b77d8's ECO stage on the databases of R19 (release 1.0's sources at d90a3e9), run R20, with the records of later commits. The hand-off was built by `make handoff` from R20's top and R19's partition at commit 074776d (20 views and a manifest; the manifest lists `runs/signoff.csv`, which held R20's new recorded rows, as the one local change, and the sign-off verdicts grc_range PASS and pecten_grc PASS). The integration notes (section Release 1.1 and Views) describe the change and list each view with the run and commit that built it. Pin orders, written again from R20's top, are unchanged. Open: no single `make signoff` from an empty folder has built release 1.1 (see Open items).
+Release 1.1 is commit 62b77d8's ECO stage on the databases of R19 (release 1.0's sources at d90a3e9), run R20, with the records of later commits. The hand-off was built by `make handoff` from R20's top and R19's partition at commit 074776d (20 views and a manifest; the manifest lists `runs/signoff.csv`, which held R20's new recorded rows, as the one local change, and the sign-off verdicts grc_range PASS and pecten_grc PASS). The integration notes (section Release 1.1 and Views) describe the change and list each view with the run and commit that built it. Pin orders, written again from R20's top, are unchanged. R21 then built release 1.1 from an empty folder by one `make signoff` at commit 8a254c4 and signed it off; its databases equal R20's in content (netlists identical, parasitics apart from their date line), so the hand-off built from R20 holds R21's layout and timing; its `.gds` and `.odb` files differ from R21's only in the dates and paths that they carry, which was not compared view by view. Commits after 8a254c4 add the bench checks of a ring reset during an `OUT_COUNT` write, the proofs of `OUT_COUNT` and of the hand-made mutant, and the build folder lock; they change no design file, and the ECO's release run on R21's folder was made at 819a8ec, with that commit's bench.
 
 Release 1.0 remains commit 255c84a's sources, now rebuilt as R19 (figures above); R18's databases and hand-off are superseded by R19's, which differ in the top's last digits.
 
@@ -68,7 +69,7 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys (with read_s
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the ECO's patched copy of the top (`signoff/pecten_grc_eco.toml`; release 1.0's top bench is `make bench-signoff-1.0`), the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-eco`), the proof of `OUT_COUNT` (`make formal-out-count`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,464 s (24 min 24 s) at 3 threads with an empty HOME, at commit 62b77d8, while a sign-off run shared the machine; at 2444ac7, alone, it took 1,240 s.
+`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the ECO's patched copy of the top (`signoff/pecten_grc_eco.toml`; release 1.0's top bench is `make bench-signoff-1.0`), the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-eco`), the proof of `OUT_COUNT` (`make formal-out-count`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,267 s (21 min 7 s) at 3 threads with an empty HOME, at commit 4c3bbcd, while run R21 shared the machine; at 62b77d8 it took 1,464 s, and at 2444ac7, alone, 1,240 s.
 
 Other targets:
 
