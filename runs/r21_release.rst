@@ -1,12 +1,12 @@
 R21: release 1.1 built and signed off by one make signoff from an empty folder
-=============================================================================
+==============================================================================
 
 Run R21 is ``make signoff RUN=R21`` with no other argument, from a clean clone of commit 8a254c4 and an empty build folder, 12 threads (the Makefile's pinned count). In one command it rebuilt release 1.0 (both levels to GDS, the top's three routed ECO rounds and the clock ECO ``eco4``), applied the release 1.1 patches to a copy of the sources, synthesized the patched RTL, ran the ECO stage ``out_count`` on the rebuilt ``eco4``, and then ran the sign-off of the partition (``signoff/grc_range.toml``) and of the ECO's configuration (``signoff/pecten_grc_eco.toml``), both with ``--record``, and the project's checks. Release 1.0's top configuration was not run; it has its own target (``make pecten_grc-signoff``).
 
 Result
 ------
 
-The run started at 14:24:11 and took 3 h 47 min 13 s (13,633 s wall, 66,426 s of user time, 6.6 GB at most); it exited 0. Every step passed:
+The run started at 14:24:11 and took 3 h 47 min 13 s (13,633 s wall, 66,426 s of user time, 6.6 GB in its largest process); it exited 0. Every step passed:
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ Stage times (completion of each stage, from the stage markers in the build folde
 The same databases as R19 and R20
 ---------------------------------
 
-R21 rebuilt R19's and R20's databases in content. The partition's stage files equal R19's as before. At the top, the clock tree step wrote a ``4_1_cts.odb`` byte-identical to R19's, and every later netlist is identical to R19's (release 1.0 rounds ``eco`` to ``eco4``) and R20's (``out_count``): ``6_final.v`` of each stage compares equal, the extracted ``6_final.spef`` of ``out_count`` differs only in its date line, and the synthesized patched netlist differs only in the source paths of its attributes. The ECO removed the same 124 cells that the ``[frozen]`` exceptions list. The ``.odb`` and ``.gds`` files differ in bytes, as they also carry dates and paths. Sign-off's figures equal R20's (setup +0.036 ns, hold +0.011 ns).
+R21 rebuilt R19's and R20's databases in content. The partition's final netlist, its Liberty views at the three corners and its abstract equal R19's byte for byte, and its parasitics differ only in the date line. At the top, the clock tree step wrote a ``4_1_cts.odb`` byte-identical to R19's, and every later netlist is identical to R19's (release 1.0 rounds ``eco`` to ``eco4``) and R20's (``out_count``): ``6_final.v`` of each stage compares equal, the extracted ``6_final.spef`` of ``out_count`` differs only in its date line, and the synthesized patched netlist differs only in the source paths of its attributes. The ECO removed the same 124 cells that the ``[frozen]`` exceptions list. The ``.odb`` and ``.gds`` files differ in bytes, as they also carry dates and paths. Sign-off's figures equal R20's (setup +0.036 ns, hold +0.011 ns).
 
 This does not make the clock tree step repeatable. The step was run once more from R21's ``3_place.odb`` at 12 threads, in a third checkout whose build path has the same length as R21's (``make do-4_1_cts`` of the top's back-end settings, 57 s): it built a different tree again (average sink wire length of ``core_port_clock`` 1,353.63 um against 1,353.64 um in R19 and R21; legalized HPWL 2,110,762.9 um against 2,110,724.5 um). So the step has a few outcomes, of which R19 and R21 met the same one. A rebuild can still give a top that differs in its last digits; the ECO stage finds its registers and cones by query, but the ``[frozen]`` exceptions and the clock ECO's cell names would then need to be looked at again (README, Open items).
 
