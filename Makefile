@@ -408,8 +408,6 @@ four-state:
 mutant-equivalence:
 	$(PYTHON) scripts/mutant_equivalence.py
 
-# Release 1.1: the hand-made mutant of the clear that no run catches is proved equivalent on the patched copy. The
-# second file holds a mutant that changes an output; the target fails unless the script reports it as not proven.
 # Release 1.1: OUT_COUNT against the specified count on every reachable state, the wrap at 2^32 included, and a mutated
 # clear that must fail the same proof
 .PHONY: formal-out-count
@@ -417,6 +415,8 @@ formal-out-count: pecten_grc_eco-source
 	$(PYTHON) scripts/prove_out_count.py --rtl $(ECO_SOURCE)/rtl/grc_regs.sv --out $(BUILD)/formal_out_count
 	$(PYTHON) scripts/prove_out_count.py --rtl $(ECO_SOURCE)/rtl/grc_regs.sv --out $(BUILD)/formal_out_count_mutated --mutate
 
+# Release 1.1: the hand-made mutant of the clear that no run catches is proved equivalent on the patched copy. The
+# second file holds a mutant that changes an output; the target fails unless the script reports it as not proven.
 .PHONY: mutant-equivalence-eco
 mutant-equivalence-eco: pecten_grc_eco-source
 	$(PYTHON) scripts/mutant_equivalence.py tests/cases/mutants/eco_equivalent.toml --out $(BUILD)/mutant_equivalence_eco

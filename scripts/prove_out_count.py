@@ -13,6 +13,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from mutant_equivalence import run_abc
+
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "tests/formal/out_count_check.sv"
 CLEAR = "      out_count <= {31'd0, out_valid};\n"
@@ -55,12 +57,7 @@ def main():
 
     # Prove by PDR
     commands = f"read_aiger {aiger}; fold; strash; print_stats; &get; &scorr; &put; pdr -T {args.seconds}"
-    try:
-        abc = subprocess.run(["yosys-abc", "-c", commands], capture_output=True, text=True, timeout=args.seconds + 60)
-        log = abc.stdout + abc.stderr
-    except subprocess.TimeoutExpired:
-        log = "stopped by the time limit\n"
-    (out / "pdr.log").write_text(log)
+    log = run_abc(commands, out / "pdr.log", args.seconds + 60)
     proved = "Property proved" in log and "Verification of invariant" in log
     failed = re.search(r"Output \d+ of miter .* was asserted in frame (\d+)", log)
 
