@@ -1,8 +1,7 @@
 # PECTEN-GRC build
 
 FLOW_HOME ?= /opt/orfs/flow
-# Release 1.0 is built at 12 threads: placement, repair and routing repeat exactly only at a fixed thread count, and the
-# top's clock ECO (flow/pecten_grc/eco_clock.tcl) stops on a database other than the one that it was written for.
+# Every level is built at 12 threads: placement, repair and routing repeat exactly only at a fixed thread count.
 NUM_CORES ?= 12
 BUILD := $(CURDIR)/build
 PYTHON ?= python3
@@ -270,54 +269,15 @@ $(eval $(call stage,pecten_grc,eco4,eco3,$(TOP_CLOCK_ECO) $(TOP_VIEWS),mkdir -p 
 	$(top_backend) FLOW_VARIANT=eco4 do-6_report do-gds && \
 	$(PYTHON) flow/common/corner_spef.py $(TOP_RELEASE_RESULTS)/6_final.spef))
 
-# Release 1.1 ECO
-# Release 1.0's sources and scripts stay as they were, so that make still rebuilds its databases. The ECO's RTL and bench
-# changes are patches in eco/, applied to a copy of the sources, and the ECO itself is a stage on 1.0's final top.
-ECO_SOURCE := build/pecten_grc_eco/source
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_SYNTH_RESULTS := $(BUILD)/pecten_grc_eco/results/ihp-sg13g2/pecten_grc/base
-$(eval $(call stage,pecten_grc_eco,source,,$(ECO_PATCHES) scripts/eco_source.py design.json $(call design_files,design.json) tb/pecten_grc_tb.sv,\
-	$(PYTHON) scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)))
-$(eval $(call stage,pecten_grc_eco,synth,source,$(TOP_SYNTH) $(TOP_INTERFACE) flow/pecten_grc/eco.mk,\
-	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pecten_grc/eco.mk \
-	WORK_HOME=$(BUILD)/pecten_grc_eco NUM_CORES=$(NUM_CORES) do-yosys-canonicalize do-yosys do-1_synth))
-
-# The ECO on release 1.0's final top
-# Find the registers whose next state changed, copy their fan-in cones from the synthesized ECO netlist into the
-# database, sweep what no longer drives anything, place the new cells with every other cell locked and route the nets
-# that changed. The flow's own steps then report, extract and stream it.
-ECO_CHANGES := $(BUILD)/pecten_grc_eco/changes
-TOP_ECO_OUT_COUNT := flow/pecten_grc/eco_out_count.tcl flow/pecten_grc/eco_compare.tcl scripts/eco_registers.py scripts/eco_cones.py flow/common/buffer_chains.tcl \
-	flow/common/eco_finish.tcl flow/common/set_rc.tcl flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
-TOP_FINAL_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/out_count
-# The ECO follows the synthesized netlist's content, so that a change of the bench patch alone leaves the layout current.
-$(ECO_SYNTH_RESULTS)/1_2_yosys.v: $(call stages,pecten_grc_eco)/synth.done ;
-$(call stages,pecten_grc)/out_count.sha256: $(ECO_SYNTH_RESULTS)/1_2_yosys.v
-$(eval $(call stage,pecten_grc,out_count,eco4,$(TOP_ECO_OUT_COUNT) $(TOP_VIEWS),mkdir -p $(ECO_CHANGES) $(TOP_FINAL_RESULTS) && \
-	yosys -q -p "read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
-	  read_liberty -lib $(RANGE_VIEWS_DIR)/grc_range_typ.lib; read_verilog $(ECO_SYNTH_RESULTS)/1_2_yosys.v; \
-	  hierarchy -top pecten_grc; write_json $(ECO_CHANGES)/netlist.json" && \
-	$(PYTHON) scripts/eco_registers.py --eco-design $(ECO_SOURCE)/design.json --eco-netlist $(ECO_CHANGES)/netlist.json \
-	  --partition-lib $(RANGE_VIEWS_DIR)/grc_range_typ.lib --report $(ECO_CHANGES)/equivalence.txt --out $(ECO_CHANGES)/registers.txt && \
-	$(PYTHON) scripts/eco_cones.py --netlist $(ECO_CHANGES)/netlist.json --registers $(ECO_CHANGES)/registers.txt \
-	  --out $(ECO_CHANGES)/cones.tcl && \
-	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	ODB=$(TOP_RELEASE_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(TOP_RELEASE_RESULTS)/6_final.spef \
-	CONES=$(ECO_CHANGES)/cones.tcl VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 REPORT_DIR=$(BUILD)/pecten_grc/out_count OUT_ODB=$(TOP_FINAL_RESULTS)/6_1_fill.odb \
-	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco_out_count.tcl && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_1_fill.sdc && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/6_final.sdc && \
-	$(top_backend) FLOW_VARIANT=out_count do-6_report do-gds && \
-	$(PYTHON) flow/common/corner_spef.py $(TOP_FINAL_RESULTS)/6_final.spef))
+TOP_FINAL_RESULTS := $(TOP_RELEASE_RESULTS)
 
 # Time the routed top on the latest partition views, in functional mode as in sign-off
-$(eval $(call stage,pecten_grc,timing,out_count,$(TOP_ROUTED) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,timing,eco4,$(TOP_ROUTED) $(TOP_VIEWS),\
 	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
 	SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 # Hand-off views of the top, one corner a session
-$(eval $(call stage,pecten_grc,views,out_count,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,views,eco4,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
 	for corner in slow typ fast; do \
 	  LEVEL=pecten_grc CORNER=$$$$corner PARTITION_VIEWS=$(RANGE_VIEWS_DIR) \
 	  ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
@@ -325,7 +285,7 @@ $(eval $(call stage,pecten_grc,views,out_count,flow/common/write_views.tcl const
 	done))
 
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
-$(eval $(call stage,pecten_grc,clocks,out_count,$(TOP_CLOCKS) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,clocks,eco4,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \
@@ -374,9 +334,7 @@ CHIP_STRAPS := --pitch 100 --offset 50
 .PHONY: feed-points
 feed-points:
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
-		--odb $(TOP_RELEASE_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
-	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
-		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc_eco.toml
+		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level partition $(CHIP_STRAPS) \
 		--odb $(RANGE_FINAL_RESULTS)/6_final.odb --top-odb $(call results,pecten_grc)/2_floorplan.odb \
 		--toml signoff/grc_range.toml
@@ -392,7 +350,7 @@ FORCE:
 # Tests
 # Judge the bench, its mutants and the lock at both levels, each run in a folder of its own.
 .PHONY: ci model check-model four-state bench-signoff
-ci: check-model four-state bench-signoff mutant-equivalence-eco formal-out-count ci-flow early-top
+ci: check-model four-state bench-signoff mutant-equivalence-clear formal-out-count ci-flow early-top
 
 model:
 	$(PYTHON) model/gen_cases.py
@@ -408,30 +366,23 @@ four-state:
 mutant-equivalence:
 	$(PYTHON) scripts/mutant_equivalence.py
 
-# Release 1.1: OUT_COUNT against the specified count on every reachable state, the wrap at 2^32 included, and a mutated
-# clear that must fail the same proof
+# OUT_COUNT against the specified count on every reachable state, the wrap at 2^32 included, and a mutated clear that
+# must fail the same proof
 .PHONY: formal-out-count
-formal-out-count: pecten_grc_eco-source
-	$(PYTHON) scripts/prove_out_count.py --rtl $(ECO_SOURCE)/rtl/grc_regs.sv --out $(BUILD)/formal_out_count
-	$(PYTHON) scripts/prove_out_count.py --rtl $(ECO_SOURCE)/rtl/grc_regs.sv --out $(BUILD)/formal_out_count_mutated --mutate
+formal-out-count:
+	$(PYTHON) scripts/prove_out_count.py --out $(BUILD)/formal_out_count
+	$(PYTHON) scripts/prove_out_count.py --out $(BUILD)/formal_out_count_mutated --mutate
 
-# Release 1.1: the hand-made mutant of the clear that no run catches is proved equivalent on the patched copy. The
-# second file holds a mutant that changes an output; the target fails unless the script reports it as not proven.
-.PHONY: mutant-equivalence-eco
-mutant-equivalence-eco: pecten_grc_eco-source
-	$(PYTHON) scripts/mutant_equivalence.py tests/cases/mutants/eco_equivalent.toml --out $(BUILD)/mutant_equivalence_eco
-	@echo "mutant-equivalence-eco: the next mutant changes an output, so its proof must fail"
-	$(PYTHON) scripts/mutant_equivalence.py tests/cases/mutants/eco_not_equivalent.toml --out $(BUILD)/mutant_equivalence_eco_bad \
-		| tee $(BUILD)/mutant_equivalence_eco_bad.log; \
-	grep -q '^  NOT PROVEN: PDR failed: diverges in frame' $(BUILD)/mutant_equivalence_eco_bad.log
+# The hand-made mutant of the OUT_COUNT clear that no bench run catches is proved to change no output, and a mutant that
+# does change one must fail the same proof with a trace.
+.PHONY: mutant-equivalence-clear
+mutant-equivalence-clear:
+	$(PYTHON) scripts/mutant_equivalence.py tests/cases/mutants/count_clear_equivalent.toml --out $(BUILD)/mutant_equivalence_clear
+	$(PYTHON) scripts/mutant_equivalence.py tests/cases/mutants/count_clear_not_equivalent.toml --expect-divergence \
+		--out $(BUILD)/mutant_equivalence_clear_bad
 
-# The top's bench is judged on the ECO's patched copy, release 1.1; release 1.0's top bench is bench-signoff-1.0.
-bench-signoff: pecten_grc_eco-source
+bench-signoff:
 	signoff run signoff/grc_range.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/grc_range
-	signoff run signoff/pecten_grc_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/pecten_grc_eco
-
-.PHONY: bench-signoff-1.0
-bench-signoff-1.0:
 	signoff run signoff/pecten_grc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_ci/pecten_grc
 
 # Hand-off
@@ -455,14 +406,13 @@ early-top:
 # The partition's sign-off runs while the top is built. Every step runs even when an earlier one fails, and the target
 # fails if any did.
 SIGNOFF_RECORD ?= --record
-.PHONY: signoff handoff grc_range-signoff pecten_grc-signoff pecten_grc_eco-signoff
+.PHONY: signoff handoff grc_range-signoff pecten_grc-signoff
 signoff:
 	status=0; \
-	$(MAKE) -k -j 2 grc_range-signoff pecten_grc_eco-signoff grc_range-timing grc_range-clocks pecten_grc-timing pecten_grc-clocks || status=1; \
+	$(MAKE) -k -j 2 grc_range-signoff pecten_grc-signoff grc_range-timing grc_range-clocks pecten_grc-timing pecten_grc-clocks || status=1; \
 	$(MAKE) --no-print-directory lane-report || status=1; \
 	$(PYTHON) model/check_model.py || status=1; \
-	$(MAKE) --no-print-directory pecten_grc_eco-source || status=1; \
-	bash tests/four_state/run.sh $(ECO_SOURCE)/rtl/grc_regs.sv || status=1; \
+	bash tests/four_state/run.sh || status=1; \
 	$(MAKE) --no-print-directory grc_range-scan-shift || status=1; \
 	$(MAKE) --no-print-directory pecten_grc-scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
@@ -477,33 +427,29 @@ grc_range-signoff: grc_range-views pecten_grc-floorplan
 	$(call hold,grc_range-signoff); signoff run signoff/grc_range.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/grc_range
 
 # The top's lvs and levels checks read the partition's sign-off report, so the top waits for the partition's run (R18
-# started the top's first and failed both). Release 1.0's top has a target of its own; make signoff judges the ECO's.
-pecten_grc-signoff: pecten_grc-eco4 grc_range-signoff
+# started the top's first and failed both).
+pecten_grc-signoff: pecten_grc-views grc_range-signoff
 	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
-		--odb $(TOP_RELEASE_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
+		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc.toml
 	$(call hold,pecten_grc-signoff); signoff run signoff/pecten_grc.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pecten_grc
-
-pecten_grc_eco-signoff: pecten_grc-views grc_range-signoff
-	$(OPENROAD) -no_splash -exit -python scripts/feed_points.py --level top $(CHIP_STRAPS) \
-		--odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/pecten_grc_eco.toml
-	$(call hold,pecten_grc_eco-signoff); signoff run signoff/pecten_grc_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pecten_grc_eco
 
 # Collect the hand-off views of both levels with the partitions' and SRAMs' layout merged in; a missing view fails the target
 handoff: grc_range-views pecten_grc-views
 	$(PYTHON) scripts/handoff.py --out $(BUILD)/handoff --build $(BUILD) \
-		--partition grc_range=$(RANGE_FINAL_RESULTS) --top pecten_grc=$(TOP_FINAL_RESULTS) --signoff pecten_grc=pecten_grc_eco
+		--partition grc_range=$(RANGE_FINAL_RESULTS) --top pecten_grc=$(TOP_FINAL_RESULTS)
 
 # Time each lane's capture flat on the netlists and parasitics that sign-off writes from the final databases
 RUN ?= unnamed
 LANE_REPORT := $(BUILD)/lane_report
 .PHONY: lane-report
 lane-report:
-	mkdir -p $(LANE_REPORT) && rm -f $(LANE_REPORT)/slow.tsv $(LANE_REPORT)/fast.tsv
+	$(call hold,lane-report); \
+	mkdir -p $(LANE_REPORT) && rm -f $(LANE_REPORT)/slow.tsv $(LANE_REPORT)/fast.tsv && \
 	status=0; \
 	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  CORNER=$${corner%%:*} OUT=$(LANE_REPORT)/$${corner%%:*}.tsv \
-	  TOP_NETLIST=$(BUILD)/signoff/pecten_grc_eco/layout/final.v PARTITION_NETLIST=$(BUILD)/signoff/grc_range/layout/final.v \
-	  TOP_SPEF=$(BUILD)/signoff/pecten_grc_eco/parasitics/$${corner#*:}.spef PARTITION_SPEF=$(BUILD)/signoff/grc_range/parasitics/$${corner#*:}.spef \
+	  TOP_NETLIST=$(BUILD)/signoff/pecten_grc/layout/final.v PARTITION_NETLIST=$(BUILD)/signoff/grc_range/layout/final.v \
+	  TOP_SPEF=$(BUILD)/signoff/pecten_grc/parasitics/$${corner#*:}.spef PARTITION_SPEF=$(BUILD)/signoff/grc_range/parasitics/$${corner#*:}.spef \
 	  $(STA) -no_splash -exit scripts/lane_report.tcl || status=1; \
 	done; \
 	$(PYTHON) scripts/lane_report.py $(LANE_REPORT)/slow.tsv $(LANE_REPORT)/fast.tsv --out runs/lane_timing.rst \

@@ -822,13 +822,13 @@ Run ``python3 scripts/mutant_equivalence.py`` to repeat the proofs. Each mutatio
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 makes ``OUT_COUNT`` writable (see Output count) and changes no other register, port or behaviour. It is made as an ECO on the final top database of release 1.0. The frozen RTL and scripts stay as they are, so make still rebuilds that database. The change to ``grc_regs`` and to the testbench is a patch in ``eco/``, which make applies to a copy of the sources. The ECO is signed off under its own configuration, ``signoff/pecten_grc_eco.toml``, which includes the same locked limits as the top and has a ``[frozen]`` table.
+Release 1.1 makes ``OUT_COUNT`` writable (see Output count) and changes no other register, port or behaviour. It was made as an ECO on the final top database of release 1.0, with the change to ``grc_regs`` and to the testbench as patches applied to a copy of the sources, and signed off under a configuration of its own with a ``[frozen]`` table. From release 2.0 the change is part of ``rtl/grc_regs.sv``, and the testbench of release 1.1 is the project's testbench.
 
 The testbench gains checks of the clear, in the run ``test=registers``, because sign-off allows twelve runs and the bench already has twelve. The bench counts every ``out_valid`` cycle itself. Because the window in which the register unit performs an access spans two core cycles, one in each phase of the beat, the bench keeps the start of the count as a range, which a core reset sets exactly and a performed write restarts, and it learns from two reads at the same ring phase which cycle of the window the crossing uses. Every read of ``OUT_COUNT`` answered 8'h01, in every run, is checked against that count, exactly where the window leaves one value. Writes to ``OUT_COUNT`` are made in mid-stream, with ``ring_clk`` shifted against ``core_clk`` by part of a cycle, until one has been performed in a cycle with ``out_valid`` asserted and one in a cycle without. Writes to index 4 and to target 0 with one address bit changed must not restart the count. One write frame starts in the first ring cycle after a core reset ends and must be answered 8'h01, with the count 0 afterwards. Another is made during a core reset and must be answered 8'h02, and the count must run on from the end of the reset. The wrap from 2^32 - 1 to 0 needs 2^32 samples, about 72 s of streaming, so the testbench does not reach it. The self-test of the model (``model/check_model.py``) checks the wrap of ``OutputCount``. In ``grc_regs`` a proof takes its place: ``tests/formal/out_count_check.sv`` drives the register unit as the crossing does (one request at a time, none during a core reset), keeps the count as this section and the interface document specify it, and asserts that every answered read of ``OUT_COUNT`` returns that count with 8'h01. ``scripts/prove_out_count.py`` proves the assertions by PDR in ABC over every state reachable from the reset, which includes the wrap and a clear in the cycle of the wrap (2 s on one thread). The same proof fails on release 1.0's ``grc_regs`` and on a copy whose clear ignores ``out_valid`` (``make formal-out-count`` runs the proof and the second case; CI runs both). Five writes to ``OUT_COUNT`` meet a ring reset (interface document, section Outcomes where requests meet): with ``ring_rst_n`` falling in ring cycle a+8 of the frame the count must run on, in a+9, a+15 and a+21 it must restart although the frame does not come back whole, and in a+22 the frame must come back whole with 8'h01; a read after each is checked against the count.
 
-On the patched copy the mutant draw numbers the survivor of ``grc_ring_cdc`` described above as 103 instead of 102, because the patch adds lines to ``grc_regs``.
+With the clear in ``grc_regs`` the mutant draw numbers the survivor of ``grc_ring_cdc`` described above as 103 instead of 102.
 
-A mutant made by hand, not drawn by sign-off, drops ``!bus_busy`` from the clear, and no run catches it. It changes no output: the crossing raises ``request_valid`` only from its idle state and then waits for the answer, and ``grc_regs`` clears ``bus_busy`` in the cycle in which it raises that answer, so ``request_valid`` never meets ``bus_busy``. ``tests/cases/mutants/eco_equivalent.toml`` proves this by PDR on ``grc_ring_cdc`` with the patched ``grc_regs`` (the harness of the crossing mutant above, two clocks, every signal of both sides compared, 6 s on one thread), and the mutant that also clears the count on a read, in ``tests/cases/mutants/eco_not_equivalent.toml``, is reported as not proven. ``make mutant-equivalence-eco`` runs both files on the patched copy, and CI runs the first.
+A mutant made by hand, not drawn by sign-off, drops ``!bus_busy`` from the clear, and no run catches it. It changes no output: the crossing raises ``request_valid`` only from its idle state and then waits for the answer, and ``grc_regs`` clears ``bus_busy`` in the cycle in which it raises that answer, so ``request_valid`` never meets ``bus_busy``. ``tests/cases/mutants/count_clear_equivalent.toml`` proves this by PDR on ``grc_ring_cdc`` with ``grc_regs`` (the harness of the crossing mutant above, two clocks, every signal of both sides compared, 6 s on one thread), and the mutant that also clears the count on a read, in ``tests/cases/mutants/count_clear_not_equivalent.toml``, must fail the same proof with a trace. ``make mutant-equivalence-clear`` runs both files, and CI runs it.
 
 RTL freeze
 ----------

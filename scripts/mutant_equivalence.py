@@ -197,6 +197,8 @@ def main():
                         help="TOML files of mutations")
     parser.add_argument("--only", help="prove only the mutation of this name")
     parser.add_argument("--out", default=str(ROOT / "build/mutant_equivalence"))
+    parser.add_argument("--expect-divergence", action="store_true",
+                        help="the mutations change an output: each must fail with a trace, and a proof or time-out fails")
     arguments = parser.parse_args()
 
     # Collect the mutations
@@ -209,8 +211,27 @@ def main():
     if not cases:
         sys.exit("mutant equivalence: no mutation to prove")
 
-    # Prove each mutation against the original
+    # Expect a trace for each mutation that changes an output
     out_dir = Path(arguments.out).resolve()
+    if arguments.expect_divergence:
+        unexpected = 0
+        for case in cases:
+            print(f"mutant equivalence: {case['name']} ({case['file']}, scope {case['scope']}), expected to diverge",
+                  flush=True)
+            try:
+                ok, detail = prove(case, out_dir)
+            except (RuntimeError, OSError) as error:
+                ok, detail = False, str(error)
+            diverged = not ok and "diverges in frame" in detail
+            print(f"  {'NOT PROVEN, as expected' if diverged else 'UNEXPECTED'}: {detail}", flush=True)
+            unexpected += not diverged
+        if unexpected:
+            print(f"mutant equivalence: FAIL, {unexpected} of {len(cases)} without the expected trace")
+            sys.exit(1)
+        print(f"mutant equivalence: PASS, {len(cases)} of {len(cases)} diverge as expected")
+        return
+
+    # Prove each mutation against the original
     failed = 0
     for case in cases:
         print(f"mutant equivalence: {case['name']} ({case['file']}, scope {case['scope']})", flush=True)

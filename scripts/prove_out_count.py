@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""OUT_COUNT proof: the patched grc_regs against the specified count, on every state reachable from the reset.
+"""OUT_COUNT proof: grc_regs against the specified count, on every state reachable from the reset.
 
 The harness tests/formal/out_count_check.sv drives grc_regs as the crossing does and checks every answered read of
 OUT_COUNT against its own count. ABC's PDR proves the assertions over all reachable states, so the proof includes the
@@ -23,7 +23,7 @@ BAD_CLEAR = "      out_count <= '0;\n"
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", required=True, help="the patched grc_regs.sv")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl/grc_regs.sv"), help="grc_regs.sv to prove")
     parser.add_argument("--out", required=True)
     parser.add_argument("--mutate", action="store_true", help="prove a copy whose clear ignores out_valid, which must fail")
     parser.add_argument("--seconds", type=int, default=600)

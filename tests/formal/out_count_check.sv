@@ -1,4 +1,4 @@
-// OUT_COUNT of release 1.1 against the interface document (section Top registers, OUT_COUNT), on every reachable state
+// OUT_COUNT against the interface document (section Top registers, OUT_COUNT), on every reachable state
 //
 // The harness drives grc_regs as the crossing does: one request at a time, the next only after the answer, none during a
 // core reset. It keeps the specified count itself and checks the data of every answered read of OUT_COUNT against it.

@@ -10,6 +10,8 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 ## Status
 
+Release 2.0 is under way (power and area recovery). The main branch holds release 1.1's function: the change to `OUT_COUNT` that release 1.1 made as an ECO is now part of `rtl/grc_regs.sv`, and release 1.1's testbench is the project's testbench. The ECO's patches, stage and configuration have left the main branch; their records stay in `runs/`. Until release 2.0 is signed off, the signed-off design is release 1.1, described below.
+
 Release 1.1 makes `OUT_COUNT` (top register 4) read-write: a ring write of any data restarts the count (interface, section Top registers). It is made as an ECO on release 1.0's final top database, as the requirements ask for a change after hand-off. Release 1.0's RTL and scripts are unchanged, so `make` still builds release 1.0's databases. The RTL and bench changes are patches in `eco/` that `make pecten_grc_eco-source` applies to a copy under `build/`. The ECO itself is the stage `out_count` (`flow/pecten_grc/eco_out_count.tcl`) on the top's `eco4` database, and it is signed off under its own configuration, `signoff/pecten_grc_eco.toml`, with the same locked limits, a `[frozen]` table on `eco4` and goals on the cells added, the cells moved and the nets rerouted. The partition is not changed.
 
 Signed off: `signoff run signoff/pecten_grc_eco.toml --record` on R20's top gave SIGNOFF PASS (31 checks, 6,841 s; DRC with the kit's extra rules 0 markers; equivalence with the synthesized patched RTL and the RTL check passed; `[frozen]` passed with 123 cells added, 124 removed, none moved and 364 nets rerouted, within the goals of 250, 0 and 600 set before the run). The partition's `signoff run --record` (R19) and `--release` gave SIGNOFF PASS (30 and 31 checks). The project's checks passed on R20's databases: flat clock figures at both corners, lane report, scan shift through all 24 chains of the top and 5 of the partition, four-state run on the patched copy, model self-test, and both floorplan checks with the chains traced. `signoff run signoff/pecten_grc_eco.toml --release` then gave SIGNOFF PASS (32 checks, 579 s; record 16 of 16 figures within 2%; at this size the release run leaves out the kit's extra DRC rules, which the recorded run ran).
@@ -49,9 +51,18 @@ Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x
 
 - The top does not repeat exactly from an empty folder, because OpenROAD's clock tree step gives a different tree from the same database (R19's record). R21 met R19's tree again, but a repeat of the step from R21's placed database in a third folder built another (R21's record), so a later rebuild's `eco4` may differ in its last digits. The ECO script finds its registers and cones by query and should still apply, but the `[frozen]` exceptions list the 124 cells that it removed from R19's (and R21's) database, and `flow/pecten_grc/eco_clock.tcl` stops where the cells that it names are missing.
 - The ECO's setup margin is thin: +0.036 ns at slow on `u_regs.out_count`, the counter's carry chain (release 1.0's top had +0.034 ns elsewhere). The ECO sizes only its own cells.
-- The bench does not reach the 2^32 wrap of `OUT_COUNT` in the RTL; `make formal-out-count` proves the register's reads against the specified count in every reachable state, the wrap included (specification, Verification, Release 1.1). A hand-made mutant that drops `!bus_busy` from the clear survives every run; `make mutant-equivalence-eco` proves that it changes no output, since the crossing never presents a request while the bus is busy, and sees a mutant that clears on a read fail the same proof.
+- The bench does not reach the 2^32 wrap of `OUT_COUNT` in the RTL; `make formal-out-count` proves the register's reads against the specified count in every reachable state, the wrap included (specification, Verification, Release 1.1). A hand-made mutant that drops `!bus_busy` from the clear survives every run; `make mutant-equivalence-clear` proves that it changes no output, since the crossing never presents a request while the bus is busy, and sees a mutant that clears on a read fail the same proof.
 - Release 1.0's routed ECO rounds (`flow/pecten_grc/eco.tcl`) hang clock sinks with a slow edge only above 0.25 ns at slow, and every round reroutes every net; both were left, since changing them rebuilds release 1.0.
 - Both levels are larger than the estimates (24,748 and 26,573 logic cells against 17,000 and 14,000), within the size limits.
+
+## Releases
+
+Each release is rebuilt from an empty build folder by `make signoff` at its commit.
+
+| release | commit | rebuild | run |
+|---|---|---|---|
+| 1.0 | d90a3e9 | `git checkout d90a3e9 && make signoff` | R19 |
+| 1.1 | a8bc215 | `git checkout a8bc215 && make signoff` (release 1.0, then the ECO stage on its top) | R21 (at 8a254c4; later commits of 1.1 add bench checks, proofs and records) |
 
 ## Release
 
@@ -61,7 +72,7 @@ Release 1.0 remains commit 255c84a's sources, now rebuilt as R19 (figures above)
 
 ## Tools
 
-The project needs the installed tools of the IHP SG13G2 flow: Yosys (with read_slang), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU patch (for the ECO's source copy), and the `signoff` command, which is the project's sign-off. Only a `SIGNOFF PASS` of `signoff run signoff/NAME.toml` counts as signed off. The kit is read from `$PDK_ROOT/ihp-sg13g2`.
+The project needs the installed tools of the IHP SG13G2 flow: Yosys (with read_slang), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff` command, which is the project's sign-off. Only a `SIGNOFF PASS` of `signoff run signoff/NAME.toml` counts as signed off. The kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 ## Test command
 
@@ -69,18 +80,17 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys (with read_s
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the ECO's patched copy of the top (`signoff/pecten_grc_eco.toml`; release 1.0's top bench is `make bench-signoff-1.0`), the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-eco`), the proof of `OUT_COUNT` (`make formal-out-count`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,267 s (21 min 7 s) at 3 threads with an empty HOME, at commit 4c3bbcd, while run R21 shared the machine; at 62b77d8 it took 1,464 s, and at 2444ac7, alone, 1,240 s.
+`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-clear`), the proof of `OUT_COUNT` (`make formal-out-count`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,267 s (21 min 7 s) at 3 threads with an empty HOME, at commit 4c3bbcd, while run R21 shared the machine; at 62b77d8 it took 1,464 s, and at 2444ac7, alone, 1,240 s.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make flow` | both levels from RTL through placement and the placed timing report |
-| `make signoff` | both levels of release 1.0 to GDS with their ECOs, the release 1.1 ECO on the top, timing, clock figures, `signoff run` on the partition and on the ECO's configuration, and the project's checks, the scan shift simulation included (12 threads unless `NUM_CORES` is given) |
-| `make pecten_grc-signoff` | `signoff run` on release 1.0's top (`eco4`) |
-| `make pecten_grc_eco-source` | the patched copy of the sources under `build/pecten_grc_eco/source` (fails if a patch does not apply exactly) |
+| `make signoff` | both levels to GDS with their routed ECO stages, timing, clock figures, `signoff run` on both levels, and the project's checks, the scan shift simulation included (12 threads unless `NUM_CORES` is given) |
+| `make pecten_grc-signoff`, `make grc_range-signoff` | `signoff run` on one level |
 | `make grc_range-scan-shift`, `make pecten_grc-scan-shift` | the scan shift simulation through every chain of a level's final netlist |
-| `make handoff` | builds and collects GDS, LEF, Liberty, netlists, SPEF and SDC of the partition and the ECO's top under `build/handoff/` |
+| `make handoff` | builds and collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels under `build/handoff/` |
 | `make grc_range-views` | the partition's LEF and Liberty views for the top, one corner a session |
 | `make pin-order` | the pin order of both levels for the converter and channelizer owners |
 | `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
