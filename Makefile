@@ -5,7 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 12
 BUILD := $(CURDIR)/build
 PYTHON ?= python3
-OPENROAD ?= openroad
+
+# Run OpenROAD without address space layout randomization. The clock tree step orders its work by memory address, so
+# with randomization each run from the same database built another tree (runs R19 and R21).
+NORANDOM := setarch -R
+OPENROAD ?= $(NORANDOM) openroad
 STA ?= sta
 
 # Hold a lock on the build folder for the rest of a recipe line. A second run of the same step on the same folder, from
@@ -13,7 +17,7 @@ STA ?= sta
 # top scan shift failed so).
 hold = mkdir -p $(BUILD) && exec 9>$(BUILD)/.$(1).lock && flock -n 9 || { echo "$(1): another run holds $(BUILD)/.$(1).lock"; exit 1; }
 
-orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
@@ -71,11 +75,11 @@ $(eval $(call stage,grc_range,report,place,$(RANGE_REPORT),\
 
 # grc_range back end
 # Stages from scan on read the back-end settings, which add to the placement's.
-backend = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+backend = $(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/grc_range/backend.mk WORK_HOME=$(BUILD)/grc_range NUM_CORES=$(NUM_CORES)
 RANGE_RESULTS := $(call results,grc_range)
-RANGE_SCAN := flow/common/scan_stitch.tcl flow/grc_range/backend.mk constraints/grc_range.func.sdc
-RANGE_CTS := flow/common/clock_groups.tcl flow/grc_range/cts_groups.tcl flow/grc_range/cts.tcl flow/grc_range/backend.mk
+RANGE_SCAN := flow/common/scan_stitch.tcl flow/common/tie_share.tcl flow/grc_range/backend.mk constraints/grc_range.func.sdc
+RANGE_CTS := flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/grc_range/cts_groups.tcl flow/grc_range/cts.tcl flow/grc_range/backend.mk
 RANGE_REPORT_ROUTED := flow/common/report_routed.tcl flow/common/set_rc.tcl
 RANGE_CLOCKS := scripts/clock_figures.tcl scripts/clock_common.tcl flow/common/set_rc.tcl
 
@@ -115,7 +119,7 @@ range_eco = mkdir -p $(2) && \
 	cp $(RANGE_RESULTS)/6_final.sdc $(2)/6_final.sdc && \
 	$(backend) FLOW_VARIANT=$(3) do-6_report do-gds && \
 	$(PYTHON) flow/common/corner_spef.py $(2)/6_final.spef
-RANGE_ECO_COMMON := flow/grc_range/load_routed.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
+RANGE_ECO_COMMON := flow/grc_range/load_routed.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py constraints/grc_range.func.sdc
 RANGE_ECO_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/eco
 $(eval $(call stage,grc_range,eco,finish,flow/grc_range/eco.tcl flow/common/clock_groups.tcl $(RANGE_ECO_COMMON),\
@@ -184,10 +188,10 @@ $(eval $(call stage,pecten_grc,report,place,$(TOP_REPORT),\
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_placed.tcl))
 
 # pecten_grc back end
-top_backend = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_backend = $(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/pecten_grc/backend.mk WORK_HOME=$(BUILD)/pecten_grc NUM_CORES=$(NUM_CORES)
 TOP_RESULTS := $(call results,pecten_grc)
-TOP_SCAN := flow/common/scan_stitch.tcl flow/pecten_grc/backend.mk constraints/pecten_grc.func.sdc
+TOP_SCAN := flow/common/scan_stitch.tcl flow/common/tie_share.tcl flow/pecten_grc/backend.mk constraints/pecten_grc.func.sdc
 TOP_CTS := flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/pecten_grc/cts_groups.tcl flow/pecten_grc/cts.tcl \
 	flow/pecten_grc/backend.mk
 TOP_GRT := flow/pecten_grc/partition_antennas.tcl flow/pecten_grc/fastroute.tcl
@@ -222,7 +226,7 @@ $(eval $(call stage,pecten_grc,finish,route,flow/common/corner_spef.py,\
 # Routed ECO
 # Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route every net again.
 # $(1) folder of the database to start from, $(2) folder to write, $(3) flow variant
-TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/drive_sizing.tcl flow/common/set_rc.tcl \
+TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/drive_sizing.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 top_eco = mkdir -p $(2) && \
 	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
@@ -250,34 +254,15 @@ $(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$
 TOP_ECO3_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco3
 $(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO2_RESULTS),$(TOP_ECO3_RESULTS),eco3)))
 
-# Clock ECO on the third round
-# In run R17 the third round met timing, but the core_clk skew across both levels was 0.762 ns against 0.7 ns: a branch
-# behind three of the tree builder's delay buffers ended 0.1 to 0.17 ns after the rest, and one flop hung on a trunk
-# buffer. flow/pecten_grc/eco_clock.tcl takes the last delay buffer out, moves the flop to a leaf, and routes only the
-# nets that change.
-TOP_CLOCK_ECO := flow/pecten_grc/eco_clock.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/set_rc.tcl \
-	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
-TOP_RELEASE_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco4
-$(eval $(call stage,pecten_grc,eco4,eco3,$(TOP_CLOCK_ECO) $(TOP_VIEWS),mkdir -p $(TOP_RELEASE_RESULTS) && \
-	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	ODB=$(TOP_ECO3_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(TOP_ECO3_RESULTS)/6_final.spef \
-	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	REPORT_DIR=$(BUILD)/pecten_grc/eco4 OUT_ODB=$(TOP_RELEASE_RESULTS)/6_1_fill.odb \
-	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco_clock.tcl && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RELEASE_RESULTS)/6_1_fill.sdc && \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RELEASE_RESULTS)/6_final.sdc && \
-	$(top_backend) FLOW_VARIANT=eco4 do-6_report do-gds && \
-	$(PYTHON) flow/common/corner_spef.py $(TOP_RELEASE_RESULTS)/6_final.spef))
-
-TOP_FINAL_RESULTS := $(TOP_RELEASE_RESULTS)
+TOP_FINAL_RESULTS := $(TOP_ECO3_RESULTS)
 
 # Time the routed top on the latest partition views, in functional mode as in sign-off
-$(eval $(call stage,pecten_grc,timing,eco4,$(TOP_ROUTED) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,timing,eco3,$(TOP_ROUTED) $(TOP_VIEWS),\
 	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
 	SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 # Hand-off views of the top, one corner a session
-$(eval $(call stage,pecten_grc,views,eco4,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,views,eco3,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
 	for corner in slow typ fast; do \
 	  LEVEL=pecten_grc CORNER=$$$$corner PARTITION_VIEWS=$(RANGE_VIEWS_DIR) \
 	  ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
@@ -285,7 +270,7 @@ $(eval $(call stage,pecten_grc,views,eco4,flow/common/write_views.tcl constraint
 	done))
 
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
-$(eval $(call stage,pecten_grc,clocks,eco4,$(TOP_CLOCKS) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,clocks,eco3,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \
@@ -417,7 +402,15 @@ signoff:
 	$(MAKE) --no-print-directory pecten_grc-scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
+	$(MAKE) --no-print-directory check-checkout || status=1; \
 	exit $$status
+
+# Fail where a tool wrote into the checkout's root instead of the build folder
+.PHONY: check-checkout
+check-checkout:
+	@stray=$$(ls -A | grep -vxF -e build -e .git $$(git ls-files | cut -d/ -f1 | sort -u | sed 's/^/-e /')); \
+	if [ -n "$$stray" ]; then echo "check-checkout: files written into the checkout root: $$stray"; exit 1; fi; \
+	echo "check-checkout: nothing written into the checkout root"
 
 # The partition's feed points follow the rows of the chip's straps over its placed copies, so they wait for the top's floorplan.
 grc_range-signoff: grc_range-views pecten_grc-floorplan

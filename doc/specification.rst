@@ -614,7 +614,7 @@ The insertion limit of 4.6 ns from the ``core_clk`` pin to every flop and SRAM i
 
 Inside the partition the tree builder's own tree spreads its arrivals over about 0.28 ns, because it leaves some flops on trunk nets, which arrive first, and the history registers behind their clock gate arrive last. After the tree is built, each flop more than 0.06 ns before the median moves to a leaf buffer that arrives near the median, and an SRAM group that arrives more than 0.06 ns early gets a buffer ahead of its own.
 
-Once routed, the leaves in the pin channel between the two SRAMs arrived last: the tree builder feeds them from buffers above the upper macro, and the routed feed runs round it, 0.15 to 0.23 ns after the median (runs R10 and R12). A routed ECO after the partition's first one (``flow/grc_range/channel_tap.tcl``) therefore feeds the channel from its mouth: one buffer east of the macros on the nearest level-4 net of the register tree, and one buffer inside the channel for each group of up to seven of the channel's leaves. It repairs hold against the new arrivals and routes every net again. On the database of run R12 it took the partition's skew from 0.308 to 0.201 ns at the slow corner (run R14).
+Once routed, the leaves in the pin channel between the two SRAMs arrived last: the tree builder feeds them from buffers above the upper macro, and the routed feed runs round it, 0.15 to 0.23 ns after the median (runs R10 and R12). A routed ECO after the partition's first one (``flow/grc_range/channel_tap.tcl``) therefore feeds the channel from its mouth: one buffer east of the macros on the nearest level-3 net of the register tree, and one buffer inside the channel for each group of up to seven of the channel's leaves. It repairs hold against the new arrivals and routes the nets that it changed. On the database of run R12 it took the partition's skew from 0.308 to 0.201 ns at the slow corner (run R14). Until release 2.0 the feed was a level-4 net. With the smaller clock buffers of release 2.0 the two taps add about 0.33 ns at the slow corner and a level of the tree about 0.14 ns, so the channel's flops fed from level 4 arrived 0.18 ns after the median (run R23).
 
 The skew limit of 0.7 ns across both levels is split as 0.25 ns inside a partition (of which each SRAM and its capture flops get 0.2 ns on one leaf group), 0.15 ns for the top's balance of its own flops against the partitions' mean insertion read from their views, and 0.3 ns for 5% OCV on the unshared part of the tree. The OCV share is the reason for keeping the insertion low: at 3.4 ns, early and late derates of 5% on an unshared 3 ns give 0.3 ns.
 
@@ -631,11 +631,22 @@ The top's tree is built by the flow's tree builder, which reads each partition's
 
 The tree stage's repair may not clone gates, so a clock gate is never copied onto a branch of its own. Flops that the tree builder leaves on trunk nets, more than 0.06 ns before the median arrival, move to a leaf buffer of their own tree that arrives near the median.
 
-Three rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes every net again. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, buffers a driver with an edge slower than 1.0 ns on a setup path within the 0.05 ns margin, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
+Three rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes again the nets that it changed: each net whose pins differ from the start of the round, each new net and each net of a resized cell. Until release 2.0 every round routed every net, because incremental detailed routing had stopped at pins whose access was blocked by untouched wires. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, buffers a driver with an edge slower than 1.0 ns on a setup path within the 0.05 ns margin, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
 
-A clock ECO on the third round's database ends the top (``flow/pecten_grc/eco_clock.tcl``, stage ``eco4``). In run R17 the third round met every timing and electrical figure, but the ``core_clk`` skew across both levels was 0.762 ns at the slow corner against 0.7 ns. The late end was the branch below ``clkbuf_leaf_2_core_clk``, which the tree builder had put behind three delay buffers: it feeds partition 2's clock buffer (that partition's flops up to 2.550 ns, its pin 0.12 to 0.17 ns after the other partitions' pins) and the clock gates of error units 1 and 2 (up to 2.559 ns). The early end was one flop of the blend left on a trunk buffer of its gated tree (1.797 ns, the next sink at 1.853 ns). The clock ECO takes the last of the three delay buffers out and moves that flop to the nearest leaf of its own tree with room, then routes only the changed nets again, so no other net moves. Each edit checks the structure that it expects and stops the stage where the database differs.
+Releases 1.0 and 1.1 ended the top with a clock ECO on the third round's database that named cells of one clock tree (stage ``eco4``). Because the clock tree step did not repeat from the same database, a rebuild could give a tree that those names no longer fit, so release 2.0 leaves it out and the third round is the final top.
 
 Every stage of the flow sees the parasitics that sign-off extracts. Sign-off extracts with the flow's own rules and then scales capacitance by 1.12 at the slow corner (maximum RC) and 0.88 at the fast corner (minimum RC). The flow's estimates before routing are scaled by the same factors for each corner, and each routed database gets the two corner extractions in the same way, so the flow's routed timing is sign-off's timing.
+
+Power and area
+~~~~~~~~~~~~~~
+
+Release 2.0 sets two goals on the block: at most 135 mW at the workload at the typical corner, partitions included, and at most 660,000 um2 of the top's own cell area. In release 1.1 the clock trees took half of the power (76.9 of 150.8 mW), and the top's own area held one tie cell for each of its 6,435 flops and 2,497 hold buffers (run R22). Three flow rules address these, at both levels.
+
+- The tree builder uses ``sg13g2_buf_2`` to ``sg13g2_buf_8``, with ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_16`` only at the root of a tree. Left to choose, it built every level of every tree from ``sg13g2_buf_16``. The fanout limit of 8 sets the number of flops on a leaf, so the number of leaves stays and their size drops. Buffers are spaced at 150 um in the partition and 400 um at the top.
+- Each flop without a reset ties ``RESET_B`` high, and floorplan repair gives each tied pin a tie cell of its own. After placement, the tie cells of one kind within each 50 um square are merged, up to 8 loads a cell.
+- Placement repair delays hold paths against ideal clocks. Once the tree is built, those delay cells are taken out where the fanout limit allows, and hold is repaired against the propagated clocks.
+
+Every OpenROAD step runs without address space layout randomization. The clock tree step orders its work by memory address, so with randomization two runs from the same database built different trees (runs R19 and R21). Without it, two runs gave the same database byte for byte, and the steps repeat exactly at the pinned thread count of 12.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~

@@ -47,3 +47,47 @@ proc remove_buffer_chains {min_length} {
     remove_buffers {*}$names
     puts "Removed [llength $names] chained buffers"
 }
+
+# Remove hold buffers
+# Placement repair delays hold paths against ideal clocks. Once the tree is built, its buffers are taken out and hold is
+# repaired against the propagated clocks, which needed about a third of them at the top (run R23). A buffer in a chain
+# of hold buffers, or whose removal would put its driver over the fanout limit, stays.
+proc remove_hold_buffers {fanout_limit} {
+    set names {}
+    set fanout {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set loads 0
+        set chained 0
+        foreach iterm [concat [$input getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+            if {[$iterm getInst] ne $inst && [string match hold* [[$iterm getInst] getName]]} {
+                set chained 1
+            }
+        }
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$chained} continue
+        if {![dict exists $fanout [$input getName]]} {
+            set count 0
+            foreach iterm [$input getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr count
+                }
+            }
+            dict set fanout [$input getName] $count
+        }
+        set merged [expr {[dict get $fanout [$input getName]] - 1 + $loads}]
+        if {$merged <= $fanout_limit} {
+            dict set fanout [$input getName] $merged
+            lappend names [$inst getName]
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    puts "Removed [llength $names] hold buffers of placement"
+}

@@ -22,19 +22,28 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Clear the wires of every touched net
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend touched $net
+# Find the nets that the ECO changed
+# A net is rerouted when its pins differ from the start, when it is new, or when one of its cells changed master.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $original_nets $name] || [dict get $original_nets $name] ne [net_pins $net]} {
+        lappend touched $net
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $original_cells $name] && [dict get $original_cells $name] ne [[$inst getMaster] getName]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend touched $net
+            }
         }
     }
 }
+
 # Clear every signal net where the caller asks for it
-# On the top, incremental detailed routing stopped with DRT-1231 at pins whose access points were blocked by the wires of
-# untouched nets, also after the nets of the new cells' neighbours were cleared. Rerouting every net on the kept global
-# routes avoids that.
 if {[info exists reroute_all] && $reroute_all} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -320,6 +320,11 @@ if {$floating} {
     error "$floating scan pins are left unconnected"
 }
 
+# Share the tie cells
+source [file join [file dirname [file normalize [info script]]] tie_share.tcl]
+share_ties sg13g2_tiehi L_HI 8 50.0
+share_ties sg13g2_tielo L_LO 8 50.0
+
 # Buffer the scan enable and the long chain links, then legalize
 global_connect
 set_dont_use $::env(DONT_USE_CELLS)

@@ -18,6 +18,9 @@ move_early_sinks core_clk 0.06 8
 estimate_parasitics -placement
 
 # Repair timing against the propagated clocks
+source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
+remove_hold_buffers 8
+estimate_parasitics -placement
 repair_timing_helper
 spread_fanout 8
 detailed_placement

@@ -8,11 +8,7 @@ report_worst_slack -max -digits 3
 report_check_types -max_slew -violators -digits 3
 report_checks -path_delay min -group_path_count 4 -format end -digits 3 > $report_dir/hold_before.rpt
 
-set block [ord::get_db_block]
-set original_cells {}
-foreach inst [$block getInsts] {
-    dict set original_cells [$inst getName] [[$inst getMaster] getName]
-}
+source [file join [file dirname [file normalize [info script]]] .. common eco_start.tcl]
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -115,5 +111,4 @@ puts "Inserted $count drive buffers"
 puts "Flops moved $moved"
 
 set placement_args {}
-set reroute_all 1
 source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]

@@ -29,7 +29,8 @@ export PDN_TCL = $(FLOW_DIR)/pecten_grc/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pecten_grc/pdn_bridge.tcl
 # The macro placer still runs with every partition fixed and checks that the free cells fit.
 # Give it the partitions' keep-out of 4 um in place of its stock halo of 40 um.
-export RTLMP_ARGS = -halo_width 4 -halo_height 4 -target_util 0.9
+# Its reports go to the build folder, since by default it writes them into the folder that the flow runs in.
+export RTLMP_ARGS = -halo_width 4 -halo_height 4 -target_util 0.9 -report_directory $(REPORTS_DIR)/hier_rtlmp
 
 # Placement
 # The target density must stay well above the strip's own utilization. A lower one spills the shared logic into the

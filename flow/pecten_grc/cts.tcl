@@ -53,6 +53,7 @@ estimate_parasitics -placement
 # Placement's repair leaves chains of rebuffer cells on paths that the estimate misjudges, so they go first.
 source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
 remove_buffer_chains 4
+remove_hold_buffers 8
 estimate_parasitics -placement
 repair_timing_helper
 remove_buffer_chains 4

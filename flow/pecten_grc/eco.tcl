@@ -30,19 +30,13 @@ report_worst_slack -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report_dir/electrical_before.rpt
 report_checks -path_delay max -group_path_count 8 -format end -digits 3 > $report_dir/setup_before.rpt
 
-set block [ord::get_db_block]
-set original_cells {}
-foreach inst [$block getInsts] {
-    dict set original_cells [$inst getName] [[$inst getMaster] getName]
-}
-set touched {}
+source [file join [file dirname [file normalize [info script]]] .. common eco_start.tcl]
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Bring clock nets within the fanout limit
-# Every net is routed again below, so the moves need no list of touched nets.
 source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
 
 # Take the flops off repair's repeaters on clock nets
@@ -94,5 +88,4 @@ size_new_buffers $original_cells $capacitance_limits
 
 set placement_args {-max_displacement {500 100}}
 set antennas_before_route 1
-set reroute_all 1
 source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]
