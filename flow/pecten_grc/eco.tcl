@@ -88,4 +88,9 @@ size_new_buffers $original_cells $capacitance_limits
 
 set placement_args {-max_displacement {500 100}}
 set antennas_before_route 1
+
+# Route every net again on the kept global routes
+# With only the changed nets cleared, incremental detailed routing stopped with DRT-1231 at pins of new clock buffers
+# and of flops whose scan input had changed, because wires of untouched nets blocked their access (runs R9 and R23).
+set reroute_all 1
 source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]
