@@ -645,6 +645,7 @@ Release 2.0 sets two goals on the block: at most 135 mW at the workload at the t
 - The tree builder uses ``sg13g2_buf_2`` to ``sg13g2_buf_8``, with ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_16`` only at the root of a tree. Left to choose, it built every level of every tree from ``sg13g2_buf_16``. The fanout limit of 8 sets the number of flops on a leaf, so the number of leaves stays and their size drops. Buffers are spaced at 150 um in the partition and 400 um at the top.
 - Each flop without a reset ties ``RESET_B`` high, and floorplan repair gives each tied pin a tie cell of its own. After placement, the tie cells of one kind within each 50 um square are merged, up to 8 loads a cell.
 - Placement repair delays hold paths against ideal clocks. Once the tree is built, those delay cells are taken out where the fanout limit allows, and hold is repaired against the propagated clocks.
+- Each scan chain keeps the flops of one clock gate together and takes the gate groups from west to east. Ordered by location alone, the top's chains crossed between gated branches at most links, and in shift each crossing needs a hold delay cell. With the groups together, the tree stage's hold repair at the top found 545 endpoints instead of 1,209 and the top kept 1,072 delay cells instead of 1,288 (run R23), for about 45% more scan wire.
 
 Every OpenROAD step runs without address space layout randomization. The clock tree step orders its work by memory address, so with randomization two runs from the same database built different trees (runs R19 and R21). Without it, two runs gave the same database byte for byte, and the steps repeat exactly at the pinned thread count of 12.
 

@@ -248,3 +248,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - record runs PASS at both levels (0 markers with the kit's extra rules), release runs PASS; every project step passed; databases equal to R19's and R20's in content
      - top cell area 774,460 um2; flat skew 0.577 ns slow
      - ``r21_release.rst``
+   * - R22
+     - eb5558d, R21's folder read only
+     - both
+     - no flow run: release 1.1's power at the workload and cell area by group, unit and cell type, buffer origins, hold buffers and tie cells (``scripts/power_breakdown.py``), and clock tree trials from R21's placed databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock trees 76.9 of 150.8 mW; top 6,435 tie cells and 2,497 hold buffers
+     - ``r22_breakdown.rst``

@@ -50,8 +50,8 @@ proc remove_buffer_chains {min_length} {
 
 # Remove hold buffers
 # Placement repair delays hold paths against ideal clocks. Once the tree is built, its buffers are taken out and hold is
-# repaired against the propagated clocks, which needed about a third of them at the top (run R23). A buffer in a chain
-# of hold buffers, or whose removal would put its driver over the fanout limit, stays.
+# repaired against the propagated clocks. A buffer driven by or driving another hold buffer, or whose removal would put
+# its driver over the fanout limit, stays.
 proc remove_hold_buffers {fanout_limit} {
     set names {}
     set fanout {}
@@ -61,7 +61,9 @@ proc remove_hold_buffers {fanout_limit} {
         set loads 0
         set chained 0
         foreach iterm [concat [$input getITerms] [[[$inst findITerm X] getNet] getITerms]] {
-            if {[$iterm getInst] ne $inst && [string match hold* [[$iterm getInst] getName]]} {
+            set other [$iterm getInst]
+            if {$other eq $inst || ![string match hold* [$other getName]]} continue
+            if {([$iterm isOutputSignal] && [$iterm getNet] eq $input) || [$iterm getNet] ne $input} {
                 set chained 1
             }
         }

@@ -76,11 +76,32 @@ proc clock_port {net} {
     return ""
 }
 
+# Find the clock gate above a clock net, or none for an ungated branch
+proc clock_gate {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || $input eq "" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         lappend flops $inst
         set clock([$inst getName]) [clock_port [[$inst findITerm CLK] getNet]]
+        set gate([$inst getName]) [clock_gate [[$inst findITerm CLK] getNet]]
     }
 }
 puts "Scan flops: [llength $flops]"
@@ -207,11 +228,27 @@ foreach entry $plan {
     for {set k 0} {$k < $chain_count} {incr k} {
         set first [expr {$k * $count / $chain_count}]
         set last [expr {($k + 1) * $count / $chain_count - 1}]
-        set stripe {}
+
+        # Keep each clock gate's flops together, groups west to east
+        # Flops of different gated branches arrive apart, so every link between branches needs hold delay in shift.
+        # Ordered by location alone, the top's chains crossed between branches at most links (run R22).
+        set groups {}
+        set group_x {}
         foreach member [lrange $members $first $last] {
-            lappend stripe [lindex $member 1]
+            lassign $member x inst
+            dict lappend groups $gate([$inst getName]) $inst
+            dict lappend group_x $gate([$inst getName]) $x
         }
-        dict set chains [lindex $indices $k] [list $clock_name [u_order $stripe 40.0]]
+        set placed {}
+        foreach group [dict keys $groups] {
+            set xs [dict get $group_x $group]
+            lappend placed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $group]
+        }
+        set order {}
+        foreach entry [lsort -real -index 0 $placed] {
+            lappend order {*}[u_order [dict get $groups [lindex $entry 1]] 40.0]
+        }
+        dict set chains [lindex $indices $k] [list $clock_name $order]
     }
 }
 
