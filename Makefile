@@ -122,7 +122,7 @@ range_eco = mkdir -p $(2) && \
 RANGE_ECO_COMMON := flow/grc_range/load_routed.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py constraints/grc_range.func.sdc
 RANGE_ECO_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/eco
-$(eval $(call stage,grc_range,eco,finish,flow/grc_range/eco.tcl flow/common/clock_groups.tcl $(RANGE_ECO_COMMON),\
+$(eval $(call stage,grc_range,eco,finish,flow/grc_range/eco.tcl flow/common/clock_groups.tcl flow/common/drive_sizing.tcl $(RANGE_ECO_COMMON),\
 	$(call range_eco,$(RANGE_RESULTS),$(RANGE_ECO_RESULTS),eco,flow/grc_range/eco.tcl)))
 
 # Clock tap for the SRAM pin channel

@@ -173,3 +173,23 @@ proc buffer_slow_edges {slew_limit {buffer sg13g2_buf_4}} {
     }
     puts "Buffered $count drivers with an edge over $slew_limit ns"
 }
+
+# Buffer each macro output over its capacitance limit
+# A macro cannot be sized, and repair left an SRAM output at 0.071 pF against its 0.064 pF limit (run R24), so a buffer
+# beside the pin takes the wire.
+proc buffer_macro_violators {report {buffer sg13g2_buf_2}} {
+    report_check_types -max_capacitance -violators > $report
+    set file [open $report]
+    set count 0
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> inst_name pin_name limit load slack]} continue
+        set pin [get_pins -quiet $inst_name/$pin_name]
+        if {$pin eq "" || ![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        puts [format "Buffering %s (%.3f pF against %.3f pF)" [get_full_name $pin] $load $limit]
+        buffer_beside $pin $loads $buffer eco_macro $count
+        incr count
+    }
+    close $file
+    puts "Buffered $count macro outputs"
+}

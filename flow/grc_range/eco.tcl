@@ -114,6 +114,8 @@ puts "Flops moved $moved"
 # The router's antenna diodes count as loads, and in run R24 one took a net of 8 loads over the fanout limit.
 report_check_types -max_capacitance -max_fanout -violators -digits 3
 repair_design -slew_margin 10 -cap_margin 10
+source [file join [file dirname [file normalize [info script]]] .. common drive_sizing.tcl]
+buffer_macro_violators $report_dir/capacitance_macros.rpt
 
 set placement_args {}
 source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]
