@@ -184,7 +184,7 @@ proc buffer_macro_violators {report {buffer sg13g2_buf_2}} {
     while {[gets $file line] >= 0} {
         if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> inst_name pin_name limit load slack]} continue
         set pin [get_pins -quiet $inst_name/$pin_name]
-        if {$pin eq "" || ![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        if {$pin eq "" || ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
         puts [format "Buffering %s (%.3f pF against %.3f pF)" [get_full_name $pin] $load $limit]
         buffer_beside $pin $loads $buffer eco_macro $count
