@@ -14,6 +14,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pecten_grc/cts_groups.tcl
 # Buffer the long trunks every 400 um. At the default of 100 um the gated trees across the 3.9 mm strip were 16 to 19 levels deep,
 # with 5.3 ns of insertion at the slow corner and the partition pins clocked 1.5 ns late to match.
 export CTS_BUF_DISTANCE = 400
+# Build the trunks from buf_8 and buf_16 and the leaves from buf_8. With buf_2 to buf_8 trunks and buf_4 leaves as in
+# the partition, the top's flops spread over 1.07 ns across both levels and 25 clock pins had edges over 150 ps at
+# typical (run R23). From R23's placed database this tree gave the top's flops 1.96 to 2.63 ns at the tree stage,
+# against 2.11 to 2.96 ns for release 1.1's tree, at 7.9 mW of clock power against 12.1 mW.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+	-buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 \
+	-distance_between_buffers $(CTS_BUF_DISTANCE)
 # Keep repair from cloning clock gates. A cloned error unit gate left one of its buffers with 16 flops in R9.
 export SKIP_GATE_CLONING = 1
 # Repair without the buffering move. Against the placement estimate, which reads the divider and the blend's adder
