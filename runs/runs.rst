@@ -259,3 +259,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - -
      - clock trees 76.9 of 150.8 mW; top 6,435 tie cells and 2,497 hold buffers
      - ``r22_breakdown.rst``
+   * - R23
+     - eb5558d to e738f21, development folder
+     - both
+     - first builds of the release 2.0 flow (partition 6 threads, top 8 and 10), trial stages rerun as the scripts changed; clock tree trials from placed databases
+     - +0.384 / -0.235
+     - 0 / -0.407
+     - +0.056 / +0.020
+     - 0
+     - not signed off; top flat skew 1.070 ns against 0.7, 2 fanout items at each level; the top's incremental ECO reroute stopped with DRT-1231
+     - partition 394,991 um2, top 693,386 um2
+     - ``r23_flow_trials.rst``
