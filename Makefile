@@ -335,7 +335,7 @@ FORCE:
 # Tests
 # Judge the bench, its mutants and the lock at both levels, each run in a folder of its own.
 .PHONY: ci model check-model four-state bench-signoff
-ci: check-model four-state bench-signoff mutant-equivalence-clear formal-out-count ci-flow early-top
+ci: check-model four-state bench-signoff mutant-equivalence-clear formal-out-count formal-weights-fold ci-flow early-top
 
 model:
 	$(PYTHON) model/gen_cases.py
@@ -357,6 +357,13 @@ mutant-equivalence:
 formal-out-count:
 	$(PYTHON) scripts/prove_out_count.py --out $(BUILD)/formal_out_count
 	$(PYTHON) scripts/prove_out_count.py --out $(BUILD)/formal_out_count_mutated --mutate
+
+# The folded divider's weights against release 1.1's in every reachable cycle, and a copy without the skip after a cut
+# beat, which no bench run can see and which must fail the same proof with a trace (under 3 minutes on one thread)
+.PHONY: formal-weights-fold
+formal-weights-fold:
+	$(PYTHON) scripts/prove_weights_fold.py --out $(BUILD)/formal_weights_fold
+	$(PYTHON) scripts/prove_weights_fold.py --out $(BUILD)/formal_weights_fold_mutated --mutate skip
 
 # The hand-made mutant of the OUT_COUNT clear that no bench run catches is proved to change no output, and a mutant that
 # does change one must fail the same proof with a trace.

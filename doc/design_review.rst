@@ -187,3 +187,63 @@ The change that makes ``OUT_COUNT`` writable (specification, Verification, Relea
      - high
      - Not a document fix. The bench patch must expect the restart in ``test=registers``, count from the last performed clear when it checks ``OUT_COUNT``, and add the checks that the plan lists. Done afterwards in ``eco/bench.patch``.
      - ``test=registers`` of the patched copy passes, and fails on release 1.0's RTL (specification, Verification, Release 1.1).
+
+Release 2.0
+-----------
+
+The fold of the weights' reciprocal divider into eight two-step stages (specification, Top pipeline) was reviewed in the same way, case by case against the RTL of release 1.1 and of the fold. Two short simulations drove both forms of ``grc_weights`` side by side from the stream controller, with about 500 core resets of 1 to 12 cycles in each run, and checked the weights in every cycle and every reciprocal against floor(2^31 / Sn). Four Icarus runs of 200,000 cycles started from unknown register contents, and eight Verilator runs started from random contents. The timing figures come from a trial of the weights alone, which is not the project's flow. These runs are not kept in the repository. The fix of DR38 then moved the remainder select in front of the registers, and the last column says which cover has run on that form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR33
+     - Sample t in the folded divider. The normalized sum enters ``divisor_q`` at the end of c+28, a first cycle. In c+29 the first stage steps from it and 2^14 and loads its remainder and its odd quotient bit. In c+30 it steps from its own remainder with the same divisor, because ``divisor_q`` changes only at the end of c+30, and loads the even bit and its copy of the divisor. The next stage takes the sample over in c+31. The last stage steps in c+43 and c+44, and the reciprocal register loads in c+45 and holds through c+46 and c+47. The operands loaded in c+45 (ranges 0 and 1) and in c+46 (ranges 2 and 3) therefore meet the same reciprocal as in release 1.1, whose stage 17 loaded in c+45. Every path between registers holds one divide step. The only fault is in the text, which numbers the stages 0 to 7 while the RTL names them ``g_divide[1]`` to ``g_divide[8]``.
+     - low
+     - The Top pipeline table should number the stages 1 to 8, as the RTL does, so that stage i steps from the register before it in c+27+2i and from its own in c+28+2i. Applied. With the fix of DR38 both steps of stage i read its own remainder register, in c+27+2i and c+28+2i.
+     - ``make formal-weights-fold`` on the fold with the fix of DR38: the proof passes by signal correspondence in 38 s. Its assertions hold in every cycle that the reciprocal registers are equal and that the register keeping the result of stage 8 equals the remainder of release 1.1's stage 16. The twelve runs of ``signoff run signoff/pecten_grc.toml --only lock,design,bench`` pass on the same RTL. The review's proof run and side-by-side simulation, which checked about 98,000 reciprocals in each run and found none wrong, were made on the fold before that fix.
+   * - DR34
+     - A core reset in mid-traffic. When ``core_reset_n`` is low at the edge that ends a first cycle, that cycle completes and its second cycle is lost, because ``tick_stage[1]`` is cleared. ``phase_enable`` stays 0 through the reset and until the first tick, so ``even_step_done`` keeps 1. The first ``stream_tick`` after the release is again a first cycle. Its even step is skipped and ``u_even_gate`` and ``u_step_gate`` stay closed, while ``divisor_q`` reloads the unchanged ``sum_q``. Release 1.1 reloaded its even stages with the values they already held in that cycle, so both forms hold the same samples afterwards, and the next second cycle steps from the previous stage as before. A reset after a second cycle leaves the flag at 0, and the first cycle after the release takes the even step as if the stream had paused. The first sample after the reset reaches the divider in c+29 of its own tick, long after the flag has resumed its alternation, and is computed exactly.
+     - none
+     - None needed.
+     - ``make formal-weights-fold``, whose stream controller has a free reset, on the fold with the fix of DR38. Its case without the skip fails (DR40). Before that fix, the review's side-by-side simulation cut a beat after its first cycle 217 to 274 times in each run, with the weights equal in every cycle. No bench run at the top can see the case (DR40).
+   * - DR35
+     - ``even_step_done`` has no reset. After power-up it is unknown through the reset, and in four-state simulation it leaves the enable of ``u_even_gate`` unknown in the first cycle after the reset, until that cycle sets it. From random register contents the two forms give different weights until the samples from before the reset have left. In the Verilator runs the last difference was in cycle 41, with the first tick in cycle 11 and the weights of sample 0 from cycle 60. ``out_data`` loads only after 2,048 samples, so nothing reaches a port. The specification, however, says that every control register is reset (specification, Resets). The flag must not be reset, because a reset value would make the first cycle after a reset repeat or skip a step for the samples still in the divider, which release 1.1 does not do.
+     - low
+     - Resets should list the divider's flag among the registers without reset, with that reason. Applied.
+     - ``bash tests/four_state/run.sh`` (``make four-state``) on the fold with the fix of DR38 passes: 4,344 core cycles, 64 outputs, no unknown control output. The proof starts from zero only. The Verilator runs from random contents were made in the review on the fold before that fix and have not been repeated.
+   * - DR36
+     - A stall, a lane change and ``S = 0``. ``stream_run`` falls only at a core reset, and ``stream_tick`` then toggles in every cycle, so ``phase_enable`` pauses only during a reset or before the start, and DR34 is the only irregular sequence. ``lane_enable`` reaches the weights only as data, through ``running``, and the stream controller uses its copy only to start. With ``S = 0`` the divisor is 0, every step sets its quotient bit, and both forms give 2^17 - 1. The zero flag, ``lead`` and the fallback range travel on ``lead_carry``, which is unchanged, and the reciprocal still loads in c+45, so they line up as before.
+     - none
+     - None needed.
+     - ``make formal-weights-fold`` leaves ``lane_enable``, ``lane_ready``, ``fallback_range``, ``clip_shift``, ``BLEND_HOLD`` and the range estimates free in every cycle, so it covers these sequences, ``S = 0`` included, from the zero state on the fold with the fix of DR38. Before that fix, the review's side-by-side simulation changed ``lane_enable``, ``fallback_range``, ``clip_shift`` and ``BLEND_HOLD`` at random, delayed the start through ``lane_ready``, and ran about 20,000 samples with ``S = 0`` in each run, with the weights equal.
+   * - DR37
+     - Scan shift through the new gates. ``u_even_gate`` and ``u_step_gate`` take ``scan_en`` on their test input like the other gates, so they are open through shift whatever their enables hold. The enables come from ``stream_tick``, ``tick_stage[1]`` and ``even_step_done``, which are scan flops on ``core_clk``, and ``even_step_done`` itself is on the ungated clock. No flop's clock depends on a chain value during shift, and in capture the new gates act as the existing ones do. The stitch script finds flops by cell and traces their clocks through any gate, so no setting changes. The weights lose 319 flops (yosys on the module alone, 2,564 to 2,245), which shortens each of the three ``core_clk`` chains by about 106 if the flow removes the same flops. The scan reason in ``signoff/pecten_grc.toml`` still gives 2,028 or 2,029 flops.
+     - low
+     - The reason should give the chain lengths of the next build's stitch report.
+     - No scan shift simulation of a netlist with the fold has run yet (``make pecten_grc-scan-shift``). With the fix of DR38 the weights have 2,261 flops (yosys on the module alone), 303 fewer than the 2,564 of release 1.1.
+   * - DR38
+     - ``even_step_done`` drives the 128 remainder selects and both gate enables, and the select sits between the remainder registers and the subtractor, so its buffer tree adds to every step. The trial placed the weights alone (yosys and ABC to the kit's cells, OpenROAD placement at 55% utilization with repair, slow corner, 5% derates, 0.25 ns setup uncertainty, ideal clocks). There the worst step path starts at ``even_step_done`` and spends 2.86 ns in buffers before the select, where release 1.1's worst step starts from a remainder register at 0.36 ns. The worst remainder path goes from +0.413 ns to -0.331 ns, and the quotient paths have +0.27 ns. The top closed with +0.036 ns in run R21, and its divider has failed before (run R11).
+     - medium
+     - Each remainder register should hold the remainder that its stage's next step reads, with the select on its input. In a first cycle it loads the previous stage's result (2^14 in the first stage) and in a second cycle its own, and a 16-bit register keeps the last stage's result for the last step. The select then settles long before the subtractor's result. A copy written this way was equal to release 1.1 in the side-by-side simulation, cost 16 flops, and gave +2.056 ns on its remainder paths and +2.264 ns on its quotient paths in the same trial. Applied in ``grc_weights`` (specification, Top pipeline).
+     - The review's trial repeated on the applied fix, with its yosys and OpenROAD commands and settings unchanged, on one thread. The worst remainder path, now from a divisor register through one step into the next stage's remainder register, has +2.028 ns and the worst quotient path +2.233 ns, against +0.413 and +1.375 ns for release 1.1 and -0.331 and +0.269 ns for the fold before the fix. The worst paths of the trial are still the weight multipliers (-0.44 ns for release 1.1, -1.20 ns with the fix), which it does not compare. ``make formal-weights-fold`` proves the weights unchanged. The trial is not the project's flow and is not kept, and no run of the project's flow with the fold has been made yet.
+   * - DR39
+     - Clock gating checks of the new gates. The enable of ``u_even_gate`` is ``stream_tick`` and not ``even_step_done``, and ``u_step_gate`` adds ``tick_stage[1]``. All three are flops on the ungated ``core_clk``, so each enable changes only after a rising edge and settles through one AND and one OR long before the next edge. The trial of DR38 gave the enables +6.25 and +6.09 ns with ideal clocks. With propagated clocks the gate's clock pin leads the launching flop by less than the insertion limit of 4.6 ns, so the check keeps more than 1.4 ns.
+     - none
+     - None needed.
+     - The repeated trial of DR38 gives the enables of ``u_even_gate`` and ``u_step_gate`` +6.39 and +6.22 ns with ideal clocks on the fold with the fix. The top's timing with propagated clocks has not run with the fold yet.
+   * - DR40
+     - The skip cannot be seen at the ports. It changes only samples from before a core reset, and ``out_data`` loads only once 2,048 samples have followed the reset. A copy without the skip (``even_step`` equal to ``phase_enable[0]``) gave wrong reciprocals and weights in the side-by-side simulation up to 30 cycles after a reset ended, and never later. The twelve bench runs therefore say nothing about the skip, and a mutant of it survives every run unless sign-off proves it equivalent on the whole top. Only the proof checks the skip, and no make target or CI step runs the proof.
+     - low
+     - Run the proof and its mutated case from a make target in CI, as ``make formal-out-count`` does, and name it in the verification plan (specification, Verification). Applied. ``make formal-weights-fold`` runs the proof and the copy without the skip (``--mutate skip``), and fails if that copy is proved. ``ci`` depends on the target, and the specification names it (Verification, Release 2.0).
+     - ``make formal-weights-fold`` on the fold with the fix of DR38, on one thread, 147 s for both: the proof passes in 42 s, and the copy without the skip fails in frame 6 on a remainder assertion of the harness, with the reciprocals differing in frame 29 (105 s). A bounded check of that copy's weights reached frame 32 in 10 minutes without a difference, so the target checks the reciprocals. The case ``--mutate select``, in which both steps of a stage read the previous stage's result, fails in frame 4 with the weights differing in frame 32 (112 s), and is not part of the target. No CI run of the target has been made yet.
+   * - DR41
+     - The proof's assumptions. Its stream controller is the RTL module with the top's phase mapping and free ``rst_n``, ``lane_ready`` and ``lane_enable``, which gives every beat sequence of the top, since the pin register of ``core_rst_n`` only delays the reset. The gates follow the kit cell's function, and tying the clock low after ``formalff -clk2ff`` lets each latch pass its enable, as before a rising edge, which is sound for enables from ``core_clk`` flops. The start from zero leaves out power-up, which DR35 covers, and ``scan_en`` held low leaves out shift, after which the state is arbitrary as at power-up. The gap is the base. ``scripts/prove_weights_fold.py`` takes the unfolded module from ``HEAD`` by default, and once the fold is committed ``HEAD`` holds the folded module. On a copy with the fold committed the script stopped with "yosys stopped: ERROR: Design elaboration failed".
+     - low
+     - Take the unfolded module from the release 1.1 commit by default. Applied as a generated file: ``scripts/prove_weights_fold.py --write-reference`` writes ``tests/formal/grc_weights_unfolded.sv`` from ``rtl/grc_weights.sv`` of revision a8bc215, and the file's first lines say so. The proof reads that file and needs no history.
+     - ``make formal-weights-fold`` reads the generated file. The proof also passed, in 38 s, in a fresh repository holding one commit of this tree, with the fold committed and without revision a8bc215. That repository is not kept.

@@ -317,7 +317,7 @@ Output count
 Resets
 ------
 
-Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the arrival registers of the answer data in ``grc_regs``, the weight and blend stages, the held data of the crossing). The weights' run counters of ``BLEND_HOLD`` are not reset either, because ``look_valid`` is low for the first 2,048 samples after a core reset, which clears them before any weight is formed. The copies of the top's configuration fields at their readers (see Placement) have no reset. The weights' copies load with the weight stages, ahead of the first sample, and every other copy loads in every cycle of the reset, one cycle after its register.
+Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the arrival registers of the answer data in ``grc_regs``, the weight and blend stages, the held data of the crossing). The weights' run counters of ``BLEND_HOLD`` are not reset either, because ``look_valid`` is low for the first 2,048 samples after a core reset, which clears them before any weight is formed. The copies of the top's configuration fields at their readers (see Placement) have no reset. The weights' copies load with the weight stages, ahead of the first sample, and every other copy loads in every cycle of the reset, one cycle after its register. The divider's flag ``even_step_done`` (see Top pipeline) has no reset, because it must still show after a core reset whether the last beat ended after its first cycle, and any reset value would make the samples still in the divider skip or repeat a step.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ The table counts ``core_clk`` cycles from cycle c, in which the top drives ``str
    * - c+28
      - Normalized sum Sn. ``fallback_range`` is sampled.
    * - c+29 to c+45
-     - Reciprocal floor(2^31 / Sn) by a restoring divider, one quotient bit in each cycle
+     - Reciprocal floor(2^31 / Sn) by a restoring divider, one quotient bit in each cycle. Stages 1 to 8 take two bits each, stage i in cycles c+27+2i and c+28+2i. The reciprocal register takes the last bit in c+45.
    * - c+45, c+46
      - raw_k loaded into the multiplier operand registers
    * - c+46, c+47
@@ -420,6 +420,10 @@ The table counts ``core_clk`` cycles from cycle c, in which the top drives ``str
 ``lane_enable``, ``BLEND_HOLD`` and ``clip_shift`` are sampled in cycle c+21 by their copies in the weights, and ``lane_enable`` in the same cycle by the copy in each error unit. ``fallback_range`` is sampled once, in cycle c+28, and the read point of cycle c+18 takes ``REF_DELAY`` as its copy held it in cycle c+17. A write applies to sample t when the register holds the new value in the cycle in which the field is sampled for t. A change of ``ref_select`` applies to the words whose select is sampled after the write. A change of ``REF_DELAY`` applies from the next read point sampled after its copy has taken the write, so the error units can see a reference sample twice, or miss one, for each sample of change. Because the read point is sampled once, a write never mixes the group of one delay with the entry of another.
 
 The history, the weight stages and the blend stages capture once per sample, on gated clocks. The history gate opens in cycle c+8, and the weights and blend use one gate for each cycle of the beat. Each error unit has its own capture gate, open in cycle c+21 and while ``core_rst_n`` is low. Separate gates also keep synthesis from merging the four copies of the reference register into one, which would place three of them far from their partitions. For the same reason the weights and each error unit load their copies of ``lane_enable`` on their own gates, and the stream controller loads its copy on the ungated clock. The operand registers of the shared multipliers load in every cycle, so the select between the two range pairs never lies on a multiplier path. ``scan_en`` opens every gate during shift.
+
+The divider's stage registers are the exception, because each stage takes two steps of a sample. A stage's remainder register holds the input of its next step, and both steps read it. In the second cycle of the beat it loads the result of its own step, and in the first cycle the result of the previous stage (2^14 in stage 1), so the select lies in front of the register and not in the subtractor's path. A further register keeps the result of stage 8 for the last step, whose bit the reciprocal register takes. The remainders load in both cycles on a gate of their own. The quotient bit of the step in the second cycle loads on the gate of the second cycle, and the divisor and the quotient bit of the step in the first cycle load on a gate that opens with the first cycle.
+
+A core reset can fall between the two cycles of a beat, so that the next cycle in which the gates open is again a first cycle. The divider keeps its registers in that cycle, because each of them already holds what that step would load. The flag ``even_step_done``, which the first cycle sets and the second cycle clears, marks the case and drives the remainder selects.
 
 Placement
 ~~~~~~~~~
@@ -841,6 +845,13 @@ The testbench gains checks of the clear, in the run ``test=registers``, because 
 With the clear in ``grc_regs`` the mutant draw numbers the survivor of ``grc_ring_cdc`` described above as 103 instead of 102.
 
 A mutant made by hand, not drawn by sign-off, drops ``!bus_busy`` from the clear, and no run catches it. It changes no output: the crossing raises ``request_valid`` only from its idle state and then waits for the answer, and ``grc_regs`` clears ``bus_busy`` in the cycle in which it raises that answer, so ``request_valid`` never meets ``bus_busy``. ``tests/cases/mutants/count_clear_equivalent.toml`` proves this by PDR on ``grc_ring_cdc`` with ``grc_regs`` (the harness of the crossing mutant above, two clocks, every signal of both sides compared, 6 s on one thread), and the mutant that also clears the count on a read, in ``tests/cases/mutants/count_clear_not_equivalent.toml``, must fail the same proof with a trace. ``make mutant-equivalence-clear`` runs both files, and CI runs it.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 folds the weights' reciprocal divider into eight stages of two steps (see Top pipeline), which must leave the weights unchanged in every cycle. A core reset that cuts a beat after its first cycle changes only samples from before the reset, and ``out_data`` loads only once 2,048 samples have followed the reset, so no testbench run can tell whether the divider skips the repeated step. A proof covers the fold instead. ``tests/formal/weights_fold_check.sv`` drives the folded ``grc_weights`` and release 1.1's unfolded form side by side from the stream controller, with the core reset and every input of the weights free and ``scan_en`` low. It asserts in every cycle that both give the same weights, together with the invariant that relates each folded stage to two unfolded ones. ``scripts/prove_weights_fold.py`` proves the assertions from the state in which every register holds 0, by signal correspondence in ABC (38 s on one thread). The unfolded form is ``tests/formal/grc_weights_unfolded.sv``, which the script generates from ``rtl/grc_weights.sv`` of revision a8bc215 (release 1.1) when you run it with ``--write-reference``. The same proof must fail on a copy that takes the even step again after a cut beat, and a bounded check must then find reciprocals that differ. ``make formal-weights-fold`` runs the proof and that case in under 3 minutes on one thread, and CI runs it.
+
+The proof does not start from power-up or from the end of scan shift, where the register contents are arbitrary. For power-up, the four-state simulation checks that no control output is unknown after the reset.
 
 RTL freeze
 ----------

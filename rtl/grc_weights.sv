@@ -15,12 +15,17 @@ module grc_weights (
   output logic [3:0][15:0] weight
 );
 
-  localparam int DIVIDE_STAGES = 17;
+  localparam int DIVIDE_STAGES = 8;
   localparam int RAW_CARRIES = 10;
   localparam int LEAD_CARRIES = 10;
 
   logic first_clk;
   logic second_clk;
+  logic even_step;
+  logic even_step_done;
+  logic step_enable;
+  logic even_clk;
+  logic step_clk;
 
   logic [3:0]       lane_enable_q;
   logic [15:0]      blend_hold_q;
@@ -49,6 +54,11 @@ module grc_weights (
   logic [1:0]       fallback_final;
   logic [3:0][19:0] raw_carry [RAW_CARRIES];
   logic [7:0]       lead_carry [LEAD_CARRIES];
+  logic [15:0]      last_remainder;
+  // the last step leaves its remainder unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]      last_step;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [16:0]      reciprocal;
   logic             upper_turn;
   logic [1:0][19:0] operand;
@@ -179,53 +189,94 @@ module grc_weights (
     fallback_divide <= fallback_range;
   end
 
-  // divide 2^31 by the divisor, one quotient bit a cycle
-  for (genvar stage = 1; stage <= DIVIDE_STAGES; stage++) begin : g_divide
-    logic [15:0] divisor_in;
-    logic [15:0] remainder_in;
-    logic [16:0] quotient_in;
-    // the last stage leaves its remainder unused
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [16:0] step;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [16:0] stage_quotient;
-    logic        stage_clk;
-
-    if (stage == 1) begin : g_first
-      assign divisor_in = divisor_q;
-      assign remainder_in = 16'h4000;
-      assign quotient_in = '0;
-    end else begin : g_next
-      assign divisor_in = g_divide[stage-1].g_carry.stage_divisor;
-      assign remainder_in = g_divide[stage-1].g_carry.stage_remainder;
-      assign quotient_in = g_divide[stage-1].stage_quotient;
-    end
-
-    if (stage % 2 == 1) begin : g_second_phase
-      assign stage_clk = second_clk;
-    end else begin : g_first_phase
-      assign stage_clk = first_clk;
-    end
-
-    assign step = divide_step(remainder_in, divisor_in);
-
-    if (stage < DIVIDE_STAGES) begin : g_carry
-      logic [15:0] stage_divisor;
-      logic [15:0] stage_remainder;
-
-      always_ff @(posedge stage_clk) begin
-        stage_divisor <= divisor_in;
-        stage_remainder <= step[15:0];
-      end
-    end
-
-    always_ff @(posedge stage_clk) begin
-      stage_quotient <= quotient_in;
-      stage_quotient[DIVIDE_STAGES-stage] <= step[16];
+  // pair the steps of each divider stage
+  // Skip the even step in a first cycle that follows another with no second
+  // cycle between them, as after a core reset in a first cycle. Every stage
+  // already holds what that step would load.
+  always_ff @(posedge clk) begin
+    if (phase_enable[0]) begin
+      even_step_done <= 1'b1;
+    end else if (phase_enable[1]) begin
+      even_step_done <= 1'b0;
     end
   end
 
-  assign reciprocal = g_divide[DIVIDE_STAGES].stage_quotient;
+  assign even_step = phase_enable[0] && !even_step_done;
+  assign step_enable = phase_enable[1] || even_step;
+
+  grc_clock_gate u_even_gate (
+    .clk(clk),
+    .enable(even_step),
+    .test_enable(scan_en),
+    .gated_clk(even_clk)
+  );
+
+  grc_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(step_enable),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  // divide 2^31 by the divisor, one quotient bit a cycle and two a stage
+  // Each remainder register holds the input of its stage's next step. The
+  // select between the two steps then lies in front of the register, so the
+  // buffer tree of even_step_done stays out of the subtractor paths.
+  for (genvar stage = 1; stage <= DIVIDE_STAGES; stage++) begin : g_divide
+    localparam int ODD_BIT = 18 - 2 * stage;
+
+    logic [15:0] divisor_in;
+    logic [15:0] entry_remainder;
+    logic [16:0] previous_quotient;
+    logic [16:0] step;
+    logic [15:0] stage_divisor;
+    logic [15:0] stage_remainder;
+    logic [16:0] odd_quotient;
+    logic        even_bit;
+    logic [16:0] stage_quotient;
+
+    if (stage == 1) begin : g_first
+      assign divisor_in = divisor_q;
+      assign entry_remainder = 16'h4000;
+      assign previous_quotient = '0;
+    end else begin : g_next
+      assign divisor_in = g_divide[stage-1].stage_divisor;
+      assign entry_remainder = g_divide[stage-1].step[15:0];
+      assign previous_quotient = g_divide[stage-1].stage_quotient;
+    end
+
+    assign step = divide_step(stage_remainder, divisor_in);
+
+    // load the previous stage's result in a first cycle, this stage's in a second
+    always_ff @(posedge step_clk) begin
+      stage_remainder <= even_step_done ? step[15:0] : entry_remainder;
+    end
+
+    always_ff @(posedge second_clk) begin
+      odd_quotient <= previous_quotient;
+      odd_quotient[ODD_BIT] <= step[16];
+    end
+
+    // pass the divisor on and keep the even bit
+    always_ff @(posedge even_clk) begin
+      stage_divisor <= divisor_in;
+      even_bit <= step[16];
+    end
+
+    assign stage_quotient = odd_quotient | (17'(even_bit) << (ODD_BIT - 1));
+  end
+
+  // take the last quotient bit
+  always_ff @(posedge even_clk) begin
+    last_remainder <= g_divide[DIVIDE_STAGES].step[15:0];
+  end
+
+  assign last_step = divide_step(last_remainder, g_divide[DIVIDE_STAGES].stage_divisor);
+
+  always_ff @(posedge second_clk) begin
+    reciprocal <= g_divide[DIVIDE_STAGES].stage_quotient;
+    reciprocal[0] <= last_step[16];
+  end
 
   // carry the raw weights past the divider
   always_ff @(posedge first_clk) begin
