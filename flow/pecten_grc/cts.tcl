@@ -59,3 +59,22 @@ repair_timing_helper
 remove_buffer_chains 4
 spread_fanout 8
 detailed_placement
+
+# Reconnect each clock net's sinks in name order
+# The tree builder connects sinks in an order that follows memory addresses, and the router takes pins in that order.
+# Two builds from the same placed database at 12 threads connected the port registers' leaves in different orders
+# and routed differently from there on (run R24).
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+        }
+    }
+    foreach entry [lsort -index 0 $sinks] {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
