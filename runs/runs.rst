@@ -270,3 +270,25 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - not signed off; top flat skew 1.070 ns against 0.7, 2 fanout items at each level; the top's incremental ECO reroute stopped with DRT-1231
      - partition 394,991 um2, top 693,386 um2
      - ``r23_flow_trials.rst``
+   * - R24
+     - 1dc5c18 to aee294b (partition), aee294b (top), two build folders
+     - both
+     - the release 2.0 flow built twice at 12 threads (R24a, R24b); sign-off of R24a without --record and the project's checks
+     - +0.448 / +0.114
+     - 0 / 0
+     - +0.059 / +0.048
+     - 0
+     - partition 30 checks passed, record failed on the intended power and area change, goals passed; top: see the record; flat skew 0.741 ns slow against 0.7
+     - partition 17.96 mW, 393,159 um2; top own 40.38 mW, 685,330 um2; block 112.2 mW
+     - ``r24_candidate.rst``
+   * - R25
+     - 12dbf23, two build folders, R24a's partition
+     - ``pecten_grc``
+     - the top with the folded divider, built twice at 8 threads side by side
+     - +0.014
+     - 0
+     - +0.035
+     - 0
+     - not signed off; every stage output of the two builds equal; flat skew 0.667 ns slow; 3 fanout items from the ECO's edge buffers
+     - top own 665,927 um2, 6,132 flops
+     - ``r25_fold_repeat.rst``

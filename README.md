@@ -4,13 +4,23 @@ PECTEN-GRC is the four-range diversity combiner of a radio-telescope digitizer, 
 
 ![Routed pecten_grc](runs/layout.png)
 
-The picture is the final top of release 1.1, run R20 (the ECO on R19's database; R21 rebuilt the same layout from an empty folder), drawn from its GDS with the partitions and SRAMs merged in (`scripts/merge_gds.py`, `scripts/layout_png.py`): the four partitions in a row on the south edge with their two SRAMs each (blue) and their placed cells, plain channels of 43.2 um between them, and the shared logic in the strip along the north edge. The partition alone is in `runs/layout_grc_range.png` (R18; the partition of R19 is the same layout).
+![Routed pecten_grc of release 2.0 work, run R25](runs/layout_r25.png)
+
+The picture is the final top of release 1.1, run R20 (the ECO on R19's database; R21 rebuilt the same layout from an empty folder), drawn from its GDS with the partitions and SRAMs merged in (`scripts/merge_gds.py`, `scripts/layout_png.py`): the four partitions in a row on the south edge with their two SRAMs each (blue) and their placed cells, plain channels of 43.2 um between them, and the shared logic in the strip along the north edge. The partition alone is in `runs/layout_grc_range.png` (R18; the partition of R19 is the same layout). The second picture is the top of run R25 (release 2.0 work, commit 12dbf23, not signed off) on the partition of R24a, drawn the same way. Its strip holds fewer cells, since the clock buffers, tie cells and hold delay cells shrank and the divider lost 303 flops.
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-Release 2.0 is under way (power and area recovery). The main branch holds release 1.1's function: the change to `OUT_COUNT` that release 1.1 made as an ECO is now part of `rtl/grc_regs.sv`, and release 1.1's testbench is the project's testbench. The ECO's patches, stage and configuration have left the main branch; their records stay in `runs/`. Until release 2.0 is signed off, the signed-off design is release 1.1, described below.
+Release 2.0 is under way and is not signed off. It keeps release 1.1's function, ports and pins and recovers power and area. The change to `OUT_COUNT` that release 1.1 made as an ECO is part of `rtl/grc_regs.sv`, and release 1.1's testbench is the project's testbench. The ECO's patches, stage and configuration have left the main branch, and their records stay in `runs/`. Until release 2.0 is signed off, the signed-off design is release 1.1, described below.
+
+Where the power and area of release 1.1 go was measured first (run R22, `scripts/power_breakdown.py`): the clock trees took 76.9 of the block's 150.8 mW, because the tree builder had chosen `sg13g2_buf_16` for every level, and the top's own area held a tie cell for each of its 6,435 flops and 2,497 hold delay cells. The flow now builds the trees from smaller buffers, shares tie cells, repairs hold after the tree, keeps each clock gate's flops together in the scan chains, runs OpenROAD without address randomization, routes only the changed nets in the partition's ECO rounds and has no step that names a cell (specification, Budgets, Power and area). Both levels were then built twice from the same inputs (run R24, `runs/r24_candidate.rst`):
+
+- The partition gives 17.96 mW and 393,159 um2 (26.21 mW and 433,008 um2 in release 1.1) and passed 30 sign-off checks. Its goals of 20 mW and 400,000 um2 passed. The one failed check, `record`, compares with release 1.1's recorded figures, which these changes move on purpose.
+- The top's own logic gives 40.38 mW, so the block gives 112.2 mW against the goal of 135 mW. Its own cell area is 685,330 um2 against the goal of 660,000 um2. It met setup (+0.114 ns) and hold (+0.048 ns) with larger margins than release 1.1, but the skew across both levels is 0.741 ns at slow against 0.7 ns, because one flop of the blend hangs on a trunk net of its gated tree. Its sign-off ran without `--record`.
+- The partition's two builds gave equal netlists, databases and extractions at every stage, but for data in the global route database that neither its DEF nor the router uses. The top's two builds connected the sinks of two clock nets in different orders and routed differently, with equal netlists. The top's tree stage now reconnects clock sinks in name order.
+
+The RTL then changed once: the weights' reciprocal divider is folded into eight two-step stages (specification, Top pipeline), which takes 303 flops out and is proved to leave the weights unchanged in every cycle (`make formal-weights-fold`). An independent review of the change is in the design review (DR33 to DR41). Run R25 built the top with it twice, at 8 threads (`runs/r25_fold_repeat.rst`): every stage output of the two builds was equal, the top's own area was 665,927 um2 (5,927 um2 over the goal), setup +0.014 ns, hold +0.035 ns, the skew across both levels 0.667 ns at slow, and three buffers of the routed rounds ended over the fanout limit. R25 was not signed off, and no layout of this RTL is signed off.
 
 Release 1.1 makes `OUT_COUNT` (top register 4) read-write: a ring write of any data restarts the count (interface, section Top registers). It is made as an ECO on release 1.0's final top database, as the requirements ask for a change after hand-off. Release 1.0's RTL and scripts are unchanged, so `make` still builds release 1.0's databases. The RTL and bench changes are patches in `eco/` that `make pecten_grc_eco-source` applies to a copy under `build/`. The ECO itself is the stage `out_count` (`flow/pecten_grc/eco_out_count.tcl`) on the top's `eco4` database, and it is signed off under its own configuration, `signoff/pecten_grc_eco.toml`, with the same locked limits, a `[frozen]` table on `eco4` and goals on the cells added, the cells moved and the nets rerouted. The partition is not changed.
 
@@ -49,10 +59,19 @@ Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x
 
 ## Open items
 
-- The top does not repeat exactly from an empty folder, because OpenROAD's clock tree step gives a different tree from the same database (R19's record). R21 met R19's tree again, but a repeat of the step from R21's placed database in a third folder built another (R21's record), so a later rebuild's `eco4` may differ in its last digits. The ECO script finds its registers and cones by query and should still apply, but the `[frozen]` exceptions list the 124 cells that it removed from R19's (and R21's) database, and `flow/pecten_grc/eco_clock.tcl` stops where the cells that it names are missing.
-- The ECO's setup margin is thin: +0.036 ns at slow on `u_regs.out_count`, the counter's carry chain (release 1.0's top had +0.034 ns elsewhere). The ECO sizes only its own cells.
+Release 2.0:
+
+- The top's skew across both levels was 0.741 ns at slow against 0.7 ns in R24: one flop of the blend on a trunk net of its gated tree arrived 0.37 ns before the median. A routed round that moves such flops to a leaf near the median found no leaf of that tree within 200 um and was not added to the flow. R25's top met the limit (0.667 ns), by a different placement and not by a fix.
+- The top's own cell area is 665,927 um2 with the divider fold (R25) against the goal of 660,000 um2.
+- R25's routed rounds left three buffers over the fanout limit (20, 12 and 9 loads): the steps that buffer a driver with a slow edge or a weak drive take every load of its net, and fanout is repaired before them and not after.
+- The partition's setup margin is +0.448 ns against release 1.1's +0.571 ns: the SRAM read path, whose capture flops' local skew grew to 0.115 ns with the smaller clock cells.
+- The top's ECO rounds still route every net again, because with only the changed nets cleared the router stopped with `DRT-1231` (runs R9 and R23). The partition's rounds route only the changed nets.
+- The top repeated exactly in R25 (two builds at 8 threads, every stage output equal) once the tree stage reconnected clock sinks in name order; in R24 the two tops had routed differently from the tree stage on. The repeat has not been shown at the pinned 12 threads for the top. The partition's two builds in R24 differed only in data of the global route database that neither its DEF nor the router uses.
+- No `make signoff` from an empty build folder, hand-off or `--release` run has been made for release 2.0.
+
+Carried over:
+
 - The bench does not reach the 2^32 wrap of `OUT_COUNT` in the RTL; `make formal-out-count` proves the register's reads against the specified count in every reachable state, the wrap included (specification, Verification, Release 1.1). A hand-made mutant that drops `!bus_busy` from the clear survives every run; `make mutant-equivalence-clear` proves that it changes no output, since the crossing never presents a request while the bus is busy, and sees a mutant that clears on a read fail the same proof.
-- Release 1.0's routed ECO rounds (`flow/pecten_grc/eco.tcl`) hang clock sinks with a slow edge only above 0.25 ns at slow, and every round reroutes every net; both were left, since changing them rebuilds release 1.0.
 - Both levels are larger than the estimates (24,748 and 26,573 logic cells against 17,000 and 14,000), within the size limits.
 
 ## Releases
