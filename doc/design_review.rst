@@ -225,8 +225,8 @@ The fold of the weights' reciprocal divider into eight two-step stages (specific
    * - DR37
      - Scan shift through the new gates. ``u_even_gate`` and ``u_step_gate`` take ``scan_en`` on their test input like the other gates, so they are open through shift whatever their enables hold. The enables come from ``stream_tick``, ``tick_stage[1]`` and ``even_step_done``, which are scan flops on ``core_clk``, and ``even_step_done`` itself is on the ungated clock. No flop's clock depends on a chain value during shift, and in capture the new gates act as the existing ones do. The stitch script finds flops by cell and traces their clocks through any gate, so no setting changes. The weights lose 319 flops (yosys on the module alone, 2,564 to 2,245), which shortens each of the three ``core_clk`` chains by about 106 if the flow removes the same flops. The scan reason in ``signoff/pecten_grc.toml`` still gives 2,028 or 2,029 flops.
      - low
-     - The reason should give the chain lengths of the next build's stitch report.
-     - No scan shift simulation of a netlist with the fold has run yet (``make pecten_grc-scan-shift``). With the fix of DR38 the weights have 2,261 flops (yosys on the module alone), 303 fewer than the 2,564 of release 1.1.
+     - The reason should give the chain lengths of the next build's stitch report. Applied: it gives the chains of run R25's stitch report, three of 1,927 or 1,928 flops.
+     - No scan shift simulation of a netlist with the fold has run yet (``make pecten_grc-scan-shift``); run R25 built the layout but did not run it. With the fix of DR38 the weights have 2,261 flops (yosys on the module alone), 303 fewer than the 2,564 of release 1.1.
    * - DR38
      - ``even_step_done`` drives the 128 remainder selects and both gate enables, and the select sits between the remainder registers and the subtractor, so its buffer tree adds to every step. The trial placed the weights alone (yosys and ABC to the kit's cells, OpenROAD placement at 55% utilization with repair, slow corner, 5% derates, 0.25 ns setup uncertainty, ideal clocks). There the worst step path starts at ``even_step_done`` and spends 2.86 ns in buffers before the select, where release 1.1's worst step starts from a remainder register at 0.36 ns. The worst remainder path goes from +0.413 ns to -0.331 ns, and the quotient paths have +0.27 ns. The top closed with +0.036 ns in run R21, and its divider has failed before (run R11).
      - medium
