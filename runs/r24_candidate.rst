@@ -57,6 +57,8 @@ lane capture, slow, setup      +1.078 ns          +1.542 ns
 lane capture, slow, hold       +1.280 ns          +1.436 ns
 =============================  =================  ================================
 
+``signoff run signoff/pecten_grc.toml`` on R24a's top (without ``--record``, 5,897 s, most of it the kit's extra DRC rules) gave 28 checks passed, DRC with 0 markers and LVS among them, and three failed. ``goals``: the block's power of 112.24 mW passed its goal of 135 mW, and the top's own cell area of 685,330 um2 missed its goal of 660,000 um2. ``record``: power and area moved by more than 2% from release 1.1's recorded figures, as the change intends. ``levels``: it reads the partition's sign-off report, which failed on ``record`` only. The sign-off's clock figures were 133.5 ps of edge at the sinks at typical (limit 150 ps) and 0.727 ns of skew. The project's checks on R24a passed (model self-test, four-state run, scan shift through every chain of both levels, both floorplan checks, nothing written into the checkout root) except the flat skew above. The lane report (``make lane-report RUN=R24``) passed in every lane at both corners; its file was not committed, so ``runs/lane_timing.rst`` stays release 1.1's.
+
 The top's own cell area misses the goal of 660,000 um2 by 25,330 um2. The divider fold of commit b3f6d41 takes about 303 flops out of the weights, some 24,000 um2 by the synthesis of the weights alone, which would leave the top near the goal. It was not built in R24.
 
 Repeat

@@ -34,26 +34,28 @@ Release 1.0 was rebuilt from an empty folder by one `make signoff` with no argum
 
 Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; fast is 1.32 V, -40 C. A figure names its run and the commit that its database was built from: R19 is commit d90a3e9 (release 1.0's sources), R20 is the ECO stage of commit 62b77d8 on R19's folder, and R21 (commit 8a254c4, from an empty folder) rebuilt the same databases in content, so every release 1.1 figure below is R20's and R21's. The partition of all three is the same.
 
-| target | limit | release 1.1 (R20; R21 equal) | release 1.0 (R19) |
-|---|---|---|---|
-| `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.571 ns slow | +0.571 ns slow |
-| hold, partition, all corners and modes | >= 0 | +0.050 ns | +0.050 ns |
-| `core_clk` period, top | 8.333 ns, setup slack >= 0 | +0.036 ns slow | +0.034 ns slow |
-| hold, top, all corners and modes | >= 0 | +0.011 ns (fast) | +0.011 ns (fast) |
-| electrical, both levels | Liberty limits, fanout 8 | 0 slew, capacitance and fanout items | 0 slew, capacitance and fanout items |
-| clock edge at the sinks, top | 150 ps at typical | 102.3 ps | 102.3 ps |
-| throughput | 2 core cycles per output, at most 2.001 | 2.0000 (bench `workload`) | 2.0000 |
-| `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.467 ns slow, flat | 2.467 ns slow, flat |
-| core skew across both levels | 0.7 ns | 0.577 ns slow, 0.315 ns fast, flat | 0.577 / 0.315 ns |
-| lane clock insertion to the capture flops | 1.0 ns | 0.707 ns slow, every lane (lane report of R21) | 0.707 ns slow, every lane |
-| lane capture against the 1.6 ns window, every instance | setup and hold > 0 | setup +1.078 ns, hold +1.280 ns at slow; +1.125 / +1.419 ns at fast (`runs/lane_timing.rst`) | setup +1.078 ns, hold +1.280 ns at slow |
-| static IR drop, each level | 1.5% | partition 0.110%, top 0.108% | partition 0.110%, top 0.108% |
-| DRC and LVS | no marker | 0 markers with the kit's extra rules, LVS pass, both levels (R20, R19) | 0 markers with the kit's extra rules, LVS pass, both levels |
-| size, partition / top own logic | 34,000 / 28,000 cells | 24,748 / 25,678 logic cells (synthesis of the patched copy, mapped for delay) | 24,748 / 26,573 |
-| coverage, lines and branches | 90% | 98.6% / 98.0% (patched copy) | 98.6% / 98.0% |
-| mutants, all / control | 85% / 70% | 96.7% / 95.0% (patched copy; survivors 26 and 103, the known equivalent ones) | 96.7% / 95.0% |
-| ECO goals: cells added, start cells moved, nets rerouted | 250, 0, 600 (estimate before the run) | 123, 0, 364 | - |
-| power, workload at typical | (figure only) | block 150.8 mW, partition 26.2 mW | block 150.8 mW, partition 26.2 mW |
+| target | limit | release 2.0 work (R24a, commit aee294b, not signed off) | release 1.1 (R20; R21 equal) | release 1.0 (R19) |
+|---|---|---|---|---|
+| `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.448 ns slow | +0.571 ns slow | +0.571 ns slow |
+| hold, partition, all corners and modes | >= 0 | +0.059 ns | +0.050 ns | +0.050 ns |
+| `core_clk` period, top | 8.333 ns, setup slack >= 0 | +0.114 ns slow | +0.036 ns slow | +0.034 ns slow |
+| hold, top, all corners and modes | >= 0 | +0.048 ns (fast) | +0.011 ns (fast) | +0.011 ns (fast) |
+| electrical, both levels | Liberty limits, fanout 8 | 0 slew, capacitance and fanout items | 0 slew, capacitance and fanout items | 0 slew, capacitance and fanout items |
+| clock edge at the sinks, top | 150 ps at typical | 133.5 ps | 102.3 ps | 102.3 ps |
+| throughput | 2 core cycles per output, at most 2.001 | 2.0000 (bench `workload`) | 2.0000 (bench `workload`) | 2.0000 |
+| `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.400 ns slow, flat | 2.467 ns slow, flat | 2.467 ns slow, flat |
+| core skew across both levels | 0.7 ns | 0.741 ns slow (misses), 0.373 ns fast, flat | 0.577 ns slow, 0.315 ns fast, flat | 0.577 / 0.315 ns |
+| lane clock insertion to the capture flops | 1.0 ns | 0.576 ns slow, every lane | 0.707 ns slow, every lane (lane report of R21) | 0.707 ns slow, every lane |
+| lane capture against the 1.6 ns window, every instance | setup and hold > 0 | setup +1.542 ns, hold +1.436 ns at slow | setup +1.078 ns, hold +1.280 ns at slow; +1.125 / +1.419 ns at fast (`runs/lane_timing.rst`) | setup +1.078 ns, hold +1.280 ns at slow |
+| static IR drop, each level | 1.5% | partition 0.105%, top 0.117% | partition 0.110%, top 0.108% | partition 0.110%, top 0.108% |
+| DRC and LVS | no marker | 0 markers with the kit's extra rules, LVS pass, both levels | 0 markers with the kit's extra rules, LVS pass, both levels (R20, R19) | 0 markers with the kit's extra rules, LVS pass, both levels |
+| size, partition / top own logic | 34,000 / 28,000 cells | 24,748 / 26,604 logic cells | 24,748 / 25,678 logic cells (synthesis of the patched copy, mapped for delay) | 24,748 / 26,573 |
+| coverage, lines and branches | 90% | 98.6% / 98.0% | 98.6% / 98.0% (patched copy) | 98.6% / 98.0% |
+| mutants, all / control | 85% / 70% | 96.7% / 95.0% top, 96.7% / 100% partition | 96.7% / 95.0% (patched copy; survivors 26 and 103, the known equivalent ones) | 96.7% / 95.0% |
+| ECO goals: cells added, start cells moved, nets rerouted | 250, 0, 600 (estimate before the run) | - | 123, 0, 364 | - |
+| power, workload at typical | (figure only) | block 112.2 mW (goal 135), partition 17.96 mW (goal 20) | block 150.8 mW, partition 26.2 mW | block 150.8 mW, partition 26.2 mW |
+
+Release 2.0's goals, set before its runs in each level's configuration: block power at most 135 mW and the top's own cell area at most 660,000 um2, the partition's power at most 20 mW and its cell area at most 400,000 um2. In R24a the top's own cell area was 685,330 um2 (774,460 um2 in release 1.1) and the partition's 393,159 um2 (433,008 um2); with the divider fold the top's was 665,927 um2 in R25.
 
 Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x 1,636.74 um), channels of 43.2 um, start utilization of a partition 52.9%.
 
