@@ -78,10 +78,6 @@ size_capacitance_violators $capacitance_limits $report_dir/capacitance_before.rp
 repair_design -slew_margin 10 -cap_margin 10
 buffer_slow_edges 1.5
 buffer_weak_drivers 0.05 1.0
-
-# Repair fanout again, since a buffer beside a driver takes every load of its net
-# In run R25 three such buffers ended with 20, 12 and 9 loads against the limit of 8.
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
 source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
 remove_buffer_chains 4
