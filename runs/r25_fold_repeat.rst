@@ -40,6 +40,8 @@ The fold took 303 flops out, and the top's own area fell by 19,403 um2 to 5,927 
 
 Three buffers that the routed rounds add beside drivers with a slow edge or a weak drive ended over the fanout limit, with 20, 12 and 9 loads. Those steps buffer every load of the driver's net, and in these nets there were more than 8. The rounds repair fanout before them and not after, so the next change is to buffer at most 8 loads in each or to repair fanout once more after them.
 
+A second ``repair_design`` after those steps was tried by rerunning R25a's three rounds at 12 threads (commit d2dd2cc). Two edge buffers still ended over the limit, with 38 and 12 loads, and setup fell to -0.255 ns at slow (TNS -1.410 ns) on the weights' clip factor paths, with the skew across both levels at 0.631 ns. The change was reverted, and R25a's folder now holds that rerun; R25b holds the databases described above.
+
 Not done
 --------
 

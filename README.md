@@ -65,7 +65,7 @@ Release 2.0:
 
 - The top's skew across both levels was 0.741 ns at slow against 0.7 ns in R24: one flop of the blend on a trunk net of its gated tree arrived 0.37 ns before the median. A routed round that moves such flops to a leaf near the median found no leaf of that tree within 200 um and was not added to the flow. R25's top met the limit (0.667 ns), by a different placement and not by a fix.
 - The top's own cell area is 665,927 um2 with the divider fold (R25) against the goal of 660,000 um2.
-- R25's routed rounds left three buffers over the fanout limit (20, 12 and 9 loads): the steps that buffer a driver with a slow edge or a weak drive take every load of its net, and fanout is repaired before them and not after.
+- R25's routed rounds left three buffers over the fanout limit (20, 12 and 9 loads): the steps that buffer a driver with a slow edge or a weak drive take every load of its net. A second fanout repair after them did not remove them and cost setup (-0.255 ns), and was reverted (R25's record). Both items stand in `signoff/pending`.
 - The partition's setup margin is +0.448 ns against release 1.1's +0.571 ns: the SRAM read path, whose capture flops' local skew grew to 0.115 ns with the smaller clock cells.
 - The top's ECO rounds still route every net again, because with only the changed nets cleared the router stopped with `DRT-1231` (runs R9 and R23). The partition's rounds route only the changed nets.
 - The top repeated exactly in R25 (two builds at 8 threads, every stage output equal) once the tree stage reconnected clock sinks in name order; in R24 the two tops had routed differently from the tree stage on. The repeat has not been shown at the pinned 12 threads for the top. The partition's two builds in R24 differed only in data of the global route database that neither its DEF nor the router uses.
