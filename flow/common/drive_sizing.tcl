@@ -54,14 +54,26 @@ proc size_for_load {inst load limits {margin 0.8}} {
     return ""
 }
 
-# Size up every driver that breaks its capacitance limit on the extraction
+# Return the driver pins over their capacitance limit as {instance pin limit load}
 # The violators come from the timing report, whose first column is the driver pin.
-proc size_capacitance_violators {limits report} {
+proc capacitance_violators {report} {
     report_check_types -max_capacitance -violators > $report
     set file [open $report]
-    set sized 0
+    set violators {}
     while {[gets $file line] >= 0} {
-        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> inst_name pin limit load slack]} continue
+        if {[regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> inst_name pin limit load slack]} {
+            lappend violators [list $inst_name $pin $limit $load]
+        }
+    }
+    close $file
+    return $violators
+}
+
+# Size up every driver that breaks its capacitance limit on the extraction
+proc size_capacitance_violators {limits report} {
+    set sized 0
+    foreach violator [capacitance_violators $report] {
+        lassign $violator inst_name pin limit load
         set inst [[ord::get_db_block] findInst $inst_name]
         if {$inst eq "NULL"} {
             set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
@@ -78,7 +90,6 @@ proc size_capacitance_violators {limits report} {
             puts [format "No larger drive holds %.3f pF at %s (%s)" $load $inst_name $old]
         }
     }
-    close $file
     puts "Sized $sized capacitance violators"
 }
 
@@ -178,11 +189,9 @@ proc buffer_slow_edges {slew_limit {buffer sg13g2_buf_4}} {
 # A macro cannot be sized, and repair left an SRAM output at 0.071 pF against its 0.064 pF limit (run R24), so a buffer
 # beside the pin takes the wire.
 proc buffer_macro_violators {report {buffer sg13g2_buf_2}} {
-    report_check_types -max_capacitance -violators > $report
-    set file [open $report]
     set count 0
-    while {[gets $file line] >= 0} {
-        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> inst_name pin_name limit load slack]} continue
+    foreach violator [capacitance_violators $report] {
+        lassign $violator inst_name pin_name limit load
         set pin [get_pins -quiet $inst_name/$pin_name]
         if {$pin eq "" || ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
@@ -190,6 +199,5 @@ proc buffer_macro_violators {report {buffer sg13g2_buf_2}} {
         buffer_beside $pin $loads $buffer eco_macro $count
         incr count
     }
-    close $file
     puts "Buffered $count macro outputs"
 }
