@@ -102,6 +102,11 @@ def proof_script(case, work, gate_dir):
     return "\n".join(lines + bounded_problem(case, blacklist, work)) + "\n"
 
 
+# Passes that map a design to AIGER with every register at 0, shared by the formal proofs
+AIGER_PASSES = ["setundef -zero -init", "opt -fast", "techmap", "opt -fast", "dffunmap", "aigmap", "setundef -zero",
+                "opt_clean"]
+
+
 def bounded_problem(case, blacklist, work):
     """Yosys commands that write the sides as one AIGER problem from the zero state, each matched signal a property."""
     lines = [
@@ -112,15 +117,7 @@ def bounded_problem(case, blacklist, work):
     ]
     if case.get("clocks", "single") != "async":
         lines.append("formalff -clk2ff")
-    lines += [
-        "setundef -zero -init",
-        "opt -fast",
-        "techmap",
-        "opt -fast",
-        "dffunmap",
-        "aigmap",
-        "setundef -zero",
-        "opt_clean",
+    lines += AIGER_PASSES + [
         "select -assert-any t:$assert",
         f"write_aiger -zinit {work / 'base.aig'}",
     ]

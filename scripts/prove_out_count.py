@@ -13,7 +13,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from mutant_equivalence import run_abc
+from mutant_equivalence import AIGER_PASSES, run_abc
 
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "tests/formal/out_count_check.sv"
@@ -46,7 +46,7 @@ def main():
         f"read_slang --top grc_out_count_check {ROOT / 'rtl/grc_pkg.sv'} {rtl} {HARNESS}",
         "hierarchy -top grc_out_count_check",
         "proc", "flatten", "memory", "opt_clean", "chformal -lower", "formalff -clk2ff",
-        "setundef -zero -init", "opt -fast", "techmap", "opt -fast", "dffunmap", "aigmap", "setundef -zero", "opt_clean",
+        *AIGER_PASSES,
         "select -assert-count 2 t:$assert",
         "select -assert-count 2 t:$assume",
         f"write_aiger -zinit {aiger}",

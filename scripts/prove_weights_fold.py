@@ -9,7 +9,7 @@ import sys
 import time
 from pathlib import Path
 
-from mutant_equivalence import MODELS, run_abc
+from mutant_equivalence import AIGER_PASSES, MODELS, run_abc
 
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "tests/formal/weights_fold_check.sv"
@@ -104,8 +104,7 @@ def main():
         "formalff -clk2ff",
         "delete -port w:clk",
         "connect -set clk 1'0",
-        "setundef -zero -init", "opt -fast", "techmap", "opt -fast", "dffunmap", "aigmap", "setundef -zero",
-        "opt_clean",
+        *AIGER_PASSES,
         "select -assert-none t:$assume",
         "tee -q -o assertions.txt select -count t:$assert",
         "rename -src t:$assert",
