@@ -330,3 +330,53 @@ proc hang_slow_sinks {slew_limit} {
     }
     puts "Added $hung leaf buffers for sinks with a slow clock edge"
 }
+
+# Delay the gated trees that arrive early as a whole
+# The tree builder balances gated against free branches coarsely. In run R25 the error units' capture trees and the
+# weights' hold register tree reached their flops 0.1 to 0.2 ns before the median of the top's flops at the tree
+# stage, and the moves above found no leaf near the median for their flops. Hold repair then bought the difference
+# with delay cells on the paths between the trees (512 at the tree stage, 870 at the end of the routed rounds). Each
+# gated tree whose flops arrive on average more than the threshold before the median gets buffers of the given master
+# between its clock gate and the tree, one at a time while that brings its mean closer to the median. A tree fed
+# straight from the clock port is the reference and is left alone. Returns the number of buffers added.
+proc delay_early_trees {clock threshold master {max_per_tree 4}} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set pass 0} {$pass < $max_per_tree} {incr pass} {
+        set arrivals {}
+        set trees [dict create]
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set value [get_property $pin arrival_max_rise]
+            if {$value eq "" || abs($value) > 1e20} continue
+            lappend arrivals $value
+            set root [tree_root_net [[sta::sta_to_db_pin $pin] getNet]]
+            dict lappend trees [$root getName] $value
+        }
+        set arrivals [lsort -real $arrivals]
+        set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        set delayed 0
+        foreach root_name [lsort [dict keys $trees]] {
+            set values [dict get $trees $root_name]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set root [$block findNet $root_name]
+            set gate [net_driver $root]
+            if {$gate eq "" || ![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+            if {$mean >= $median - $threshold} continue
+            set index 0
+            while {[$block findInst ${root_name}_delay${index}_buffer] ne "NULL"} {
+                incr index
+            }
+            hang_group ${root_name}_delay$index $root [net_loads $root] $master
+            puts [format "Delayed %s (%d flops, mean %.3f ns, median %.3f ns) by %s_delay%d_buffer" \
+                $root_name [llength $values] $mean $median $root_name $index]
+            incr added
+            incr delayed
+        }
+        if {$delayed == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    puts "Added $added delay buffers to early gated trees of $clock"
+    return $added
+}

@@ -132,11 +132,29 @@ proc size_new_buffers {original_cells limits {cap_per_um 0.00025} {pin_cap 0.006
     puts "Sized $sized new buffers for the wire of their nets"
 }
 
-# Put a buffer beside a driver pin for the given loads, named prefix_N with its net prefix_net_N
-proc buffer_beside {pin loads buffer prefix index} {
+# Put buffers beside a driver pin for the given loads, each buffer with at most fanout_limit of them
+# One buffer for every load left three buffers over the fanout limit of 8 in run R25 (20, 12 and 9 loads). The loads are
+# taken in order of place, x and then y, so that each buffer drives a group that lies together. The buffers are named
+# prefix_N_K with their nets prefix_net_N_K. Returns the number of buffers.
+proc buffer_beside {pin loads buffer prefix index {fanout_limit 8}} {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    set placed {}
+    foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] load_found load_x load_y
+        lappend placed [list $load_x $load_y [get_full_name $load] $load]
+    }
+    set placed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $placed]]]
+    set groups [expr {([llength $placed] + $fanout_limit - 1) / $fanout_limit}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members {}
+        foreach entry [lrange $placed [expr {$group * $fanout_limit}] [expr {($group + 1) * $fanout_limit - 1}]] {
+            lappend members [lindex $entry 3]
+        }
+        insert_buffer -buffer_cell $buffer -load_pins $members \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${prefix}_${index}_$group -net_name ${prefix}_net_${index}_$group
+    }
+    return $groups
 }
 
 # Buffer the weak drivers of long nets on failing setup paths

@@ -358,9 +358,11 @@ if {$floating} {
 }
 
 # Share the tie cells
+# In 50 um squares the top's 6,132 tied pins took 969 cells in run R25, against 767 at 8 loads each, since each square
+# leaves a partly used cell. Squares of 100 um leave fewer; a tie net carries no edge, so its length costs no timing.
 source [file join [file dirname [file normalize [info script]]] tie_share.tcl]
-share_ties sg13g2_tiehi L_HI 8 50.0
-share_ties sg13g2_tielo L_LO 8 50.0
+share_ties sg13g2_tiehi L_HI 8 100.0
+share_ties sg13g2_tielo L_LO 8 100.0
 
 # Buffer the scan enable and the long chain links, then legalize
 global_connect

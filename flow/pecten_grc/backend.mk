@@ -18,9 +18,12 @@ export CTS_BUF_DISTANCE = 400
 # the partition, the top's flops spread over 1.07 ns across both levels and 25 clock pins had edges over 150 ps at
 # typical (run R23). From R23's placed database this tree gave the top's flops 1.96 to 2.63 ns at the tree stage,
 # against 2.11 to 2.96 ns for release 1.1's tree, at 7.9 mW of clock power against 12.1 mW.
+# No dummy loads: the tree builder hung 60 buf_8 cells that drive nothing on its leaves in run R25 (1,417 um2). Without
+# them, and with the early gated trees delayed in cts.tcl, R25's placed database gave the top's flops 2.15 to 2.74 ns
+# at the tree stage (first and last percentile, 2.15 and 2.63 ns) and 405 hold buffers, against 2.05 to 2.75 ns and 512.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
 	-buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 \
-	-distance_between_buffers $(CTS_BUF_DISTANCE)
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -dont_use_dummy_load
 # Keep repair from cloning clock gates. A cloned error unit gate left one of its buffers with 16 flops in R9.
 export SKIP_GATE_CLONING = 1
 # Repair without the buffering move. Against the placement estimate, which reads the divider and the blend's adder

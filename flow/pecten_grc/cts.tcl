@@ -49,6 +49,9 @@ move_early_sinks core_clk 0.06 8
 split_buffer_fanout 8
 estimate_parasitics -placement
 
+# Delay the gated trees that arrive early as a whole, by about half a buffer's delay at most
+delay_early_trees core_clk 0.05 sg13g2_buf_8
+
 # Repair timing against the propagated clocks
 # Placement's repair leaves chains of rebuffer cells on paths that the estimate misjudges, so they go first.
 source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
