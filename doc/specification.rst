@@ -633,9 +633,9 @@ The top's tree is built by the flow's tree builder, which reads each partition's
 - Before the tree, the 25 output registers and the reset register hang on one leaf buffer, so the output and reset budgets count from one arrival.
 - After the tree, each partition's clock pin gets a buffer beside it. The tree builder hangs two partition pins about 1 mm apart on one leaf net, which leaves 0.3 to 0.4 ns of slew at them at the slow corner.
 
-The tree stage's repair may not clone gates, so a clock gate is never copied onto a branch of its own. Flops that the tree builder leaves on trunk nets, more than 0.06 ns before the median arrival, move to a leaf buffer of their own tree that arrives near the median.
+The tree stage's repair may not clone gates, so a clock gate is never copied onto a branch of its own. Flops that the tree builder leaves on trunk nets, more than 0.06 ns before the median arrival, move to a leaf buffer of their own tree that arrives near the median. A gated tree whose flops arrive on average more than 0.05 ns before the median of the top's flops gets a ``sg13g2_buf_8`` between its clock gate and the tree, and another while it is still that early, up to four, as long as every path that its flops launch has 0.5 ns of setup slack at that stage. A delay on a tree delays the paths that it launches: without that rule, three buffers on the weights' limit tree cost the path from the reciprocal to the lower product 0.34 ns, and it missed setup by 0.23 ns after routing (run R26). The tree builder balances gated against free branches coarsely: on the placed database of run R25 the error units' capture trees and one tree of the weights arrived 0.1 to 0.2 ns early as a whole, no leaf near the median lay within reach of their flops, and hold repair made up the difference with delay cells. The tree builder adds no dummy loads at the top.
 
-Three rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes again the nets that it changed: each net whose pins differ from the start of the round, each new net and each net of a resized cell. Until release 2.0 every round routed every net, because incremental detailed routing had stopped at pins whose access was blocked by untouched wires. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, buffers a driver with an edge slower than 1.0 ns on a setup path within the 0.05 ns margin, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
+Three rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes again the nets that it changed: each net whose pins differ from the start of the round, each new net and each net of a resized cell. Until release 2.0 every round routed every net, because incremental detailed routing had stopped at pins whose access was blocked by untouched wires. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, buffers a driver with an edge slower than 1.0 ns on a setup path within the 0.05 ns margin, and any driver with an edge slower than 1.5 ns, with one buffer beside the driver for each group of at most 8 of its loads, taken in order of place, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
 
 Releases 1.0 and 1.1 ended the top with a clock ECO on the third round's database that named cells of one clock tree (stage ``eco4``). Because the clock tree step did not repeat from the same database, a rebuild could give a tree that those names no longer fit, so release 2.0 leaves it out and the third round is the final top.
 
@@ -647,7 +647,7 @@ Power and area
 Release 2.0 sets two goals on the block: at most 135 mW at the workload at the typical corner, partitions included, and at most 660,000 um2 of the top's own cell area. In release 1.1 the clock trees took half of the power (76.9 of 150.8 mW), and the top's own area held one tie cell for each of its 6,435 flops and 2,497 hold buffers (run R22). Three flow rules address these, at both levels.
 
 - In the partition the tree builder uses ``sg13g2_buf_2`` to ``sg13g2_buf_8``, with ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_16`` only at the root of a tree. At the top it uses ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the trunks and ``sg13g2_buf_8`` at the leaves, because the top's trees span the 4 mm strip: with the partition's cells its flops spread over 1.07 ns across both levels, and 25 clock pins had edges over 150 ps at typical (run R23). Left to choose, the tree builder built every level of every tree from ``sg13g2_buf_16``. The fanout limit of 8 sets the number of flops on a leaf, so the number of leaves stays and their size drops. Buffers are spaced at 150 um in the partition and 400 um at the top.
-- Each flop without a reset ties ``RESET_B`` high, and floorplan repair gives each tied pin a tie cell of its own. After placement, the tie cells of one kind within each 50 um square are merged, up to 8 loads a cell.
+- Each flop without a reset ties ``RESET_B`` high, and floorplan repair gives each tied pin a tie cell of its own. After placement, the tie cells of one kind within each 100 um square are merged, up to 8 loads a cell. In 50 um squares the top kept 969 tie cells for 6,132 tied pins (run R25), against 767 at 8 loads each.
 - Placement repair delays hold paths against ideal clocks. Once the tree is built, those delay cells are taken out where the fanout limit allows, and hold is repaired against the propagated clocks.
 - Each scan chain keeps the flops of one clock gate together and takes the gate groups from west to east. Ordered by location alone, the top's chains crossed between gated branches at most links, and in shift each crossing needs a hold delay cell. With the groups together, the tree stage's hold repair at the top found 545 endpoints instead of 1,209 and the top kept 1,072 delay cells instead of 1,288 (run R23), for about 45% more scan wire.
 

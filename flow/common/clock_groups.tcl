@@ -338,19 +338,30 @@ proc hang_slow_sinks {slew_limit} {
 # with delay cells on the paths between the trees (512 at the tree stage, 870 at the end of the routed rounds). Each
 # gated tree whose flops arrive on average more than the threshold before the median gets buffers of the given master
 # between its clock gate and the tree, one at a time while that brings its mean closer to the median. A tree fed
-# straight from the clock port is the reference and is left alone. Returns the number of buffers added.
-proc delay_early_trees {clock threshold master {max_per_tree 4}} {
+# straight from the clock port is the reference and is left alone. A delay also delays every path that the tree's flops
+# launch, so a tree gets one only while the worst setup slack of those paths is at least launch_margin: in run R26,
+# without that rule, three buffers on the weights' limit tree took 0.34 ns from the path from the reciprocal to the
+# lower product, which missed setup by 0.23 ns after routing. Returns the number of buffers added.
+proc delay_early_trees {clock threshold master launch_margin {max_per_tree 4}} {
     set block [ord::get_db_block]
     set added 0
     for {set pass 0} {$pass < $max_per_tree} {incr pass} {
         set arrivals {}
         set trees [dict create]
+        set launch [dict create]
         foreach pin [all_registers -clock $clock -clock_pins] {
             set value [get_property $pin arrival_max_rise]
             if {$value eq "" || abs($value) > 1e20} continue
             lappend arrivals $value
             set root [tree_root_net [[sta::sta_to_db_pin $pin] getNet]]
             dict lappend trees [$root getName] $value
+            foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                set slack [get_property $output slack_max]
+                if {$slack eq "" || abs($slack) > 1e20} continue
+                if {![dict exists $launch [$root getName]] || $slack < [dict get $launch [$root getName]]} {
+                    dict set launch [$root getName] $slack
+                }
+            }
         }
         set arrivals [lsort -real $arrivals]
         set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -362,6 +373,11 @@ proc delay_early_trees {clock threshold master {max_per_tree 4}} {
             set gate [net_driver $root]
             if {$gate eq "" || ![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
             if {$mean >= $median - $threshold} continue
+            if {[dict exists $launch $root_name] && [dict get $launch $root_name] < $launch_margin} {
+                puts [format "Left %s early (%d flops, mean %.3f ns, median %.3f ns): its flops launch a path with %.3f ns of setup slack" \
+                    $root_name [llength $values] $mean $median [dict get $launch $root_name]]
+                continue
+            }
             set index 0
             while {[$block findInst ${root_name}_delay${index}_buffer] ne "NULL"} {
                 incr index

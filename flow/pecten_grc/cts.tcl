@@ -49,8 +49,9 @@ move_early_sinks core_clk 0.06 8
 split_buffer_fanout 8
 estimate_parasitics -placement
 
-# Delay the gated trees that arrive early as a whole, by about half a buffer's delay at most
-delay_early_trees core_clk 0.05 sg13g2_buf_8
+# Delay the gated trees that arrive early as a whole, by about half a buffer's delay at most, where the paths that they
+# launch have 0.5 ns of setup slack. The worst setup slack read 0.263 ns at this stage and 0.014 ns after routing in run R25.
+delay_early_trees core_clk 0.05 sg13g2_buf_8 0.5
 
 # Repair timing against the propagated clocks
 # Placement's repair leaves chains of rebuffer cells on paths that the estimate misjudges, so they go first.

@@ -66,8 +66,9 @@ spread_fanout 8
 split_buffer_fanout 8
 
 # Give clock sinks with a slow edge a leaf buffer of their own on the level of their leaf
-# The limit of 0.25 ns at the slow corner is about 150 ps at typical.
-hang_slow_sinks 0.25
+# Sign-off's limit is 150 ps at typical. A clock pin with 0.216 ns at the slow corner had 168 ps at typical in run R26,
+# so the limit of 0.17 ns at slow is about 130 ps at typical.
+hang_slow_sinks 0.17
 
 # Size the capacitance violators up first, since a buffer that splits their nets adds a net whose wire repair can't see
 source [file join [file dirname [file normalize [info script]]] .. common drive_sizing.tcl]
