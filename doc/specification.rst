@@ -635,7 +635,7 @@ The top's tree is built by the flow's tree builder, which reads each partition's
 
 The tree stage's repair may not clone gates, so a clock gate is never copied onto a branch of its own. Flops that the tree builder leaves on trunk nets, more than 0.06 ns before the median arrival, move to a leaf buffer of their own tree that arrives near the median. A gated tree whose flops arrive on average more than 0.05 ns before the median of the top's flops gets a ``sg13g2_buf_8`` between its clock gate and the tree, and another while it is still that early, up to four, as long as every path that its flops launch has 0.5 ns of setup slack at that stage. A delay on a tree delays the paths that it launches: without that rule, three buffers on the weights' limit tree cost the path from the reciprocal to the lower product 0.34 ns, and it missed setup by 0.23 ns after routing (run R26). The tree builder balances gated against free branches coarsely: on the placed database of run R25 the error units' capture trees and one tree of the weights arrived 0.1 to 0.2 ns early as a whole, no leaf near the median lay within reach of their flops, and hold repair made up the difference with delay cells. The tree builder adds no dummy loads at the top.
 
-Three rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes again the nets that it changed: each net whose pins differ from the start of the round, each new net and each net of a resized cell. Until release 2.0 every round routed every net, because incremental detailed routing had stopped at pins whose access was blocked by untouched wires. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, buffers a driver with an edge slower than 1.0 ns on a setup path within the 0.05 ns margin, and any driver with an edge slower than 1.5 ns, with one buffer beside the driver for each group of at most 8 of its loads, taken in order of place, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
+Three rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes again the nets that it changed: each net whose pins differ from the start of the round, each new net and each net of a resized cell. Until release 2.0 every round routed every net, because incremental detailed routing had stopped at pins whose access was blocked by untouched wires. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, repairs setup to a margin of 0.15 ns without taking buffers out, buffers a driver with an edge slower than 0.8 ns on a setup path within that margin, and any driver with an edge slower than 1.5 ns, with one buffer beside the driver for each group of at most 8 of its loads, taken in order of place, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
 
 Releases 1.0 and 1.1 ended the top with a clock ECO on the third round's database that named cells of one clock tree (stage ``eco4``). Because the clock tree step did not repeat from the same database, a rebuild could give a tree that those names no longer fit, so release 2.0 leaves it out and the third round is the final top.
 

@@ -874,6 +874,12 @@ def main():
     histories = []
     for name, signoff, results, stages in (("grc_range", partition_signoff, partition_results, PARTITION_STAGES),
                                           ("pecten_grc", top_signoff, top_results, TOP_STAGES)):
+        # Release 2.0 has no eco4 or out_count stage: a stage that the run did not build is named and left out
+        absent = [stage for stage, path in stages if not os.path.exists(os.path.join(results, path))]
+        if absent:
+            progress(f"{name}: no {', '.join(absent)} in this run")
+            print(f"{name}: stages not in this run, left out: {', '.join(absent)}")
+        stages = [(stage, path) for stage, path in stages if stage not in absent]
         jobs = [("final", os.path.join(signoff, "layout/final.odb"), True)]
         jobs += [(stage, os.path.join(results, path), False) for stage, path in stages if path.endswith(".odb")]
         progress(f"reading {len(jobs)} databases of {name} in openroad")

@@ -76,10 +76,17 @@ set capacitance_limits [read_capacitance_limits $platform/lib/sg13g2_stdcell_slo
 size_capacitance_violators $capacitance_limits $report_dir/capacitance_before.rpt
 
 # Repair slew, capacitance and fanout, then setup, then hold
+# Each round routes every net again, which moved the worst setup path by up to 0.34 ns between a round's repair and the
+# next extraction in runs R26 and R27, so setup is repaired to a margin of 0.15 ns, and drivers with an edge over
+# 0.8 ns on paths within it get a buffer beside them: in R27 the weights' reciprocal flop drove 265 fF of wire with a
+# 0.85 ns edge on the worst path. Repair keeps the buffers that it finds: in R27 the second round's repair took one out
+# of the reciprocal's fanout tree, which left a buffer with 12 loads, and the third round's fanout repair put a
+# sg13g2_buf_1 on the worst path that cost 0.48 ns after routing, where that round's own timing repair could not see
+# the wire of the new net.
 repair_design -slew_margin 10 -cap_margin 10
 buffer_slow_edges 1.5
-buffer_weak_drivers 0.05 1.0
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
+buffer_weak_drivers 0.15 0.8
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 source [file join [file dirname [file normalize [info script]]] .. common buffer_chains.tcl]
 remove_buffer_chains 4
 repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
