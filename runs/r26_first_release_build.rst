@@ -28,7 +28,7 @@ The earliest register in each of the three is a port register at 0.045 ns, which
 Results
 -------
 
-The partition (``signoff run signoff/grc_range.toml --record``, inside the make) gave SIGNOFF PASS, 30 checks: setup +0.454 ns, hold +0.057 ns, 17.996 mW, 392,610 um2 of cells (R24a: +0.448 ns, +0.059 ns, 17.963 mW, 393,159 um2). Tie sharing in 100 um squares left 341 of its 2,376 tiehi cells and 54 of its 383 tielo cells.
+The partition (``signoff run signoff/grc_range.toml --record``, inside the make) gave SIGNOFF PASS, 30 checks: setup +0.454 ns, hold +0.057 ns, 17.996 mW, 392,605 um2 of cells (R24a: +0.448 ns, +0.059 ns, 17.963 mW, 393,159 um2). Tie sharing in 100 um squares left 341 of its 2,376 tiehi cells and 54 of its 383 tielo cells.
 
 The top:
 
@@ -66,6 +66,14 @@ Changes (commit dfc7528)
 - The routed rounds give a clock sink a leaf of its own from 0.17 ns at slow, about 130 ps at typical.
 
 R27 then started from an empty folder at dfc7528.
+
+Repeat at 12 threads
+--------------------
+
+A second build of b1e0fe8, R26b, ran from another clean clone and empty folder at the pinned 12 threads, at a lower priority beside R26 and R27 (``make pecten_grc-views``). ``scripts/compare_builds.py`` compared it with R26:
+
+- The partition's stages were equal at every stage but the bytes of ``5_1_grt.odb``, as in R24. R27's partition (commit dfc7528, whose partition inputs differ from b1e0fe8's only in a procedure that the partition does not call) also compared equal to R26's in the same way.
+- The top's stages were equal through scan insertion and differed from the tree stage on. The two tree stage logs are the same line for line but for paths and the legalizer's figures: the tree stage's detailed placement read an HPWL of 2,101,537.9 um before legalization in R26 and 2,101,550.0 um in R26b, so the tree's buffers were placed slightly differently, and one later arrival differed by 6 ps. From there the routed rounds went apart: the third round started at -0.130 ns of setup in R26 and -0.448 ns in R26b, and the tops' own areas were 662,383 and 662,419 um2. R25 had built the top twice at 8 threads with every stage equal. Where the tree builder's order depends on the thread count was not found; the top's repeat at 12 threads stays open.
 
 Not done
 --------
