@@ -8,6 +8,16 @@ Release 1.1
 
 Release 1.1 changes one register. ``OUT_COUNT`` (top register 4) becomes read-write, and a ring write of any data restarts the count; the interface document, sections Top registers and Outcomes where requests meet, gives the cycle of the restart, what the frame returns and what a read before the write misses. Every other register, port, pin, timing view boundary and behaviour is as in release 1.0. The change was made as an ECO on release 1.0's routed top: 123 cells of new logic were placed in the strip next to the counter and 124 cells of the old counter logic were removed, with no other cell moved, and 364 nets, the changed ones and some of their neighbours, were routed again. Pins, outline, clock tree and partitions are unchanged, so a floorplan or a pin assignment made for release 1.0 holds for release 1.1.
 
+Release 2.0, in preparation
+---------------------------
+
+Release 2.0 keeps release 1.1's function, registers, ports, pin positions and pin orders, and lowers the block's power and area. It is not released yet, and every view and figure elsewhere in these notes is release 1.1's until its hand-off. What changes for the chip, from run R27 (the candidate; commits dfc7528 and 6b70077):
+
+- Pins. ``make pin-order``'s script, run on R27's final databases of both levels, wrote the documents Pin order of pecten_grc and Pin order of grc_range byte for byte as they stand for release 1.1. The outline, the partitions' row and channels, and the supply straps are unchanged.
+- Timing views. The clock trees are new, so the Liberty views and the mean clock arrivals from which the port budgets count change. In R27 the mean ``core_clk`` arrival at the block's registers is 2.021 ns at slow and 0.883 ns at fast (release 1.1: 2.082 and 0.921 ns) and the mean ``ring_clk`` arrival at the ring node's registers 0.480 and 0.209 ns (0.489 and 0.211 ns) (slow and fast). Balance the channelizer and the converter control logic to the new arrival once release 2.0's views are handed off.
+- Power. At the workload at typical, the block takes 113.67 mW against release 1.1's 150.8 mW: each partition 17.996 mW (26.207) and the top's own logic 41.69 mW (45.96). The static IR drop stays within each level's 1.5% (worst rail 0.103% in the partition and 0.110% in the top).
+- Scan. The shared logic's chains 20 to 22 hold 1,927, 1,927 and 1,928 flops (up to 1,985 in release 1.1), since the weights lost 303 flops and each chain keeps the flops of one clock gate together. The partitions' chains, the ring node's chain and the scan ports are unchanged.
+
 Outline and pins
 ----------------
 

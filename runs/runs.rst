@@ -292,3 +292,25 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - not signed off; every stage output of the two builds equal; flat skew 0.667 ns slow; 3 fanout items from the ECO's edge buffers
      - top own 665,927 um2, 6,132 flops
      - ``r25_fold_repeat.rst``
+   * - R26
+     - b1e0fe8, from an empty folder (``make signoff``), and a second build R26b
+     - both
+     - partition signed off; top to sign-off's timing checks, then stopped
+     - +0.454 / -0.232
+     - 0 / -0.407
+     - +0.057 / +0.049
+     - 0
+     - partition SIGNOFF PASS (30 checks, --record); top: setup and clock edge (168 ps) failed; R26b equal to R26 for the partition, different for the top from the tree stage on
+     - partition 17.996 mW, 392,605 um2; top own 662,383 um2
+     - ``r26_first_release_build.rst``
+   * - R27
+     - dfc7528 from an empty folder, then 6b70077 from the top's routed rounds, same folder
+     - both
+     - sign-off of both levels and the project's checks
+     - +0.454 / +0.163
+     - 0 / 0
+     - +0.057 / +0.021
+     - 0
+     - partition SIGNOFF PASS (30 checks, --record; 31, --release); top SIGNOFF OPEN (29 checks passed, DRC 0 markers, LVS; open: the area goal); part 1 (dfc7528) failed setup by 0.285 ns
+     - partition 17.996 mW, 392,605 um2; top own 663,000 um2, block 113.67 mW
+     - ``r27_release_candidate.rst``

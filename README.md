@@ -2,60 +2,58 @@
 
 PECTEN-GRC is the four-range diversity combiner of a radio-telescope digitizer, built in IHP SG13G2 at 120 MHz. Four 14-bit converters sample the same IF at 60 MS/s with gains 12 dB apart. Each range partition (`grc_range`, placed four times) captures its lane, holds 2,048 samples of lookahead in two 512x32 two-port SRAMs, estimates clipping and SNR over that window, and equalizes the range to a reference range with a sign-error LMS FIR. The top (`pecten_grc`) weights the four equalized streams by clip count and SNR, normalizes the weights and blends the streams into one 24-bit sample every two core cycles. Configuration travels on the chip's register ring.
 
-![Routed pecten_grc](runs/layout.png)
+![Routed pecten_grc, release 2.0 candidate, run R27](runs/layout_r27.png)
 
-![Routed pecten_grc of release 2.0 work, run R25](runs/layout_r25.png)
+The picture is the final top of run R27 (release 2.0's flow, commit 6b70077), drawn from its GDS with the partitions and SRAMs merged in (`scripts/merge_gds.py`, `scripts/layout_png.py`): the four partitions in a row on the south edge with their two SRAMs each (blue) and their placed cells, plain channels of 43.2 um between them, and the shared logic in the strip along the north edge. Release 1.1's top (R20) is in `runs/layout.png` and its partition in `runs/layout_grc_range.png`.
 
-The picture is the final top of release 1.1, run R20 (the ECO on R19's database; R21 rebuilt the same layout from an empty folder), drawn from its GDS with the partitions and SRAMs merged in (`scripts/merge_gds.py`, `scripts/layout_png.py`): the four partitions in a row on the south edge with their two SRAMs each (blue) and their placed cells, plain channels of 43.2 um between them, and the shared logic in the strip along the north edge. The partition alone is in `runs/layout_grc_range.png` (R18; the partition of R19 is the same layout). The second picture is the top of run R25 (release 2.0 work, commit 12dbf23, not signed off) on the partition of R24a, drawn the same way. Its strip holds fewer cells, since the clock buffers, tie cells and hold delay cells shrank and the divider lost 303 flops.
-
-The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`.
+The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, listed in `runs/runs.rst`.
 
 ## Status
 
-Release 2.0 is under way and is not signed off. It keeps release 1.1's function, ports and pins and recovers power and area. The change to `OUT_COUNT` that release 1.1 made as an ECO is part of `rtl/grc_regs.sv`, and release 1.1's testbench is the project's testbench. The ECO's patches, stage and configuration have left the main branch, and their records stay in `runs/`. Until release 2.0 is signed off, the signed-off design is release 1.1, described below.
+Release 2.0 keeps release 1.1's function, ports and pins and recovers power and area. Its flow and RTL are on the main branch; it is not released yet. Run R27 built it and ran its sign-off (`runs/r27_release_candidate.rst`): the partition gave SIGNOFF PASS under `--record` (30 checks) and under `--release` (31 checks), and the top gave SIGNOFF OPEN under `--record`, with 29 checks passed, DRC with the kit's extra rules (0 markers) and LVS among them, and one open item, its area goal (663,000 um2 against 660,000 um2), listed in `signoff/pending`. R27 ran in two parts in one folder (see Open items).
 
-Where the power and area of release 1.1 go was measured first (run R22, `scripts/power_breakdown.py`): the clock trees took 76.9 of the block's 150.8 mW, because the tree builder had chosen `sg13g2_buf_16` for every level, and the top's own area held a tie cell for each of its 6,435 flops and 2,497 hold delay cells. The flow now builds the trees from smaller buffers, shares tie cells, repairs hold after the tree, keeps each clock gate's flops together in the scan chains, runs OpenROAD without address randomization, routes only the changed nets in the partition's ECO rounds and has no step that names a cell (specification, Budgets, Power and area). Both levels were then built twice from the same inputs (run R24, `runs/r24_candidate.rst`):
+What changed and why:
 
-- The partition gives 17.96 mW and 393,159 um2 (26.21 mW and 433,008 um2 in release 1.1) and passed 30 sign-off checks. Its goals of 20 mW and 400,000 um2 passed. The one failed check, `record`, compares with release 1.1's recorded figures, which these changes move on purpose.
-- The top's own logic gives 40.38 mW, so the block gives 112.2 mW against the goal of 135 mW. Its own cell area is 685,330 um2 against the goal of 660,000 um2. It met setup (+0.114 ns) and hold (+0.048 ns) with larger margins than release 1.1, but the skew across both levels is 0.741 ns at slow against 0.7 ns, because one flop of the blend hangs on a trunk net of its gated tree. Its sign-off ran without `--record`.
-- The partition's two builds gave equal netlists, databases and extractions at every stage, but for data in the global route database that neither its DEF nor the router uses. The top's two builds connected the sinks of two clock nets in different orders and routed differently, with equal netlists. The top's tree stage now reconnects clock sinks in name order.
+- Where the power and area of release 1.1 go was measured first (run R22, `scripts/power_breakdown.py`): the clock trees took 76.9 of the block's 150.8 mW because the tree builder had chosen `sg13g2_buf_16` for every level, and the top's own area held a tie cell for each of its 6,435 flops and 2,497 hold delay cells.
+- The flow builds the trees from smaller buffers, shares tie cells (up to 8 loads in 100 um squares), repairs hold after the tree, keeps each clock gate's flops together in the scan chains, delays a gated tree that arrives early as a whole where the paths that it launches have room, adds no dummy loads at the top, runs OpenROAD without address randomization, routes only the changed nets in the partition's ECO rounds and names no cell in any script or list (specification, Top clock tree and Power and area).
+- One RTL change: the weights' reciprocal divider is folded into eight two-step stages (specification, Top pipeline), which takes 303 flops out and is proved to leave the weights unchanged in every cycle (`make formal-weights-fold`). An independent review of it is in the design review (DR33 to DR41).
+- The change to `OUT_COUNT` that release 1.1 made as an ECO is part of `rtl/grc_regs.sv`, and release 1.1's testbench is the project's testbench. Release 1.1's ECO patches, stage and configuration have left the main branch; their records stay in `runs/`.
 
-The RTL then changed once: the weights' reciprocal divider is folded into eight two-step stages (specification, Top pipeline), which takes 303 flops out and is proved to leave the weights unchanged in every cycle (`make formal-weights-fold`). An independent review of the change is in the design review (DR33 to DR41). Run R25 built the top with it twice, at 8 threads (`runs/r25_fold_repeat.rst`): every stage output of the two builds was equal, the top's own area was 665,927 um2 (5,927 um2 over the goal), setup +0.014 ns, hold +0.035 ns, the skew across both levels 0.667 ns at slow, and three buffers of the routed rounds ended over the fanout limit. R25 was not signed off, and no layout of this RTL is signed off.
-
-Release 1.1 makes `OUT_COUNT` (top register 4) read-write: a ring write of any data restarts the count (interface, section Top registers). It is made as an ECO on release 1.0's final top database, as the requirements ask for a change after hand-off. Release 1.0's RTL and scripts are unchanged, so `make` still builds release 1.0's databases. The RTL and bench changes are patches in `eco/` that `make pecten_grc_eco-source` applies to a copy under `build/`. The ECO itself is the stage `out_count` (`flow/pecten_grc/eco_out_count.tcl`) on the top's `eco4` database, and it is signed off under its own configuration, `signoff/pecten_grc_eco.toml`, with the same locked limits, a `[frozen]` table on `eco4` and goals on the cells added, the cells moved and the nets rerouted. The partition is not changed.
-
-Signed off: `signoff run signoff/pecten_grc_eco.toml --record` on R20's top gave SIGNOFF PASS (31 checks, 6,841 s; DRC with the kit's extra rules 0 markers; equivalence with the synthesized patched RTL and the RTL check passed; `[frozen]` passed with 123 cells added, 124 removed, none moved and 364 nets rerouted, within the goals of 250, 0 and 600 set before the run). The partition's `signoff run --record` (R19) and `--release` gave SIGNOFF PASS (30 and 31 checks). The project's checks passed on R20's databases: flat clock figures at both corners, lane report, scan shift through all 24 chains of the top and 5 of the partition, four-state run on the patched copy, model self-test, and both floorplan checks with the chains traced. `signoff run signoff/pecten_grc_eco.toml --release` then gave SIGNOFF PASS (32 checks, 579 s; record 16 of 16 figures within 2%; at this size the release run leaves out the kit's extra DRC rules, which the recorded run ran).
-
-Release 1.1 was then built and signed off by one `make signoff` with no arguments from an empty build folder, run R21 (commit 8a254c4, 12 threads, 3 h 47 min 13 s, exit 0, `runs/r21_release.rst`): it rebuilt release 1.0, applied the patches, ran the ECO stage on the rebuilt `eco4`, and gave SIGNOFF PASS for the partition (30 checks) and for `signoff/pecten_grc_eco.toml` (31 checks, DRC with the kit's extra rules 0 markers, `[frozen]` with the same 123 cells added, 124 removed, 0 moved, 364 nets rerouted), both under `--record`, and every project check passed (flat clock figures, lane report, model self-test, four-state run, scan shift through every chain of both levels, both floorplan checks). R21's databases equal R19's and R20's in content: the clock tree step happened to build R19's tree again (byte-identical `4_1_cts.odb`), every later netlist is identical and the parasitics differ only in their date line, so `runs/signoff.csv` kept its rows. `signoff run --release` on R21's folder gave SIGNOFF PASS for the partition (31 checks, at 8a254c4) and for the ECO's configuration (32 checks, 586 s, record 16 of 16 figures within 2%, at commit 819a8ec with the patched bench of that commit).
-
-Release 1.0 was rebuilt from an empty folder by one `make signoff` with no arguments, run R19 (commit d90a3e9, 3 h 55 min 43 s, `runs/r19_rebuild.rst`). Both levels gave SIGNOFF PASS under `--record` (30 checks each), and every project step passed except the top's scan shift simulation, which failed because a second scan shift of R20 wrote the same build folder at the same time; run again alone on R19's top it passed through every chain. R19's top differs from R18's in its last digits (setup +0.034 ns against +0.111 ns), because OpenROAD's clock tree step does not repeat from the same database: four runs from R19's placed database, at 12 threads and at 1, built four different trees. The Makefile now pins the thread count at 12, but no thread count makes the top repeat exactly, so the README's release 1.0 figures are R19's, and R19's `eco4` is the ECO's start. The partition rebuilt exactly (netlist and parasitics equal to R17's).
+The signed-off design is still release 1.1 (section Release).
 
 ## Targets and results
 
-Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; fast is 1.32 V, -40 C. A figure names its run and the commit that its database was built from: R19 is commit d90a3e9 (release 1.0's sources), R20 is the ECO stage of commit 62b77d8 on R19's folder, and R21 (commit 8a254c4, from an empty folder) rebuilt the same databases in content, so every release 1.1 figure below is R20's and R21's. The partition of all three is the same.
+Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; fast is 1.32 V, -40 C. Release 2.0's figures are R27's (partition at commit dfc7528, top's routed rounds at 6b70077, `runs/r27_release_candidate.rst`); release 1.1's are R20's, which R21 rebuilt equal in content from an empty folder.
 
-| target | limit | release 2.0 work (R24a, commit aee294b, not signed off) | release 1.1 (R20; R21 equal) | release 1.0 (R19) |
-|---|---|---|---|---|
-| `core_clk` period, partition | 8.333 ns, setup slack >= 0 | +0.448 ns slow | +0.571 ns slow | +0.571 ns slow |
-| hold, partition, all corners and modes | >= 0 | +0.059 ns | +0.050 ns | +0.050 ns |
-| `core_clk` period, top | 8.333 ns, setup slack >= 0 | +0.114 ns slow | +0.036 ns slow | +0.034 ns slow |
-| hold, top, all corners and modes | >= 0 | +0.048 ns (fast) | +0.011 ns (fast) | +0.011 ns (fast) |
-| electrical, both levels | Liberty limits, fanout 8 | 0 slew, capacitance and fanout items | 0 slew, capacitance and fanout items | 0 slew, capacitance and fanout items |
-| clock edge at the sinks, top | 150 ps at typical | 133.5 ps | 102.3 ps | 102.3 ps |
-| throughput | 2 core cycles per output, at most 2.001 | 2.0000 (bench `workload`) | 2.0000 (bench `workload`) | 2.0000 |
-| `core_clk` insertion, pin to every flop and SRAM | 4.6 ns | 2.400 ns slow, flat | 2.467 ns slow, flat | 2.467 ns slow, flat |
-| core skew across both levels | 0.7 ns | 0.741 ns slow (misses), 0.373 ns fast, flat | 0.577 ns slow, 0.315 ns fast, flat | 0.577 / 0.315 ns |
-| lane clock insertion to the capture flops | 1.0 ns | 0.576 ns slow, every lane | 0.707 ns slow, every lane (lane report of R21) | 0.707 ns slow, every lane |
-| lane capture against the 1.6 ns window, every instance | setup and hold > 0 | setup +1.542 ns, hold +1.436 ns at slow | setup +1.078 ns, hold +1.280 ns at slow; +1.125 / +1.419 ns at fast (`runs/lane_timing.rst`) | setup +1.078 ns, hold +1.280 ns at slow |
-| static IR drop, each level | 1.5% | partition 0.105%, top 0.117% | partition 0.110%, top 0.108% | partition 0.110%, top 0.108% |
-| DRC and LVS | no marker | 0 markers with the kit's extra rules, LVS pass, both levels | 0 markers with the kit's extra rules, LVS pass, both levels (R20, R19) | 0 markers with the kit's extra rules, LVS pass, both levels |
-| size, partition / top own logic | 34,000 / 28,000 cells | 24,748 / 26,604 logic cells | 24,748 / 25,678 logic cells (synthesis of the patched copy, mapped for delay) | 24,748 / 26,573 |
-| coverage, lines and branches | 90% | 98.6% / 98.0% | 98.6% / 98.0% (patched copy) | 98.6% / 98.0% |
-| mutants, all / control | 85% / 70% | 96.7% / 95.0% top, 96.7% / 100% partition | 96.7% / 95.0% (patched copy; survivors 26 and 103, the known equivalent ones) | 96.7% / 95.0% |
-| ECO goals: cells added, start cells moved, nets rerouted | 250, 0, 600 (estimate before the run) | - | 123, 0, 364 | - |
-| power, workload at typical | (figure only) | block 112.2 mW (goal 135), partition 17.96 mW (goal 20) | block 150.8 mW, partition 26.2 mW | block 150.8 mW, partition 26.2 mW |
+| figure | limit or goal | release 2.0 (R27) | release 1.1 (R20; R21 equal) |
+|---|---|---|---|
+| setup slack, partition, slow | >= 0 | +0.454 ns | +0.571 ns |
+| hold slack, partition, all corners and modes | >= 0 | +0.057 ns | +0.050 ns |
+| setup slack, top, slow | >= 0 | +0.163 ns | +0.036 ns |
+| hold slack, top, all corners and modes | >= 0 | +0.021 ns (fast) | +0.011 ns (fast) |
+| electrical, both levels | Liberty limits, fanout 8 | 0 slew, capacitance and fanout items | 0 items |
+| clock edge at the sinks, top, typical | 150 ps | 98.1 ps | 102.3 ps |
+| `core_clk` insertion, pin to every flop and SRAM, flat | 4.6 ns | 2.398 ns slow, 1.105 ns fast | 2.467 ns slow |
+| core skew across both levels, flat | 0.7 ns | 0.608 ns slow, 0.340 ns fast | 0.577 ns slow, 0.315 ns fast |
+| lane clock insertion to the capture flops | 1.0 ns | 0.607 ns slow, 0.264 ns fast, every lane (`runs/lane_timing.rst`) | 0.707 ns slow, every lane |
+| lane capture against the 1.6 ns window, every instance | setup and hold > 0 | setup +0.965 ns, hold +1.373 ns at slow; +1.079 / +1.463 ns at fast (`runs/lane_timing.rst`) | setup +1.078 ns, hold +1.280 ns at slow; +1.125 / +1.419 ns at fast |
+| static IR drop, each level | 1.5% | partition 0.103%, top 0.110% | partition 0.110%, top 0.108% |
+| DRC and LVS | no marker | 0 markers with the kit's extra rules, LVS pass, both levels | 0 markers with the kit's extra rules, LVS pass, both levels |
+| throughput | 2 core cycles per output, at most 2.001 | 2.0000 (bench `workload`) | 2.0000 |
+| block power, workload, typical | goal 135 mW | 113.67 mW | 150.8 mW |
+| partition power | goal 20 mW | 17.996 mW | 26.207 mW |
+| top's own power | - | 41.69 mW | 45.96 mW |
+| power by group, block (clock network, registers, combinational, SRAM) | - | 39.39, 56.61, 16.22, 1.45 mW | 76.86, 56.88, 15.59, 1.45 mW (R22) |
+| partition cell area | goal 400,000 um2 | 392,605 um2 | 433,008 um2 |
+| top's own cell area | goal 660,000 um2 | 663,000 um2 (misses) | 774,460 um2 |
+| flops, partition / top | - | 2,255 / 6,132 | 2,255 / 6,435 |
+| hold delay cells, top | - | 830 | 2,497 |
+| logic cells, partition / top, synthesized | 34,000 / 28,000 | 24,748 / 25,958 | 24,748 / 25,678 (patched copy) |
+| coverage, lines and branches | 90% | 98.6% / 98.0% | 98.6% / 98.0% |
+| mutants, all / control | 85% / 70% | 96.7% / 95.0% (top) | 96.7% / 95.0% |
+| run time, `make signoff` | - | not one command: part 1 (from an empty folder) 1 h 31 min to its stop, part 2 from 03:38:09 UTC | 3 h 47 min 13 s (R21, from an empty folder) |
 
-Release 2.0's goals, set before its runs in each level's configuration: block power at most 135 mW and the top's own cell area at most 660,000 um2, the partition's power at most 20 mW and its cell area at most 400,000 um2. In R24a the top's own cell area was 685,330 um2 (774,460 um2 in release 1.1) and the partition's 393,159 um2 (433,008 um2); with the divider fold the top's was 665,927 um2 in R25.
+Release 2.0's goals, set before its runs in each level's configuration: block power at most 135 mW and the top's own cell area at most 660,000 um2, the partition's power at most 20 mW and its cell area at most 400,000 um2.
 
 Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x 1,636.74 um), channels of 43.2 um, start utilization of a partition 52.9%.
 
@@ -63,13 +61,12 @@ Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x
 
 Release 2.0:
 
-- The top's skew across both levels was 0.741 ns at slow against 0.7 ns in R24: one flop of the blend on a trunk net of its gated tree arrived 0.37 ns before the median. A routed round that moves such flops to a leaf near the median found no leaf of that tree within 200 um and was not added to the flow. R25's top met the limit (0.667 ns), by a different placement and not by a fix.
-- The top's own cell area is 665,927 um2 with the divider fold (R25) against the goal of 660,000 um2.
-- R25's routed rounds left three buffers over the fanout limit (20, 12 and 9 loads): the steps that buffer a driver with a slow edge or a weak drive take every load of its net. A second fanout repair after them did not remove them and cost setup (-0.255 ns), and was reverted (R25's record). Both items stand in `signoff/pending`.
-- The partition's setup margin is +0.448 ns against release 1.1's +0.571 ns: the SRAM read path, whose capture flops' local skew grew to 0.115 ns with the smaller clock cells.
-- The top's ECO rounds still route every net again, because with only the changed nets cleared the router stopped with `DRT-1231` (runs R9 and R23). The partition's rounds route only the changed nets.
-- The top repeated exactly in R25 (two builds at 8 threads, every stage output equal) once the tree stage reconnected clock sinks in name order; in R24 the two tops had routed differently from the tree stage on. The repeat has not been shown at the pinned 12 threads for the top. The partition's two builds in R24 differed only in data of the global route database that neither its DEF nor the router uses.
-- No `make signoff` from an empty build folder, hand-off or `--release` run has been made for release 2.0.
+- The top's own cell area is 663,000 um2 (R27) against the goal of 660,000 um2, after three attempts: the flow's clock, tie and hold rules (R24, 685,330 um2), the divider fold (R25, 665,927 um2), and delayed early trees, no dummy loads and wider tie squares (R26, R27). Flops are 59% of it. It stands in `signoff/pending`, so the top's verdict is SIGNOFF OPEN and a `--release` run of the top cannot pass until it is met.
+- The top's setup closes in its three routed rounds with little to spare against the reroute: each round routes every net again, and a path that a round's repair leaves at its margin can read several tenths of a nanosecond worse on the next extraction. R26 and the first part of R27 repaired to 0.05 ns and missed setup by 0.232 and 0.285 ns at sign-off; the second part of R27 repaired to 0.15 ns, its third round still started at -0.225 ns (the scan enable's path to a partition), and it met setup at sign-off. The rounds route every net because with only the changed nets cleared the router stopped with `DRT-1231` (runs R9 and R23).
+- The top does not repeat at the pinned 12 threads: R26 and R26b differ from the tree stage on (the tree's buffers placed slightly differently, HPWL 2,101,537.9 against 2,101,550.0 um before legalization), and their routed rounds then went apart. At 8 threads (R25) the two builds were equal. The partition repeats at 12 threads (R24, R26, R26b and R27) except the bytes of its global route database, which neither its DEF nor the router uses.
+- The flow's flat setup check read +0.031 ns where sign-off read -0.285 ns on the same database (first part of R27); the flow's own routed timing agreed with sign-off. The gap in the flat check was not traced.
+- The partition's setup margin is +0.454 ns against release 1.1's +0.571 ns: the SRAM read path, whose capture flops' local skew grew with the smaller clock cells. The top's hold margin at fast, +0.021 ns (fast)_SHORT, is OPEN_HOLD_NOTE
+- No `make signoff` has yet run from an empty build folder to its verdicts in one command for release 2.0 (R27 ran in two parts). `make handoff` on R27's folder wrote 20 views and a manifest (commit 6b70077, local changes `runs/lane_timing.rst` and `runs/signoff.csv`, verdicts grc_range PASS and pecten_grc OPEN); it is a candidate, not a release. The top's `signoff run --release` was not run, since its open area goal fails a release run. The integration notes have a section on what release 2.0 changes for the chip; their views and figures stay release 1.1's.
 
 Carried over:
 
@@ -84,12 +81,13 @@ Each release is rebuilt from an empty build folder by `make signoff` at its comm
 |---|---|---|---|
 | 1.0 | d90a3e9 | `git checkout d90a3e9 && make signoff` | R19 |
 | 1.1 | a8bc215 | `git checkout a8bc215 && make signoff` (release 1.0, then the ECO stage on its top) | R21 (at 8a254c4; later commits of 1.1 add bench checks, proofs and records) |
+| 2.0 (not released) | - | `make signoff` on the main branch | R27 (two parts, see Open items) |
 
 ## Release
 
-Release 1.1 is commit 62b77d8's ECO stage on the databases of R19 (release 1.0's sources at d90a3e9), run R20, with the records of later commits. The hand-off was built by `make handoff` from R20's top and R19's partition at commit 074776d (20 views and a manifest; the manifest lists `runs/signoff.csv`, which held R20's new recorded rows, as the one local change, and the sign-off verdicts grc_range PASS and pecten_grc PASS). The integration notes (section Release 1.1 and Views) describe the change and list each view with the run and commit that built it. Pin orders, written again from R20's top, are unchanged. R21 then built release 1.1 from an empty folder by one `make signoff` at commit 8a254c4 and signed it off; its databases equal R20's in content (netlists identical, parasitics apart from their date line), so the hand-off built from R20 holds R21's layout and timing; its `.gds` and `.odb` files differ from R21's only in the dates and paths that they carry, which was not compared view by view. Commits after 8a254c4 add the bench checks of a ring reset during an `OUT_COUNT` write, the proofs of `OUT_COUNT` and of the hand-made mutant, and the build folder lock; they change no design file, and the ECO's release run on R21's folder was made at 819a8ec, with that commit's bench.
+Release 1.1 is commit 62b77d8's ECO stage on the databases of R19 (release 1.0's sources at d90a3e9), run R20, with the records of later commits. The hand-off was built by `make handoff` from R20's top and R19's partition at commit 074776d (20 views and a manifest; the manifest lists `runs/signoff.csv`, which held R20's new recorded rows, as the one local change, and the sign-off verdicts grc_range PASS and pecten_grc PASS). The integration notes (section Release 1.1 and Views) describe the change and list each view with the run and commit that built it. R21 then built release 1.1 from an empty folder by one `make signoff` at commit 8a254c4 and signed it off (SIGNOFF PASS at both levels under `--record`, every project check passed, 3 h 47 min 13 s, `runs/r21_release.rst`); its databases equal R20's in content. `signoff run --release` on R21's folder gave SIGNOFF PASS for the partition (31 checks) and for the ECO's configuration (32 checks, 586 s).
 
-Release 1.0 remains commit 255c84a's sources, now rebuilt as R19 (figures above); R18's databases and hand-off are superseded by R19's, which differ in the top's last digits.
+Release 1.0 is commit 255c84a's sources, rebuilt as R19 (commit d90a3e9, 3 h 55 min 43 s, `runs/r19_rebuild.rst`).
 
 ## Tools
 
