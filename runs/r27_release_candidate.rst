@@ -64,7 +64,7 @@ Summed over the block (four partitions of 17.996 mW and the top), the clock tree
 
 The partition's ``signoff run --release`` on R27's folder (``-j 3``, its own output folder, 1,194 s) gave SIGNOFF PASS, 31 checks, with ``record`` 16 of 16 figures within 2% of the rows that part 2 recorded. At this size the release run leaves out the kit's extra DRC rules, which the recorded run ran.
 
-The project's checks after sign-off, in the same make: the lane report passed in every lane at both corners (insertion 0.607 ns at slow, worst setup +0.965 ns, worst hold +1.373 ns; ``runs/lane_timing.rst``), and the four-state run passed. The model self-test passed (all checks), and the scan shift simulation passed through the partition's 5 chains (494 to 495 flops on ``core_clk``, 275 on ``adc_clk``). When this record was written, the top's scan shift simulation (3,856 cycles through its 24 chains) was still running, and the two floorplan checks and the checkout check had not run, so their results are not recorded here.
+The project's checks after sign-off, in the same make: the lane report passed in every lane at both corners (insertion 0.607 ns at slow, worst setup +0.965 ns, worst hold +1.373 ns; ``runs/lane_timing.rst``), and the four-state run passed. The model self-test passed (all checks), and the scan shift simulation passed through the partition's 5 chains (494 to 495 flops on ``core_clk``, 275 on ``adc_clk``). The top's scan shift simulation passed through all 24 chains (3,856 cycles; chains 20 to 22 hold 1,927, 1,927 and 1,928 flops), both floorplan checks gave 0 failures, and the checkout check found nothing written into the checkout root. The make ended at 06:21:08 UTC with exit 0 (part 2: 2 h 42 min 59 s), since SIGNOFF OPEN exits 0.
 
 ``make handoff`` on R27's folder then wrote 20 views and a manifest to ``build/handoff`` (commit 6b70077; local changes ``runs/lane_timing.rst`` and ``runs/signoff.csv``, which the recorded runs and the lane report had rewritten; verdicts grc_range PASS and pecten_grc OPEN). The top's ``signoff run --release`` was not run: its open area goal fails a release run.
 

@@ -10,7 +10,7 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 ## Status
 
-Release 2.0 keeps release 1.1's function, ports and pins and recovers power and area. Its flow and RTL are on the main branch; it is not released yet. Run R27 built it and ran its sign-off (`runs/r27_release_candidate.rst`): the partition gave SIGNOFF PASS under `--record` (30 checks) and under `--release` (31 checks), and the top gave SIGNOFF OPEN under `--record`, with 29 checks passed, DRC with the kit's extra rules (0 markers) and LVS among them, and one open item, its area goal (663,000 um2 against 660,000 um2), listed in `signoff/pending`. R27 ran in two parts in one folder (see Open items).
+Release 2.0 keeps release 1.1's function, ports and pins and recovers power and area. Its flow and RTL are on the main branch; it is not released yet. Run R27 built it and ran its sign-off (`runs/r27_release_candidate.rst`): the partition gave SIGNOFF PASS under `--record` (30 checks) and under `--release` (31 checks), and the top gave SIGNOFF OPEN under `--record`, with 29 checks passed, DRC with the kit's extra rules (0 markers) and LVS among them, and one open item, its area goal (663,000 um2 against 660,000 um2), listed in `signoff/pending`. Every project check passed on R27: flat clock figures at both corners, lane report, model self-test, four-state run, scan shift through every chain of both levels, both floorplan checks and the checkout check. R27 ran in two parts in one folder (see Open items).
 
 What changed and why:
 
@@ -51,7 +51,7 @@ Slow corner is 1.08 V, 125 C with 5% OCV and parasitics extracted by sign-off; f
 | logic cells, partition / top, synthesized | 34,000 / 28,000 | 24,748 / 25,958 | 24,748 / 25,678 (patched copy) |
 | coverage, lines and branches | 90% | 98.6% / 98.0% | 98.6% / 98.0% |
 | mutants, all / control | 85% / 70% | 96.7% / 95.0% (top) | 96.7% / 95.0% |
-| run time, `make signoff` | - | not one command: part 1 (from an empty folder) 1 h 31 min to its stop, part 2 from 03:38:09 UTC | 3 h 47 min 13 s (R21, from an empty folder) |
+| run time, `make signoff` | - | not one command: part 1 (from an empty folder) 1 h 31 min to its stop, part 2 2 h 43 min | 3 h 47 min 13 s (R21, from an empty folder) |
 
 Release 2.0's goals, set before its runs in each level's configuration: block power at most 135 mW and the top's own cell area at most 660,000 um2, the partition's power at most 20 mW and its cell area at most 400,000 um2.
 
