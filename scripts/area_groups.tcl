@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {antenna} $master_name]} {
         set group "antenna diodes"
     } elseif {[regexp {^sg13g2_(buf|dlygate)} $master_name]} {
-        if {[regexp {^(clkbuf_|clkload|delaybuf|channel_tap|sram_clock|lane_capture_clock|core_port_clock|u_range\d_clock)|_delay\d+_buffer|_slow\d+_buffer|_copy\d+} $name]} {
+        # The same name rules as the origins of scripts/power_breakdown.py
+        if {[regexp {^(clkbuf_|clkload|delaybuf|channel_tap|sram_clock|lane_capture_clock|core_port_clock|u_range\d_clock)|_delay\d+_buffer$} $name]} {
             set group "clock buffers"
         } elseif {[regexp {hold\d} $name]} {
             set group "hold buffers"
