@@ -646,7 +646,7 @@ Power and area
 
 Release 2.0 sets two goals on the block: at most 135 mW at the workload at the typical corner, partitions included, and at most 660,000 um2 of the top's own cell area. In release 1.1 the clock trees took half of the power (76.9 of 150.8 mW), and the top's own area held one tie cell for each of its 6,435 flops and 2,497 hold buffers (run R22). Three flow rules address these, at both levels.
 
-- In the partition the tree builder uses ``sg13g2_buf_2`` to ``sg13g2_buf_8``, with ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_16`` only at the root of a tree. At the top it uses ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the trunks and ``sg13g2_buf_8`` at the leaves, because the top's trees span the 4 mm strip: with the partition's cells its flops spread over 1.07 ns across both levels, and 25 clock pins had edges over 150 ps at typical (run R23). Left to choose, the tree builder built every level of every tree from ``sg13g2_buf_16``. The fanout limit of 8 sets the number of flops on a leaf, so the number of leaves stays and their size drops. Buffers are spaced at 150 um in the partition and 400 um at the top.
+- In the partition the tree builder uses ``sg13g2_buf_2`` to ``sg13g2_buf_8``, with ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_16`` only at the root of a tree. At the top it uses ``sg13g2_buf_8`` for every buffer of the tree, trunks, roots and delay buffers included, because the top's trees span the 4 mm strip: with the partition's cells its flops spread over 1.07 ns across both levels, and 25 clock pins had edges over 150 ps at typical (run R23). With ``sg13g2_buf_16`` allowed for the trunks and roots, the tree builder used it for 357 trunk buffers and 50 delay buffers of release 2.0's first builds (R27); with ``sg13g2_buf_8`` alone, the clock buffers took 8,860 um2 less at the tree stage and the flops' arrivals spread no wider (trial T29). Left to choose, the tree builder built every level of every tree from ``sg13g2_buf_16``. The fanout limit of 8 sets the number of flops on a leaf, so the number of leaves stays and their size drops. Buffers are spaced at 150 um in the partition and 400 um at the top.
 - Each flop without a reset ties ``RESET_B`` high, and floorplan repair gives each tied pin a tie cell of its own. After placement, the tie cells of one kind within each 100 um square are merged, up to 8 loads a cell. In 50 um squares the top kept 969 tie cells for 6,132 tied pins (run R25), against 767 at 8 loads each.
 - Placement repair delays hold paths against ideal clocks. Once the tree is built, those delay cells are taken out where the fanout limit allows, and hold is repaired against the propagated clocks.
 - Each scan chain keeps the flops of one clock gate together and takes the gate groups from west to east. Ordered by location alone, the top's chains crossed between gated branches at most links, and in shift each crossing needs a hold delay cell. With the groups together, the tree stage's hold repair at the top found 545 endpoints instead of 1,209 and the top kept 1,072 delay cells instead of 1,288 (run R23), for about 45% more scan wire.

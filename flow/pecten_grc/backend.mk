@@ -14,15 +14,18 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pecten_grc/cts_groups.tcl
 # Buffer the long trunks every 400 um. At the default of 100 um the gated trees across the 3.9 mm strip were 16 to 19 levels deep,
 # with 5.3 ns of insertion at the slow corner and the partition pins clocked 1.5 ns late to match.
 export CTS_BUF_DISTANCE = 400
-# Build the trunks from buf_8 and buf_16 and the leaves from buf_8. With buf_2 to buf_8 trunks and buf_4 leaves as in
-# the partition, the top's flops spread over 1.07 ns across both levels and 25 clock pins had edges over 150 ps at
-# typical (run R23). From R23's placed database this tree gave the top's flops 1.96 to 2.63 ns at the tree stage,
-# against 2.11 to 2.96 ns for release 1.1's tree, at 7.9 mW of clock power against 12.1 mW.
+# Build the whole tree from buf_8: trunks, roots, delay buffers and leaves. With buf_2 to buf_8 trunks and buf_4 leaves
+# as in the partition, the top's flops spread over 1.07 ns across both levels and 25 clock pins had edges over 150 ps at
+# typical (run R23), so the leaves stay at buf_8. With buf_16 as the root buffer and in the list, the tree builder took
+# buf_16 for 357 trunk buffers and its 50 delay buffers (R27, 35,655 um2 of clock buffers at the tree stage). From
+# R27's placed database at 3 threads, buf_8 alone gave 26,795 um2 of clock buffers, 597 hold buffers against 690,
+# 10,364 um2 less cell area at the tree stage, the top's core_clk flops at 2.22 to 2.74 ns (first and last percentile)
+# against 2.05 to 2.61 ns, and the worst setup slack at 0.29 ns against 0.27 ns (trial T29).
 # No dummy loads: the tree builder hung 60 buf_8 cells that drive nothing on its leaves in run R25 (1,417 um2). Without
 # them, and with the early gated trees delayed in cts.tcl, R25's placed database gave the top's flops 2.15 to 2.74 ns
 # at the tree stage (first and last percentile, 2.15 and 2.63 ns) and 405 hold buffers, against 2.05 to 2.75 ns and 512.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
-	-buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 \
+	-buf_list {sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 \
 	-distance_between_buffers $(CTS_BUF_DISTANCE) -dont_use_dummy_load
 # Keep repair from cloning clock gates. A cloned error unit gate left one of its buffers with 16 flops in R9.
 export SKIP_GATE_CLONING = 1
