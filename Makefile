@@ -254,15 +254,32 @@ $(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$
 TOP_ECO3_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco3
 $(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO2_RESULTS),$(TOP_ECO3_RESULTS),eco3)))
 
-TOP_FINAL_RESULTS := $(TOP_ECO3_RESULTS)
+# Final round, on the extraction of the third
+# It repairs what the third round's reroute left and routes only the nets that it changes and their neighbours.
+TOP_ECO_FINAL := flow/pecten_grc/eco_final.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl \
+	flow/common/drive_sizing.tcl flow/common/set_rc.tcl flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
+top_eco_final = mkdir -p $(2) && \
+	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	ODB=$(1)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(1)/6_final.spef \
+	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	REPORT_DIR=$(BUILD)/pecten_grc/$(3) OUT_ODB=$(2)/6_1_fill.odb \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco_final.tcl && \
+	cp $(TOP_RESULTS)/6_final.sdc $(2)/6_1_fill.sdc && \
+	cp $(TOP_RESULTS)/6_final.sdc $(2)/6_final.sdc && \
+	$(top_backend) FLOW_VARIANT=$(3) do-6_report do-gds && \
+	$(PYTHON) flow/common/corner_spef.py $(2)/6_final.spef
+TOP_ECO4_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco4
+$(eval $(call stage,pecten_grc,eco4,eco3,$(TOP_ECO_FINAL) $(TOP_VIEWS),$(call top_eco_final,$(TOP_ECO3_RESULTS),$(TOP_ECO4_RESULTS),eco4)))
+
+TOP_FINAL_RESULTS := $(TOP_ECO4_RESULTS)
 
 # Time the routed top on the latest partition views, in functional mode as in sign-off
-$(eval $(call stage,pecten_grc,timing,eco3,$(TOP_ROUTED) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,timing,eco4,$(TOP_ROUTED) $(TOP_VIEWS),\
 	SIGNOFF_MODE=func STAGE=finish ODB=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/pecten_grc.func.sdc \
 	SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEWS=$(RANGE_VIEWS_DIR) OUT=$(BUILD)/pecten_grc/routed \
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_routed.tcl))
 # Hand-off views of the top, one corner a session
-$(eval $(call stage,pecten_grc,views,eco3,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,views,eco4,flow/common/write_views.tcl constraints/pecten_grc.func.sdc $(TOP_VIEWS),\
 	for corner in slow typ fast; do \
 	  LEVEL=pecten_grc CORNER=$$$$corner PARTITION_VIEWS=$(RANGE_VIEWS_DIR) \
 	  ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef SDC=constraints/pecten_grc.func.sdc \
@@ -270,7 +287,7 @@ $(eval $(call stage,pecten_grc,views,eco3,flow/common/write_views.tcl constraint
 	done))
 
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
-$(eval $(call stage,pecten_grc,clocks,eco3,$(TOP_CLOCKS) $(TOP_VIEWS),\
+$(eval $(call stage,pecten_grc,clocks,eco4,$(TOP_CLOCKS) $(TOP_VIEWS),\
 	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \

@@ -1,0 +1,170 @@
+# pecten_grc final routed ECO
+# The third round routes every net again, so the last extraction can leave a few misses that no round has seen: in run
+# R29 the core reset register's fanout tree missed setup by 0.173 ns, two paths from the weights to the blend missed
+# hold by 0.054 ns at fast, and one port register's clock pin had a 206 ps edge at typical. This round repairs them on
+# that extraction and routes only the nets that it changes and their neighbours, so that every other wire stays.
+
+set start [clock seconds]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set views $::env(VIEWS)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# Load the top at the slow and fast corners with the sign-off extraction of each
+puts "Final ECO on $::env(ODB)"
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram_lib}_slow_1p08V_125C.lib
+read_liberty -corner slow $views/grc_range_slow.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram_lib}_fast_1p32V_m55C.lib
+read_liberty -corner fast $views/grc_range_fast.lib
+read_db $::env(ODB)
+source [file join [file dirname [file normalize [info script]]] .. common set_rc.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+foreach corner {slow fast} {
+    puts "Reading [corner_spef $::env(SPEF) $corner]"
+    read_spef -corner $corner [corner_spef $::env(SPEF) $corner]
+}
+
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report_dir/electrical_before.rpt
+report_checks -path_delay max -group_path_count 8 -format end -digits 3 > $report_dir/setup_before.rpt
+report_checks -path_delay min -group_path_count 8 -format end -digits 3 > $report_dir/hold_before.rpt
+
+source [file join [file dirname [file normalize [info script]]] .. common eco_start.tcl]
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+source [file join [file dirname [file normalize [info script]]] .. common clock_groups.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common drive_sizing.tcl]
+
+# Give each cluster of slow clock sinks far from the rest of its net a leaf buffer of its own
+# The rounds' hang_slow_sinks hangs all slow sinks of a net on one new leaf at their centre. In run R29 one leaf net of
+# the port registers held six output registers at x = 2,050 to 2,110 um and u_blend.out_valid at x = 480 um, next to
+# its pin: all seven were slow, so each round's new leaf sat at their centre near the six, and the seventh kept a
+# 1.6 mm wire with a 0.295 ns edge at slow. Here the slow sinks of a net are split into clusters no wider than span um,
+# and every cluster but the one nearest the net's driver moves to a new leaf at its own centre, fed like the old leaf.
+proc hang_slow_clusters {slew_limit span} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_limit} continue
+        set sink [sta::sta_to_db_pin $pin]
+        if {![string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]]} continue
+        dict lappend groups [[$sink getNet] getName] $sink
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set hung 0
+    foreach net_name [lsort [dict keys $groups]] {
+        set net [$block findNet $net_name]
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+        # Sort by x, then name, and cut where the next sink lies more than span from the cluster's first
+        set entries {}
+        foreach sink [dict get $groups $net_name] {
+            lassign [$sink getAvgXY] found x y
+            lappend entries [list $x $y "[[$sink getInst] getName]" $sink]
+        }
+        set entries [lsort -integer -index 0 [lsort -index 2 $entries]]
+        set clusters {}
+        set cluster {}
+        foreach entry $entries {
+            if {[llength $cluster] > 0 && [lindex $entry 0] - [lindex $cluster 0 0] > $span * $dbu} {
+                lappend clusters $cluster
+                set cluster {}
+            }
+            lappend cluster $entry
+        }
+        lappend clusters $cluster
+        if {[llength $clusters] < 2} {
+            puts "$net_name: [llength $entries] slow sinks in one cluster, left to the rounds"
+            continue
+        }
+        # Keep the cluster nearest the driver
+        set nearest ""
+        set nearest_distance ""
+        foreach cluster $clusters {
+            set x [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 0}]] / [llength $cluster]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / [llength $cluster]}]
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $cluster
+                set nearest_distance $distance
+            }
+        }
+        foreach cluster $clusters {
+            if {$cluster eq $nearest} continue
+            set sinks [lmap entry $cluster {lindex $entry 3}]
+            if {[hang_on_new_leaf $net $sinks] ne ""} {
+                puts "$net_name: [llength $sinks] of [llength $entries] slow sinks, from [lindex $cluster 0 2], on a new leaf"
+                incr hung
+            }
+        }
+    }
+    puts "Added $hung leaf buffers for distant clusters of slow clock sinks"
+    return $hung
+}
+# Sign-off's limit is 150 ps at typical, about 0.19 ns at slow (run R26); the rounds act from 0.17 ns.
+hang_slow_clusters 0.17 150
+
+# Repair setup, then hold
+# The routed rounds' rules hold here too: repair keeps the buffers that it finds, and new buffers are sized for their wire.
+set capacitance_limits [read_capacitance_limits $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
+size_new_buffers $original_cells $capacitance_limits
+
+# Clear the wires of the nets near each new or resized cell as well
+# In runs R9 and R23 incremental routing stopped with DRT-1231 at pins of new cells whose access the wires of untouched
+# nets blocked. Every net with a pin within reach um of such a cell, before legalization, is routed again with them.
+proc clear_neighbours {original_cells reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $original_cells $name] && [dict get $original_cells $name] eq [[$inst getMaster] getName]} continue
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach * $dbu}] [expr {[$box yMin] - $reach * $dbu}] \
+            [expr {[$box xMax] + $reach * $dbu}] [expr {[$box yMax] + $reach * $dbu}]]
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set near 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} break
+        }
+        if {$near} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "Cleared the wires of $cleared nets near [llength $boxes] new or resized cells"
+}
+clear_neighbours $original_cells 10
+
+set placement_args {-max_displacement {500 100}}
+set antennas_before_route 1
+set reroute_all 0
+source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]
