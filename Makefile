@@ -256,7 +256,7 @@ $(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,
 
 # Final round, on the extraction of the third
 # It repairs what the third round's reroute left and routes only the nets that it changes and their neighbours.
-TOP_ECO_FINAL := flow/pecten_grc/eco_final.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl \
+TOP_ECO_FINAL := flow/pecten_grc/eco_final.tcl flow/common/eco_start.tcl flow/common/clock_groups.tcl \
 	flow/common/drive_sizing.tcl flow/common/set_rc.tcl flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 top_eco_final = mkdir -p $(2) && \
 	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
