@@ -635,9 +635,11 @@ The top's tree is built by the flow's tree builder, which reads each partition's
 
 The tree stage's repair may not clone gates, so a clock gate is never copied onto a branch of its own. Flops that the tree builder leaves on trunk nets, more than 0.06 ns before the median arrival, move to a leaf buffer of their own tree that arrives near the median. A gated tree whose flops arrive on average more than 0.05 ns before the median of the top's flops gets a ``sg13g2_buf_8`` between its clock gate and the tree, and another while it is still that early, up to four, as long as every path that its flops launch has 0.5 ns of setup slack at that stage. A delay on a tree delays the paths that it launches: without that rule, three buffers on the weights' limit tree cost the path from the reciprocal to the lower product 0.34 ns, and it missed setup by 0.23 ns after routing (run R26). The tree builder balances gated against free branches coarsely: on the placed database of run R25 the error units' capture trees and one tree of the weights arrived 0.1 to 0.2 ns early as a whole, no leaf near the median lay within reach of their flops, and hold repair made up the difference with delay cells. The tree builder adds no dummy loads at the top.
 
-Three rounds of one routed ECO finish the top. Each reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes again the nets that it changed: each net whose pins differ from the start of the round, each new net and each net of a resized cell. Until release 2.0 every round routed every net, because incremental detailed routing had stopped at pins whose access was blocked by untouched wires. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, repairs setup to a margin of 0.15 ns without taking buffers out, buffers a driver with an edge slower than 0.8 ns on a setup path within that margin, and any driver with an edge slower than 1.5 ns, with one buffer beside the driver for each group of at most 8 of its loads, taken in order of place, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
+Three rounds of one routed ECO and a final round finish the top. Each of the three rounds reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then routes every net again on the kept global routes: with only the changed nets cleared, incremental detailed routing had stopped at pins whose access untouched wires blocked (``DRT-1231``, runs R9 and R23). The partition's rounds route only the nets that they change. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, repairs setup to a margin of 0.15 ns without taking buffers out, buffers a driver with an edge slower than 0.8 ns on a setup path within that margin, and any driver with an edge slower than 1.5 ns, with one buffer beside the driver for each group of at most 8 of its loads, taken in order of place, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
 
-Releases 1.0 and 1.1 ended the top with a clock ECO on the third round's database that named cells of one clock tree (stage ``eco4``). Because the clock tree step did not repeat from the same database, a rebuild could give a tree that those names no longer fit, so release 2.0 leaves it out and the third round is the final top.
+A full reroute moves paths that a round's repair left at its margin: in run R29 the third round repaired setup to 0.15 ns, and the extraction of its reroute missed setup by 0.173 ns on the core reset register's fanout tree and hold by 0.054 ns at fast on two paths from the weights to the blend. The final round (stage ``eco4``, ``flow/pecten_grc/eco_final.tcl``) therefore repairs on that extraction, setup to a margin of 0.1 ns and hold to 0.05 ns, and routes only the changed nets and every net of the cells within 10 um of each new, resized or antenna diode cell. Where the router still finds a pin without access, it clears within 20 um and then 50 um and routes again. The final round also gives each distant cluster of slow clock sinks on a leaf net a leaf of its own, at the cluster's centre and fed like the old leaf, and leaves the cluster nearest the driver where it is. The rounds' rule hangs all slow sinks of a net on one new leaf at their centre, which left ``u_blend.out_valid``, 1.6 mm from the six output registers on its leaf, with a 206 ps edge at typical in R29.
+
+Releases 1.0 and 1.1 ended the top with a clock ECO on the third round's database, also stage ``eco4``, that named cells of one clock tree. Because the clock tree step did not repeat from the same database, a rebuild could give a tree that those names no longer fit. Release 2.0's final round finds what it changes by query and names no cell.
 
 Every stage of the flow sees the parasitics that sign-off extracts. Sign-off extracts with the flow's own rules and then scales capacitance by 1.12 at the slow corner (maximum RC) and 0.88 at the fast corner (minimum RC). The flow's estimates before routing are scaled by the same factors for each corner, and each routed database gets the two corner extractions in the same way, so the flow's routed timing is sign-off's timing.
 
@@ -651,7 +653,7 @@ Release 2.0 sets two goals on the block: at most 135 mW at the workload at the t
 - Placement repair delays hold paths against ideal clocks. Once the tree is built, those delay cells are taken out where the fanout limit allows, and hold is repaired against the propagated clocks.
 - Each scan chain keeps the flops of one clock gate together and takes the gate groups from west to east. Ordered by location alone, the top's chains crossed between gated branches at most links, and in shift each crossing needs a hold delay cell. With the groups together, the tree stage's hold repair at the top found 545 endpoints instead of 1,209 and the top kept 1,072 delay cells instead of 1,288 (run R23), for about 45% more scan wire.
 
-Every OpenROAD step runs without address space layout randomization. The clock tree step orders its work by memory address, so with randomization two runs from the same database built different trees (runs R19 and R21). Without it, two runs gave the same database byte for byte, and the steps repeat exactly at the pinned thread count of 12.
+Every OpenROAD step runs without address space layout randomization. The clock tree step orders its work by memory address, so with randomization two runs from the same database built different trees (runs R19 and R21). Without it, two runs from one database started the same way give the same database byte for byte. The top's clock tree step still follows addresses that the process environment moves: from one placed database, one more environment variable of 25 or 200 bytes gave two other trees (trials T30 to T32), and ``make signoff`` and ``make pecten_grc-views`` start OpenROAD with different environments, so two such builds of the top differ from the tree stage on (R26 and R26b, R29 and R29b). The partition's steps showed no such dependence.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~

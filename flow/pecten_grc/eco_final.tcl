@@ -119,8 +119,10 @@ hang_slow_clusters 0.17 150
 
 # Repair setup, then hold
 # The routed rounds' rules hold here too: repair keeps the buffers that it finds, and new buffers are sized for their wire.
+# No repair_design: on R29's third round it split the clip shift register's net, whose 22 loads with antenna diodes the
+# flow counts over the fanout limit and sign-off does not, with 4 buffers whose wire timing repair could not see, and
+# that path then missed setup by 0.28 ns after routing.
 set capacitance_limits [read_capacitance_limits $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
 size_new_buffers $original_cells $capacitance_limits
