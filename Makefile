@@ -225,7 +225,7 @@ $(eval $(call stage,pecten_grc,finish,route,flow/common/corner_spef.py,\
 
 # Routed ECO
 # Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route every net again.
-# $(1) folder of the database to start from, $(2) folder to write, $(3) flow variant
+# $(1) folder of the database to start from, $(2) folder to write, $(3) flow variant, $(4) the round's script
 TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/drive_sizing.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 top_eco = mkdir -p $(2) && \
@@ -233,43 +233,33 @@ top_eco = mkdir -p $(2) && \
 	ODB=$(1)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(1)/6_final.spef \
 	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	REPORT_DIR=$(BUILD)/pecten_grc/$(3) OUT_ODB=$(2)/6_1_fill.odb \
-	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco.tcl && \
+	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) $(4) && \
 	cp $(TOP_RESULTS)/6_final.sdc $(2)/6_1_fill.sdc && \
 	cp $(TOP_RESULTS)/6_final.sdc $(2)/6_final.sdc && \
 	$(top_backend) FLOW_VARIANT=$(3) do-6_report do-gds && \
 	$(PYTHON) flow/common/corner_spef.py $(2)/6_final.spef
 
 TOP_ECO_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
-$(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),eco)))
+$(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),eco,flow/pecten_grc/eco.tcl)))
 
 # Second round, on the extraction of the first
 # Repair cannot see the wire of the nets that it creates, since they are not in the extraction that it reads, so the
 # first round's buffers can route slower than it counted. The second round repairs against their extracted wires.
 TOP_ECO2_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco2
-$(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),eco2)))
+$(eval $(call stage,pecten_grc,eco2,eco,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),eco2,flow/pecten_grc/eco.tcl)))
 
 # Third round, on the extraction of the second
 # In run R12 the second round's 7 buffers again routed slower than counted (setup -0.035 ns on 2 endpoints) and its
 # reroute lengthened one net past the capacitance limit. The third repairs against their extracted wires.
 TOP_ECO3_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco3
-$(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO2_RESULTS),$(TOP_ECO3_RESULTS),eco3)))
+$(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO2_RESULTS),$(TOP_ECO3_RESULTS),eco3,flow/pecten_grc/eco.tcl)))
 
 # Final round, on the extraction of the third
 # It repairs what the third round's reroute left and routes only the nets that it changes and their neighbours.
 TOP_ECO_FINAL := flow/pecten_grc/eco_final.tcl flow/common/eco_start.tcl flow/common/clock_groups.tcl \
 	flow/common/drive_sizing.tcl flow/common/set_rc.tcl flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
-top_eco_final = mkdir -p $(2) && \
-	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	ODB=$(1)/6_final.odb SDC=constraints/pecten_grc.func.sdc SPEF=$(1)/6_final.spef \
-	VIEWS=$(RANGE_VIEWS_DIR) FASTROUTE_TCL=flow/pecten_grc/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	REPORT_DIR=$(BUILD)/pecten_grc/$(3) OUT_ODB=$(2)/6_1_fill.odb \
-	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/pecten_grc/eco_final.tcl && \
-	cp $(TOP_RESULTS)/6_final.sdc $(2)/6_1_fill.sdc && \
-	cp $(TOP_RESULTS)/6_final.sdc $(2)/6_final.sdc && \
-	$(top_backend) FLOW_VARIANT=$(3) do-6_report do-gds && \
-	$(PYTHON) flow/common/corner_spef.py $(2)/6_final.spef
 TOP_ECO4_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco4
-$(eval $(call stage,pecten_grc,eco4,eco3,$(TOP_ECO_FINAL) $(TOP_VIEWS),$(call top_eco_final,$(TOP_ECO3_RESULTS),$(TOP_ECO4_RESULTS),eco4)))
+$(eval $(call stage,pecten_grc,eco4,eco3,$(TOP_ECO_FINAL) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO3_RESULTS),$(TOP_ECO4_RESULTS),eco4,flow/pecten_grc/eco_final.tcl)))
 
 TOP_FINAL_RESULTS := $(TOP_ECO4_RESULTS)
 
