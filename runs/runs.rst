@@ -314,3 +314,25 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - partition SIGNOFF PASS (30 checks, --record; 31, --release); top SIGNOFF OPEN (29 checks passed, DRC 0 markers, LVS; open: the area goal); part 1 (dfc7528) failed setup by 0.285 ns
      - partition 17.996 mW, 392,605 um2; top own 663,000 um2, block 113.67 mW
      - ``r27_release_candidate.rst``
+   * - R29
+     - afa1553 from an empty folder, one command
+     - both
+     - sign-off of both levels and the project's checks
+     - +0.454 / -0.173
+     - 0 / -0.717
+     - +0.057 / -0.054
+     - 0
+     - partition SIGNOFF PASS (30 checks); top SIGNOFF FAIL (28 passed; setup, hold at fast and one clock edge of 206 ps failed); DRC 0 markers; every project check passed; R29b equal for the partition, different for the top from the tree stage on
+     - partition 17.996 mW, 392,605 um2; top own 654,354 um2, block 111.01 mW
+     - ``r29_release_build.rst``
+   * - R30
+     - 0d6d1b3, the final round on a copy of R29's folder
+     - both
+     - sign-off of both levels and the project's checks
+     - +0.454 / +0.104
+     - 0 / 0
+     - +0.057 / +0.053
+     - 0
+     - partition SIGNOFF PASS (30 checks, --record; 31, --release); top SIGNOFF PASS (30 checks, --record, DRC 0 markers, LVS; 31, --release); every project check passed; pin orders equal release 1.1's
+     - partition 17.996 mW, 392,605 um2; top own 654,432 um2, block 111.02 mW
+     - ``r29_release_build.rst``
