@@ -1,21 +1,21 @@
 PECTEN-GRC integration notes
 ============================
 
-PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from release 1.1: run R20, the ECO on the top of run R19, which rebuilt release 1.0 from an empty folder at commit d90a3e9. The partition is R19's. Run R21 built release 1.1 again from an empty folder, by one ``make signoff`` at commit 8a254c4, and gave the same netlists and parasitics, so every figure and view here holds for it as well.
+PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from release 2.0: run R30, whose partition is that of run R29, one ``make signoff`` from an empty folder at commit afa1553, and whose top is R29's third routed round finished by a final round at commit 0d6d1b3. Release 1.1's figures, where these notes compare, are those of run R20, which run R21 rebuilt equal in content from an empty folder.
 
 Release 1.1
 -----------
 
 Release 1.1 changes one register. ``OUT_COUNT`` (top register 4) becomes read-write, and a ring write of any data restarts the count; the interface document, sections Top registers and Outcomes where requests meet, gives the cycle of the restart, what the frame returns and what a read before the write misses. Every other register, port, pin, timing view boundary and behaviour is as in release 1.0. The change was made as an ECO on release 1.0's routed top: 123 cells of new logic were placed in the strip next to the counter and 124 cells of the old counter logic were removed, with no other cell moved, and 364 nets, the changed ones and some of their neighbours, were routed again. Pins, outline, clock tree and partitions are unchanged, so a floorplan or a pin assignment made for release 1.0 holds for release 1.1.
 
-Release 2.0, in preparation
----------------------------
+Release 2.0
+-----------
 
-Release 2.0 keeps release 1.1's function, registers, ports, pin positions and pin orders, and lowers the block's power and area. It is not released yet, and every view and figure elsewhere in these notes is release 1.1's until its hand-off. What changes for the chip, from run R27 (the candidate; commits dfc7528 and 6b70077):
+Release 2.0 keeps release 1.1's function, registers, ports, pin positions and pin orders, and lowers the block's power and area. What changes for the chip, from run R30:
 
-- Pins. ``make pin-order``'s script, run on R27's final databases of both levels, wrote the documents Pin order of pecten_grc and Pin order of grc_range byte for byte as they stand for release 1.1. The outline, the partitions' row and channels, and the supply straps are unchanged.
-- Timing views. The clock trees are new, so the Liberty views and the mean clock arrivals from which the port budgets count change. In R27 the mean ``core_clk`` arrival at the block's registers is 2.021 ns at slow and 0.883 ns at fast (release 1.1: 2.082 and 0.921 ns) and the mean ``ring_clk`` arrival at the ring node's registers 0.480 and 0.209 ns (0.489 and 0.211 ns) (slow and fast). Balance the channelizer and the converter control logic to the new arrival once release 2.0's views are handed off.
-- Power. At the workload at typical, the block takes 113.67 mW against release 1.1's 150.8 mW: each partition 17.996 mW (26.207) and the top's own logic 41.69 mW (45.96). The static IR drop stays within each level's 1.5% (worst rail 0.103% in the partition and 0.110% in the top).
+- Pins. ``make pin-order``'s script, run on R30's final databases of both levels, wrote the documents Pin order of pecten_grc and Pin order of grc_range byte for byte as they stand for release 1.1. The outline, the partitions' row and channels, and the supply straps are unchanged.
+- Timing views. The clock trees are new, so the Liberty views and the mean clock arrivals from which the port budgets count change. The mean ``core_clk`` arrival at the block's registers is 2.225 ns at slow and 0.904 ns at fast (release 1.1: 2.082 and 0.921 ns), and the mean ``ring_clk`` arrival at the ring node's registers 0.536 and 0.224 ns (0.489 and 0.211 ns). Balance the channelizer and the converter control logic to the new arrival (section Clocks and port budgets).
+- Power. At the workload at typical, the block takes 111.02 mW against release 1.1's 150.8 mW: each partition 17.996 mW (26.207) and the top's own logic 39.04 mW (45.96). The static IR drop stays within each level's 1.5% (worst rail 0.103% in the partition and 0.089% in the top).
 - Scan. The shared logic's chains 20 to 22 hold 1,927, 1,927 and 1,928 flops (up to 1,985 in release 1.1), since the weights lost 303 flops and each chain keeps the flops of one clock gate together. The partitions' chains, the ring node's chain and the scan ports are unchanged.
 
 Outline and pins
@@ -96,30 +96,30 @@ The minimum delay of each budget is 0 ns from the same arrival.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run R18)
+   * - figure (run R30)
      - limit
      - slow, ns
      - fast, ns
    * - ``core_clk`` insertion to the latest flop or SRAM, both levels flat
      - 4.6 ns at slow
-     - 2.471
-     - 1.106
+     - 2.615
+     - 1.098
    * - ``core_clk`` mean arrival at the block's registers
      -
-     - 2.082
-     - 0.921
+     - 2.225
+     - 0.904
    * - ``ring_clk`` mean arrival at the ring node's registers
      -
-     - 0.489
-     - 0.211
+     - 0.536
+     - 0.224
    * - lane capture setup slack against the window, worst lane
      - 0
-     - 1.078
-     - 1.125
+     - 0.966
+     - 1.079
    * - lane capture hold slack against the window, worst lane
      - 0
-     - 1.280
-     - 1.419
+     - 1.373
+     - 1.463
 
 The slow corner is 1.08 V and 125 C with maximum RC, and the fast corner 1.32 V and -40 C with minimum RC, both with 5% OCV.
 
@@ -195,15 +195,15 @@ The static IR-drop limit of 3% per rail is shared out as 1.5% in the top and 1.5
 .. list-table::
    :header-rows: 1
 
-   * - level (run R18)
+   * - level (run R30)
      - limit, %
      - static drop, worst rail, %
    * - ``pecten_grc``
      - 1.5
-     - 0.098 (VDD), 0.108 (VSS)
+     - 0.089 (VDD), 0.082 (VSS)
    * - ``grc_range``
      - 1.5
-     - 0.110 (VDD), 0.095 (VSS)
+     - 0.103 (VDD), 0.102 (VSS)
 
 Views
 -----
@@ -230,7 +230,7 @@ Views
    * - manifest
      - ``manifest.txt``
 
-The hand-off of release 1.1 was built by ``make handoff`` at commit 074776d from the databases below. The manifest records that commit, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
+The hand-off of release 2.0 was built by ``make handoff`` at commit 2a4e6ec from the databases below. The manifest records that commit, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
 
 .. list-table::
    :header-rows: 1
@@ -240,18 +240,18 @@ The hand-off of release 1.1 was built by ``make handoff`` at commit 074776d from
      - built by
    * - ``grc_range`` layout, abstract, timing models, netlist and parasitics
      - the partition's ``tap`` database
-     - run R19 at commit d90a3e9 (release 1.0's sources; the same as R17's and R18's partition)
+     - run R29 at commit afa1553, from an empty folder (equal to R27's partition)
    * - ``pecten_grc`` layout, abstract, timing models, netlist and parasitics
-     - the top's ``out_count`` database, the ECO on R19's ``eco4``
-     - run R20, the ECO stage of commit 62b77d8 on R19's folder
+     - the top's ``eco4`` database, the final round on R29's third round
+     - run R30 at commit 0d6d1b3, in a copy of R29's folder
    * - netlists and parasitics of both levels
      - written by sign-off from those databases
-     - ``signoff run --record`` of ``signoff/grc_range.toml`` (R19) and ``signoff/pecten_grc_eco.toml`` (R20)
+     - ``signoff run --record`` of ``signoff/grc_range.toml`` and ``signoff/pecten_grc.toml`` (R30)
    * - constraints
      - ``constraints/*.sdc``, unchanged since release 1.0
-     - commit 074776d
+     - commit 2a4e6ec
 
-R21's databases equal these in content (netlists identical, parasitics apart from their date line); the views were not built again from them.
+Release 1.1's hand-off was built at commit 074776d from the partition of run R19 and the top of run R20.
 
 The Liberty views are written from the final routed databases in the functional mode, one corner a session, without a driving cell on the clock ports. Their arcs therefore start at the clock pins, and your own clock driver is timed by your flow. The typical view is at 1.20 V and 25 C. Time scan shift on the netlists and parasitics with the shift constraints, because the Liberty views cover the functional mode only.
 

@@ -140,3 +140,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of e53b559 with an empty HOME and 3 threads passed in 1,692 s, while R30's sign-off shared the machine. A first try with ``PDK_ROOT`` left out of its environment stopped in the four-state run after 1 s (``PDK_ROOT is not set``): ``.ci/run`` takes the kit's location from ``PDK_ROOT``.
+
+Hand-off
+--------
+
+``make handoff`` on R30's folder at commit 2a4e6ec (the commit that records R30, pulled into R30's clone) wrote 20 views and the manifest to ``build/handoff``: commit 2a4e6ec, local changes none, sign-off verdicts grc_range PASS and pecten_grc PASS. No stage ran again. The top's views come from its ``eco4`` database and sign-off's netlist and parasitics of R30, the partition's from its ``tap`` database and R30's partition sign-off.

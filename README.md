@@ -84,7 +84,7 @@ Each release is rebuilt from an empty build folder by `make signoff` at its comm
 
 ## Release
 
-Release 2.0 is run R30: the databases of R29, which built commit afa1553 from an empty folder in one `make signoff` (3 h 48 min 8 s), with the top's final routed round of commit 0d6d1b3 run in a copy of R29's folder (2 h 34 min 24 s; `runs/r29_release_build.rst`). Both levels gave SIGNOFF PASS under `--record` (partition 30 checks, top 30) and under `--release` on R30's folder, each in its own output folder (partition 31 checks, about 1,270 s; top 31 checks, 1,051 s; at this size the release runs leave out the kit's extra DRC rules, which the recorded runs ran). `make handoff` on R30's folder builds the hand-off; its commit, manifest and verdicts are in the run record, section Hand-off. The pin order files written from R30's final databases equal release 1.1's byte for byte. No single command has yet rebuilt release 2.0 from an empty folder (Open items).
+Release 2.0 is run R30: the databases of R29, which built commit afa1553 from an empty folder in one `make signoff` (3 h 48 min 8 s), with the top's final routed round of commit 0d6d1b3 run in a copy of R29's folder (2 h 34 min 24 s; `runs/r29_release_build.rst`). Both levels gave SIGNOFF PASS under `--record` (partition 30 checks, top 30) and under `--release` on R30's folder, each in its own output folder (partition 31 checks, about 1,270 s; top 31 checks, 1,051 s; at this size the release runs leave out the kit's extra DRC rules, which the recorded runs ran). The hand-off was built by `make handoff` on R30's folder at commit 2a4e6ec (20 views and a manifest; no local changes; verdicts grc_range PASS and pecten_grc PASS), and the integration notes (sections Release 2.0 and Views) list each view with the run and commit that built it. The pin order files written from R30's final databases equal release 1.1's byte for byte. No single command has yet rebuilt release 2.0 from an empty folder (Open items).
 
 Release 1.1 is commit 62b77d8's ECO stage on the databases of R19 (release 1.0's sources at d90a3e9), run R20, with the records of later commits. The hand-off was built by `make handoff` from R20's top and R19's partition at commit 074776d (20 views and a manifest; the manifest lists `runs/signoff.csv`, which held R20's new recorded rows, as the one local change, and the sign-off verdicts grc_range PASS and pecten_grc PASS). The integration notes (section Release 1.1 and Views) describe the change and list each view with the run and commit that built it. R21 then built release 1.1 from an empty folder by one `make signoff` at commit 8a254c4 and signed it off (SIGNOFF PASS at both levels under `--record`, every project check passed, 3 h 47 min 13 s, `runs/r21_release.rst`); its databases equal R20's in content. `signoff run --release` on R21's folder gave SIGNOFF PASS for the partition (31 checks) and for the ECO's configuration (32 checks, 586 s).
 
