@@ -50,7 +50,7 @@ T32_25                                   the same, 25 bytes                -    
 T32_200                                  the same, 200 bytes               -                           96488ab413fb5688...
 =======================================  ================================  ==========================  ===================
 
-The tree builders' logs of R29 and R29b are the same line for line. Between the two the two leaf buffers of the port registers' group, ``clkbuf_2_0__f_core_port_clock`` and ``clkbuf_2_1__f_core_port_clock``, trade places, and the later hold buffers are numbered in another order. Runs started the same way gave the same database every time, side by side or not, at one thread or at 12, and with build paths of different lengths (T30c to T30cccc). What decides the outcome is the process environment: one more environment variable of 25 or 200 bytes gave two more databases (T32). The environment moves the memory addresses that the tree stage's order follows, which turning address randomization off does not fix, and ``make signoff`` passes OpenROAD another environment than ``make pecten_grc-views`` (R26 and R26b differed the same way). The partition's stages showed no such dependence in any of these builds. A remedy, such as starting each OpenROAD step with a fixed environment, is not in release 2.0's flow, since R29, its release run, was already past the tree stage; the top's repeat stays open. Two ``make signoff`` runs from clones of the same path length were not tried.
+The tree builders' logs of R29 and R29b are the same line for line. Between them, the two leaf buffers of the port registers' group, ``clkbuf_2_0__f_core_port_clock`` and ``clkbuf_2_1__f_core_port_clock``, trade places, and the later hold buffers are numbered in another order. Runs started the same way gave the same database every time, side by side or not, at one thread or at 12, and with build paths of different lengths (T30c to T30cccc). What decides the outcome is the process environment: one more environment variable of 25 or 200 bytes gave two more databases (T32). The environment moves the memory addresses that the tree stage's order follows, which turning address randomization off does not fix, and ``make signoff`` passes OpenROAD another environment than ``make pecten_grc-views`` (R26 and R26b differed the same way). The partition's stages showed no such dependence in any of these builds. A remedy, such as starting each OpenROAD step with a fixed environment, is not in release 2.0's flow, since R29, its release run, was already past the tree stage; the top's repeat stays open. Two ``make signoff`` runs from clones of the same path length were not tried.
 
 R29 (afa1553, one command from an empty folder)
 -----------------------------------------------
