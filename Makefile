@@ -119,7 +119,7 @@ range_eco = mkdir -p $(2) && \
 	cp $(RANGE_RESULTS)/6_final.sdc $(2)/6_final.sdc && \
 	$(backend) FLOW_VARIANT=$(3) do-6_report do-gds && \
 	$(PYTHON) flow/common/corner_spef.py $(2)/6_final.spef
-RANGE_ECO_COMMON := flow/grc_range/load_routed.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
+RANGE_ECO_COMMON := flow/common/load_routed.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/fastroute.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py constraints/grc_range.func.sdc
 RANGE_ECO_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/eco
 $(eval $(call stage,grc_range,eco,finish,flow/grc_range/eco.tcl flow/common/clock_groups.tcl flow/common/drive_sizing.tcl $(RANGE_ECO_COMMON),\
@@ -226,7 +226,7 @@ $(eval $(call stage,pecten_grc,finish,route,flow/common/corner_spef.py,\
 # Routed ECO
 # Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route every net again.
 # $(1) folder of the database to start from, $(2) folder to write, $(3) flow variant, $(4) the round's script
-TOP_ECO := flow/pecten_grc/eco.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/drive_sizing.tcl flow/common/set_rc.tcl \
+TOP_ECO := flow/pecten_grc/eco.tcl flow/common/load_routed.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/drive_sizing.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 top_eco = mkdir -p $(2) && \
 	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
@@ -256,7 +256,7 @@ $(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,
 
 # Final round, on the extraction of the third
 # It repairs what the third round's reroute left and routes only the nets that it changes and their neighbours.
-TOP_ECO_FINAL := flow/pecten_grc/eco_final.tcl flow/common/eco_start.tcl flow/common/clock_groups.tcl \
+TOP_ECO_FINAL := flow/pecten_grc/eco_final.tcl flow/common/load_routed.tcl flow/common/eco_start.tcl flow/common/clock_groups.tcl \
 	flow/common/drive_sizing.tcl flow/common/set_rc.tcl flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 TOP_ECO4_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco4
 $(eval $(call stage,pecten_grc,eco4,eco3,$(TOP_ECO_FINAL) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO3_RESULTS),$(TOP_ECO4_RESULTS),eco4,flow/pecten_grc/eco_final.tcl)))

@@ -7,7 +7,7 @@
 # for each group of up to seven leaves. It repairs hold against the new arrivals and routes the changed nets again. A
 # trial on the R12 database (run R14) gave 0.201 ns of skew at slow.
 
-source [file join [file dirname [file normalize [info script]]] load_routed.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common load_routed.tcl]
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 

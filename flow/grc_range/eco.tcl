@@ -1,6 +1,6 @@
 # grc_range routed ECO
 
-source [file join [file dirname [file normalize [info script]]] load_routed.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common load_routed.tcl]
 
 # Report the starting figures
 report_worst_slack -min -digits 3

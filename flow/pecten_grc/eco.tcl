@@ -1,29 +1,7 @@
 # pecten_grc routed ECO
 
-set start [clock seconds]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
-set views $::env(VIEWS)
-set report_dir $::env(REPORT_DIR)
-file mkdir $report_dir
-
-# Load the top at the slow and fast corners with the sign-off extraction of each
-puts "ECO on $::env(ODB)"
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow ${sram_lib}_slow_1p08V_125C.lib
-read_liberty -corner slow $views/grc_range_slow.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast ${sram_lib}_fast_1p32V_m55C.lib
-read_liberty -corner fast $views/grc_range_fast.lib
-read_db $::env(ODB)
-source [file join [file dirname [file normalize [info script]]] .. common set_rc.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-foreach corner {slow fast} {
-    puts "Reading [corner_spef $::env(SPEF) $corner]"
-    read_spef -corner $corner [corner_spef $::env(SPEF) $corner]
-}
+# Load the top at the slow and fast corners with the partition's views and the sign-off extraction of each
+source [file join [file dirname [file normalize [info script]]] .. common load_routed.tcl]
 
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
