@@ -310,10 +310,8 @@ proc hang_on_new_leaf {net sinks} {
     return $buffer
 }
 
-# Give clock sinks with a slow edge a leaf buffer of their own at their centre
-# Moving them to the nearest leaf with room left four flops in run R15 on long leaf nets, with 0.30 ns of slew at the
-# slow corner and 0.25 ns at typical against sign-off's 0.15 ns.
-proc hang_slow_sinks {slew_limit} {
+# Return the scan flops' clock pins whose slew passes the limit, as a dict from each pin's net name to its pins
+proc slow_sinks_by_net {slew_limit} {
     set groups [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         set slew [get_property $pin slew_max]
@@ -322,6 +320,14 @@ proc hang_slow_sinks {slew_limit} {
         if {![string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]]} continue
         dict lappend groups [[$sink getNet] getName] $sink
     }
+    return $groups
+}
+
+# Give clock sinks with a slow edge a leaf buffer of their own at their centre
+# Moving them to the nearest leaf with room left four flops in run R15 on long leaf nets, with 0.30 ns of slew at the
+# slow corner and 0.25 ns at typical against sign-off's 0.15 ns.
+proc hang_slow_sinks {slew_limit} {
+    set groups [slow_sinks_by_net $slew_limit]
     set hung 0
     dict for {net_name sinks} $groups {
         if {[hang_on_new_leaf [[ord::get_db_block] findNet $net_name] $sinks] ne ""} {

@@ -32,14 +32,7 @@ source [file join [file dirname [file normalize [info script]]] .. common drive_
 # and every cluster but the one nearest the net's driver moves to a new leaf at its own centre, fed like the old leaf.
 proc hang_slow_clusters {slew_limit span} {
     set block [ord::get_db_block]
-    set groups [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $slew_limit} continue
-        set sink [sta::sta_to_db_pin $pin]
-        if {![string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]]} continue
-        dict lappend groups [[$sink getNet] getName] $sink
-    }
+    set groups [slow_sinks_by_net $slew_limit]
     set dbu [$block getDbUnitsPerMicron]
     set hung 0
     foreach net_name [lsort [dict keys $groups]] {
