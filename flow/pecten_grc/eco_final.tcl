@@ -187,16 +187,15 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 
 # Route, and on a pin without access clear around the changes more widely and route again
 proc route_around {original_cells original_nets report_dir} {
-    foreach reach {10 25 50} {
-        if {[catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]} {
-            puts "Detailed routing stopped: $message"
-            if {![string match *DRT-1231* $message] || $reach == 50} {
-                error "detailed routing failed: $message"
-            }
-            clear_around $original_cells $original_nets [expr {$reach * 2}]
-        } else {
+    foreach wider {20 50 ""} {
+        if {![catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]} {
             return
         }
+        puts "Detailed routing stopped: $message"
+        if {$wider eq "" || ![string match *DRT-1231* $message]} {
+            error "detailed routing failed: $message"
+        }
+        clear_around $original_cells $original_nets $wider
     }
 }
 
