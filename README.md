@@ -63,7 +63,7 @@ Release 2.0:
 - The top does not repeat from one build to another. Its clock tree step follows memory addresses that the process environment moves: from one placed database, runs started the same way gave one database every time, but one more environment variable of 25 or 200 bytes gave two other trees (trials T30 to T32), and `make signoff` and `make pecten_grc-views` start OpenROAD with different environments (R26 and R26b, R29 and R29b). The partition repeats at 12 threads except the bytes of its global route database, which neither its DEF nor the router uses. Starting each OpenROAD step with a fixed environment was not tried.
 - The top's three routed rounds route every net again, and a path that a round leaves at its margin can read several tenths of a nanosecond worse on the next extraction (R29: +0.154 ns after the third round's repair, -0.173 ns after its reroute). The final round routes only what it changes and the nets around it, and closed R29's misses, but its repairs of new nets are still judged without their wire.
 - The core skew across both levels is 0.650 ns at slow against the limit of 0.7 ns, and the port skew 0.352 ns (0.608 and 0.258 ns in R27, whose trunks were `sg13g2_buf_16`): the `sg13g2_buf_8` tree costs skew for its 8,736 um2 and 2.6 mW.
-- The final round's second and third routing tries (clearing within 20 and 50 um after `DRT-1231`) have not run on a real stop: R30's route finished at its first try. The round's loading of the top repeats that of `flow/pecten_grc/eco.tcl`, and its slow-sink search that of `hang_slow_sinks`; sharing them changes inputs of every routed round, so it waits for the next build from an empty folder.
+- The final round's second and third routing tries (clearing within 20 and 50 um after `DRT-1231`) have not run on a real stop: R30's route finished at its first try. Its legalization and antenna loop are a variant of `flow/common/eco_finish.tcl`'s, and its splitting of distant slow sinks belongs in `hang_slow_sinks` itself, which the three rounds still run unsplit; both change what the rounds do and wait for a build to test them. The routed ECO scripts of both levels now share one loader and one slow-sink search (commits after e53b559, the same steps), so a build in R30's folder at the main branch reruns from the partition's tree stage.
 - The partition's setup margin is +0.454 ns against release 1.1's +0.571 ns: the SRAM read path, whose capture flops' local skew grew with the smaller clock cells.
 - The flow's flat setup check read +0.031 ns where sign-off read -0.285 ns on the first part of R27; on R30 it read +0.152 ns against sign-off's +0.104 ns. The gap was not traced.
 
