@@ -9,7 +9,16 @@ PYTHON ?= python3
 # Run OpenROAD without address space layout randomization. The clock tree step orders its work by memory address, so
 # with randomization each run from the same database built another tree (runs R19 and R21).
 NORANDOM := setarch -R
-OPENROAD ?= $(NORANDOM) openroad
+# Start every OpenROAD step with the same environment as well (flow/common/openroad.sh): the environment moves the memory
+# addresses too, so that `make signoff` and `make pecten_grc-views` built different top trees (R29 and R29b, trial T32).
+# The outermost make lists what it took from its caller, and the script leaves all of it out except what the flow reads.
+OPENROAD_WRAPPER := $(CURDIR)/flow/common/openroad.sh
+FIXED_ENV_KEEP := PATH HOME LANG PDK_ROOT FLOW_HOME NUM_CORES PYTHON_EXE
+ifeq ($(MAKELEVEL),0)
+export FIXED_ENV_DROP := $(sort $(filter-out $(FIXED_ENV_KEEP),$(foreach v,$(.VARIABLES),\
+	$(if $(filter environment command,$(firstword $(origin $(v)))),$(v)))))
+endif
+OPENROAD ?= $(NORANDOM) $(OPENROAD_WRAPPER)
 STA ?= sta
 
 # Hold a lock on the build folder for the rest of a recipe line. A second run of the same step on the same folder, from
@@ -17,7 +26,7 @@ STA ?= sta
 # top scan shift failed so).
 hold = mkdir -p $(BUILD) && exec 9>$(BUILD)/.$(1).lock && flock -n 9 || { echo "$(1): another run holds $(BUILD)/.$(1).lock"; exit 1; }
 
-orfs = $(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD_WRAPPER) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
@@ -52,7 +61,7 @@ $(call stages,$(1))/$(2).done: $(call stages,$(1))/$(2).sha256 $(if $(3),$(call 
 $(1)-$(2): $(call stages,$(1))/$(2).done
 endef
 
-FLOW_COMMON := flow/common/orfs.mk flow/common/set_rc.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/scan_replace.tcl
+FLOW_COMMON := flow/common/openroad.sh flow/common/orfs.mk flow/common/set_rc.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/scan_replace.tcl
 
 # grc_range
 RANGE_SYNTH := $(call design_files,designs/grc_range.json) designs/grc_range.json \
@@ -75,7 +84,7 @@ $(eval $(call stage,grc_range,report,place,$(RANGE_REPORT),\
 
 # grc_range back end
 # Stages from scan on read the back-end settings, which add to the placement's.
-backend = $(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+backend = $(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD_WRAPPER) \
 	DESIGN_CONFIG=$(CURDIR)/flow/grc_range/backend.mk WORK_HOME=$(BUILD)/grc_range NUM_CORES=$(NUM_CORES)
 RANGE_RESULTS := $(call results,grc_range)
 RANGE_SCAN := flow/common/scan_stitch.tcl flow/common/tie_share.tcl flow/grc_range/backend.mk constraints/grc_range.func.sdc
@@ -188,7 +197,7 @@ $(eval $(call stage,pecten_grc,report,place,$(TOP_REPORT),\
 	$(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/report_placed.tcl))
 
 # pecten_grc back end
-top_backend = $(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_backend = $(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD_WRAPPER) \
 	DESIGN_CONFIG=$(CURDIR)/flow/pecten_grc/backend.mk WORK_HOME=$(BUILD)/pecten_grc NUM_CORES=$(NUM_CORES)
 TOP_RESULTS := $(call results,pecten_grc)
 TOP_SCAN := flow/common/scan_stitch.tcl flow/common/tie_share.tcl flow/pecten_grc/backend.mk constraints/pecten_grc.func.sdc
