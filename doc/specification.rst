@@ -653,7 +653,7 @@ Release 2.0 sets two goals on the block: at most 135 mW at the workload at the t
 - Placement repair delays hold paths against ideal clocks. Once the tree is built, those delay cells are taken out where the fanout limit allows, and hold is repaired against the propagated clocks.
 - Each scan chain keeps the flops of one clock gate together and takes the gate groups from west to east. Ordered by location alone, the top's chains crossed between gated branches at most links, and in shift each crossing needs a hold delay cell. With the groups together, the tree stage's hold repair at the top found 545 endpoints instead of 1,209 and the top kept 1,072 delay cells instead of 1,288 (run R23), for about 45% more scan wire.
 
-Every OpenROAD step runs without address space layout randomization. The clock tree step orders its work by memory address, so with randomization two runs from the same database built different trees (runs R19 and R21). Without it, two runs from one database started the same way give the same database byte for byte. The top's clock tree step still follows addresses that the process environment moves: from one placed database, one more environment variable of 25 or 200 bytes gave two other trees (trials T30 to T32), and ``make signoff`` and ``make pecten_grc-views`` start OpenROAD with different environments, so two such builds of the top differ from the tree stage on (R26 and R26b, R29 and R29b). The partition's steps showed no such dependence.
+Every OpenROAD step runs without address space layout randomization. The clock tree step orders its work by memory address, so with randomization two runs from the same database built different trees (runs R19 and R21). Without it, two runs from one database started the same way give the same database byte for byte. The top's clock tree step also follows addresses that the process environment moves: from one placed database, one more environment variable of 25 or 200 bytes gave two other trees (trials T30 to T32), and ``make signoff`` and ``make pecten_grc-views`` started OpenROAD with different environments, so two such builds of the top differed from the tree stage on (R26 and R26b, R29 and R29b). The partition's steps showed no such dependence. So every OpenROAD step, those that the flow's makefiles start included, starts through ``flow/common/openroad.sh`` with a fixed environment: make's own variables (``MAKEFLAGS`` with its job server, ``MAKELEVEL``), the shell's session variables and everything that the outermost make took from its caller's environment and command line are left out, except ``PATH``, ``HOME``, ``LANG``, ``PDK_ROOT``, ``FLOW_HOME``, ``NUM_CORES`` and ``PYTHON_EXE``, and the rest is passed sorted by name. From one placed database the tree stage then gave one database whether it was started plainly, with 25 or 200 more bytes of environment or from a nested make with ``RUN`` set, where without the script the same starts gave two (trials T33, ``scripts/tree_env_trial.sh``).
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~
