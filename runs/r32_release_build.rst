@@ -31,3 +31,24 @@ R32 and R33: the top's tree from two starts
 R32 is ``make signoff RUN=R32`` from a clean clone of commit d9f8eb0 (``/work/r32``) and an empty build folder (``/var/cache/pecten-grc/r32``), 12 threads, one command, started at 12:33:24 UTC. R33 is a second clean clone of d9f8eb0 (``/work/r33``) whose build folder holds copies of R32's partition views and final partition results and of R32's top folder up to scan insertion; in it ``make pecten_grc-cts`` was started from a shell (no ``RUN``, make level 0) at 13:02 and then ``make pecten_grc-eco4`` at nice 19 beside R32.
 
 The partition of R32 equals R29's (``1_2_yosys.v`` and ``6_final.odb`` byte for byte), as it did without the script. The top's placed database equals R29's. Its tree differs from R29's, since the environment is another one, and R33's tree equals R32's byte for byte (``4_1_cts.odb`` and ``4_cts.odb``, 19016e11b407c51d...). Without the script, ``make signoff`` and a make of one stage had built different trees from one placed database (R29 and R29b).
+
+R33 then ran the top's stages from the tree to the final round (``make pecten_grc-eco4``, 13:04 to 14:12 UTC at nice 19, 12 threads) beside R32. ``scripts/compare_builds.py --level pecten_grc`` on the two folders:
+
+=========  ===================================  ======================================================
+stage      file                                 R32 against R33
+=========  ===================================  ======================================================
+cts        ``base/4_1_cts.odb``                 equal
+grt        ``base/5_1_grt.odb``                 equal
+route      ``base/5_route.odb``                 equal
+finish     ``base/6_final.v``, slow SPEF        equal
+eco        ``eco/6_final.v``, slow SPEF         equal
+eco2       ``eco2/6_final.v``, slow SPEF        equal
+eco3       ``eco3/6_final.v``, slow SPEF        equal
+eco4       ``eco4/6_final.v``, slow, fast SPEF  equal
+=========  ===================================  ======================================================
+
+The script compares SPEF files without their date line. The stages up to scan insertion are equal too, but R33's are copies of R32's and prove nothing. Beyond the script: ``6_final.odb`` of every round is equal byte for byte, and so are both corners' SPEF files of every round apart from the date line. The GDS files of the rounds have one size and differ in 968 bytes of ``eco4/6_final.gds``, all in its one ``BGNLIB`` record and 241 ``BGNSTR`` records, which hold the time of writing.
+
+The partition of R32 against R29's (``--level grc_range``): every stage equal but the bytes of ``5_1_grt.odb``, as in every earlier pair. Its detailed route, final netlist and both corners' parasitics are equal.
+
+With the fixed environment, then, the top repeated from its tree stage to its final round between ``make signoff`` and a make of one stage, in two checkouts whose paths have one length, at 12 threads. Two full builds from empty folders were not both run: R33 started from R32's placed top, which R32 had built equal to R29's and R29b's.
