@@ -11,11 +11,11 @@ Release 1.1 changes one register. ``OUT_COUNT`` (top register 4) becomes read-wr
 Release 2.0
 -----------
 
-Release 2.0 keeps release 1.1's function, registers, ports, pin positions and pin orders, and lowers the block's power and area. What changes for the chip, from run R30:
+Release 2.0 keeps release 1.1's function, registers, ports, pin positions and pin orders, and lowers the block's power and area. What changes for the chip, from run R32:
 
-- Pins. ``make pin-order``'s script, run on R30's final databases of both levels, wrote the documents Pin order of pecten_grc and Pin order of grc_range byte for byte as they stand for release 1.1. The outline, the partitions' row and channels, and the supply straps are unchanged.
-- Timing views. The clock trees are new, so the Liberty views and the mean clock arrivals from which the port budgets count change. The mean ``core_clk`` arrival at the block's registers is 2.225 ns at slow and 0.904 ns at fast (release 1.1: 2.082 and 0.921 ns), and the mean ``ring_clk`` arrival at the ring node's registers 0.536 and 0.224 ns (0.489 and 0.211 ns). Balance the channelizer and the converter control logic to the new arrival (section Clocks and port budgets).
-- Power. At the workload at typical, the block takes 111.02 mW against release 1.1's 150.8 mW: each partition 17.996 mW (26.207) and the top's own logic 39.04 mW (45.96). The static IR drop stays within each level's 1.5% (worst rail 0.103% in the partition and 0.089% in the top).
+- Pins. ``make pin-order``'s script, run on R32's final databases of both levels, wrote the documents Pin order of pecten_grc and Pin order of grc_range byte for byte as they stand for release 1.1. The outline, the partitions' row and channels, and the supply straps are unchanged.
+- Timing views. The clock trees are new, so the Liberty views and the mean clock arrivals from which the port budgets count change. The mean ``core_clk`` arrival at the block's registers is 2.247 ns at slow and 0.914 ns at fast (release 1.1: 2.082 and 0.921 ns), and the mean ``ring_clk`` arrival at the ring node's registers 0.534 and 0.221 ns (0.489 and 0.211 ns). Balance the channelizer and the converter control logic to the new arrival (section Clocks and port budgets).
+- Power. At the workload at typical, the block takes 111.02 mW against release 1.1's 150.8 mW: each partition 17.996 mW (26.207) and the top's own logic 39.04 mW (45.96). The static IR drop stays within each level's 1.5% (worst rail 0.103% in the partition and 0.086% in the top).
 - Scan. The shared logic's chains 20 to 22 hold 1,927, 1,927 and 1,928 flops (up to 1,985 in release 1.1), since the weights lost 303 flops and each chain keeps the flops of one clock gate together. The partitions' chains, the ring node's chain and the scan ports are unchanged.
 
 Outline and pins
@@ -96,22 +96,22 @@ The minimum delay of each budget is 0 ns from the same arrival.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run R30)
+   * - figure (run R32)
      - limit
      - slow, ns
      - fast, ns
    * - ``core_clk`` insertion to the latest flop or SRAM, both levels flat
      - 4.6 ns at slow
-     - 2.615
-     - 1.098
+     - 2.637
+     - 1.101
    * - ``core_clk`` mean arrival at the block's registers
      -
-     - 2.225
-     - 0.904
+     - 2.247
+     - 0.914
    * - ``ring_clk`` mean arrival at the ring node's registers
      -
-     - 0.536
-     - 0.224
+     - 0.534
+     - 0.221
    * - lane capture setup slack against the window, worst lane
      - 0
      - 0.966
@@ -195,12 +195,12 @@ The static IR-drop limit of 3% per rail is shared out as 1.5% in the top and 1.5
 .. list-table::
    :header-rows: 1
 
-   * - level (run R30)
+   * - level (run R32)
      - limit, %
      - static drop, worst rail, %
    * - ``pecten_grc``
      - 1.5
-     - 0.089 (VDD), 0.082 (VSS)
+     - 0.086 (VDD), 0.081 (VSS)
    * - ``grc_range``
      - 1.5
      - 0.103 (VDD), 0.102 (VSS)
@@ -230,7 +230,7 @@ Views
    * - manifest
      - ``manifest.txt``
 
-The hand-off of release 2.0 was built by ``make handoff`` at commit 2a4e6ec from the databases below. The manifest records that commit, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
+The hand-off of release 2.0 was built by ``make handoff`` at commit 6b488f9 from the databases below. The manifest records that commit, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
 
 .. list-table::
    :header-rows: 1
@@ -240,16 +240,16 @@ The hand-off of release 2.0 was built by ``make handoff`` at commit 2a4e6ec from
      - built by
    * - ``grc_range`` layout, abstract, timing models, netlist and parasitics
      - the partition's ``tap`` database
-     - run R29 at commit afa1553, from an empty folder (equal to R27's partition)
+     - run R32 at commit d9f8eb0, from an empty folder (equal to R29's and R27's partition)
    * - ``pecten_grc`` layout, abstract, timing models, netlist and parasitics
-     - the top's ``eco4`` database, the final round on R29's third round
-     - run R30 at commit 0d6d1b3, in a copy of R29's folder
+     - the top's ``eco4`` database, its final routed round
+     - run R32 at commit d9f8eb0, from an empty folder
    * - netlists and parasitics of both levels
      - written by sign-off from those databases
-     - ``signoff run --record`` of ``signoff/grc_range.toml`` and ``signoff/pecten_grc.toml`` (R30)
+     - ``signoff run --record`` of ``signoff/grc_range.toml`` and ``signoff/pecten_grc.toml`` (R32)
    * - constraints
      - ``constraints/*.sdc``, unchanged since release 1.0
-     - commit 2a4e6ec
+     - commit 6b488f9
 
 Release 1.1's hand-off was built at commit 074776d from the partition of run R19 and the top of run R20.
 

@@ -52,3 +52,49 @@ The script compares SPEF files without their date line. The stages up to scan in
 The partition of R32 against R29's (``--level grc_range``): every stage equal but the bytes of ``5_1_grt.odb``, as in every earlier pair. Its detailed route, final netlist and both corners' parasitics are equal.
 
 With the fixed environment, then, the top repeated from its tree stage to its final round between ``make signoff`` and a make of one stage, in two checkouts whose paths have one length, at 12 threads. Two full builds from empty folders were not both run: R33 started from R32's placed top, which R32 had built equal to R29's and R29b's.
+
+R32 (d9f8eb0, one command from an empty folder)
+-----------------------------------------------
+
+Stage times from the stage markers: the partition was built and its views written by 12:53:59 (20 min 35 s), the top placed and its scan chains stitched by 12:57:26, its tree built by 12:58:33, routed and finished by 13:18:45 (detailed route 17 min), and its three routed rounds ended at 13:36:21, 13:49:10 and 14:05:17. The final round (``eco4``) ended at 14:10:28. The partition's sign-off ran from 12:54:41 to 13:33:55 beside the top's build, and the top's from 14:11:13 to 15:50:00.
+
+The third round left setup at -0.452 ns at slow (``u_weights.clip_factor[7]``, four endpoints of that register below -0.3 ns) and hold at -0.038 ns at fast (``u_blend.sample_weight[0][21]``, the path that missed in R29), read on its sign-off extraction by the final round. The final round hung ``u_blend.out_valid`` on a leaf of its own again (one of seven slow sinks of the port registers' leaf, as in R29), resized 5 cells up for setup and inserted 6 hold buffers, then cleared the wires of 490 and 467 nets around its 12 changed cells; detailed routing finished at its first try. The flow's routed timing then read setup +0.141 ns at slow and hold +0.051 ns at fast; it counts 4 fanout items where antenna diodes hang on a net, which sign-off counts as capacitance only.
+
+Sign-off, ``--record``, in the same command: the partition gave SIGNOFF PASS, 30 checks, with the figures of R27 and R29 (setup +0.454 ns, hold +0.057 ns, 17.996 mW, 392,605 um2). The top gave SIGNOFF PASS, 30 checks (``frozen``, ``rebuilt``, ``faults`` and ``record`` not applicable); DRC with the kit's extra rules took 5,927 s and found 0 markers, LVS passed, and both goals passed.
+
+=====================================  =====================  =====================  =====================
+figure (sign-off report)               R32 top                R30 top                release 1.1 (R20)
+=====================================  =====================  =====================  =====================
+setup slack, slow                      +0.141 ns              +0.104 ns              +0.036 ns
+hold slack, all modes and corners      +0.051 ns (fast)       +0.053 ns (fast)       +0.011 ns (fast)
+block power, workload, typical         111.02 mW              111.02 mW              150.8 mW
+top's own power                        39.04 mW               39.04 mW               45.96 mW
+top's own clock / registers / logic    14.30 / 19.75 / 4.98   14.29 / 19.76 / 4.98   21.84 / 19.77 / 4.35
+clock edge at the sinks, typical       109.8 ps               106.6 ps               102.3 ps
+mean core_clk arrival, slow / fast     2.247 / 0.914 ns       2.225 / 0.904 ns       2.082 / 0.921 ns
+mean ring_clk arrival, slow / fast     0.534 / 0.221 ns       0.536 / 0.224 ns       0.489 / 0.211 ns
+core skew across both levels, slow     0.655 ns               0.650 ns               0.577 ns
+port skew                              0.356 ns               0.352 ns               0.232 ns
+static IR drop, worst rail             0.086%                 0.089%                 0.108%
+cell area, own                         654,200 um2            654,432 um2            774,460 um2
+=====================================  =====================  =====================  =====================
+
+``scripts/power_breakdown.py`` on R32: summed over the block, the clock trees take 36.79 mW, the registers 56.58 mW, the combinational logic 16.20 mW and the eight SRAMs 1.45 mW; the top's clock group is 1,151 ``sg13g2_buf_8`` and 12 clock gates. ``scripts/area_groups.tcl`` on the final round's database: flops 6,132 (389,548 um2), logic 17,325 (169,792 um2), clock buffers 1,151 (27,149 um2), repair buffers 2,929 (25,539 um2), inverters 2,490 (13,777 um2), hold buffers 790 (12,900 um2), ties 839 (6,089 um2), antenna diodes 1,008 (5,487 um2), ECO buffers 237 (3,476 um2), clock gates 12 (370 um2), other buffers 8 (73 um2); 654,200 um2 without fill.
+
+The flow's flat clock figures (both netlists, the flow's extraction): ``core_clk`` insertion to the latest sink 2.637 ns at slow and 1.101 ns at fast, skew across both levels 0.655 and 0.301 ns, flat setup +0.141 ns and flat hold +0.051 ns at fast. Sign-off's worst setup path is the same +0.141 ns (``u_blend.sample[0][20]`` to ``u_blend.lower_high[0][54]``).
+
+The project's checks after sign-off, in the same make: the lane report passed in every lane at both corners (insertion 0.607 ns at slow and 0.264 ns at fast, worst setup +0.966 ns and +1.079 ns, worst hold +1.373 ns and +1.463 ns; ``runs/lane_timing.rst``), the model self-test passed, the four-state run passed (4,344 core cycles, 64 outputs, 0 errors), the scan shift simulation passed through the partition's 5 chains (990 cycles) and through all 24 of the top's chains (3,856 cycles, 644 s of simulation; chains 20 to 22 of 1,927, 1,927 and 1,928 flops, chain 23 of 349), both floorplan checks gave 0 failures, and the checkout check found nothing written into the checkout root. The make ended at 16:02:51 UTC with exit 0, 3 h 29 min 27 s after its start.
+
+``make pin-order`` on R32's folder rewrote ``doc/pin_order_grc_range.rst`` and ``doc/pin_order_pecten_grc.rst`` with no change: the pin orders equal release 1.1's byte for byte.
+
+Release runs and hand-off
+-------------------------
+
+``signoff run --release`` on R32's folder from R32's checkout, each in its own output folder, after the recorded runs had written their rows: the partition (``-j 8``, 597 s, started at 15:50 beside the top's DRC) gave SIGNOFF PASS, 31 checks, and the top (``-j 8``, 728 s) gave SIGNOFF PASS, 31 checks, each with ``record`` passing 16 of 16 items against the rows that the recorded runs had written. At this size the release runs leave out the kit's extra DRC rules, which the recorded runs ran.
+
+``runs/signoff.csv`` then took R32's recorded rows (the partition's equal R30's; the top's setup, hold, power, cell area and wire length differ from R30's) and ``runs/lane_timing.rst`` R32's lane report, in commit 6b488f9. ``make handoff`` in a clean clone of 6b488f9 whose build link points to R32's folder reran no stage and wrote 20 views and the manifest: commit 6b488f9, no local changes, verdicts grc_range PASS and pecten_grc PASS.
+
+CI
+--
+
+``.ci/run`` in a clean clone of d9f8eb0 with an empty HOME and 3 threads (``env -i`` with ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``) passed in 1,684 s while R32 shared the machine; the partition's flow in it ran through the fixed environment.

@@ -336,3 +336,36 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - partition SIGNOFF PASS (30 checks, --record; 31, --release); top SIGNOFF PASS (30 checks, --record, DRC 0 markers, LVS; 31, --release); every project check passed; pin orders equal release 1.1's
      - partition 17.996 mW, 392,605 um2; top own 654,432 um2, block 111.02 mW
      - ``r29_release_build.rst``
+   * - R31
+     - 0eefba6 from an empty folder, one command
+     - both
+     - stopped in the partition's detailed route, to take the fixed OpenROAD environment
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r32_release_build.rst``
+   * - R32
+     - d9f8eb0 from an empty folder, one command
+     - both
+     - sign-off of both levels and the project's checks
+     - +0.454 / +0.141
+     - 0 / 0
+     - +0.057 / +0.051
+     - 0
+     - partition SIGNOFF PASS (30 checks, --record; 31, --release); top SIGNOFF PASS (30 checks, --record, DRC 0 markers, LVS; 31, --release); every project check passed; pin orders equal release 1.1's; 3 h 29 min 27 s
+     - partition 17.996 mW, 392,605 um2; top own 654,200 um2, block 111.02 mW
+     - ``r32_release_build.rst``
+   * - R33
+     - d9f8eb0, a second checkout from R32's placed top
+     - ``pecten_grc``
+     - the final routed round (``make pecten_grc-eco4``, from a shell)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - every database, netlist and SPEF equal R32's from the tree stage to the final round
+     - ``r32_release_build.rst``
