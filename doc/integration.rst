@@ -1,7 +1,7 @@
 PECTEN-GRC integration notes
 ============================
 
-PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from release 2.0: run R30, whose partition is that of run R29, one ``make signoff`` from an empty folder at commit afa1553, and whose top is R29's third routed round finished by a final round at commit 0d6d1b3. Release 1.1's figures, where these notes compare, are those of run R20, which run R21 rebuilt equal in content from an empty folder.
+PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from release 2.0: run R32, one ``make signoff`` from an empty folder at commit d9f8eb0. Release 1.1's figures, where these notes compare, are those of run R20, which run R21 rebuilt equal in content from an empty folder.
 
 Release 1.1
 -----------
