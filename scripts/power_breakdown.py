@@ -860,13 +860,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", default=RUN, help="build folder of the run")
     parser.add_argument("--partition-signoff", help="default RUN/signoff/grc_range")
-    parser.add_argument("--top-signoff", help="default RUN/signoff/pecten_grc_eco")
+    parser.add_argument("--top-signoff", help="default RUN/signoff/pecten_grc_eco where the run has release 1.1's ECO sign-off, else RUN/signoff/pecten_grc")
     parser.add_argument("--partition-results", help="default RUN/grc_range/results/ihp-sg13g2/grc_range")
     parser.add_argument("--top-results", help="default RUN/pecten_grc/results/ihp-sg13g2/pecten_grc")
     parser.add_argument("--openroad", default="openroad")
     arguments = parser.parse_args()
     partition_signoff = arguments.partition_signoff or os.path.join(arguments.run, "signoff/grc_range")
-    top_signoff = arguments.top_signoff or os.path.join(arguments.run, "signoff/pecten_grc_eco")
+    eco_signoff = os.path.join(arguments.run, "signoff/pecten_grc_eco")
+    top_signoff = arguments.top_signoff or (eco_signoff if os.path.isdir(eco_signoff)
+                                            else os.path.join(arguments.run, "signoff/pecten_grc"))
     partition_results = arguments.partition_results or os.path.join(arguments.run, "grc_range/results/ihp-sg13g2/grc_range")
     top_results = arguments.top_results or os.path.join(arguments.run, "pecten_grc/results/ihp-sg13g2/pecten_grc")
 
@@ -875,7 +877,7 @@ def main():
     histories = []
     for name, signoff, results, stages in (("grc_range", partition_signoff, partition_results, PARTITION_STAGES),
                                           ("pecten_grc", top_signoff, top_results, TOP_STAGES)):
-        # Release 2.0 has no eco4 or out_count stage: a stage that the run did not build is named and left out
+        # A stage that the run did not build (out_count is release 1.1's) is named and left out
         absent = [stage for stage, path in stages if not os.path.exists(os.path.join(results, path))]
         if absent:
             progress(f"{name}: no {', '.join(absent)} in this run")
