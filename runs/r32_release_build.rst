@@ -98,3 +98,26 @@ CI
 --
 
 ``.ci/run`` in a clean clone of d9f8eb0 with an empty HOME and 3 threads (``env -i`` with ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``) passed in 1,684 s while R32 shared the machine; the partition's flow in it ran through the fixed environment.
+
+Trial T34: a top round that routes only around its changes
+----------------------------------------------------------
+
+The top's three rounds still route every net again (specification, Top clock tree), because incremental routing had stopped with ``DRT-1231`` in runs R9 and R23. The final round's finish, which clears the changed nets and every net of the cells within 10 um of each change and clears wider on ``DRT-1231``, has routed at its first try in R30 and R32. T34 ran the first round with that finish in R33's folder, from the finish database that R32's first round read, at 12 threads: the first part of ``flow/pecten_grc/eco.tcl`` up to its finish (``head`` to the line before "Route every net again") followed by ``flow/pecten_grc/eco_final.tcl`` from "Legalize only the new and resized cells" to its end, as a file beside them in R33's checkout only; then ``do-6_report`` and ``flow/common/corner_spef.py`` as in the rounds, and ``flow/common/report_routed.tcl`` on both databases.
+
+=========================================  ==========================  ==========================
+first round, from R32's finish database    every net routed again      T34, routed around the
+                                           (R32 and R33)               changes
+=========================================  ==========================  ==========================
+cells added or resized                     550 (447 added)             636
+nets cleared                               32,316                      9,797, then 10,179 to
+                                                                       11,132 around antenna
+                                                                       repairs
+detailed routing stops (``DRT-1231``)      0                           0
+antenna violations left                    0                           1 net, after 3 repairs
+round time                                 16.1 min                    16.1 min
+setup, slow (flow's extraction)            +0.021 ns                   -0.024 ns (TNS -0.044 ns)
+hold, fast                                 -0.033 ns                   -0.025 ns
+fanout items (antenna diodes counted)      4                           7
+=========================================  ==========================  ==========================
+
+The round routed without a stop, but took as long, because each of its three antenna repairs routed a third of the die again, and it left one antenna violation and a setup miss of 24 ps that the next round would have to take. Only the first round was tried, and only the flow's timing was read; no sign-off ran on it. T34's database is not used by any release.
