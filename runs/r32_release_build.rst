@@ -120,4 +120,6 @@ hold, fast                                 -0.033 ns                   -0.025 ns
 fanout items (antenna diodes counted)      4                           7
 =========================================  ==========================  ==========================
 
-The round routed without a stop, but took as long, because each of its three antenna repairs routed a third of the die again, and it left one antenna violation and a setup miss of 24 ps that the next round would have to take. Only the first round was tried, and only the flow's timing was read; no sign-off ran on it. T34's database is not used by any release.
+The round routed without a stop, but took as long, because each of its three antenna repairs routed a third of the die again, and it left one antenna violation and a setup miss of 24 ps that the next round would have to take.
+
+A second round of the same kind then started from T34's first round at 16:39 UTC (setup -0.024 ns, hold -0.025 ns on its extraction). It cleared 2,753 and then 3,187 nets around 127 changed cells, and its first detailed route ended with 0 violations; the antenna check then found 2 nets, and the detailed route after their repair (3,391 nets cleared) went from 4,717 violations to 225 and 98 in its first three passes and was still at 60 to 98 in its fourth after 23 minutes. It was stopped at 17:21 by ending its process group, 42 minutes in, where the full reroute of R32's second round had taken 12.8 minutes in all. So routing around the changes is not yet a finish for the rounds: the antenna repair after routing is where it loses its time. Only the flow's timing was read, and no sign-off ran on either round. T34's databases are not used by any release.

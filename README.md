@@ -60,7 +60,7 @@ Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x
 Release 2.0:
 
 - The top repeats only where two builds run at the pinned thread count from checkouts whose paths have one length. With the fixed environment, R33 equalled R32 from the tree stage to the final round, but the environment that OpenROAD keeps still holds the work folder's paths and the thread count, and the tree stage in a trial folder at 12 threads gave another tree (T33j, `runs/r32_release_build.rst`). Two complete builds from empty folders were not both run with the fixed environment: R33 started from R32's placed database. The partition repeats at 12 threads except the bytes of its global route database, which neither its DEF nor the router uses.
-- The top's three routed rounds route every net again, against the rule that a round routes only what it changes. Trial T34 ran the first round with the final round's finish instead (`runs/r32_release_build.rst`): it routed 9,797 to 11,132 nets around 636 changed cells without a stop, but took as long (16.1 min), left one antenna violation and -0.024 ns of setup where the full reroute left +0.021 ns; it is not in the flow. In the rounds as they are, a path that a round leaves at its margin can read several tenths of a nanosecond worse on the next extraction (R29: +0.154 ns after the third round's repair, -0.173 ns after its reroute; R32's third round ended at -0.452 ns at `u_weights.clip_factor[7]`). The final round routes only what it changes and the nets around it, and closed R29's and R32's misses (R32: 12 cells changed, setup +0.141 ns and hold +0.051 ns at sign-off), but its repairs of new nets are still judged without their wire.
+- The top's three routed rounds route every net again, against the rule that a round routes only what it changes. Trial T34 ran the first round with the final round's finish instead (`runs/r32_release_build.rst`): it routed 9,797 to 11,132 nets around 636 changed cells without a stop, but took as long (16.1 min), left one antenna violation and -0.024 ns of setup where the full reroute left +0.021 ns, and a second round of that kind was stopped after 42 minutes in the detailed route that followed its antenna repair; it is not in the flow. In the rounds as they are, a path that a round leaves at its margin can read several tenths of a nanosecond worse on the next extraction (R29: +0.154 ns after the third round's repair, -0.173 ns after its reroute; R32's third round ended at -0.452 ns at `u_weights.clip_factor[7]`). The final round routes only what it changes and the nets around it, and closed R29's and R32's misses (R32: 12 cells changed, setup +0.141 ns and hold +0.051 ns at sign-off), but its repairs of new nets are still judged without their wire.
 - The core skew across both levels is 0.655 ns at slow against the limit of 0.7 ns, and the port skew 0.356 ns (R32; 0.608 and 0.258 ns in R27, whose trunks were `sg13g2_buf_16`): the `sg13g2_buf_8` tree costs skew for its 8,736 um2 and 2.6 mW.
 - The final round's second and third routing tries (clearing within 20 and 50 um after `DRT-1231`) have not run on a real stop: the routes of R30 and R32 finished at their first try. Its legalization and antenna loop are a variant of `flow/common/eco_finish.tcl`'s, and its splitting of distant slow sinks belongs in `hang_slow_sinks` itself, which the three rounds still run unsplit; both change what the rounds do and wait for a build to test them. The routed ECO scripts of both levels share one loader and one slow-sink search.
 - The partition's setup margin is +0.454 ns against release 1.1's +0.571 ns: the SRAM read path, whose capture flops' local skew grew with the smaller clock cells.
