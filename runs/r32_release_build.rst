@@ -21,7 +21,7 @@ a make nested in a ``make -j 2``, ``RUN``   234abb772e234d86    76d2ca5c4f27cc20
 set on the command line
 ==========================================  ==================  ==================  ==================  ==================
 
-The first two columns came from a harness in the trial folder, the last two from ``scripts/tree_env_trial.sh``, which repeats it from the checkout and fails unless every start with the script gave one database. Each column's trials have work folders of one path length; the two harnesses' folders differ in path, so the databases without the script differ between them too. ``234abb772e234d86`` is the tree that R29 built under ``make signoff``. To see the check fail, ``scripts/tree_env_trial.sh`` ran once more with ``TRIAL_WRAPPER`` naming a script that starts OpenROAD unchanged: the four starts then gave three databases (d3d38720..., 03fba7ed..., 27c8500b... twice) and the script exited 1.
+The first two columns came from a harness in the trial folder, the last two from ``scripts/tree_env_trial.sh``, which repeats it from the checkout and fails unless every start with the script gave one database. Each column's trials have work folders of one path length; the two harnesses' folders differ in path, so the databases without the script differ between them too. ``234abb772e234d86`` is the tree that R29 built under ``make signoff``. To see the check fail, ``scripts/tree_env_trial.sh`` ran once more with ``TRIAL_WRAPPER`` naming a script that starts OpenROAD unchanged: the four starts then gave three databases (d3d38720..., 03fba7ed..., 27c8500b... twice) and the script exited 1. After ``scripts/tree_env_trial.sh`` was changed to start the stage through the flow's own ``top_backend`` recipe, both runs were repeated: with the start script the four starts again gave ``234abb772e234d86`` and the script exited 0 (without it: 03fba7ed..., 76d2ca5c... twice, bee1bae3...); with the pass-through start script they gave three databases and it exited 1.
 
 What the script does not fix: the environment that it keeps still holds the work folder's paths and the thread count. The tree stage with the script at 12 threads in the trial folder gave ``106319b16f92bc09`` (T33j), while R32 and R33 (below), at 12 threads in checkouts of one path length, gave ``19016e11b407c51d``. Builds repeat where they run at the pinned thread count from checkouts whose paths have one length.
 

@@ -24,10 +24,10 @@ mkdir -p "$out"
 [ -z "$(ls -A "$out")" ] || { echo "tree_env_trial: $out is not empty"; exit 1; }
 
 cat > "$out/trial.mk" <<'EOF'
-# Written by scripts/tree_env_trial.sh: the top's tree stage on a copied placed database
+# Written by scripts/tree_env_trial.sh: the top's tree stage on a copied placed database, started as the flow's
+# top_backend starts it, in another work folder and, without WRAP, with OpenROAD itself in place of the start script
 trial-cts:
-	$(NORANDOM) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(if $(WRAP),OPENROAD_EXE=$(OPENROAD_WRAPPER)) \
-	  DESIGN_CONFIG=$(CURDIR)/flow/pecten_grc/backend.mk WORK_HOME=$(W) NUM_CORES=$(THREADS) do-4_1_cts
+	$(top_backend) WORK_HOME=$(W) NUM_CORES=$(THREADS) $(if $(WRAP),,OPENROAD_EXE=$$(command -v openroad)) do-4_1_cts
 nested:
 	$(MAKE) -k -j 2 -f Makefile -f $(lastword $(MAKEFILE_LIST)) trial-cts
 EOF
@@ -48,12 +48,13 @@ run() {
   cp -a "$placed/." "$work/"
   rm -f "$work"/results/ihp-sg13g2/pecten_grc/base/4_* "$work"/logs/ihp-sg13g2/pecten_grc/base/4_*
   local make=(make -f Makefile -f "$out/trial.mk" ${TRIAL_WRAPPER:+OPENROAD_WRAPPER=$(realpath "$TRIAL_WRAPPER")})
+  local start=() target=trial-cts
   case $how in
-    plain)  "${make[@]}" trial-cts W="$work" WRAP=$wrap THREADS="$threads" ;;
-    pad25)  env TRIAL_PAD="$pad25" "${make[@]}" trial-cts W="$work" WRAP=$wrap THREADS="$threads" ;;
-    pad200) env TRIAL_PAD="$pad200" "${make[@]}" trial-cts W="$work" WRAP=$wrap THREADS="$threads" ;;
-    nested) "${make[@]}" nested W="$work" WRAP=$wrap THREADS="$threads" RUN=R99 ;;
-  esac > "$out/$name.log" 2>&1
+    pad25)  start=(env TRIAL_PAD="$pad25") ;;
+    pad200) start=(env TRIAL_PAD="$pad200") ;;
+    nested) target=nested make+=(RUN=R99) ;;
+  esac
+  "${start[@]}" "${make[@]}" $target W="$work" WRAP=$wrap THREADS="$threads" > "$out/$name.log" 2>&1
 }
 
 for ((i = 0; i < ${#variants[@]}; i += 2)); do
