@@ -137,7 +137,7 @@ $(eval $(call stage,grc_range,eco,finish,flow/grc_range/eco.tcl flow/common/cloc
 # Clock tap for the SRAM pin channel
 # The channel's leaves are fed from above the upper SRAM, and the routed feed runs round it, so their flops arrived 0.15
 # to 0.23 ns after the median (runs R10 and R12). A buffer at the channel's mouth on a level-4 net of the same tree feeds
-# them instead, with one buffer for each group of up to seven leaves; hold is repaired and every net routed again.
+# them instead, with one buffer for each group of up to seven leaves; hold is repaired and the changed nets routed again.
 RANGE_FINAL_RESULTS := $(BUILD)/grc_range/results/ihp-sg13g2/grc_range/tap
 $(eval $(call stage,grc_range,tap,eco,flow/grc_range/channel_tap.tcl $(RANGE_ECO_COMMON),\
 	$(call range_eco,$(RANGE_ECO_RESULTS),$(RANGE_FINAL_RESULTS),tap,flow/grc_range/channel_tap.tcl)))
@@ -233,9 +233,10 @@ $(eval $(call stage,pecten_grc,finish,route,flow/common/corner_spef.py,\
 	$(PYTHON) flow/common/corner_spef.py $(TOP_RESULTS)/6_final.spef))
 
 # Routed ECO
-# Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route every net again.
+# Repair slew, capacitance, fanout, setup and hold on the sign-off extraction of each corner, then route the changed nets
+# and the nets of the cells around each change again (flow/pecten_grc/eco_route.tcl).
 # $(1) folder of the database to start from, $(2) folder to write, $(3) flow variant, $(4) the round's script
-TOP_ECO := flow/pecten_grc/eco.tcl flow/common/load_routed.tcl flow/common/eco_start.tcl flow/common/eco_finish.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/drive_sizing.tcl flow/common/set_rc.tcl \
+TOP_ECO := flow/pecten_grc/eco.tcl flow/pecten_grc/eco_route.tcl flow/common/load_routed.tcl flow/common/eco_start.tcl flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/common/drive_sizing.tcl flow/common/set_rc.tcl \
 	flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 top_eco = mkdir -p $(2) && \
 	FILL_CELLS="$$$$($(top_backend) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
@@ -264,8 +265,8 @@ TOP_ECO3_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco3
 $(eval $(call stage,pecten_grc,eco3,eco2,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO2_RESULTS),$(TOP_ECO3_RESULTS),eco3,flow/pecten_grc/eco.tcl)))
 
 # Final round, on the extraction of the third
-# It repairs what the third round's reroute left and routes only the nets that it changes and their neighbours.
-TOP_ECO_FINAL := flow/pecten_grc/eco_final.tcl flow/common/load_routed.tcl flow/common/eco_start.tcl flow/common/clock_groups.tcl \
+# It repairs what the third round's route left, without design repair, and routes as the rounds do.
+TOP_ECO_FINAL := flow/pecten_grc/eco_final.tcl flow/pecten_grc/eco_route.tcl flow/common/load_routed.tcl flow/common/eco_start.tcl flow/common/clock_groups.tcl \
 	flow/common/drive_sizing.tcl flow/common/set_rc.tcl flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl constraints/pecten_grc.func.sdc
 TOP_ECO4_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco4
 $(eval $(call stage,pecten_grc,eco4,eco3,$(TOP_ECO_FINAL) $(TOP_VIEWS),$(call top_eco,$(TOP_ECO3_RESULTS),$(TOP_ECO4_RESULTS),eco4,flow/pecten_grc/eco_final.tcl)))

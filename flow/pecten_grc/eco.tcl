@@ -54,7 +54,7 @@ set capacitance_limits [read_capacitance_limits $platform/lib/sg13g2_stdcell_slo
 size_capacitance_violators $capacitance_limits $report_dir/capacitance_before.rpt
 
 # Repair slew, capacitance and fanout, then setup, then hold
-# Each round routes every net again, which moved the worst setup path by up to 0.34 ns between a round's repair and the
+# When each round routed every net again, the worst setup path moved by up to 0.34 ns between a round's repair and the
 # next extraction in runs R26 and R27, so setup is repaired to a margin of 0.15 ns, and drivers with an edge over
 # 0.8 ns on paths within it get a buffer beside them: in R27 the weights' reciprocal flop drove 265 fF of wire with a
 # 0.85 ns edge on the worst path. Repair keeps the buffers that it finds: in R27 the second round's repair took one out
@@ -72,11 +72,9 @@ repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
 # Size the new buffers for the wire of their nets
 size_new_buffers $original_cells $capacitance_limits
 
+# Legalize the new and resized cells, and route only the changed nets and their neighbours
+# In the runs up to R33 each round cleared every wire and routed the whole top again, since incremental routing had
+# stopped with DRT-1231 (runs R9 and R23). eco_route.tcl clears around each change and routes more widely on that
+# error, as the final round did from run R29 on.
 set placement_args {-max_displacement {500 100}}
-set antennas_before_route 1
-
-# Route every net again on the kept global routes
-# With only the changed nets cleared, incremental detailed routing stopped with DRT-1231 at pins of new clock buffers
-# and of flops whose scan input had changed, because wires of untouched nets blocked their access (runs R9 and R23).
-set reroute_all 1
-source [file join [file dirname [file normalize [info script]]] .. common eco_finish.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]

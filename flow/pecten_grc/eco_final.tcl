@@ -1,10 +1,9 @@
 # pecten_grc final routed ECO
-# The third round routes every net again, so the last extraction can leave a few misses that no round has seen: in run
-# R29 the core reset register's fanout tree missed setup by 0.173 ns, two paths from the weights to the blend missed
-# hold by 0.054 ns at fast, and one port register's clock pin had a 206 ps edge at typical. This round repairs them on
-# that extraction and routes only the nets that it changes and the nets of the cells around each change, so that every
-# other wire stays. Unlike the rounds (flow/common/eco_finish.tcl), it clears wires around the changes and routes again
-# more widely when the router finds a pin without access.
+# The third round's route leaves a last extraction with a few misses that no round has seen: in run R29 the core reset
+# register's fanout tree missed setup by 0.173 ns, two paths from the weights to the blend missed hold by 0.054 ns at
+# fast, and one port register's clock pin had a 206 ps edge at typical. This round repairs them on that extraction
+# without the rounds' design repair, and routes as they do (eco_route.tcl): only the nets that it changes and the nets
+# of the cells around each change, so that every other wire stays.
 
 # Load the top at the slow and fast corners with the partition's views and the sign-off extraction of each
 source [file join [file dirname [file normalize [info script]]] .. common load_routed.tcl]
@@ -98,126 +97,6 @@ repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_b
 repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
 size_new_buffers $original_cells $capacitance_limits
 
-# Legalize only the new and resized cells
-# Every other cell of the routed layout is locked first, so that detailed placement leaves it where it was routed.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $original_cells $name] && [dict get $original_cells $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-}
-detailed_placement -max_displacement {500 100}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# Return the cells that are new or have another master than at the start
-proc changed_cells {original_cells} {
-    set changed {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
-        if {![dict exists $original_cells $name] || [dict get $original_cells $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        }
-    }
-    return $changed
-}
-
-# Clear the wires of the changed nets, and of every net of each cell within reach um of a changed cell
-# In runs R9, R23 and the first try of this round on R29, incremental routing stopped with DRT-1231 at a pin of an
-# untouched flop next to new cells or antenna diodes, whose access the flop's own routed wires blocked. Routing the
-# nets of the cells around each change again gives the router room there.
-proc clear_around {original_cells original_nets reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $original_nets $name] || [dict get $original_nets $name] ne [net_pins $net]} {
-            lappend nets $net
-        }
-    }
-    set changed [changed_cells $original_cells]
-    set boxes {}
-    foreach inst $changed {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach * $dbu}] [expr {[$box yMin] - $reach * $dbu}] \
-            [expr {[$box xMax] + $reach * $dbu}] [expr {[$box yMax] + $reach * $dbu}]]
-    }
-    set near 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                incr near
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        lappend nets $net
-                    }
-                }
-                break
-            }
-        }
-    }
-    set cleared 0
-    foreach net [lsort -unique $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    puts "Cleared the wires of $cleared nets: the changed nets and those of $near cells within $reach um of [llength $changed] changed cells"
-}
-clear_around $original_cells $original_nets 10
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Route, and on a pin without access clear around the changes more widely and route again
-proc route_around {original_cells original_nets report_dir} {
-    foreach wider {20 50 ""} {
-        if {![catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]} {
-            return
-        }
-        puts "Detailed routing stopped: $message"
-        if {$wider eq "" || ![string match *DRT-1231* $message]} {
-            error "detailed routing failed: $message"
-        }
-        clear_around $original_cells $original_nets $wider
-    }
-}
-
-# Repair antennas on the global routes first, then route
-repair_antennas
-clear_around $original_cells $original_nets 10
-route_around $original_cells $original_nets $report_dir
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    clear_around $original_cells $original_nets 10
-    route_around $original_cells $original_nets $report_dir
-    incr rounds
-}
-check_antennas -report_file $report_dir/eco_antennas.log
-
-# Fill and connect supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-set added [llength [changed_cells $original_cells]]
-puts "Cells added or resized $added"
-write_db $::env(OUT_ODB)
-puts "Wrote $::env(OUT_ODB) in [expr {([clock seconds] - $start) / 60.0}] min"
+# Legalize the new and resized cells, and route only the changed nets and their neighbours
+set placement_args {-max_displacement {500 100}}
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
