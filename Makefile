@@ -309,6 +309,17 @@ pecten_grc-scan-shift:
 		--stitch-report $(BUILD)/pecten_grc/scan/chains.txt \
 		--partition-stitch-report $(BUILD)/grc_range/scan/chains.txt --out $(BUILD)/pecten_grc/scan_shift
 
+# Count the nets whose routing each of the top's routed rounds changed, from the DEFs of its input and output
+.PHONY: pecten_grc-rerouted
+pecten_grc-rerouted:
+	@status=0; previous=$(TOP_RESULTS); \
+	for round in eco eco2 eco3 eco4; do \
+	  echo "== $$round"; \
+	  $(PYTHON) scripts/rerouted_nets.py $$previous/6_final.def $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/$$round/6_final.def || status=1; \
+	  previous=$(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/$$round; \
+	done; \
+	exit $$status
+
 # Checks
 # Run the partition through placement, then hold it to its constraints and floorplan targets.
 ci-flow: grc_range-report check-floorplan
