@@ -205,7 +205,7 @@ TOP_CTS := flow/common/clock_groups.tcl flow/common/buffer_chains.tcl flow/pecte
 	flow/pecten_grc/backend.mk
 TOP_GRT := flow/pecten_grc/partition_antennas.tcl flow/pecten_grc/fastroute.tcl
 TOP_ROUTED := flow/common/report_routed.tcl flow/common/set_rc.tcl constraints/pecten_grc.func.sdc
-TOP_CLOCKS := scripts/clock_figures_top.tcl scripts/clock_common.tcl
+TOP_CLOCKS := scripts/clock_figures_top.tcl scripts/clock_common.tcl scripts/write_timing_netlist.tcl
 
 # The clock tree step reads 3_place.odb, so the stitched database takes its place.
 $(eval $(call stage,pecten_grc,scan,place,$(TOP_SCAN),\
@@ -287,11 +287,18 @@ $(eval $(call stage,pecten_grc,views,eco4,flow/common/write_views.tcl constraint
 	done))
 
 # Judge the clock figures flat, with both netlists and their parasitics, since the views leave out the partitions' registers
+# The netlists are written with the antenna diodes, which the flow's final netlists leave out (scripts/write_timing_netlist.tcl).
+TOP_CLOCKS_DIR := $(BUILD)/pecten_grc/clocks
 $(eval $(call stage,pecten_grc,clocks,eco4,$(TOP_CLOCKS) $(TOP_VIEWS),\
+	mkdir -p $(TOP_CLOCKS_DIR) && \
+	ODB=$(TOP_FINAL_RESULTS)/6_final.odb OUT=$(TOP_CLOCKS_DIR)/pecten_grc.v \
+	  $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) scripts/write_timing_netlist.tcl && \
+	ODB=$(RANGE_FINAL_RESULTS)/6_final.odb OUT=$(TOP_CLOCKS_DIR)/grc_range.v \
+	  $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) scripts/write_timing_netlist.tcl && \
 	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$$$corner TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \
-	  PARTITION_NETLIST=$(RANGE_FINAL_RESULTS)/6_final.v PARTITION_SPEF=$(RANGE_FINAL_RESULTS)/6_final_$$$$corner.spef \
+	  CORNER=$$$$corner TOP_NETLIST=$(TOP_CLOCKS_DIR)/pecten_grc.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final_$$$$corner.spef \
+	  PARTITION_NETLIST=$(TOP_CLOCKS_DIR)/grc_range.v PARTITION_SPEF=$(RANGE_FINAL_RESULTS)/6_final_$$$$corner.spef \
 	  $(STA) -no_splash -exit scripts/clock_figures_top.tcl || status=1; \
 	done; \
 	exit $$$$status))
