@@ -369,3 +369,36 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - -
      - every database, netlist and SPEF equal R32's from the tree stage to the final round
      - ``r32_release_build.rst``
+   * - R34
+     - ff602fb, in a copy of R32's folder, one command
+     - ``pecten_grc`` (partition current)
+     - the top's routed rounds again, sign-off of both levels and the project's checks
+     - +0.454 / +0.101
+     - 0 / 0
+     - +0.057 / +0.052
+     - 0
+     - partition SIGNOFF PASS (30 checks, --record); top SIGNOFF PASS (30 checks, --record, DRC 0 markers, LVS); every project check passed; rounds routed 26.0, 8.1, 3.2, 0.4% of the nets; 2 h 33 min 23 s
+     - top own 654,401 um2, block 111.02 mW; top rounds equal R35's
+     - ``r35_release_build.rst``
+   * - R35
+     - ff602fb from an empty folder, one command
+     - both
+     - sign-off of both levels and the project's checks
+     - +0.454 / +0.101
+     - 0 / 0
+     - +0.057 / +0.052
+     - 0
+     - partition SIGNOFF PASS (30 checks, --record; 31, --release); top SIGNOFF PASS (30 checks, --record, DRC 0 markers, LVS; 31, --release); every project check passed; pin orders equal release 1.1's; 3 h 19 min 0 s
+     - partition 17.996 mW, 392,605 um2; top own 654,401 um2, block 111.02 mW; equal to R32 up to the top's finish and to R34 from there
+     - ``r35_release_build.rst``
+   * - T35
+     - ff602fb with a first clearing reach of 3 um, a clone of its own
+     - ``pecten_grc``
+     - the first routed round only, from R34's finish database
+     - +0.047
+     - 0
+     - -0.027
+     - 0
+     - -
+     - 10.6% of the nets routed again (R34's round: 26.0%); flow's timing only
+     - ``r35_release_build.rst``
