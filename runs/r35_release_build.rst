@@ -87,10 +87,22 @@ The flat clock figures and the gap to sign-off
 
 The flow's flat clock figures of R34 (``scripts/clock_figures_top.tcl`` on the flow's final netlists of both levels) read flat setup +0.147 ns at slow, where sign-off read +0.101 ns. Timing the sign-off path alone traced the gap: on the same SPEF, OpenROAD with the database read +0.101 ns, and OpenSTA with the flow's ``6_final.v`` read +0.151 ns; with the database's 1,002 antenna diodes removed, OpenROAD read +0.151 ns too. The flow's final netlist leaves out every physical-only cell, the antenna diodes among them, so the flat run skipped 5,491 lines of the SPEF (1,002 instances and 4,489 nets not found) and lost the diodes' pin capacitance. Sign-off's netlist keeps them, and so does the lane report's, which reads sign-off's netlists. Commit 27b4ece gives the top's clock stage netlists of both levels written from the final databases with the diodes (``scripts/write_timing_netlist.tcl``); ``make pecten_grc-clocks`` at 27b4ece on R34's and then on R35's folder reran only that stage: the flat figures then read setup +0.101 ns at slow and hold +0.052 ns at fast, as sign-off does, with no SPEF line skipped; insertion (2.619 and 1.107 ns) and skew (0.648 and 0.313 ns) are unchanged. This is the likely cause of the gaps of R27 and R30 too, which were not run again.
 
-Trial T35: a first reach of 3 um
---------------------------------
+Trials T35 and T36: a first reach of 3 um
+-----------------------------------------
 
-T35 ran the first round of ff602fb with a first clearing reach of 3 um instead of 10 (retries at 10 and 50 um) on R34's finish database, at 4 threads and nice 19 beside R34 and R35, in a clone of its own (``/work/t35``): it cleared 3,959 nets instead of 10,179, changed the routing of 10.6% of the nets instead of 26.0%, met no ``DRT-1231``, and ended with no antenna violation after three repairs. The flow's timing on its extraction read setup +0.047 ns and hold -0.027 ns, with one capacitance violation and 8 fanout items, where R34's first round read +0.060 and -0.035 ns. Only the first round was tried, so the rounds keep 10 um.
+T35 ran the first round of ff602fb with a first clearing reach of 3 um instead of 10 (retries at 10 and 50 um) on R34's finish database, at 4 threads and nice 19 beside R34 and R35, in a clone of 6f6a5ec of its own (``/work/t35``) in which the three calls ``clear_around ... 10`` of ``flow/pecten_grc/eco_route.tcl`` took 3 and its retries 10 and 50 um, started by a script outside the checkout (``/var/cache/pecten-grc/t35_run.sh``: the round, ``do-6_report``, ``flow/common/corner_spef.py``, ``flow/common/report_routed.tcl``, ``scripts/rerouted_nets.py``): it cleared 3,959 nets instead of 10,179, changed the routing of 10.6% of the nets instead of 26.0%, met no ``DRT-1231``, and ended with no antenna violation after three repairs. The flow's timing on its extraction read setup +0.047 ns and hold -0.027 ns, with one capacitance violation and 8 fanout items, where R34's first round read +0.060 and -0.035 ns. T36 then ran the second, third and final rounds the same way from T35's database, at 8 threads, after R35 had ended (``/var/cache/pecten-grc/t36_run.sh``, outside the checkout):
+
+=========  ===============  ===============================  =============  ===========================
+round      cells added or   nets with new routing            round time     flow's timing on the next
+           resized          (``scripts/rerouted_nets.py``)                  extraction, setup / hold
+=========  ===============  ===============================  =============  ===========================
+eco (T35)  634              3,390 of 31,893 (10.6%)          28.2 min       +0.047 / -0.027 ns
+eco2       135              959 of 32,316 (3.0%)             10.2 min       +0.145 / +0.050 ns
+eco3       18               150 of 32,410 (0.5%)             9.6 min        -0.439 / +0.049 ns
+eco4       7                79 of 32,416 (0.2%)              3.6 min        +0.160 / +0.050 ns (final)
+=========  ===============  ===============================  =============  ===========================
+
+No detailed route stopped with ``DRT-1231`` in the four rounds, and each ended with no antenna violation. The flow's routed report on the last database read setup +0.160 ns at slow, hold +0.050 ns at fast, no slew or capacitance item and 2 fanout items (antenna diodes counted), where R35's read +0.101 ns, +0.052 ns and 2. T35's first round ran at 4 threads and nice 19 beside the release runs, so its times are not comparable. Only the flow's timing was read: no sign-off ran on T35 or T36, and the rounds keep 10 um until a build with the smaller reach is signed off.
 
 Release runs, pins and hand-off
 -------------------------------

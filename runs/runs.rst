@@ -402,3 +402,14 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - -
      - 10.6% of the nets routed again (R34's round: 26.0%); flow's timing only
      - ``r35_release_build.rst``
+   * - T36
+     - ff602fb with a first clearing reach of 3 um, T35's clone
+     - ``pecten_grc``
+     - the second, third and final rounds, from T35's first round
+     - +0.160
+     - 0
+     - +0.050
+     - 0
+     - -
+     - 3.0, 0.5, 0.2% of the nets routed again; no DRT-1231; flow's timing only
+     - ``r35_release_build.rst``

@@ -60,7 +60,7 @@ Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x
 Release 2.0:
 
 - The top repeats only where two builds run at the pinned thread count from checkouts whose paths have one length: the environment that OpenROAD keeps still holds the work folder's paths and the thread count, and the tree stage in a trial folder at 12 threads gave another tree (T33j, `runs/r32_release_build.rst`). R32 and R35, both from empty folders in checkouts of one path length at 12 threads, are equal at both levels up to the top's finish, and R34 built R35's rounds again equal. The partition repeats except the bytes of its global route database, which neither its DEF nor the router uses.
-- A top round routes the nets that it changes and every net of the cells within 10 um of each change, not the changed nets alone: with only those cleared, incremental routing had stopped with `DRT-1231` at pins that untouched wires blocked (R9, R23). In R35 the four rounds changed the routing of 26.0%, 8.1%, 3.2% and 0.4% of the nets (`make pecten_grc-rerouted`; R32's full reroutes 38.5%, 33.5%, 31.8%). Trial T35 ran the first round with a first reach of 3 um: 10.6% of the nets, no stop, and in the flow's timing setup +0.047 ns and hold -0.027 ns against +0.060 and -0.035 ns; only that round was tried, so the rounds keep 10 um. The rounds' wider retries after `DRT-1231` (20 and 50 um) have not run on a real stop, and a detailed route of a few hundred nets still takes 2.5 to 8 minutes (pin access, and the router's one-thread "guides tiles" pass); the rounds took 45.5 minutes in R35, against 51.7 in R32.
+- A top round routes the nets that it changes and every net of the cells within 10 um of each change, not the changed nets alone: with only those cleared, incremental routing had stopped with `DRT-1231` at pins that untouched wires blocked (R9, R23). In R35 the four rounds changed the routing of 26.0%, 8.1%, 3.2% and 0.4% of the nets (`make pecten_grc-rerouted`; R32's full reroutes 38.5%, 33.5%, 31.8%). Trials T35 and T36 ran the four rounds with a first reach of 3 um: 10.6%, 3.0%, 0.5% and 0.2% of the nets, no stop, and in the flow's final timing setup +0.160 ns and hold +0.050 ns (R35's flow: +0.101 and +0.052 ns); no sign-off ran on them, so the rounds keep 10 um until a build with 3 um is signed off. The rounds' wider retries after `DRT-1231` (20 and 50 um) have not run on a real stop, and a detailed route of a few hundred nets still takes 2.5 to 8 minutes (pin access, and the router's one-thread "guides tiles" pass); the rounds took 45.5 minutes in R35, against 51.7 in R32.
 - A round's route can still leave a path that its repair left at its margin several tenths of a nanosecond short: the third round of R34 and R35 left -0.397 ns at `u_weights.clip_factor[7]` (R32: -0.452 ns), which the final round closed with one resized cell. The final round's repairs of new nets are judged without their wire.
 - The core skew across both levels is 0.648 ns at slow against the limit of 0.7 ns, and the port skew 0.381 ns (R35; 0.608 and 0.258 ns in R27, whose trunks were `sg13g2_buf_16`): the `sg13g2_buf_8` tree costs skew for its 8,736 um2 and 2.6 mW. The worst clock edge at typical is 127.4 ps against 150 ps (R32: 109.8 ps).
 - The top's setup margin is +0.101 ns (R32: +0.141 ns; release 1.1: +0.036 ns), on the core reset register's fanout to `u_regs.answer_rdata[25]`.
@@ -101,7 +101,7 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys (with read_s
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-clear`), the proof of `OUT_COUNT` (`make formal-out-count`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,267 s (21 min 7 s) at 3 threads with an empty HOME, at commit 4c3bbcd, while run R21 shared the machine; at 62b77d8 it took 1,464 s, at 2444ac7, alone, 1,240 s, at e53b559, while R30's sign-off shared the machine, 1,692 s, and at d9f8eb0, while R32 shared it, 1,684 s, and at 6f6a5ec, while R34 and R35 shared it, 1,397 s.
+`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-clear`), the proof of `OUT_COUNT` (`make formal-out-count`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,267 s (21 min 7 s) at 3 threads with an empty HOME, at commit 4c3bbcd, while run R21 shared the machine; at 62b77d8 it took 1,464 s, at 2444ac7, alone, 1,240 s, at e53b559, while R30's sign-off shared the machine, 1,692 s, and at d9f8eb0, while R32 shared it, 1,684 s, at 6f6a5ec, while R34 and R35 shared it, 1,397 s, and at b9795f1, beside trial T36, 1,398 s.
 
 Other targets:
 
