@@ -90,7 +90,7 @@ The flow's flat clock figures of R34 (``scripts/clock_figures_top.tcl`` on the f
 Trials T35 and T36: a first reach of 3 um
 -----------------------------------------
 
-T35 ran the first round of ff602fb with a first clearing reach of 3 um instead of 10 (retries at 10 and 50 um) on R34's finish database, at 4 threads and nice 19 beside R34 and R35, in a clone of 6f6a5ec of its own (``/work/t35``) in which the three calls ``clear_around ... 10`` of ``flow/pecten_grc/eco_route.tcl`` took 3 and its retries 10 and 50 um, started by a script outside the checkout (``/var/cache/pecten-grc/t35_run.sh``: the round, ``do-6_report``, ``flow/common/corner_spef.py``, ``flow/common/report_routed.tcl``, ``scripts/rerouted_nets.py``): it cleared 3,959 nets instead of 10,179, changed the routing of 10.6% of the nets instead of 26.0%, met no ``DRT-1231``, and ended with no antenna violation after three repairs. The flow's timing on its extraction read setup +0.047 ns and hold -0.027 ns, with one capacitance violation and 8 fanout items, where R34's first round read +0.060 and -0.035 ns. T36 then ran the second, third and final rounds the same way from T35's database, at 8 threads, after R35 had ended (``/var/cache/pecten-grc/t36_run.sh``, outside the checkout):
+T35 ran the first round of ff602fb with a first clearing reach of 3 um instead of 10 (retries at 10 and 50 um) on R34's finish database, at 4 threads and nice 19 beside R34 and R35, in a clone of 6f6a5ec of its own (``/work/t35``) in which the three calls ``clear_around ... 10`` of ``flow/pecten_grc/eco_route.tcl`` took 3 and its retries 10 and 50 um, started by a script outside the checkout (``/var/cache/pecten-grc/t35_run.sh``: the round, ``do-6_report``, ``flow/common/corner_spef.py``, ``flow/common/report_routed.tcl``, ``scripts/rerouted_nets.py``): it cleared 3,959 nets instead of 10,179, changed the routing of 10.6% of the nets instead of 26.0%, met no ``DRT-1231``, and ended with no antenna violation after three repairs. The flow's timing on its extraction read setup +0.047 ns and hold -0.027 ns, with one capacitance violation and 8 fanout items, where R34's first round read +0.060 and -0.035 ns at the start of its second round. T36 then ran the second, third and final rounds the same way from T35's database, at 8 threads, after R35 had ended (``/var/cache/pecten-grc/t36_run.sh``, outside the checkout):
 
 =========  ===============  ===============================  =============  ===========================
 round      cells added or   nets with new routing            round time     flow's timing on the next
