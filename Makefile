@@ -320,10 +320,10 @@ pecten_grc-scan-shift:
 .PHONY: pecten_grc-rerouted
 pecten_grc-rerouted:
 	@status=0; previous=$(TOP_RESULTS); \
-	for round in eco eco2 eco3 eco4; do \
-	  echo "== $$round"; \
-	  $(PYTHON) scripts/rerouted_nets.py $$previous/6_final.def $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/$$round/6_final.def || status=1; \
-	  previous=$(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/$$round; \
+	for round in $(TOP_ECO_RESULTS) $(TOP_ECO2_RESULTS) $(TOP_ECO3_RESULTS) $(TOP_ECO4_RESULTS); do \
+	  echo "== $$(basename $$round)"; \
+	  $(PYTHON) scripts/rerouted_nets.py $$previous/6_final.def $$round/6_final.def || status=1; \
+	  previous=$$round; \
 	done; \
 	exit $$status
 

@@ -2,8 +2,9 @@
 """Count the signal nets whose routing differs between two DEFs of one level, such as a routed round's input and output.
 
 Each net of the NETS section is split into its pins and the rest of its statement: its use and its routing (the ROUTED
-statement with its NEW segments, in order). A net is 'kept' when both are equal in the two files, 'rerouted' when its pins are equal and its routing is
-not, 'changed' when its pins differ, and 'new' or 'removed' when only one file has it. Special nets are not read.
+statement with its NEW segments, in order). A net is 'kept' when both are equal in the two files, 'rerouted' when its
+pins are equal and its routing is not, 'changed' when its pins differ, and 'new' or 'removed' when only one file has
+it. Special nets are not read.
 
 With --max-rerouted SHARE the script fails when the nets that were rerouted or changed are more than SHARE of the nets
 of the first file. A round that routes every net again fails it; a round that routes only around its changes passes.
