@@ -183,9 +183,10 @@ proc buffer_weak_drivers {margin slew_limit {buffer sg13g2_buf_4} {paths 200}} {
 }
 
 # Buffer every driver whose edge passes a share of the Liberty limit
-# Each round routes every net again, and a weak gate on a long net moves most: in run R15 the ring read mux's
-# sg13g2_nand2_1 on a 1,025 um net read +0.117 ns of setup on the second round's extraction and -0.408 ns, with a
-# 2.64 ns edge against the 2.51 ns limit, after the third round's reroute. A buffer beside such a driver takes the wire.
+# A weak gate on a long net moves most when the net is routed again. In run R15, whose rounds routed every net again, the
+# ring read mux's sg13g2_nand2_1 on a 1,025 um net read +0.117 ns of setup on the second round's extraction and
+# -0.408 ns, with a 2.64 ns edge against the 2.51 ns limit, after the third round's reroute. A buffer beside such a
+# driver takes the wire.
 proc buffer_slow_edges {slew_limit {buffer sg13g2_buf_4}} {
     set count 0
     foreach pin [get_pins -hierarchical -filter "direction == output" *] {

@@ -1,26 +1,8 @@
 # Routed ECO completion
 
 # Legalize only the new and resized cells
-# Every other cell of the routed layout is locked first, so that detailed placement leaves it where it was routed.
 set block [ord::get_db_block]
-set new_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $original_cells $name] && [dict get $original_cells $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } elseif {![[$inst getMaster] isBlock]} {
-        lappend new_cells $inst
-    }
-}
-detailed_placement {*}$placement_args
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
+legalize_changed $original_cells $placement_args
 
 # Find the nets that the ECO changed
 # A net is rerouted when its pins differ from the start, when it is new, or when one of its cells changed master.
@@ -43,14 +25,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clear every signal net where the caller asks for it
-if {[info exists reroute_all] && $reroute_all} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            lappend touched $net
-        }
-    }
-}
 set touched [lsort -unique $touched]
 foreach net $touched {
     set wire [$net getWire]
@@ -61,12 +35,6 @@ foreach net $touched {
 puts "Cleared the wires of [llength $touched] nets"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Repair antennas on the global routes first where the caller asks for it
-# Each round after detailed routing reruns the router's passes over the whole die, which took over 20 minutes at the top.
-if {[info exists antennas_before_route] && $antennas_before_route} {
-    repair_antennas
-}
 
 # Route
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1

@@ -2,36 +2,22 @@
 # Sourced by the top's routed rounds (eco.tcl) and its final round (eco_final.tcl), after their repairs, with
 # original_cells and original_nets from eco_start.tcl, report_dir and start from load_routed.tcl, and placement_args.
 # It legalizes only the new and resized cells and routes only the nets that the round changes, with the nets of the
-# cells within 10 um of each change: every other wire stays as it was routed.
+# cells within 3 um of each change: every other wire stays as it was routed.
 #
 # Why the neighbours: with only the changed nets cleared, incremental detailed routing stopped with DRT-1231 at pins of
 # new clock buffers, of flops whose scan input had changed and of untouched flops next to new cells or antenna diodes,
 # whose access their neighbours' routed wires blocked (runs R9 and R23, and the first try of the final round on R29).
+# Runs R34 and R35 cleared the nets of the cells within 10 um, and their four rounds routed 26.0, 8.1, 3.2 and 0.4% of
+# the nets again; trials T35 and T36 cleared within 3 um, routed 10.6, 3.0, 0.5 and 0.2% again and met no DRT-1231.
+# Where the router still stops with DRT-1231, it clears within 10 um and then 50 um around the same changes and routes
+# again.
 #
 # Why each antenna repair clears only around its own diodes: trial T34 ran the first round with every antenna repair
 # clearing around all of the round's changes again, and each of its three repairs then routed 10,962 to 11,132 nets
 # again, as many as the first route; in the second round of that kind the detailed route after a repair of 2 nets
 # still had 60 to 98 violations after 23 minutes.
 
-# Return each cell's master
-proc cell_masters {} {
-    set masters {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-# Return each signal net's pins
-proc signal_net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial]} {
-            dict set pins [$net getName] [net_pins $net]
-        }
-    }
-    return $pins
-}
+set reach 3
 
 # Return the cells that are new or have another master than in reference_cells
 proc changed_cells {reference_cells} {
@@ -105,7 +91,7 @@ proc clear_around {reference_cells reference_nets reach} {
 
 # Route, and on a pin without access clear more widely around the same changes and route again
 proc route_around {reference_cells reference_nets report_dir} {
-    foreach wider {20 50 ""} {
+    foreach wider {10 50 ""} {
         set route_start [clock seconds]
         if {![catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]} {
             puts "Detailed route took [expr {([clock seconds] - $route_start) / 60.0}] min"
@@ -120,29 +106,13 @@ proc route_around {reference_cells reference_nets report_dir} {
 }
 
 # Legalize only the new and resized cells
-# Every other cell of the routed layout is locked first, so that detailed placement leaves it where it was routed.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $original_cells $name] && [dict get $original_cells $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-}
-detailed_placement {*}$placement_args
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
+legalize_changed $original_cells $placement_args
 
 # Clear around the changes, repair antennas on the global routes, and route
-clear_around $original_cells $original_nets 10
+clear_around $original_cells $original_nets $reach
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 repair_antennas
-clear_around $original_cells $original_nets 10
+clear_around $original_cells $original_nets $reach
 route_around $original_cells $original_nets $report_dir
 
 # Repair the antennas that routing left, each time clearing only around the diodes of that repair
@@ -151,7 +121,7 @@ while {[check_antennas] && $rounds < 5} {
     set before_cells [cell_masters]
     set before_nets [signal_net_pins]
     repair_antennas
-    clear_around $before_cells $before_nets 10
+    clear_around $before_cells $before_nets $reach
     route_around $before_cells $before_nets $report_dir
     incr rounds
 }
