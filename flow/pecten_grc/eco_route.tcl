@@ -1,23 +1,23 @@
 # pecten_grc routed ECO finish
 # Sourced by the top's routed rounds (eco.tcl) and its final round (eco_final.tcl), after their repairs, with
 # original_cells and original_nets from eco_start.tcl, report_dir and start from load_routed.tcl, and placement_args.
-# It legalizes only the new and resized cells and routes only the nets that the round changes, with the nets of the
-# cells within 3 um of each change: every other wire stays as it was routed.
+# It legalizes only the new and resized cells and routes only the nets that the round changes: new nets, nets whose pins
+# changed, and every net of a new or resized cell (reach 0 below). Every other wire stays as it was routed.
 #
-# Why the neighbours: with only the changed nets cleared, incremental detailed routing stopped with DRT-1231 at pins of
-# new clock buffers, of flops whose scan input had changed and of untouched flops next to new cells or antenna diodes,
-# whose access their neighbours' routed wires blocked (runs R9 and R23, and the first try of the final round on R29).
-# Runs R34 and R35 cleared the nets of the cells within 10 um, and their four rounds routed 26.0, 8.1, 3.2 and 0.4% of
-# the nets again; trials T35 and T36 cleared within 3 um, routed 10.6, 3.0, 0.5 and 0.2% again and met no DRT-1231.
-# Where the router still stops with DRT-1231, it clears within 10 um and then 50 um around the same changes and routes
-# again.
+# Where the router stops with DRT-1231 (a pin without access), it clears every net of the cells within 10 um, and then
+# 50 um, of each change and routes again. With only the changed nets cleared, the rounds of runs R9 and R23, and the
+# first try of the final round on R29, had stopped with DRT-1231 at pins of new clock buffers, of flops whose scan input
+# had changed and of untouched flops next to new cells or antenna diodes, whose access their neighbours' routed wires
+# blocked. Runs R34 and R35 therefore cleared the nets of the cells within 10 um of each change, and their four rounds
+# routed 26.0, 8.1, 3.2 and 0.4% of the nets again; trials T35 and T36 cleared within 3 um (10.6, 3.0, 0.5 and 0.2%),
+# and trial T37 ran the first round at reach 0 (3.3%): none of them met DRT-1231.
 #
 # Why each antenna repair clears only around its own diodes: trial T34 ran the first round with every antenna repair
 # clearing around all of the round's changes again, and each of its three repairs then routed 10,962 to 11,132 nets
 # again, as many as the first route; in the second round of that kind the detailed route after a repair of 2 nets
 # still had 60 to 98 violations after 23 minutes.
 
-set reach 3
+set reach 0
 
 # Return the cells that are new or have another master than in reference_cells
 proc changed_cells {reference_cells} {
