@@ -1,7 +1,7 @@
 PECTEN-GRC integration notes
 ============================
 
-PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from release 2.0: run R35, one ``make signoff`` from an empty folder at commit ff602fb. Release 1.1's figures, where these notes compare, are those of run R20, which run R21 rebuilt equal in content from an empty folder.
+PECTEN-GRC is delivered as one hard block, ``pecten_grc``, in IHP SG13G2 at 120 MHz. It contains four placed copies of the range partition ``grc_range`` (``u_range0`` to ``u_range3``) in a row along the south edge, one above each converter lane, and the shared logic in a strip along the north edge. You place it beside the channelizer with its south edge towards the converters. The figures in these notes come from release 2.0: run R38, one ``make signoff`` from an empty folder at commit 05d12b7. Release 1.1's figures, where these notes compare, are those of run R20, which run R21 rebuilt equal in content from an empty folder.
 
 Release 1.1
 -----------
@@ -11,11 +11,11 @@ Release 1.1 changes one register. ``OUT_COUNT`` (top register 4) becomes read-wr
 Release 2.0
 -----------
 
-Release 2.0 keeps release 1.1's function, registers, ports, pin positions and pin orders, and lowers the block's power and area. What changes for the chip, from run R35:
+Release 2.0 keeps release 1.1's function, registers, ports, pin positions and pin orders, and lowers the block's power and area. What changes for the chip, from run R38:
 
-- Pins. ``make pin-order``'s script, run on R35's final databases of both levels, wrote the documents Pin order of pecten_grc and Pin order of grc_range byte for byte as they stand for release 1.1. The outline, the partitions' row and channels, and the supply straps are unchanged.
-- Timing views. The clock trees are new, so the Liberty views and the mean clock arrivals from which the port budgets count change. The mean ``core_clk`` arrival at the block's registers is 2.233 ns at slow and 0.910 ns at fast (release 1.1: 2.082 and 0.921 ns), and the mean ``ring_clk`` arrival at the ring node's registers 0.533 and 0.220 ns (0.489 and 0.211 ns). Balance the channelizer and the converter control logic to the new arrival (section Clocks and port budgets).
-- Power. At the workload at typical, the block takes 111.02 mW against release 1.1's 150.8 mW: each partition 17.996 mW (26.207) and the top's own logic 39.03 mW (45.96). The static IR drop stays within each level's 1.5% (worst rail 0.103% in the partition and 0.089% in the top).
+- Pins. ``make pin-order``'s script, run on R38's final databases of both levels, wrote the documents Pin order of pecten_grc and Pin order of grc_range byte for byte as they stand for release 1.1. The outline, the partitions' row and channels, and the supply straps are unchanged.
+- Timing views. The clock trees are new, so the Liberty views and the mean clock arrivals from which the port budgets count change. The mean ``core_clk`` arrival at the block's registers is 2.232 ns at slow and 0.909 ns at fast (release 1.1: 2.082 and 0.921 ns), and the mean ``ring_clk`` arrival at the ring node's registers 0.533 and 0.220 ns (0.489 and 0.211 ns). Balance the channelizer and the converter control logic to the new arrival (section Clocks and port budgets).
+- Power. At the workload at typical, the block takes 110.99 mW against release 1.1's 150.8 mW: each partition 17.996 mW (26.207) and the top's own logic 39.00 mW (45.96). The static IR drop stays within each level's 1.5% (worst rail 0.103% in the partition and 0.087% in the top).
 - Scan. The shared logic's chains 20 to 22 hold 1,927, 1,927 and 1,928 flops (up to 1,985 in release 1.1), since the weights lost 303 flops and each chain keeps the flops of one clock gate together. The partitions' chains, the ring node's chain and the scan ports are unchanged.
 
 Outline and pins
@@ -96,25 +96,25 @@ The minimum delay of each budget is 0 ns from the same arrival.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run R35)
+   * - figure (run R38)
      - limit
      - slow, ns
      - fast, ns
    * - ``core_clk`` insertion to the latest flop or SRAM, both levels flat
      - 4.6 ns at slow
-     - 2.619
-     - 1.107
+     - 2.646
+     - 1.122
    * - ``core_clk`` mean arrival at the block's registers
      -
-     - 2.233
-     - 0.910
+     - 2.232
+     - 0.909
    * - ``ring_clk`` mean arrival at the ring node's registers
      -
      - 0.533
      - 0.220
    * - lane capture setup slack against the window, worst lane
      - 0
-     - 0.965
+     - 0.966
      - 1.079
    * - lane capture hold slack against the window, worst lane
      - 0
@@ -195,12 +195,12 @@ The static IR-drop limit of 3% per rail is shared out as 1.5% in the top and 1.5
 .. list-table::
    :header-rows: 1
 
-   * - level (run R35)
+   * - level (run R38)
      - limit, %
      - static drop, worst rail, %
    * - ``pecten_grc``
      - 1.5
-     - 0.089 (VDD), 0.084 (VSS)
+     - 0.087 (VDD), 0.083 (VSS)
    * - ``grc_range``
      - 1.5
      - 0.103 (VDD), 0.102 (VSS)
@@ -230,7 +230,7 @@ Views
    * - manifest
      - ``manifest.txt``
 
-The hand-off of release 2.0 was built by ``make handoff`` at commit 5290a9f from the databases below. The manifest records that commit, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
+The hand-off of release 2.0 was built by ``make handoff`` at commit 8e2e4ca from the databases below. The manifest records that commit, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
 
 .. list-table::
    :header-rows: 1
@@ -240,18 +240,18 @@ The hand-off of release 2.0 was built by ``make handoff`` at commit 5290a9f from
      - built by
    * - ``grc_range`` layout, abstract, timing models, netlist and parasitics
      - the partition's ``tap`` database
-     - run R35 at commit ff602fb, from an empty folder (equal to R32's, R29's and R27's partition)
+     - run R38 at commit 05d12b7, from an empty folder (equal to R35's, R32's, R29's and R27's partition)
    * - ``pecten_grc`` layout, abstract, timing models, netlist and parasitics
      - the top's ``eco4`` database, its final routed round
-     - run R35 at commit ff602fb, from an empty folder (its rounds equal R34's)
+     - run R38 at commit 05d12b7, from an empty folder (equal to R35's top up to the finish; its rounds route only the nets that they change)
    * - netlists and parasitics of both levels
      - written by sign-off from those databases
-     - ``signoff run --record`` of ``signoff/grc_range.toml`` and ``signoff/pecten_grc.toml`` (R35)
+     - ``signoff run --record`` of ``signoff/grc_range.toml`` and ``signoff/pecten_grc.toml`` (R38)
    * - constraints
      - ``constraints/*.sdc``, unchanged since release 1.0
-     - commit 5290a9f
+     - commit 8e2e4ca
 
-Release 2.0's first hand-off, from run R32, was built at commit 6b488f9, and release 1.1's at commit 074776d from the partition of run R19 and the top of run R20.
+Release 2.0's earlier hand-offs, from runs R32 and R35, were built at commits 6b488f9 and 5290a9f, and release 1.1's at commit 074776d from the partition of run R19 and the top of run R20.
 
 The Liberty views are written from the final routed databases in the functional mode, one corner a session, without a driving cell on the clock ports. Their arcs therefore start at the clock pins, and your own clock driver is timed by your flow. The typical view is at 1.20 V and 25 C. Time scan shift on the netlists and parasitics with the shift constraints, because the Liberty views cover the functional mode only.
 

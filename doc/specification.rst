@@ -637,7 +637,7 @@ The tree stage's repair may not clone gates, so a clock gate is never copied ont
 
 Three rounds of one routed ECO and a final round finish the top. Each of the three rounds reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then clears the wires of the nets that it changed (new nets, nets whose pins changed and every net of a new, resized or antenna diode cell), and routes only those again on the kept global routes (``flow/pecten_grc/eco_route.tcl``). Where the router finds a pin without access (``DRT-1231``), the round clears every net of the cells within 10 um and then 50 um of its changes and routes again: with only the changed nets cleared, incremental detailed routing had stopped at pins whose access untouched wires blocked in runs R9 and R23, and runs R34 and R35 cleared the nets of the cells within 10 um of each change from the start. Trials T35 and T36 (3 um) and T37 (the first round with the changed nets alone) met no such stop. Each antenna repair after routing clears only around its own diodes: when every repair cleared around all of the round's changes again, each routed a third of the top's nets again (trial T34). Up to run R33 the three rounds routed every net again. The partition's rounds route only the nets that they change. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, repairs setup to a margin of 0.15 ns without taking buffers out, buffers a driver with an edge slower than 0.8 ns on a setup path within that margin, and any driver with an edge slower than 1.5 ns, with one buffer beside the driver for each group of at most 8 of its loads, taken in order of place, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
 
-A round's route moves paths that its repair left at its margin: in run R29, whose rounds routed every net again, the third round repaired setup to 0.15 ns, and the extraction of its reroute missed setup by 0.173 ns on the core reset register's fanout tree and hold by 0.054 ns at fast on two paths from the weights to the blend; in runs R34 and R35, whose rounds route around their changes, the third round left -0.397 ns at the weights' clip factor. The final round (stage ``eco4``, ``flow/pecten_grc/eco_final.tcl``) therefore repairs on that extraction, setup to a margin of 0.1 ns and hold to 0.05 ns, without the rounds' design repair, and routes as the rounds do. The final round also gives each distant cluster of slow clock sinks on a leaf net a leaf of its own, at the cluster's centre and fed like the old leaf, and leaves the cluster nearest the driver where it is. The rounds' rule hangs all slow sinks of a net on one new leaf at their centre, which left ``u_blend.out_valid``, 1.6 mm from the six output registers on its leaf, with a 206 ps edge at typical in R29.
+A round's route moves paths that its repair left at its margin: in run R29, whose rounds routed every net again, the third round repaired setup to 0.15 ns, and the extraction of its reroute missed setup by 0.173 ns on the core reset register's fanout tree and hold by 0.054 ns at fast on two paths from the weights to the blend; in runs R34 and R35, whose rounds cleared the nets of the cells within 10 um of each change, the third round left -0.397 ns at the weights' clip factor (R37, at 3 um: -0.439 ns); in run R38, whose rounds route only the nets that they change, it left no path short. The final round (stage ``eco4``, ``flow/pecten_grc/eco_final.tcl``) therefore repairs on that extraction, setup to a margin of 0.1 ns and hold to 0.05 ns, without the rounds' design repair, and routes as the rounds do. The final round also gives each distant cluster of slow clock sinks on a leaf net a leaf of its own, at the cluster's centre and fed like the old leaf, and leaves the cluster nearest the driver where it is. The rounds' rule hangs all slow sinks of a net on one new leaf at their centre, which left ``u_blend.out_valid``, 1.6 mm from the six output registers on its leaf, with a 206 ps edge at typical in R29.
 
 Releases 1.0 and 1.1 ended the top with a clock ECO on the third round's database, also stage ``eco4``, that named cells of one clock tree. Because the clock tree step did not repeat from the same database, a rebuild could give a tree that those names no longer fit. Release 2.0's final round finds what it changes by query and names no cell.
 

@@ -413,3 +413,36 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - -
      - 3.0, 0.5, 0.2% of the nets routed again; no DRT-1231; flow's timing only
      - ``r35_release_build.rst``
+   * - T37
+     - aa6d48c with a clearing reach of 0, T35's clone
+     - ``pecten_grc``
+     - the first round, from R34's base database, 4 threads
+     - +0.106
+     - 0
+     - -0.015 (fast)
+     - 0
+     - -
+     - 1,061 of 31,893 nets (3.3%) routed again; no DRT-1231; no antenna violation left; 19.7 min; flow's timing only
+     - ``r38_release_build.rst``
+   * - R37
+     - aa6d48c from an empty folder, one command
+     - both
+     - sign-off of both levels and the project's checks
+     - +0.454 / +0.160
+     - 0 / 0
+     - +0.057 / +0.050
+     - 0
+     - partition SIGNOFF PASS (30 checks, --record); top SIGNOFF PASS (30 checks, --record, DRC 0 markers, LVS); every project check passed; 3 h 41 min 34 s beside R38
+     - top own 654,186 um2, block 110.93 mW; rounds at a reach of 3 um routed 10.6, 3.0, 0.5, 0.2% of the nets again; partition and top up to the finish equal to R35
+     - ``r38_release_build.rst``
+   * - R38
+     - 05d12b7 from an empty folder, one command
+     - both
+     - sign-off of both levels and the project's checks
+     - +0.454 / +0.156
+     - 0 / 0
+     - +0.057 / +0.053
+     - 0
+     - partition SIGNOFF PASS (30 checks, --record; 31, --release); top SIGNOFF PASS (30 checks, --record, DRC 0 markers, LVS; 31, --release); every project check passed; pin orders equal release 1.1's; 4 h 7 min 11 s beside R37
+     - partition 17.996 mW, 392,605 um2; top own 653,578 um2, block 110.99 mW; rounds routed 3.3, 0.5, 0.3, 0.1% of the nets again; partition and top up to the finish equal to R35
+     - ``r38_release_build.rst``
