@@ -100,7 +100,7 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys (with read_s
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-clear`), the proof of `OUT_COUNT` (`make formal-out-count`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,267 s (21 min 7 s) at 3 threads with an empty HOME, at commit 4c3bbcd, while run R21 shared the machine; at 62b77d8 it took 1,464 s, at 2444ac7, alone, 1,240 s, at e53b559, while R30's sign-off shared the machine, 1,692 s, and at d9f8eb0, while R32 shared it, 1,684 s, at 6f6a5ec, while R34 and R35 shared it, 1,397 s, at b9795f1, beside trial T36, 1,398 s, and at 05d12b7, while R37 and R38 shared it, 1,773 s.
+`make ci` is what `.ci/run` calls. It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the equivalence proof of the hand-made mutant of the clear (`make mutant-equivalence-clear`), the proof of `OUT_COUNT` (`make formal-out-count`), the partition's flow through global placement and repair with the floorplan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed partition and on a netlist of the top with the partitions as black boxes. A clean run of `.ci/run` took 1,267 s (21 min 7 s) at 3 threads with an empty HOME, at commit 4c3bbcd, while run R21 shared the machine; at 62b77d8 it took 1,464 s, at 2444ac7, alone, 1,240 s, at e53b559, while R30's sign-off shared the machine, 1,692 s, and at d9f8eb0, while R32 shared it, 1,684 s, at 6f6a5ec, while R34 and R35 shared it, 1,397 s, at b9795f1, beside trial T36, 1,398 s, at 05d12b7, while R37 and R38 shared it, 1,773 s, and at dee2d9c, with no build beside it, 1,893 s.
 
 Other targets:
 
