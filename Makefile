@@ -369,8 +369,8 @@ FORCE:
 
 # Tests
 # Judge the bench, its mutants and the lock at both levels, each run in a folder of its own.
-.PHONY: ci model check-model four-state bench-signoff
-ci: check-model four-state bench-signoff mutant-equivalence-clear formal-out-count formal-weights-fold ci-flow early-top
+.PHONY: ci model check-model four-state lane-hold ring-cdc bench-signoff
+ci: check-model four-state lane-hold ring-cdc bench-signoff mutant-equivalence-clear formal-out-count formal-weights-fold ci-flow early-top
 
 model:
 	$(PYTHON) model/gen_cases.py
@@ -380,6 +380,14 @@ check-model:
 
 four-state:
 	bash tests/four_state/run.sh
+
+# The hold after a slip at TAPS 12, 16 and 20 on the partition alone
+lane-hold:
+	bash tests/lane_hold/run.sh
+
+# The ring crossing with unequal delays on the lines of each synchronizer, and resets of either side
+ring-cdc:
+	bash tests/ring_cdc/run.sh
 
 # Prove the surviving mutants equivalent at the ports of their modules (about 8 minutes on one thread)
 .PHONY: mutant-equivalence

@@ -158,7 +158,7 @@ The change that makes ``OUT_COUNT`` writable (specification, Verification, Relea
      - Applied. The frame returns bytes 3 to 6 as written, with 8'h01 when the write was performed and 8'h02 when it was not accepted (interface, Top registers).
      - Bench run ``test=registers`` checks the status of top writes. The echo of a write answered 8'h02: none yet.
    * - DR27
-     - No write can be performed in the first core cycle after a core reset, because the crossing first waits ``SETTLE_CYCLES`` and for ``request_line`` to read low. A frame that starts in the first ring cycle after the reset is served with 8'h01. A request that reaches the crossing as the reset ends is either discarded with 8'h02 or performed with 8'h01, and the status says which. ``OUT_COUNT`` reads 0 either way, because ``out_valid`` stays low until the output has filled. The documents specify this completely, but the Release 1.1 bench plan spoke of a frame in the first core cycle and of a count check that cannot fail.
+     - No write can be performed in the first core cycle after a core reset, because the crossing first waits ``SETTLE_CYCLES`` and for ``request_line`` to read low with one tag in three cycles running. A frame that starts in the first ring cycle after the reset is served with 8'h01. A request that reaches the crossing as the reset ends is either discarded with 8'h02 or performed with 8'h01, and the status says which. ``OUT_COUNT`` reads 0 either way, because ``out_valid`` stays low until the output has filled. The documents specify this completely, but the Release 1.1 bench plan spoke of a frame in the first core cycle and of a count check that cannot fail.
      - low
      - Applied. The plan names the first ring cycle and says that both reset checks rest on the status byte (specification, Verification, Release 1.1).
      - Bench run ``test=reset_core`` with plain registers (an access in the first ring cycle after the reset, and the reset in each cycle of a transfer). For ``OUT_COUNT``: ``test=registers`` of the patched copy, a write in the first ring cycle after a core reset answered 8'h01 and the count 0 afterwards.

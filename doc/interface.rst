@@ -181,14 +181,14 @@ The ring is a chain of nodes on ``ring_clk``. A frame is eight consecutive bytes
      - 0
      - status
 
-The node address is ``NODE_ADDRESS`` = 7'h2A. The status byte is 8'h01 when the access was performed, 8'h02 when it was not accepted, and 8'h03 when the target or register index does not exist (the access is then accepted and changes nothing, and a read returns 0). An access is not accepted when the core is in reset, or has not answered within the frame's latency. A write that is answered as not accepted is never performed, later or at all. A read that is not accepted returns 0.
+The node address is ``NODE_ADDRESS`` = 7'h2A. The status byte is 8'h01 when the access was performed, 8'h02 when it was not accepted, and 8'h03 when the target or register index does not exist (the access is then accepted and changes nothing, and a read returns 0). An access is not accepted when the core is in reset, or has not answered within the frame's latency. A write that is answered as not accepted never takes effect, later or at all. A read that is not accepted returns 0.
 
 A frame that is not followed by an idle cycle, or that ends early, is passed on unchanged and not performed.
 
 Configuration bus
 -----------------
 
-Inside the block the top's register unit reaches each partition over a request and answer bus on ``core_clk``. A request is one cycle with ``cfg_sel`` and exactly one of ``cfg_write`` and ``cfg_read`` high, with ``cfg_addr`` and, for a write, ``cfg_wdata``. The partition answers with ``cfg_ack`` high for one cycle, and ``cfg_rdata`` valid in that cycle (0 for a write), between 2 and 8 cycles after the request. Only one request is outstanding at a time. Each partition has its own copy of ``cfg_sel``, ``cfg_addr``, ``cfg_wdata`` and the strobes, and its copy changes only when that partition is addressed. The request path has the same registers for each partition, so a write reaches every partition's registers the same number of core cycles after its request. The answer is registered above the partition and again where it arrives at the register unit, so the register unit sees it two cycles after the partition gave it; the register unit gives up 11 cycles after its request and then answers the ring with 8'h02.
+Inside the block the top's register unit reaches each partition over a request and answer bus on ``core_clk``. A request is one cycle with ``cfg_sel`` and exactly one of ``cfg_write`` and ``cfg_read`` high, with ``cfg_addr`` and, for a write, ``cfg_wdata``. The partition answers with ``cfg_ack`` high for one cycle, and ``cfg_rdata`` valid in that cycle (0 for a write), between 2 and 8 cycles after the request. A request to an index that does not exist is answered with ``cfg_rdata`` 0 and changes nothing. A request in the first cycle after ``core_rst_n`` rises at the partition pin is ignored and not answered. Only one request is outstanding at a time. Each partition has its own copy of ``cfg_sel``, ``cfg_addr``, ``cfg_wdata`` and the strobes, and its copy changes only when that partition is addressed. The request path has the same registers for each partition, so a write reaches every partition's registers the same number of core cycles after its request. The answer is registered above the partition and again where it arrives at the register unit, so the register unit sees it two cycles after the partition gave it; the register unit gives up 11 cycles after its request and then answers the ring with 8'h02.
 
 Top registers
 -------------
@@ -223,7 +223,7 @@ Target 0. Unused bits read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``stream_run``; bit 1 output filled (2,048 ticks since the start); bits 7:4 ``lane_ready`` of lanes 0 to 3; bits 11:8 ``lane_slip`` of lanes 0 to 3; bits 15:12 each lane's ``look_valid`` at the last tick
+     - bit 0 ``stream_run``; bit 1 output filled (2,048 ticks since the start); bits 7:4 ``lane_ready`` of lanes 0 to 3; bits 11:8 ``lane_slip`` of lanes 0 to 3; bits 15:12 each lane's ``look_valid`` at the last tick. Bits 0 and 1 show the cycle in which the read is performed, and bit 1 is set from the cycle after tick 2,047.
    * - 4
      - ``OUT_COUNT``
      - RW
@@ -332,6 +332,10 @@ Outcomes where requests meet
      - Answered with status 8'h02, and no register changes then or later. A read returns 0. A write to ``OUT_COUNT`` clears nothing, so the count runs from the end of the reset.
    * - A core reset that ends while a ring request is waiting in the crossing
      - The request is discarded and answered as not accepted.
+   * - A core reset after the core has performed an access but before the crossing has taken its answer
+     - Answered 8'h02. The reset clears every register that a write can change, so the write leaves no effect.
+   * - A core reset while the crossing waits for the core after a ring reset
+     - Requests raised before the crossing has seen the core idle again are answered 8'h02 and are not performed.
    * - A ring reset alone
      - The frames in flight in the node are lost; ``ring_out_valid`` is low until new bytes have passed through. A request already handed to the core is completed there but not answered. Core registers keep their values.
    * - A ring reset alone while a write to ``OUT_COUNT`` is in flight
@@ -347,7 +351,7 @@ Outcomes where requests meet
    * - ``BLEND_HOLD`` changed while streaming
      - Takes effect with the latency given under Top registers. Each range counts its running samples whatever the setting, so a range that has already run for the new number of samples keeps its weight.
    * - ``mu``, ``coarse_shift`` or ``freeze`` changed while streaming
-     - Takes effect from the next sample; the partition applies no update with a mixed setting.
+     - Takes effect from the first sample that reads the new value in the cycle given in the specification, section Partition pipeline; the partition applies no update with a mixed setting.
    * - Every weight zero
      - The output is the equalized sample of ``fallback_range`` alone, at unit weight.
    * - Two lanes slip together

@@ -158,7 +158,7 @@ A slip is one of the following events:
 
 A slip sets the sticky slip flag (``RANGE_STATUS`` bit 0 and ``lane_slip``), and the lane starts to re-centre on its own. The other partitions are not affected. While the lane re-centres, each tick pops nothing and x(t) is the zero word. The read side discards one entry per cycle while the visible fill exceeds 7, so an overfull FIFO drains to the start level. An empty one refills from the converter. At the first tick that finds a visible fill of 7 or 8, the lane pops again. That tick is the resume tick, and F is then 7 to 9, as at the start.
 
-The lane is holding at the slip tick, at every tick while it re-centres, and at the 2,048 + T - 1 ticks that start with the resume tick. The zero words of the re-centring leave the lookahead by the last tick of the 2,048 and the equalizer's taps T - 1 ticks later, so neither the error nor the blend ever sees one in the taps. At a holding tick, ``look_valid`` of that sample is low and its update request is ignored. ``RANGE_STATUS`` bit 2 shows the holding state. A slip while the lane holds restarts the sequence.
+The slip tick of a full event is the first tick in or after the cycle in which it is seen. The lane is holding at the slip tick, at every tick while it re-centres, and at the 2,048 + T - 1 ticks that start with the resume tick. The zero words of the re-centring leave the lookahead by the last tick of the 2,048 and the equalizer's taps T - 1 ticks later, so neither the error nor the blend ever sees one in the taps. At a holding tick, ``look_valid`` of that sample is low and its update request is ignored. ``RANGE_STATUS`` bit 2 shows the holding state. A slip while the lane holds restarts the sequence.
 
 A full slip loses the dropped samples and the entries that are discarded. An empty slip loses no sample, but the lane falls behind the other lanes by the number of zero words.
 
@@ -219,7 +219,7 @@ Every partition input on ``core_clk`` is registered at its pin. T0 is the cycle 
    * - T0 + 23
      - Request registered and presented to the coefficients
 
-The adder tree adds one level per cycle and serves both taps of each multiplier. A tree of 3 levels (``TAPS`` 12 to 16) is followed by separate shift and saturation stages. A tree of 4 levels (``TAPS`` 18 and 20) ends one cycle later and does both in one stage, so ``EQ_LATENCY`` is the same for every accepted ``TAPS``.
+The adder tree adds one level per cycle and serves both taps of each multiplier. A tree of 3 levels (``TAPS`` 12 to 16) is followed by separate shift and saturation stages, and the shift uses ``coarse_shift`` of cycle T0 + 17. A tree of 4 levels (``TAPS`` 18 and 20) ends one cycle later and does both in one stage, with ``coarse_shift`` of cycle T0 + 18, so ``EQ_LATENCY`` is the same for every accepted ``TAPS``.
 
 Adaptation delay
 ~~~~~~~~~~~~~~~~
@@ -275,6 +275,10 @@ In normal operation an access runs as follows:
 
 The core side detects a new request by its tag, not by an edge of ``request_line``, so the next frame can raise its request one ring cycle after the previous answer was taken. Frames to this node can therefore follow each other with a single idle cycle between them.
 
+Each pair of lines crosses in one two-bit ``grc_sync``, so the reading side can see one line of a pair change up to two cycles before the other. Only the raise of a request changes both lines of a pair on one edge, and the core side starts a request only when it sees both the raised line and the new tag. Every other change moves one line first. The core side changes its tag one cycle before ``core_idle`` rises, and a core reset lowers ``core_idle`` and keeps ``core_tag``. A ring reset lowers ``request_line`` and clears ``request_tag`` one ring cycle later.
+
+The ring side owns the tag. Whenever ``request_line`` has read low with one tag in three core cycles running and that tag differs from ``core_tag``, the core side takes it as ``core_tag``. This happens only after a reset of either side. The three cycles keep the core side from taking the new tag of a request whose line has not yet passed the synchronizer.
+
 Deadline
 ~~~~~~~~
 
@@ -317,7 +321,7 @@ Output count
 Resets
 ------
 
-Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset. Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the arrival registers of the answer data in ``grc_regs``, the weight and blend stages, the held data of the crossing). The weights' run counters of ``BLEND_HOLD`` are not reset either, because ``look_valid`` is low for the first 2,048 samples after a core reset, which clears them before any weight is formed. The copies of the top's configuration fields at their readers (see Placement) have no reset. The weights' copies load with the weight stages, ahead of the first sample, and every other copy loads in every cycle of the reset, one cycle after its register. The divider's flag ``even_step_done`` (see Top pipeline) has no reset, because it must still show after a core reset whether the last beat ended after its first cycle, and any reset value would make the samples still in the divider skip or repeat a step.
+Both resets are synchronous and active low, and each is registered at its pin before it is used. Every control register is reset, except the tags of the crossing. The ring side clears ``request_tag`` in the first cycle after its reset, and ``core_tag`` keeps its value through a core reset until the core side takes the ring's tag (see Handshake). Data registers that are qualified by a reset valid flag are not (the reference history words and read registers, the captured samples and answer data of the error units, the arrival registers of the answer data in ``grc_regs``, the weight and blend stages, the held data of the crossing). The weights' run counters of ``BLEND_HOLD`` are not reset either, because ``look_valid`` is low for the first 2,048 samples after a core reset, which clears them before any weight is formed. The copies of the top's configuration fields at their readers (see Placement) have no reset. The weights' copies load with the weight stages, ahead of the first sample, and every other copy loads in every cycle of the reset, one cycle after its register. The divider's flag ``even_step_done`` (see Top pipeline) has no reset, because it must still show after a core reset whether the last beat ended after its first cycle, and any reset value would make the samples still in the divider skip or repeat a step.
 
 .. list-table::
    :header-rows: 1
@@ -328,24 +332,24 @@ Both resets are synchronous and active low, and each is registered at its pin be
      - derivation
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - The top needs one cycle at the pin, because every top register resets on the edge after the registered copy falls. The partition registers the copy once more. Its lane reset synchronizers assert at once and release after two ``adc_clk`` edges. The pointer synchronizers of the lane FIFO must hold reset values before either side leaves reset, which takes three ``adc_clk`` periods (two stages and one cycle for metastability), or 6 core cycles. With the pin register and the partition port register that gives 8 cycles.
+     - Every top register resets on the edge after the registered copy falls, and the copies of configuration fields that load in every cycle of the reset hold the reset values one cycle later, so the top's own logic needs 2 cycles. The pin register delays the reset by one cycle without shortening it, so each partition pin sees the reset exactly as long as the top pin. The block therefore needs 4 cycles, the partition's minimum (see Lane reset), and 8 cycles keep the other 4 as margin.
    * - ``ring_rst_n``
      - 1 ``ring_clk`` cycle
-     - Every ring register resets on the edge after the registered copy falls. The crossing needs no longer reset, because it waits for the core side after the reset (below).
+     - Every ring register resets on the edge after the registered copy falls, except ``request_tag``, which the crossing clears on the first edge after the reset. The crossing needs no longer reset, because it waits for the core side after the reset (below).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset stops streaming: ``stream_run`` falls, every partition and lane is reset, ``out_valid`` is low and ``out_data`` returns to 0. The top registers return to their reset values, so ``OUT_COUNT`` returns to 0, and the 2,048-tick count restarts. The ring keeps forwarding every byte. Accesses that reach the core while it is in reset are answered 8'h02, and a write to ``OUT_COUNT`` among them never clears the count later.
 
-When the reset ends, the core side of the crossing waits 3 cycles (``SETTLE_CYCLES``) so that the synchronizer shows a request line raised before the end of the reset. It then waits until ``request_line`` reads low, which drops any request that was already waiting. Then it adopts the ring's tag as ``core_tag`` and raises ``core_idle``. An access whose request is raised within about three core cycles of the end of the reset can therefore be answered 8'h02, and it is then not performed. Every later access is served normally. An access whose first byte arrives in the first ring cycle after the reset is served, because its request is raised 9 ring cycles later.
+When the reset ends, the core side of the crossing waits 3 cycles (``SETTLE_CYCLES``) so that the synchronizer shows a request line raised before the end of the reset. It then waits until ``request_line`` has read low with one tag in three cycles running, which drops any request that was already waiting. Then it takes that tag as ``core_tag`` and raises ``core_idle``. An access whose request is raised within about three core cycles of the end of the reset can therefore be answered 8'h02, and it is then not performed. Every later access is served normally. An access whose first byte arrives in the first ring cycle after the reset is served, because its request is raised 9 ring cycles later.
 
 A core reset leaves the held answer of the crossing in place, so an answer that the ring side has already taken is still returned.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset empties the node. The frames in flight are lost, and ``ring_out_valid`` stays low until bytes that arrived after the reset have passed through, which takes 16 cycles. The ring side of the crossing lowers ``request_line``. It then waits 3 cycles and until ``core_idle`` reads high before it adopts ``core_tag`` as its own tag, so it can never take an answer that was meant for a request from before the reset. A request that the core had already captured is completed in the core but not answered. The request line stays high for at least one ring cycle after it rises, even when the reset reaches the node in the next cycle, so the core captures every request that the node has handed to the crossing. A write to ``OUT_COUNT`` that the node has handed on therefore restarts the count even when the reset cuts its frame (see the interface document, section Outcomes where requests meet). Core registers keep their values.
+A ring reset empties the node. The frames in flight are lost, and ``ring_out_valid`` stays low until bytes that arrived after the reset have passed through, which takes 16 cycles. The ring side of the crossing lowers ``request_line`` and clears ``request_tag`` one cycle later. It then waits at least 3 cycles, until it reads ``core_idle`` high with ``core_tag`` equal to its own tag, before it raises a request. The core side takes the cleared tag from the low line (see Handshake), so the ring side can never take an answer that was meant for a request from before the reset. A request that the core had already captured is completed in the core but not answered. The request line stays high for at least one ring cycle after it rises, even when the reset reaches the node in the next cycle, so the core captures every request that the node has handed to the crossing. A write to ``OUT_COUNT`` that the node has handed on therefore restarts the count even when the reset cuts its frame (see the interface document, section Outcomes where requests meet). Core registers keep their values.
 
 Top pipeline
 ------------
@@ -417,7 +421,7 @@ The table counts ``core_clk`` cycles from cycle c, in which the top drives ``str
 
 ``out_valid`` is asserted for one cycle for each sample t >= 2048. The blend counts its own output strobes and starts ``out_valid`` at the 2,049th. Between samples ``out_data`` holds its value.
 
-``lane_enable``, ``BLEND_HOLD`` and ``clip_shift`` are sampled in cycle c+21 by their copies in the weights, and ``lane_enable`` in the same cycle by the copy in each error unit. ``fallback_range`` is sampled once, in cycle c+28, and the read point of cycle c+18 takes ``REF_DELAY`` as its copy held it in cycle c+17. A write applies to sample t when the register holds the new value in the cycle in which the field is sampled for t. A change of ``ref_select`` applies to the words whose select is sampled after the write. A change of ``REF_DELAY`` applies from the next read point sampled after its copy has taken the write, so the error units can see a reference sample twice, or miss one, for each sample of change. Because the read point is sampled once, a write never mixes the group of one delay with the entry of another.
+``lane_enable``, ``BLEND_HOLD`` and ``clip_shift`` are sampled in cycle c+21 by their copies in the weights, and ``lane_enable`` in the same cycle by the copy in each error unit. ``fallback_range`` is sampled once, in cycle c+28, and the read point of cycle c+18 takes ``REF_DELAY`` as the register held it in cycle c+17. A write applies to sample t when the register holds the new value in the cycle in which the field is sampled for t. A change of ``ref_select`` applies to the words whose select is sampled after the write. A change of ``REF_DELAY`` applies from the next read point sampled after its copy has taken the write, so the error units can see a reference sample twice, or miss one, for each sample of change. Because the read point is sampled once, a write never mixes the group of one delay with the entry of another.
 
 The history, the weight stages and the blend stages capture once per sample, on gated clocks. The history gate opens in cycle c+8, and the weights and blend use one gate for each cycle of the beat. Each error unit has its own capture gate, open in cycle c+21 and while ``core_rst_n`` is low. Separate gates also keep synthesis from merging the four copies of the reference register into one, which would place three of them far from their partitions. For the same reason the weights and each error unit load their copies of ``lane_enable`` on their own gates, and the stream controller loads its copy on the ungated clock. The operand registers of the shared multipliers load in every cycle, so the select between the two range pairs never lies on a multiplier path. ``scan_en`` opens every gate during shift.
 
@@ -809,7 +813,7 @@ Three mutants of the draw at commit 8b900a5 survive every run. None of them chan
      - The registered tick is low in every reset cycle after the first, so a reset of 6 cycles shifts the strobes out. The top holds ``core_rst_n`` low for at least 8 cycles.
      - ``grc_range`` 20
 
-With the partition's own minimum reset of 4 or 5 cycles, the last mutant can leave one strobe after the reset. It then loads one zero word into the equalizer's history, which is all zeros after a reset, and the outputs stay the same. An induction over 24 cycles for that case was stopped unfinished after 83 minutes, so the mutant is shown equivalent under the top's reset only.
+With a reset of 4 or 5 cycles at the partition pin, which meets the partition's own minimum, the last mutant can leave one strobe after the reset. It then loads one zero word into the equalizer's history, which is all zeros after a reset, and the outputs stay the same. An induction over 24 cycles for that case was stopped unfinished after 83 minutes, so the mutant is shown equivalent under the top's reset only.
 
 Each proof compares a changed copy of the RTL with the original in Yosys. Clock gates become enables, and the SRAM wrapper and the lane capture are cut out, so that their pins are compared and their outputs are inputs shared by both sides. Every signal that has the same name on both sides is compared, except those that the mutant changes without reaching an output. The ports are always compared. The port rules above are assumptions in the harnesses of ``tests/cases/mutants``. Induction shows that the compared signals stay equal once they have been equal for k cycles, and a bounded check in ABC covers the first k + 1 cycles from the zero state. The crossing mutant has two clocks and is proved from the zero state by PDR in ABC instead. An unfinished proof or a time-out fails the check.
 

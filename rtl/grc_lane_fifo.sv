@@ -1,6 +1,8 @@
 // Lane FIFO read side
 
-module grc_lane_fifo (
+module grc_lane_fifo #(
+  parameter int TAPS = grc_pkg::EQ_TAPS
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         run,
@@ -20,7 +22,7 @@ module grc_lane_fifo (
 
   localparam logic [4:0] START_LEVEL = 5'd7;
   // Hold until the last zero word of a re-centring has left the equalizer's taps
-  localparam logic [11:0] HOLD_LAST = 12'(grc_pkg::LOOK_DEPTH + grc_pkg::EQ_TAPS - 2);
+  localparam logic [11:0] HOLD_LAST = 12'(grc_pkg::LOOK_DEPTH + TAPS - 2);
 
   logic [4:0]  write_gray_sync;
   logic        full_toggle_sync;

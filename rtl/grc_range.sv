@@ -103,7 +103,7 @@ module grc_range #(
   );
 
   // Lane FIFO read side
-  grc_lane_fifo u_lane_fifo (
+  grc_lane_fifo #(.TAPS(TAPS)) u_lane_fifo (
     .clk         (core_clk),
     .rst_n       (rst_n),
     .run         (run),

@@ -31,6 +31,11 @@ module grc_ring_cdc (
   // still be the value from before the reset.
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
+  // Repeats of the ring's tag on a low request line before the core side takes it, so three cycles
+  // running. A request raises the line and changes the tag on one ring edge, and the tag can pass its
+  // synchronizer up to two cycles first.
+  localparam logic [1:0] QUIET_CYCLES = 2'd2;
+
   typedef enum logic [1:0] {
     RING_WAIT_IDLE,
     RING_IDLE,
@@ -61,6 +66,9 @@ module grc_ring_cdc (
 
   core_state_t core_state;
   logic [1:0]  core_settle;
+  logic [1:0]  core_quiet;
+  logic        quiet_tag;
+  logic        tag_settled;
   logic        core_idle;
   logic        core_tag;
   logic        pending_tag;
@@ -90,7 +98,6 @@ module grc_ring_cdc (
       ring_state <= RING_WAIT_IDLE;
       ring_settle <= '0;
       request_line <= 1'b0;
-      request_tag <= 1'b0;
       answered <= 1'b0;
     end else begin
       if (ring_settle != SETTLE_CYCLES) begin
@@ -103,9 +110,14 @@ module grc_ring_cdc (
 
       case (ring_state)
         RING_WAIT_IDLE: begin
-          // adopt the core tag once the core reads idle
-          if (ring_settle == SETTLE_CYCLES && core_idle_seen) begin
-            request_tag <= core_tag_seen;
+          // Clear the tag one cycle after the reset has lowered the line, so that the core side sees the
+          // line fall first and never starts a request on the old line with the new tag.
+          if (ring_settle == '0) begin
+            request_tag <= 1'b0;
+          end
+
+          // wait until the core side has taken the tag
+          if (ring_settle == SETTLE_CYCLES && core_idle_seen && core_tag_seen == request_tag) begin
             ring_state <= RING_IDLE;
           end
         end
@@ -161,12 +173,31 @@ module grc_ring_cdc (
     .sync_out({request_line_seen, request_tag_seen})
   );
 
+  // follow the ring's tag while the request line reads low
+  always_ff @(posedge core_clk) begin
+    quiet_tag <= request_tag_seen;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_quiet <= '0;
+    end else if (!request_line_seen && request_tag_seen == quiet_tag) begin
+      if (core_quiet != QUIET_CYCLES) begin
+        core_quiet <= core_quiet + 2'd1;
+      end
+    end else begin
+      core_quiet <= '0;
+    end
+  end
+
+  assign tag_settled = (core_quiet == QUIET_CYCLES);
+
+  // The reset keeps core_tag, so that the ring side never sees the old idle line with a new tag.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_state <= CORE_WAIT_IDLE;
       core_settle <= '0;
       core_idle <= 1'b0;
-      core_tag <= 1'b0;
       core_request <= 1'b0;
     end else begin
       core_request <= 1'b0;
@@ -177,19 +208,22 @@ module grc_ring_cdc (
 
       case (core_state)
         CORE_WAIT_IDLE: begin
-          // drop a request that was raised before the reset ended
-          if (core_settle == SETTLE_CYCLES && !request_line_seen) begin
-            core_tag <= request_tag_seen;
+          // drop a request that was raised before the reset ended and take the ring's tag
+          if (core_settle == SETTLE_CYCLES && tag_settled && !request_line_seen) begin
+            core_tag <= quiet_tag;
             core_state <= CORE_ANSWER;
           end
         end
         CORE_IDLE: begin
-          // start a request that carries a new tag
+          // Start a request that carries a new tag. A new tag on a low line comes from a ring reset, and
+          // the core side takes it, so that the ring side never waits on a tag from before the reset.
           if (request_line_seen && request_tag_seen != core_tag) begin
             pending_tag <= request_tag_seen;
             core_request <= 1'b1;
             core_idle <= 1'b0;
             core_state <= CORE_BUSY;
+          end else if (tag_settled && quiet_tag != core_tag) begin
+            core_tag <= quiet_tag;
           end
         end
         CORE_BUSY: begin
