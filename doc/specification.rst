@@ -624,7 +624,7 @@ Inside the partition the tree builder's own tree spreads its arrivals over about
 
 Once routed, the leaves in the pin channel between the two SRAMs arrived last: the tree builder feeds them from buffers above the upper macro, and the routed feed runs round it, 0.15 to 0.23 ns after the median (runs R10 and R12). A routed ECO after the partition's first one (``flow/grc_range/channel_tap.tcl``) therefore feeds the channel from its mouth: one buffer east of the macros on the nearest level-3 net of the register tree, and one buffer inside the channel for each group of up to seven of the channel's leaves. It repairs hold against the new arrivals and routes the nets that it changed. On the database of run R12 it took the partition's skew from 0.308 to 0.201 ns at the slow corner (run R14). Until release 2.0 the feed was a level-4 net. With the smaller clock buffers of release 2.0 the two taps add about 0.33 ns at the slow corner and a level of the tree about 0.14 ns, so the channel's flops fed from level 4 arrived 0.18 ns after the median (run R23).
 
-The skew limit of 0.7 ns across both levels is split as 0.25 ns inside a partition (of which each SRAM and its capture flops get 0.2 ns on one leaf group), 0.15 ns for the top's balance of its own flops against the partitions' mean insertion read from their views, and 0.3 ns for 5% OCV on the unshared part of the tree. The OCV share is the reason for keeping the insertion low: at 3.4 ns, early and late derates of 5% on an unshared 3 ns give 0.3 ns.
+The skew limit of 0.7 ns across both levels is split as 0.25 ns inside a partition (of which each SRAM and its capture flops get 0.2 ns on one leaf group), 0.15 ns for the top's balance of its own flops against the partitions' mean insertion read from their views, and 0.3 ns for 5% OCV on the unshared part of the tree. The OCV share is the reason for keeping the insertion low: at 3.4 ns, early and late derates of 5% on an unshared 3 ns give 0.3 ns. The skew is therefore measured with the sign-off derates, as the late arrival of one sink less the early arrival of another, less the common-path pessimism of the pair (the late less the early arrival where their clock paths part), and the flat clock figures take the worst pair of sinks across both levels (``scripts/clock_figures_top.tcl``). The partition's own figure of 0.25 ns is its share before OCV, judged late against late.
 
 Note that the split leaves no skew reserve, so the binding figure is the unshared insertion of about 3.0 ns rather than the 4.6 ns limit. Any of the 1.2 ns reserve that is spent below the first branch adds 10% of itself to the skew.
 

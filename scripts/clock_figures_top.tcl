@@ -54,35 +54,170 @@ set srams [get_cells -hierarchical -filter "ref_name==RM_IHPSG13_2P_512x32_c2_bm
 set sinks [core_clk_sinks $srams]
 puts "core_clk sinks: [llength $sinks], of them [expr {2 * [llength $srams]}] SRAM clock pins"
 
-# Judge core_clk insertion and skew across both levels
-set arrivals {}
-set top_arrivals {}
-set missing 0
+# Show the spread without derates
+set nominal {}
 foreach pin $sinks {
     set value [arrival $pin]
-    if {$value eq ""} {
+    if {$value ne ""} {
+        lappend nominal $value
+    }
+}
+set nominal [lsort -real $nominal]
+if {[llength $nominal]} {
+    puts [format "%-56s %8.3f to %.3f ns" "core_clk arrivals without derates" [lindex $nominal 0] [lindex $nominal end]]
+}
+
+# Apply the sign-off derates
+set_timing_derate -late 1.05
+set_timing_derate -early 0.95
+
+# Trace each sink back to the clock port
+# A node is the leaf pin that drives a clock net, and the port at the root. The last common node of two sinks is where
+# their clock paths part, so its late minus early arrival is the common-path pessimism of the pair.
+proc net_driver_pin {pin} {
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+        return ""
+    }
+    set driver ""
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        set direction [get_property $other direction]
+        if {([$other is_top_level_port] && $direction eq "input") || ([$other is_leaf] && $direction eq "output")} {
+            set driver $other
+        }
+    }
+    $iterator finish
+    return $driver
+}
+
+proc clock_input {driver} {
+    set cell [$driver instance]
+    foreach name {A CLK} {
+        set pin [pin_of $cell $name]
+        if {$pin ne ""} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+set parent [dict create]
+set node_late [dict create]
+set node_early [dict create]
+set children [dict create]
+set untraced 0
+proc trace_node {node} {
+    if {[dict exists $::parent $node] || [$node is_top_level_port]} {
+        return 1
+    }
+    set input [clock_input $node]
+    set up [expr {$input eq "" ? "" : [net_driver_pin $input]}]
+    if {$up eq ""} {
+        puts "No clock input or driver found behind [get_full_name $node]"
+        return 0
+    }
+    dict set ::parent $node $up
+    dict lappend ::children $up $node
+    return [trace_node $up]
+}
+
+set sink_late [dict create]
+set sink_early [dict create]
+set missing 0
+foreach pin $sinks {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || abs($late) > 1e20 || abs($early) > 1e20} {
         incr missing
         continue
     }
-    lappend arrivals $value
-    if {[string first / [get_full_name $pin]] == [string last / [get_full_name $pin]]} {
-        lappend top_arrivals $value
+    set driver [net_driver_pin $pin]
+    if {$driver eq "" || ![trace_node $driver]} {
+        incr untraced
+        continue
     }
+    dict set sink_late $pin $late
+    dict set sink_early $pin $early
+    dict lappend children $driver $pin
 }
 if {$missing} {
     puts "$missing core_clk sinks have no clock arrival"
     incr failures
 }
-set arrivals [lsort -real $arrivals]
-set top_arrivals [lsort -real $top_arrivals]
-judge "core_clk insertion, latest sink" [lindex $arrivals end] [dict get $limits core_insertion]
-puts [format "%-56s %8.3f ns" "core_clk insertion, earliest sink" [lindex $arrivals 0]]
-puts [format "%-56s %8.3f to %.3f ns" "core_clk insertion, top registers" [lindex $top_arrivals 0] [lindex $top_arrivals end]]
-judge "core_clk skew across both levels" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] [dict get $limits core_skew]
+if {$untraced} {
+    puts "$untraced core_clk sinks could not be traced to the clock port"
+    incr failures
+}
+
+# Find the worst pair below each node
+# Each subtree keeps its latest late and earliest early sink, and each node pairs the latest of one child with the
+# earliest of another, less its own common-path pessimism.
+set root ""
+dict for {node kids} $children {
+    if {![dict exists $parent $node]} {
+        lappend root $node
+    }
+}
+if {[llength $root] != 1 || ![$root is_top_level_port] || [get_full_name $root] ne "core_clk"} {
+    puts "The core_clk sinks trace to [llength $root] roots instead of the core_clk port"
+    incr failures
+}
+proc worst_pair {node} {
+    if {[dict exists $::sink_late $node]} {
+        return [list [dict get $::sink_late $node] $node [dict get $::sink_early $node] $node]
+    }
+    set credit 0.0
+    if {![$node is_top_level_port]} {
+        set credit [expr {[get_property $node arrival_max_rise] - [get_property $node arrival_min_rise]}]
+    }
+    set summaries {}
+    foreach child [dict get $::children $node] {
+        lappend summaries [worst_pair $child]
+    }
+    set latest [lsort -real -decreasing -index 0 $summaries]
+    set earliest [lsort -real -increasing -index 2 $summaries]
+    foreach late_entry [lrange $latest 0 1] {
+        foreach early_entry [lrange $earliest 0 1] {
+            if {$late_entry eq $early_entry} continue
+            set skew [expr {[lindex $late_entry 0] - [lindex $early_entry 2] - $credit}]
+            if {$::worst eq {} || $skew > [lindex $::worst 0]} {
+                set ::worst [list $skew [lindex $late_entry 1] [lindex $early_entry 3] $node $credit]
+            }
+        }
+    }
+    set late_entry [lindex $latest 0]
+    set early_entry [lindex $earliest 0]
+    return [list [lindex $late_entry 0] [lindex $late_entry 1] [lindex $early_entry 2] [lindex $early_entry 3]]
+}
+set worst {}
+set overall [expr {[llength $root] == 1 ? [worst_pair $root] : {}}]
+
+# Judge core_clk insertion and skew across both levels, late against early with common-path pessimism removed
+set top_late {}
+dict for {pin value} $sink_late {
+    if {[string first / [get_full_name $pin]] == [string last / [get_full_name $pin]]} {
+        lappend top_late $value
+    }
+}
+set top_late [lsort -real $top_late]
+judge "core_clk insertion, latest sink, late" [lindex $overall 0] [dict get $limits core_insertion]
+puts [format "%-56s %8.3f ns" "core_clk insertion, earliest sink, early" [lindex $overall 2]]
+puts [format "%-56s %8.3f to %.3f ns" "core_clk insertion, top registers, late" [lindex $top_late 0] [lindex $top_late end]]
+if {$worst ne {}} {
+    lassign $worst skew late_pin early_pin node credit
+    puts [format "  late end   %s %.3f ns" [get_full_name $late_pin] [dict get $sink_late $late_pin]]
+    puts [format "  early end  %s %.3f ns" [get_full_name $early_pin] [dict get $sink_early $early_pin]]
+    puts [format "  paths part at %s, common-path pessimism %.3f ns" [get_full_name $node] $credit]
+    judge "core_clk skew across both levels, with OCV" $skew [dict get $limits core_skew]
+} else {
+    judge "core_clk skew across both levels, with OCV" "" [dict get $limits core_skew]
+}
 foreach partition $partitions {
-    set value [arrival [get_pins $partition/core_clk]]
-    if {$value ne ""} {
-        puts [format "%-56s %8.3f ns" "core_clk at the $partition pin" $value]
+    set value [get_property [get_pins $partition/core_clk] arrival_max_rise]
+    if {$value ne "" && abs($value) < 1e20} {
+        puts [format "%-56s %8.3f ns" "core_clk at the $partition pin, late" $value]
     }
 }
 
@@ -151,11 +286,10 @@ foreach lane {0 1 2 3} {
 }
 
 # Time core_clk register paths flat across both levels
-# Ports stay unconstrained here, since sign-off times them against their budgets. The uncertainty and derates are the sign-off's.
+# Ports stay unconstrained here, since sign-off times them against their budgets. The uncertainty is the sign-off's, as are the
+# derates set above.
 set_clock_uncertainty -setup [expr {0.03 * 8.333}] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
-set_timing_derate -late 1.05
-set_timing_derate -early 0.95
 set_clock_groups -asynchronous -group core_clk -group adc_clk0 -group adc_clk1 -group adc_clk2 -group adc_clk3
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]

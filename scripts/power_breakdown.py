@@ -26,11 +26,12 @@ PARTITION_STAGES = [
     ("eco", "eco/6_final.odb"),
     ("tap", "tap/6_final.odb"),
 ]
-TOP_STAGES = PARTITION_STAGES[:-2] + [(name, f"{name}/6_final.odb") for name in ("eco", "eco2", "eco3", "eco4", "out_count")]
+TOP_STAGES = PARTITION_STAGES[:-2] + [(name, f"{name}/6_final.odb") for name in ("align", "eco", "eco2", "eco3", "eco4", "out_count")]
 
 ORIGINS = [
-    # A gated tree's delay buffers take the name of the gate's net (flow/common/clock_groups.tcl, delay_early_trees)
-    ("clock tree", r"clkbuf_|clkload|delaybuf|channel_tap|sram_clock|lane_capture_clock|core_port_clock|u_range\d_clock|.*_delay\d+_buffer$"),
+    # A gated tree's delay buffers take the name of the gate's net (flow/common/clock_groups.tcl, delay_early_trees), and
+    # an alignment buffer that of the cell that it feeds (flow/pecten_grc/clock_align.tcl)
+    ("clock tree", r"clkbuf_|clkload|delaybuf|channel_tap|sram_clock|lane_capture_clock|core_port_clock|u_range\d_clock|.*_delay\d+(_buffer)?$"),
     ("repair", r"rebuffer|split|wire|input|output|max_cap|max_length|fanout|load_slew"),
     ("hold repair", r"hold\d"),
     ("scan", r"scan_in_buffer|scan_out_buffer|scan_tie"),
