@@ -15,7 +15,7 @@ Notation
 
 - ``sat_n(a)`` limits ``a`` to the range of an n-bit two's complement number.
 - ``a >>> n`` is an arithmetic shift right (rounding towards minus infinity).
-- ``T`` is the number of equalizer taps, the parameter ``TAPS`` of ``grc_equalizer`` (12, set from the first synthesis, see Size).
+- ``T`` is the number of equalizer taps, the parameter ``TAPS`` of ``grc_range``, which passes it to every unit that depends on it. Even values from 12 to 20 are accepted, and 12 is built (see Size).
 - ``D`` is the adaptation delay in samples, ``LMS_DELAY`` = 7.
 - A lane word has a clip flag ``clip(w)`` and a 15-bit value ``v(w)``. The zero word has both zero.
 
@@ -850,7 +850,7 @@ Release 1.1 makes ``OUT_COUNT`` writable (see Output count) and changes no other
 
 The testbench gains checks of the clear, in the run ``test=registers``, because sign-off allows twelve runs and the bench already has twelve. The bench counts every ``out_valid`` cycle itself. Because the window in which the register unit performs an access spans two core cycles, one in each phase of the beat, the bench keeps the start of the count as a range, which a core reset sets exactly and a performed write restarts, and it learns from two reads at the same ring phase which cycle of the window the crossing uses. Every read of ``OUT_COUNT`` answered 8'h01, in every run, is checked against that count, exactly where the window leaves one value. Writes to ``OUT_COUNT`` are made in mid-stream, with ``ring_clk`` shifted against ``core_clk`` by part of a cycle, until one has been performed in a cycle with ``out_valid`` asserted and one in a cycle without. Writes to index 4 and to target 0 with one address bit changed must not restart the count. One write frame starts in the first ring cycle after a core reset ends and must be answered 8'h01, with the count 0 afterwards. Another is made during a core reset and must be answered 8'h02, and the count must run on from the end of the reset. The wrap from 2^32 - 1 to 0 needs 2^32 samples, about 72 s of streaming, so the testbench does not reach it. The self-test of the model (``model/check_model.py``) checks the wrap of ``OutputCount``. In ``grc_regs`` a proof takes its place: ``tests/formal/out_count_check.sv`` drives the register unit as the crossing does (one request at a time, none during a core reset), keeps the count as this section and the interface document specify it, and asserts that every answered read of ``OUT_COUNT`` returns that count with 8'h01. ``scripts/prove_out_count.py`` proves the assertions by PDR in ABC over every state reachable from the reset, which includes the wrap and a clear in the cycle of the wrap (2 s on one thread). The same proof fails on release 1.0's ``grc_regs`` and on a copy whose clear ignores ``out_valid`` (``make formal-out-count`` runs the proof and the second case; CI runs both). Five writes to ``OUT_COUNT`` meet a ring reset (interface document, section Outcomes where requests meet): with ``ring_rst_n`` falling in ring cycle a+8 of the frame the count must run on, in a+9, a+15 and a+21 it must restart although the frame does not come back whole, and in a+22 the frame must come back whole with 8'h01; a read after each is checked against the count.
 
-With the clear in ``grc_regs`` the mutant draw numbers the survivor of ``grc_ring_cdc`` described above as 103 instead of 102.
+With the clear in ``grc_regs`` and the crossing's tag rules of release 2.1 (see Handshake), the mutant draw numbers the survivor of ``grc_ring_cdc`` described above as 104 instead of 102, and ``make mutant-equivalence`` still proves it equivalent.
 
 A mutant made by hand, not drawn by sign-off, drops ``!bus_busy`` from the clear, and no run catches it. It changes no output: the crossing raises ``request_valid`` only from its idle state and then waits for the answer, and ``grc_regs`` clears ``bus_busy`` in the cycle in which it raises that answer, so ``request_valid`` never meets ``bus_busy``. ``tests/cases/mutants/count_clear_equivalent.toml`` proves this by PDR on ``grc_ring_cdc`` with ``grc_regs`` (the harness of the crossing mutant above, two clocks, every signal of both sides compared, 6 s on one thread), and the mutant that also clears the count on a read, in ``tests/cases/mutants/count_clear_not_equivalent.toml``, must fail the same proof with a trace. ``make mutant-equivalence-clear`` runs both files, and CI runs it.
 
@@ -861,6 +861,11 @@ Release 2.0 folds the weights' reciprocal divider into eight stages of two steps
 
 The proof does not start from power-up or from the end of scan shift, where the register contents are arbitrary. For power-up, the four-state simulation checks that no control output is unknown after the reset.
 
+Release 2.1
+~~~~~~~~~~~
+
+Two unit tests cover what the top testbench cannot show. ``tests/lane_hold`` (``make lane-hold``) builds ``grc_range`` at ``TAPS`` 12, 16 and 20, stops ``adc_clk`` for 40 periods after sample 2,100, and checks that ``look_valid`` stays low up to the last held sample r + 2,048 + T - 2, where r is the resume tick seen on ``look_data``, and that no valid sample has a zero word of the re-centring in its taps. It failed at ``TAPS`` 16 and 20 while the lane FIFO took the package's ``EQ_TAPS`` for its hold. ``tests/ring_cdc`` (``make ring-cdc``) runs the crossing alone with a model of ``grc_sync`` that gives each bit its own wire delay, since a zero-delay simulation of the whole top cannot show a pair of lines seen apart. It checks a core reset at the raise of a request with a slow idle wire, a ring reset around an answer with a slow request line, a request raised as the core side leaves reset with a fast tag wire, a core reset soon after a ring reset, power-up with both resets at their minimum in four-state simulation, and a random stress of 19,200 accesses with resets of both sides. Every answered access must have been performed exactly once with its own data, and an access that was not performed must not be answered. Five of its scenarios failed on the crossing of release 2.0. CI runs both.
+
 RTL freeze
 ----------
 
@@ -869,3 +874,5 @@ The RTL is frozen. The first full layout pass of both levels called for the last
 After the freeze, the copies of the configuration fields at their readers (see Placement) were added to the top. The sign-off run of R9 missed setup by 0.513 ns at the slow corner on 20 endpoints, all from ``CONTROL.clip_shift`` (``u_regs.control[14]``) to the weights' clip-factor registers, because ``clip_shift`` crossed the strip from ``grc_regs`` straight into the clip shifter. The copies move the sampling of ``lane_enable``, ``BLEND_HOLD`` and ``clip_shift`` to cycle c+21 (see Top pipeline). The partition and ``grc_pkg`` are unchanged, so the partition's synthesis and layout stand.
 
 Later, the arrival registers of the configuration answer were added to ``grc_regs``. The sign-off run of R15 missed setup by 0.408 ns at the slow corner on 2 endpoints, from ``u_regs.bus_target[3]`` to ``u_regs.answer_rdata[24]``: the answer registers above the partitions reached ``answer_rdata`` through the one-hot AND-OR, whose gates placement spread along the strip, so the path crossed it in one cycle with logic in it, and from ``bus_target`` at the west end it crossed twice. Each answer and acknowledge now crosses into a register of its own, and the selection follows one cycle later. A partition's read or write answer is seen one core cycle later, and the bus time-out is 11 cycles instead of 10 (see Deadline). The partition and ``grc_pkg`` are unchanged.
+
+Release 2.1 changes two modules, each for a failing case with a unit test of its own (see Verification, Release 2.1). The lane FIFO takes the partition's ``TAPS`` for its hold after a slip (see Slip and re-centring), so the partition built at ``TAPS`` 12 keeps its logic. The crossing follows the tag rules of Handshake, which add one two-bit counter and one flop to the top.
