@@ -249,16 +249,8 @@ top_eco = mkdir -p $(2) && \
 	$(top_backend) FLOW_VARIANT=$(3) do-6_report do-gds && \
 	$(PYTHON) flow/common/corner_spef.py $(2)/6_final.spef
 
-# Clock alignment, on the extraction of the routed top
-# Align the top's sinks to the partitions' sinks again, since routing moves whole branches, and route the changed nets.
-TOP_ALIGN := flow/pecten_grc/eco_align.tcl flow/pecten_grc/clock_align.tcl flow/pecten_grc/eco_route.tcl flow/common/load_routed.tcl \
-	flow/common/eco_start.tcl flow/common/clock_groups.tcl flow/common/set_rc.tcl flow/common/corner_spef.py flow/pecten_grc/fastroute.tcl \
-	constraints/pecten_grc.func.sdc
-TOP_ALIGN_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/align
-$(eval $(call stage,pecten_grc,align,finish,$(TOP_ALIGN) $(TOP_VIEWS),$(call top_eco,$(TOP_RESULTS),$(TOP_ALIGN_RESULTS),align,flow/pecten_grc/eco_align.tcl)))
-
 TOP_ECO_RESULTS := $(BUILD)/pecten_grc/results/ihp-sg13g2/pecten_grc/eco
-$(eval $(call stage,pecten_grc,eco,align,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_ALIGN_RESULTS),$(TOP_ECO_RESULTS),eco,flow/pecten_grc/eco.tcl)))
+$(eval $(call stage,pecten_grc,eco,finish,$(TOP_ECO) $(TOP_VIEWS),$(call top_eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),eco,flow/pecten_grc/eco.tcl)))
 
 # Second round, on the extraction of the first
 # Repair cannot see the wire of the nets that it creates, since they are not in the extraction that it reads, so the
@@ -328,7 +320,7 @@ pecten_grc-scan-shift:
 .PHONY: pecten_grc-rerouted
 pecten_grc-rerouted:
 	@status=0; previous=$(TOP_RESULTS); \
-	for round in $(TOP_ALIGN_RESULTS) $(TOP_ECO_RESULTS) $(TOP_ECO2_RESULTS) $(TOP_ECO3_RESULTS) $(TOP_ECO4_RESULTS); do \
+	for round in $(TOP_ECO_RESULTS) $(TOP_ECO2_RESULTS) $(TOP_ECO3_RESULTS) $(TOP_ECO4_RESULTS); do \
 	  echo "== $$(basename $$round)"; \
 	  $(PYTHON) scripts/rerouted_nets.py $$previous/6_final.def $$round/6_final.def || status=1; \
 	  previous=$$round; \

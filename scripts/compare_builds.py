@@ -17,7 +17,7 @@ BASE = [
     ("finish", "base/6_final.v"),
     ("finish", "base/6_final_slow.spef"),
 ]
-ECO_STAGES = {"grc_range": ["eco", "tap"], "pecten_grc": ["align", "eco", "eco2", "eco3", "eco4"]}
+ECO_STAGES = {"grc_range": ["eco", "tap"], "pecten_grc": ["eco", "eco2", "eco3", "eco4"]}
 
 
 def stages(level):

@@ -26,7 +26,7 @@ PARTITION_STAGES = [
     ("eco", "eco/6_final.odb"),
     ("tap", "tap/6_final.odb"),
 ]
-TOP_STAGES = PARTITION_STAGES[:-2] + [(name, f"{name}/6_final.odb") for name in ("align", "eco", "eco2", "eco3", "eco4", "out_count")]
+TOP_STAGES = PARTITION_STAGES[:-2] + [(name, f"{name}/6_final.odb") for name in ("eco", "eco2", "eco3", "eco4", "out_count")]
 
 ORIGINS = [
     # A gated tree's delay buffers take the name of the gate's net (flow/common/clock_groups.tcl, delay_early_trees), and
