@@ -146,7 +146,7 @@ Both resets are active low, synchronous to their clocks and registered at their 
      - Streaming stops. Every partition and lane is reset, ``out_valid`` is low and ``out_data`` returns to 0. The top registers return to their reset values. The ring keeps forwarding bytes, and an access that reaches the core during the reset is answered 8'h02 and not performed.
    * - ``ring_rst_n``
      - 1 ``ring_clk`` cycle
-     - The ring node is emptied and the frames in it are lost. ``ring_out_valid`` stays low for 16 cycles, until bytes that arrived after the reset have passed through. A request that the core had already taken is completed but not answered. The core registers keep their values.
+     - The ring node is emptied and the frames in it are lost. ``ring_out_valid`` stays low for 16 cycles, until bytes that arrived after the reset have passed through. A request that the core had already taken is completed but not answered. The core registers keep their values. Until the crossing reads the core idle again, a few ring cycles, requests are answered 8'h02 and not performed, and a core reset in that time lengthens the wait.
 
 After a core reset, an access whose request reaches the core within about three core cycles of the end of the reset can still be answered 8'h02, and later accesses are served normally. When streaming restarts, the lookahead must fill first, so the first ``out_valid`` is that of sample 2,048.
 

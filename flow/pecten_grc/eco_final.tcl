@@ -26,6 +26,11 @@ source [file join [file dirname [file normalize [info script]]] .. common drive_
 # Sign-off's limit is 150 ps at typical, about 0.19 ns at slow (run R26); the rounds act from 0.17 ns.
 hang_slow_clusters 0.17 150
 
+# Copy the drivers that the new leaves put over the fanout limit
+# Each round's slow sinks hang on a new leaf beside their old one, so the net above gains a load every round: in run
+# R41 the port registers' clock root drove 6, 7, 8 and then 9 buffers after the four rounds.
+split_buffer_fanout 8
+
 # Repair setup, then hold
 # The routed rounds' rules hold here too: repair keeps the buffers that it finds, and new buffers are sized for their wire.
 # No repair_design: on R29's third round it split the clip shift register's net, whose 22 loads with antenna diodes the
