@@ -14,19 +14,19 @@ grc_range,synth_cells,31592
 grc_range,timed_endpoints,9456
 grc_range,wire_length_um,1.10451e+06
 pecten_grc,bench_core_cycles_per_output,2
-pecten_grc,cell_area_um2,653578
+pecten_grc,cell_area_um2,652476
 pecten_grc,core_area_um2,6.56795e+06
 pecten_grc,die_area_um2,6.69518e+06
 pecten_grc,excepted_endpoints,544
 pecten_grc,exceptions,13
-pecten_grc,hold_slack_ns,0.052881
+pecten_grc,hold_slack_ns,0.050071
 pecten_grc,max_delays_ns,8.333
 pecten_grc,period_ns,8.333
-pecten_grc,power_mw,110.987
-pecten_grc,setup_slack_ns,0.156283
-pecten_grc,synth_cells,27344
-pecten_grc,timed_endpoints,25038
-pecten_grc,wire_length_um,2.27819e+06
+pecten_grc,power_mw,110.742
+pecten_grc,setup_slack_ns,0.155794
+pecten_grc,synth_cells,27045
+pecten_grc,timed_endpoints,25048
+pecten_grc,wire_length_um,2.20762e+06
 pecten_grc_eco,bench_core_cycles_per_output,2
 pecten_grc_eco,cell_area_um2,774460
 pecten_grc_eco,core_area_um2,6.56795e+06
