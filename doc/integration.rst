@@ -8,6 +8,19 @@ Release 1.1
 
 Release 1.1 changes one register. ``OUT_COUNT`` (top register 4) becomes read-write, and a ring write of any data restarts the count; the interface document, sections Top registers and Outcomes where requests meet, gives the cycle of the restart, what the frame returns and what a read before the write misses. Every other register, port, pin, timing view boundary and behaviour is as in release 1.0. The change was made as an ECO on release 1.0's routed top: 123 cells of new logic were placed in the strip next to the counter and 124 cells of the old counter logic were removed, with no other cell moved, and 364 nets, the changed ones and some of their neighbours, were routed again. Pins, outline, clock tree and partitions are unchanged, so a floorplan or a pin assignment made for release 1.0 holds for release 1.1.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's registers, ports and pins, and mends two faults. What changes for the chip, from run R41:
+
+- Pins. ``make pin-order``'s script, run on R41's final databases, wrote both pin order documents as they stand, byte for byte.
+- Register ring. An access is never answered 8'h01 unless the core performed it, and never performed twice, whatever the two resets do. The crossing now takes the ring side's tag after every reset (specification, Handshake), and until it reads the core idle after a ring reset, a few ring cycles, requests are answered 8'h02 and not performed.
+- Partition. With ``TAPS`` other than 12 the lane holds for the partition's own tap count after a slip. The delivered partition (``TAPS`` 12) equals release 2.0's.
+- Timing views. The top's clock tree is new, so its Liberty views and the mean clock arrivals from which the port budgets count change: the mean ``core_clk`` arrival at the block's registers is 2.412 ns at slow and 0.990 ns at fast (release 2.0: 2.232 and 0.909 ns), and the mean ``ring_clk`` arrival at the ring node's registers 0.538 and 0.221 ns (0.533 and 0.220 ns). Balance the channelizer and the converter control logic to the new arrival (section Clocks and port budgets).
+- Core skew. Judged late against early with 5% OCV, the skew across both levels is 1.209 ns at the slow corner against the 0.7 ns of the requirements, so release 2.1 is not signed off. Setup and hold close at every corner with that skew, and the port skew at the port registers is within its limit.
+- Scan. The shared logic's chains 20 to 22 hold 1,928, 1,928 and 1,929 flops, three more than in release 2.0 for the crossing's new count and tag. The other chains and the scan ports are unchanged.
+- Power and area. At the workload at typical, the block takes 110.74 mW (release 2.0: 110.99 mW), each partition 17.996 mW as before, and the top's own cells take 652,476 um2 (653,578 um2). The static IR drop stays within each level's 1.5% (worst rail 0.103% in the partition and 0.100% in the top).
+
 Release 2.0
 -----------
 
@@ -96,22 +109,26 @@ The minimum delay of each budget is 0 ns from the same arrival.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run R38)
+   * - figure (run R41)
      - limit
      - slow, ns
      - fast, ns
-   * - ``core_clk`` insertion to the latest flop or SRAM, both levels flat
+   * - ``core_clk`` insertion to the latest flop or SRAM, both levels flat, late derate
      - 4.6 ns at slow
-     - 2.646
-     - 1.122
+     - 3.122
+     - 1.302
+   * - ``core_clk`` skew across both levels, flat, late against early with 5% OCV
+     - 0.7 ns
+     - 1.209 (missed)
+     - 0.511
    * - ``core_clk`` mean arrival at the block's registers
      -
-     - 2.232
-     - 0.909
+     - 2.412
+     - 0.990
    * - ``ring_clk`` mean arrival at the ring node's registers
      -
-     - 0.533
-     - 0.220
+     - 0.538
+     - 0.221
    * - lane capture setup slack against the window, worst lane
      - 0
      - 0.966
@@ -195,12 +212,12 @@ The static IR-drop limit of 3% per rail is shared out as 1.5% in the top and 1.5
 .. list-table::
    :header-rows: 1
 
-   * - level (run R38)
+   * - level (run R41)
      - limit, %
      - static drop, worst rail, %
    * - ``pecten_grc``
      - 1.5
-     - 0.087 (VDD), 0.083 (VSS)
+     - 0.100
    * - ``grc_range``
      - 1.5
      - 0.103 (VDD), 0.102 (VSS)
@@ -230,7 +247,7 @@ Views
    * - manifest
      - ``manifest.txt``
 
-The hand-off of release 2.0 was built by ``make handoff`` at commit 8e2e4ca from the databases below. The manifest records that commit, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
+The hand-off of release 2.1 was built by ``make handoff`` at commit 30135de from the databases below. The manifest records that commit, any local changes and the sign-off verdict of each level, and lists every file with its view, level, SHA-256 and source.
 
 .. list-table::
    :header-rows: 1
@@ -240,18 +257,18 @@ The hand-off of release 2.0 was built by ``make handoff`` at commit 8e2e4ca from
      - built by
    * - ``grc_range`` layout, abstract, timing models, netlist and parasitics
      - the partition's ``tap`` database
-     - run R38 at commit 05d12b7, from an empty folder (equal to R35's, R32's, R29's and R27's partition)
+     - run R39 at commit 39f5735, from an empty folder (its sign-off figures equal R38's)
    * - ``pecten_grc`` layout, abstract, timing models, netlist and parasitics
      - the top's ``eco4`` database, its final routed round
-     - run R38 at commit 05d12b7, from an empty folder (equal to R35's top up to the finish; its rounds route only the nets that they change)
+     - run R41 at commits 8dc2259 and 42da23f, the rounds in a copy of R39's folder, whose top R39 built from an empty folder up to the finish
    * - netlists and parasitics of both levels
      - written by sign-off from those databases
-     - ``signoff run --record`` of ``signoff/grc_range.toml`` and ``signoff/pecten_grc.toml`` (R38)
+     - ``signoff run --record`` of ``signoff/grc_range.toml`` and ``signoff/pecten_grc.toml`` (R41)
    * - constraints
      - ``constraints/*.sdc``, unchanged since release 1.0
-     - commit 8e2e4ca
+     - commit 30135de
 
-Release 2.0's earlier hand-offs, from runs R32 and R35, were built at commits 6b488f9 and 5290a9f, and release 1.1's at commit 074776d from the partition of run R19 and the top of run R20.
+Release 2.0's hand-off, from run R38, was built at commit 8e2e4ca, its earlier ones, from runs R32 and R35, at commits 6b488f9 and 5290a9f, and release 1.1's at commit 074776d from the partition of run R19 and the top of run R20.
 
 The Liberty views are written from the final routed databases in the functional mode, one corner a session, without a driving cell on the clock ports. Their arcs therefore start at the clock pins, and your own clock driver is timed by your flow. The typical view is at 1.20 V and 25 C. Time scan shift on the netlists and parasitics with the shift constraints, because the Liberty views cover the functional mode only.
 

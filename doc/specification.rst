@@ -639,7 +639,7 @@ The top's tree is built by the flow's tree builder, which reads each partition's
 
 The tree stage's repair may not clone gates, so a clock gate is never copied onto a branch of its own. Flops that the tree builder leaves on trunk nets, more than 0.06 ns before the median arrival, move to a leaf buffer of their own tree that arrives near the median. A gated tree whose flops arrive on average more than 0.05 ns before the median of the top's flops gets a ``sg13g2_buf_8`` between its clock gate and the tree, and another while it is still that early, up to four, as long as every path that its flops launch has 0.5 ns of setup slack at that stage. A delay on a tree delays the paths that it launches: without that rule, three buffers on the weights' limit tree cost the path from the reciprocal to the lower product 0.34 ns, and it missed setup by 0.23 ns after routing (run R26). The tree builder balances gated against free branches coarsely: on the placed database of run R25 the error units' capture trees and one tree of the weights arrived 0.1 to 0.2 ns early as a whole, no leaf near the median lay within reach of their flops, and hold repair made up the difference with delay cells. The tree builder adds no dummy loads at the top.
 
-The skew across both levels with OCV is not met (see Budgets, Clock insertion and skew). The tree builder balances the gated trees, the ungated tree and the partition pins against each other coarsely, and routing moves whole branches again. On the routed top of release 2.1 (run R41) the partition pins arrive from 1.28 to 1.72 ns at the slow corner with the late derate, because the tree builder hangs two partition pins on one leaf 0.3 mm from the farther one, and the top's own flops from 2.18 to 2.99 ns. Three changes were tried and missed the limit, and none is in the flow. Other settings of the tree builder gave no better tree: ``-balance_levels`` is obsolete and changed nothing, buffers every 250 um instead of 400 um spread the sinks wider at the tree stage (trials TA and TB), and a macro cluster diameter of 300 um gave the same tree (trial T42). Aligning the top's sinks to the partitions' at the tree stage left the routed top at 0.978 ns (trial T40), because routing moved the branches again. Aligning them on the routed top (stage ``align``, ``flow/pecten_grc/eco_align.tcl`` and ``flow/pecten_grc/clock_align.tcl``, which stay in the tree and run at commit 39f5735) planned every change from one timing, since the new nets have no extraction until they are routed. On trial T39's routed top it took the skew from 0.882 to about 0.55 ns with 553 buffers, but on run R39's it added 897 buffers (8,528 um2, against the top's area goal) and left 0.967 ns: its plan counted 0.1 ns for each skipped delay buffer of the tree builder, where one saved 0.25 ns, and added the shifts of nested branch heads twice.
+The skew across both levels with OCV is not met (see Budgets, Clock insertion and skew). The tree builder balances the gated trees, the ungated tree and the partition pins against each other coarsely, and routing moves whole branches again. On the routed top of release 2.1 (run R41) the partition pins arrive from 1.27 to 1.71 ns at the slow corner with the late derate, because the tree builder hangs ``u_range1`` and ``u_range2`` on one leaf between them and feeds the farther pin through one more buffer, and the top's own flops from 2.10 to 3.07 ns, so the skew reads 1.209 ns. Three changes were tried and missed the limit, and none is in the flow. Other settings of the tree builder gave no better tree: ``-balance_levels`` is obsolete and changed nothing, buffers every 250 um instead of 400 um spread the sinks wider at the tree stage (trials TA and TB), and a macro cluster diameter of 300 um gave the same tree (trial T42). Aligning the top's sinks to the partitions' at the tree stage left the routed top at 0.978 ns (trial T40), because routing moved the branches again. Aligning them on the routed top (stage ``align``, ``flow/pecten_grc/eco_align.tcl`` and ``flow/pecten_grc/clock_align.tcl``, which stay in the tree and run at commit 39f5735) planned every change from one timing, since the new nets have no extraction until they are routed. On trial T39's routed top it took the skew from 0.882 to about 0.55 ns with 553 buffers, but on run R39's it added 897 buffers (8,528 um2, against the top's area goal) and left 0.967 ns: its plan counted 0.1 ns for each skipped delay buffer of the tree builder, where one saved 0.25 ns, and added the shifts of nested branch heads twice.
 
 Three rounds of one routed ECO and a final round finish the top. Each of the three rounds reads the sign-off extraction of each corner and repairs slew, capacitance, setup and hold, then clears the wires of the nets that it changed (new nets, nets whose pins changed and every net of a new, resized or antenna diode cell), and routes only those again on the kept global routes (``flow/pecten_grc/eco_route.tcl``). Where the router finds a pin without access (``DRT-1231``), the round clears every net of the cells within 10 um and then 50 um of its changes and routes again: with only the changed nets cleared, incremental detailed routing had stopped at pins whose access untouched wires blocked in runs R9 and R23, and runs R34 and R35 cleared the nets of the cells within 10 um of each change from the start. Trials T35 and T36 (3 um) and T37 (the first round with the changed nets alone) met no such stop. Each antenna repair after routing clears only around its own diodes: when every repair cleared around all of the round's changes again, each routed a third of the top's nets again (trial T34). Up to run R33 the three rounds routed every net again. The partition's rounds route only the nets that they change. A clock net over the fanout limit of 8, or a clock sink with a slow edge, gives sinks to leaf buffers of the same tree that have room, so the ECO adds no level to a tree; flops behind a repeater that placement repair put on a clock net move to a leaf of their own tree, and the repeater goes. Later rounds are needed because repair cannot see the wire of the nets that it creates: they are not in the extraction that it reads, and the first round's buffers on the clip-factor paths routed 1 ns slower than it counted (run R11). Each round reads the extracted wire of the one before. To create few such nets, each round sizes a driver over its capacitance limit up before repair, repairs setup to a margin of 0.15 ns without taking buffers out, buffers a driver with an edge slower than 0.8 ns on a setup path within that margin, and any driver with an edge slower than 1.5 ns, with one buffer beside the driver for each group of at most 8 of its loads, taken in order of place, and sizes every buffer that it added for the span of its new net at 0.25 fF/um (``flow/common/drive_sizing.tcl``).
 

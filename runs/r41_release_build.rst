@@ -85,3 +85,65 @@ R41
 ---
 
 R41 is ``make signoff RUN=R41`` at 8dc2259 in a copy of R39's build folder (``/var/cache/pecten-grc/r41``, checkout ``/work/r41``, 12 threads), started at 12:10:29 UTC. R39 had built the partition and the top up to the finish from an empty folder at 39f5735, whose inputs to those stages equal 8dc2259's, so R41 reran the top's ECO rounds, views, timing, clock figures and the sign-off of both levels.
+
+In R39, the partition was built and its views written by 11:39 (23 min), the top placed by 11:41:51, its tree built by 11:42:54, routed and finished by 11:56:49. In R41 the three rounds ended at 12:30:02, 12:37:43 and 12:45:16, and the flow's timing on each round's extraction read (setup at slow, hold at fast):
+
+=====================  ======================
+after round            R41
+=====================  ======================
+base (finish)          -1.164 / -0.167 ns
+eco                    -0.059 / -0.028 ns
+eco2                   +0.084 / +0.011 ns
+eco3                   +0.058 / +0.017 ns
+=====================  ======================
+
+The partition's sign-off in that make gave SIGNOFF PASS, 30 checks, with every figure of R38 (setup +0.454 ns, hold +0.057 ns, 17.996 mW, 392,605 um2). The top's sign-off failed ``electrical`` at every mode and corner:
+
+::
+
+   FAIL  electrical   13 of 19 items passed, 69 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_core_port_clock/X 9 (at most 8)
+
+The port registers' clock root had driven 6, 7 and 8 buffers after the three rounds (``eco``, ``eco2``, ``eco3``) and 9 after the final one: each round's slow-sink repair hangs a net's slow sinks on a new leaf beside their old one, on the net above. 42da23f makes the final round copy any clock driver over the fanout limit after that repair (``split_buffer_fanout 8``). That make was stopped during the top's DRC, the checkout updated to 42da23f, and ``make pecten_grc-timing pecten_grc-views pecten_grc-clocks`` reran the final round (13:05:33; it copied ``clkbuf_0_core_port_clock`` for 4 of its 9 loads and read setup +0.058 ns and hold +0.017 ns before its repair) and the stages after it. The top's sign-off then ran as ``make -o grc_range-signoff pecten_grc-signoff RUN=R41``, which leaves the partition's recorded sign-off of the same folder standing, and the project checks ran by their own targets.
+
+Sign-off and checks
+-------------------
+
+The top's sign-off under ``--record`` (13:10:18 to 14:50:56) gave SIGNOFF PASS, 30 checks (``frozen``, ``rebuilt``, ``faults`` and ``record`` not applicable), with DRC with the kit's extra rules in 6,026 s and 0 markers, LVS passed and all four goals met. ``signoff run --release`` on the same folder, each level in its own output folder: the partition SIGNOFF PASS, 31 checks (1,060 s); the top @@TOPRELEASE@@. ``make handoff`` at 30135de in a clean clone with R41's folder: 20 views, no local changes, verdicts grc_range PASS and pecten_grc PASS, no stage reran. ``make pin-order`` wrote both pin order files as committed.
+
+The flat clock figures (stage ``clocks``) failed at the slow corner on the skew alone and passed at the fast corner:
+
+::
+
+   core_clk arrivals without derates                           1.996 to 2.974 ns
+   core_clk insertion, latest sink, late                       3.122 ns  limit 4.600 ns  pass
+     late end   u_range2/u_lookahead.u_sram_high.u_macro/B_CLK 3.122 ns
+     early end  u_blend.data_line[0][391]$_DFF_P_/CLK 1.896 ns
+     paths part at clkbuf_0_core_clk/X, common-path pessimism 0.017 ns
+   core_clk skew across both levels, with OCV                  1.209 ns  limit 0.700 ns  FAIL
+   flat setup slack, core_clk registers                        0.156 ns  limit 0.000 ns  pass
+   flat hold slack, core_clk registers                         0.146 ns  limit 0.000 ns  pass
+   ...
+   core_clk skew across both levels, with OCV                  0.511 ns  limit 0.700 ns  pass   (fast)
+
+The other project checks passed: the lane report in every lane at both corners (insertion 0.607 and 0.264 ns, worst setup +0.966 and +1.079 ns, worst hold +1.373 and +1.463 ns), the model self-test, the four-state run, the scan shift through the partition's 5 chains and all 24 of the top's (chains 20 to 22 now 1,928, 1,928 and 1,929 flops), both floorplan checks and the checkout check.
+
+=====================================  =====================  =====================
+figure (sign-off report)               R41 top                R38 top
+=====================================  =====================  =====================
+setup slack, slow                      +0.156 ns              +0.156 ns
+hold slack, all modes and corners      +0.050 ns              +0.053 ns (fast)
+block power, workload, typical         110.74 mW              110.99 mW
+top's own clock / registers / logic    14.20 / 19.75 / 4.80   14.28 / 19.76 / 4.96
+clock edge at the sinks, typical       140.6 ps               116.3 ps
+mean core_clk arrival, slow / fast     2.412 / 0.990 ns       2.232 / 0.909 ns
+mean ring_clk arrival, slow / fast     0.538 / 0.221 ns       0.533 / 0.220 ns
+port skew                              0.298 ns               0.413 ns
+static IR drop, worst rail             0.100%                 0.087%
+cell area, own                         652,476 um2            653,578 um2
+placed cells, own                      32,605                 32,825
+flops, own                             6,135                  6,132
+wire length                            2,207,616 um           2,278,191 um
+=====================================  =====================  =====================
+
+Not run: the second form of the alignment plan through routing, and ``make signoff`` at 42da23f from an empty folder in one command.

@@ -446,3 +446,80 @@ Each row is one flow run that decided something. Slack is at the slow corner (1.
      - partition SIGNOFF PASS (30 checks, --record; 31, --release); top SIGNOFF PASS (30 checks, --record, DRC 0 markers, LVS; 31, --release); every project check passed; pin orders equal release 1.1's; 4 h 7 min 11 s beside R37
      - partition 17.996 mW, 392,605 um2; top own 653,578 um2, block 110.99 mW; rounds routed 3.3, 0.5, 0.3, 0.1% of the nets again; partition and top up to the finish equal to R35
      - ``r38_release_build.rst``
+   * - T39
+     - 0ec92ef with the lane FIFO's ``TAPS``, from an empty folder, 12 threads
+     - both
+     - the top's tree stage, then routed to the finish (T39r, 8 threads)
+     - -1.111 (routed base, flat)
+     - -
+     - -0.024 (flat)
+     - 0
+     - -
+     - core skew with OCV 0.790 ns at the tree stage (harness) and 0.882 ns on the routed base (script), which reads 0.650 ns without derates
+     - ``r41_release_build.rst``
+   * - TA, TB
+     - T39's placed top with ``-balance_levels``, or buffers every 250 um
+     - ``pecten_grc``
+     - tree stage, 4 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``-balance_levels`` obsolete, the same tree; at 250 um the skew with OCV read 0.819 ns at the tree stage (harness)
+     - ``r41_release_build.rst``
+   * - T40
+     - tree-stage alignment of the top's sinks to the partitions', from T39's partition, 8 threads
+     - ``pecten_grc``
+     - routed to the finish, then stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 375 buffers at the tree stage; the routed base read 0.978 ns with OCV (harness), partition pins 1.36 to 1.71 ns
+     - ``r41_release_build.rst``
+   * - T39r align
+     - the routed alignment round on T39's routed base, 4 and 6 threads
+     - ``pecten_grc``
+     - alignment round, then stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 553 buffers, 10 delay buffers skipped; skew with OCV 0.549 ns (harness), from 0.882 ns
+     - ``r41_release_build.rst``
+   * - R39
+     - 39f5735 from an empty folder, one command
+     - both
+     - the top's first routed round, then stopped
+     - -1.164 (base, flow)
+     - -
+     - -0.167 (base, flow)
+     - 0
+     - -
+     - base skew with OCV 1.142 ns; the alignment round added 897 buffers (643,308 to 651,836 um2) and left 0.967 ns (script)
+     - ``r41_release_build.rst``
+   * - T42
+     - R39's placed top with a macro cluster diameter of 300 um
+     - ``pecten_grc``
+     - tree stage, 3 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the same tree as R39's (0.961 ns with OCV, harness); a cluster size of 1 stopped the tree builder with signal 11
+     - ``r41_release_build.rst``
+   * - R41
+     - 8dc2259 and 42da23f in a copy of R39's folder
+     - both
+     - sign-off of both levels and the project's checks
+     - +0.454 / +0.156
+     - 0 / 0
+     - +0.057 / +0.050
+     - 0
+     - partition SIGNOFF PASS (30 checks, --record; 31, --release); top SIGNOFF PASS (30 checks, --record, DRC 0 markers in 6,026 s, LVS) after the final round's fanout repair; flat core skew with OCV 1.209 ns, missed (signoff/pending); every other project check passed
+     - partition 17.996 mW, 392,605 um2; top own 652,476 um2, block 110.74 mW; clock edge 140.6 ps; first pass failed sign-off's fanout check (9 loads on the port registers' clock root)
+     - ``r41_release_build.rst``
