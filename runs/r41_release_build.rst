@@ -109,7 +109,7 @@ The port registers' clock root had driven 6, 7 and 8 buffers after the three rou
 Sign-off and checks
 -------------------
 
-The top's sign-off under ``--record`` (13:10:18 to 14:50:56) gave SIGNOFF PASS, 30 checks (``frozen``, ``rebuilt``, ``faults`` and ``record`` not applicable), with DRC with the kit's extra rules in 6,026 s and 0 markers, LVS passed and all four goals met. ``signoff run --release`` on the same folder, each level in its own output folder: the partition SIGNOFF PASS, 31 checks (1,060 s); the top @@TOPRELEASE@@. ``make handoff`` at 30135de in a clean clone with R41's folder: 20 views, no local changes, verdicts grc_range PASS and pecten_grc PASS, no stage reran. ``make pin-order`` wrote both pin order files as committed.
+The top's sign-off under ``--record`` (13:10:18 to 14:50:56) gave SIGNOFF PASS, 30 checks (``frozen``, ``rebuilt``, ``faults`` and ``record`` not applicable), with DRC with the kit's extra rules in 6,026 s and 0 markers, LVS passed and all four goals met. ``signoff run --release`` on the same folder, each level in its own output folder: the partition SIGNOFF PASS, 31 checks (1,060 s); the top SIGNOFF PASS, 31 checks (1,578 s, partly beside the recorded sign-off). ``make handoff`` at 30135de in a clean clone with R41's folder: 20 views, no local changes, verdicts grc_range PASS and pecten_grc PASS, no stage reran. ``make pin-order`` wrote both pin order files as committed.
 
 The flat clock figures (stage ``clocks``) failed at the slow corner on the skew alone and passed at the fast corner:
 

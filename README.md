@@ -10,7 +10,7 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 ## Status
 
-Release 2.1 mends two faults of release 2.0 and judges the core skew with OCV, as the targets ask. It is built as run R41 (`runs/r41_release_build.rst`) at commit 42da23f, and it is not signed off: the core skew across both levels with 5% OCV is 1.209 ns at the slow corner against 0.7 ns, and the miss stands in `signoff/pending`. Everything else passed: SIGNOFF PASS at the top and SIGNOFF PASS at the partition under `--record` (30 and 30 checks, DRC with the kit's extra rules and LVS among them), and every other project check (flat clock figures at the fast corner, lane report, model self-test, four-state run, scan shift through every chain of both levels, both floorplan checks and the checkout check). R41 is not one `make signoff` from an empty folder: R39 built both levels from an empty folder at 39f5735 up to the top's finish, and R41 reran the top's routed rounds, views, timing and clock figures in a copy of that folder at 8dc2259 and 42da23f, whose inputs to the earlier stages are the same, then the top's sign-off and the project checks by their make targets, with the partition's recorded sign-off of the same folder standing.
+Release 2.1 mends two faults of release 2.0 and judges the core skew with OCV, as the targets ask. It is built as run R41 (`runs/r41_release_build.rst`) at commit 42da23f, and it is not signed off: the core skew across both levels with 5% OCV is 1.209 ns at the slow corner against 0.7 ns, and the miss stands in `signoff/pending`. Everything else passed: SIGNOFF PASS at both levels under `--record` (30 checks each, DRC with the kit's extra rules and LVS among them), and every other project check (flat clock figures at the fast corner, lane report, model self-test, four-state run, scan shift through every chain of both levels, both floorplan checks and the checkout check). R41 is not one `make signoff` from an empty folder: R39 built both levels from an empty folder at 39f5735 up to the top's finish, and R41 reran the top's routed rounds, views, timing and clock figures in a copy of that folder at 8dc2259 and 42da23f, whose inputs to the earlier stages are the same, then the top's sign-off and the project checks by their make targets, with the partition's recorded sign-off of the same folder standing.
 
 What changed and why:
 
@@ -87,7 +87,7 @@ Each release is rebuilt from an empty build folder by `make signoff` at its comm
 
 ## Release
 
-Release 2.1 is run R41 (`runs/r41_release_build.rst`) at commit 42da23f, not signed off because of the core skew. The partition's recorded sign-off (SIGNOFF PASS, 30 checks, DRC with the kit's extra rules in R41's first pass) and the top's (SIGNOFF PASS, 30 checks, DRC with the kit's extra rules in 6,026 s with 0 markers, LVS passed, all four goals met) stand in `runs/signoff.csv`. `signoff run --release` on R41's folder gave SIGNOFF PASS for the partition (31 checks, 1,060 s) and @@TOPRELEASE@@ for the top. The hand-off was built by `make handoff` on R41's folder at commit 30135de (20 views and a manifest; no local changes; verdicts grc_range PASS and pecten_grc PASS; no stage reran), and the pin order files written from R41's final databases equal the committed ones. The integration notes (section Release 2.1) say what changes for the chip.
+Release 2.1 is run R41 (`runs/r41_release_build.rst`) at commit 42da23f, not signed off because of the core skew. The partition's recorded sign-off (SIGNOFF PASS, 30 checks, DRC with the kit's extra rules in R41's first pass) and the top's (SIGNOFF PASS, 30 checks, DRC with the kit's extra rules in 6,026 s with 0 markers, LVS passed, all four goals met) stand in `runs/signoff.csv`. `signoff run --release` on R41's folder gave SIGNOFF PASS for the partition (31 checks, 1,060 s) and SIGNOFF PASS, 31 checks (1,578 s, partly beside the recorded sign-off) for the top. The hand-off was built by `make handoff` on R41's folder at commit 30135de (20 views and a manifest; no local changes; verdicts grc_range PASS and pecten_grc PASS; no stage reran), and the pin order files written from R41's final databases equal the committed ones. The integration notes (section Release 2.1) say what changes for the chip.
 
 Release 2.0 is run R38: one `make signoff` from an empty build folder at commit 05d12b7 (4 h 7 min 11 s, beside R37; `runs/r38_release_build.rst`), SIGNOFF PASS at both levels under `--record` and `--release`, with its hand-off built at 8e2e4ca. Its core skew was judged without derates (0.696 ns); late against early with OCV its extreme sinks give 0.925 ns, less their common-path pessimism, which was not measured. Runs R37, R35 and R32 signed release 2.0 off before and are superseded by R38.
 
