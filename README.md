@@ -60,7 +60,7 @@ Outline and floorplan targets are unchanged from release 1.0: 2.50:1 (4,090.56 x
 Release 2.1:
 
 - The core skew across both levels with 5% OCV is 1.209 ns at slow against 0.7 ns (R41; `signoff/pending`). The late end is an SRAM clock pin of `u_range2` at 3.122 ns and the early end the blend's `data_line[0]` flops at 1.896 ns. The tree builder hangs `u_range1` and `u_range2` on one leaf between them and feeds the farther pin through one more buffer, so the partition pins arrive from 1.27 to 1.71 ns, and the top's own trees spread from 2.10 to 3.07 ns. R38's extreme sinks (2.646 and 1.951 ns without derates) give 0.925 ns late against early, less their common-path pessimism, which was not measured. Other settings of the tree builder, an alignment at the tree stage and an alignment on the routed top missed the limit (`runs/r41_release_build.rst`). A second form of the routed alignment, planned from the root down with the savings that the timing gives, was not routed: it needed 949 buffers on R39's top, which would take the top past its area goal.
-- R41 is not one `make signoff` from an empty folder (Status). `make handoff` at the release commit found every stage up to date (Release).
+- R41 is not one `make signoff` from an empty folder (Status). `make handoff` at 30135de, whose flow files are 42da23f's, found every stage up to date (Release).
 - Each routed round hangs a net's slow clock sinks on a new leaf beside their old one, so the net above gains a load every round; only the final round copies a driver that ends over the fanout limit.
 - The crossing's unit test found no wrong answer and no access performed twice with the new rules, but with resets of both sides close together the first request after a ring reset can be refused (8'h02, not performed) until the ring side reads the core idle again, and in a simulation that starts every register at a random two-state value the core side can perform a request before either reset is applied. A write that a core reset cuts after the core performed it is answered 8'h02, and the reset clears what it changed.
 - Right after a core reset, `look_valid` rises at sample 2,048 while the equalizer's taps still hold zero words of the empty lookahead for T - 1 samples; the rule of Slip and re-centring covers slips only.
